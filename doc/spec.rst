@@ -195,7 +195,10 @@ Symbols and the active set
 --------------------------
 
 A tone with ``tone_in_sos`` high starts a symbol and increments the 16-bit
-symbol counter (``SYMBOL_COUNT``, cleared by a core reset). Each lane SRAM
+symbol counter (``SYMBOL_COUNT``, cleared by a core reset). This holds for a
+tone that is dropped as well, so the counter follows the host's symbols. The
+interval check of a lane measures from the last tone of that lane that was
+accepted. Each lane SRAM
 and each bit-load word hold two sets, and the active set bit selects one.
 Every tone takes the active set bit at the input register and carries it
 through its lane, so tones already inside the engine finish on the set that
@@ -266,7 +269,8 @@ An update runs in this order.
 6. After the flip each lane copies its new active set into the new shadow set
    in free SRAM cycles, beginning after the last read by a tone of the old
    set, and the bit-load table copies the active halves into the shadow
-   halves. COPY_BUSY falls when both are done, within two symbols.
+   halves of tones 0 to 959. COPY_BUSY falls when both are done, within two
+   symbols. Words 960 to 1023 are never read by a tone and are not copied.
 
 The refusals below leave the engine unchanged and set the status bit named.
 
@@ -419,3 +423,5 @@ macros and capture their falling-edge read data in a register, so a read
 also takes one cycle. ``thp_clock_gate`` is a latch-based gate whose test
 enable passes the clock in test mode. Synchronizers (``thp_sync``) and reset
 synchronizers (``thp_reset_sync``) are kit-neutral.
+
+.. include:: retriangulation.rst
