@@ -173,7 +173,9 @@ scan_out            out   20       scan chain outputs
 =================== ===== ======== ==============================================
 
 Every data and handshake port is registered next to its pin. Clocks, resets,
-test_mode and scan_en are not registered.
+test_mode and scan_en are not registered. While ``tone_out_valid`` is low,
+``tone_out_sos``, ``tone_out_index`` and ``tone_out_data`` are zero. Both
+resets are asserted asynchronously.
 
 Tone input contract
 -------------------
@@ -221,7 +223,7 @@ Address  Name              Access Contents
 0x005    SWAP_SYMBOL       RW     bits 15:0, a write arms a swap at that symbol
 0x006    SYMBOL_COUNT      RO     bits 15:0
 0x007    ACTIVE_SET        RO     bit 0
-0x008    DROP_COUNT        RO     bits 15:0, saturating, a write clears it
+0x008    DROP_COUNT        RW     bits 15:0, saturating, a write clears it
 0x009    UPDATE_CYCLES     RO     bits 23:0, cycles from the last accepted
                                   UPDATE_START to its last shadow write
 0x400    BITLOAD[t]        RW     t = 0 to 1023, see below
@@ -246,6 +248,11 @@ Bit Name                Access Set when
 13  TONE_DROPPED        W1C    a tone broke the input contract
 === =================== ====== =====================================================
 
+A status event in the same cycle as a write-1-to-clear of its bit wins, and
+the bit stays set. A write to DROP_COUNT in the cycle of a drop leaves it at 1.
+UPDATE_CYCLES restarts at 0 on every accepted UPDATE_START, counts while the
+update is busy and stops at 0xFFFFFF.
+
 BITLOAD[t] holds the constellation fields of tone t for both sets: bits 15:0
 for set 0 and bits 31:16 for set 1, line l in bits 4l+3:4l of its half. A read
 returns the whole word. A write stores ``reg_wdata[15:0]`` into the shadow
@@ -269,8 +276,8 @@ An update runs in this order.
 6. After the flip each lane copies its new active set into the new shadow set
    in free SRAM cycles, beginning after the last read by a tone of the old
    set, and the bit-load table copies the active halves into the shadow
-   halves of tones 0 to 959. COPY_BUSY falls when both are done, within two
-   symbols. Words 960 to 1023 are never read by a tone and are not copied.
+   halves of all 1024 words. COPY_BUSY rises in the cycle of the flip and
+   falls when both copies are done, within two symbols.
 
 The refusals below leave the engine unchanged and set the status bit named.
 
@@ -311,10 +318,14 @@ carried out.
 A register reset alone returns the register front end to idle and drops
 ``reg_ack``. The host must then drop ``reg_req`` and start the transfer
 again. After the reset the front end accepts no request until the
-synchronized core acknowledge has been low for 8 clk_reg cycles, which is
-longer than the core's slowest response (2 clk_reg cycles of acknowledge
-synchronization, 3 clk_core cycles of request synchronization and at most
-6 clk_core cycles of access, 104 ns in all).
+synchronized core acknowledge has been low for 8 clk_reg cycles (160 ns),
+which is longer than the core's slowest response: 3 clk_core cycles of
+request synchronization, at most 7 clk_core cycles of access and 3 clk_reg
+cycles of acknowledge synchronization, 154 ns in all.
+
+A core reset during a register transfer can cut the access. A write then
+takes effect or not, and a read returns the value from before or after the
+reset. The transfer itself completes after the reset ends.
 
 The address, write-data, write-enable and read-data hold registers of the
 crossing have no reset, so a reset on one side never changes what the other

@@ -592,11 +592,8 @@ class ThpEngine:
         active = self.active_set
         shadow = self.shadow_set
         self.sets[shadow] = list(self.sets[active])
-        for tone, word in enumerate(self.bitload):
-            if tone < TONES:
-                word[shadow] = word[active]
-            elif word[shadow] != word[active]:
-                word[shadow] = UNKNOWN
+        for word in self.bitload:
+            word[shadow] = word[active]
         self.copy_busy = False
 
     # tones

@@ -1,0 +1,183 @@
+Design review
+=============
+
+The architecture was reviewed before design work by working concrete cases
+through it. Findings R1 to R15 come from that review, and R16 to R19 were found
+in later work. Each row gives the failing case, its severity, the fix or the
+reason for none, and the test or check that covers it. Model tests are in
+``model/test_model.py`` and ``model/test_retri.py``. Bench runs are runs of the
+top-level testbench, named by their test argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 25
+
+   * - No.
+     - Finding
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - With a swap armed for symbol S, a 64-tone update started in symbol
+       S - 1 has rewritten only about 22 tones at S, so the new active set
+       mixes two updates. A swap symbol behind the counter fires after the
+       counter wraps, in the middle of a later update.
+     - serious
+     - UPDATE_START is refused during an update, an armed swap or a copy.
+       SWAP_SYMBOL is refused during an update or a copy, while a lane write
+       buffer holds a tone, and when S is not ahead by the wrap-aware compare.
+       Each refusal sets a status bit.
+     - bench runs swap (swap symbol equal to, behind and ahead of the counter,
+       across the wrap, and requests while armed and during the copy), update
+       and registers (swap and start during an update). Model tests
+       test_update_refusals, test_swap_refusals and test_ahead_rule
+   * - R2
+     - The bit loading is rewritten tone by tone over 8 to 12 symbols while
+       the coefficients change at one symbol. A tone sent with 8 bits against
+       6 in the table (M of 16 against 8) is decoded wrongly.
+     - serious
+     - Every bit-load word holds an active and a shadow half, selected by the
+       set bit of the tone. The host writes the shadow half, and the active
+       halves are copied into the shadow halves after a swap.
+     - bench run workload, in which a line joins with the second update and
+       every tone before and after the swap is checked against the model.
+       Model test test_bitload_shadow_write_and_copy
+   * - R3
+     - An engine sized at 100 cycles per tone cannot measure 100 or less over
+       a 64-tone update, because its latency of about 124 cycles adds fill
+       (6424 cycles, 100.4 per tone).
+     - serious
+     - The interval is designed at 96 cycles. The figure is measured from
+       UPDATE_START to the last shadow write (UPDATE_CYCLES).
+     - bench run update, FIGURE update_cycles_per_tone against the sign-off
+       goal bench_max_update_cycles_per_tone
+   * - R4
+     - A register reset while the core synchronizes a request clears the
+       address and data, and the core writes a mix. A core reset after the
+       acknowledge is sampled clears the read data. A 5 ns register reset lets
+       a late acknowledge answer the next request.
+     - serious
+     - The address, write-data, write-enable and read-data hold registers
+       have no reset. After a register reset the front end takes no request
+       until the synchronized acknowledge has been low for 8 clk_reg cycles.
+       Minimum reset lengths are specified.
+     - bench runs reg_reset and core_reset, with each reset at its minimum
+       length in every cycle of a read and of a write, both resets together,
+       and an access in the first cycle after each reset
+   * - R5
+     - A core reset returns the set select to 0 while set 0 is half written,
+       so tones run on a mix of two updates. A first partial update after
+       power-up has the same gap.
+     - serious
+     - A core reset clears COEF_VALID and FULL_UPDATE_DONE. The output data is
+       zero until an update of all tones and its swap, and a swap is refused
+       before that update.
+     - bench run recovery, with a core reset during an update, between an
+       update and its swap and during the copy. Model test test_core_reset
+   * - R6
+     - Beats are taken with no update running. A refused 64-tone update lets
+       256 beats in, and every tone of the retry is two beats off.
+     - serious
+     - ``upd_ready`` is high only while an accepted update expects beats, and
+       exactly six beats per tone are taken.
+     - bench run update, with beats offered before any update, after refused
+       starts and across a core reset
+   * - R7
+     - A post-swap copy started at the flip rewrites row 0 of the old set
+       three cycles later, before the last tone of the old symbol (tone 0)
+       has read it.
+     - serious
+     - Each lane starts its copy after the last read by a tone of the old
+       set.
+     - bench run workload, whose symbol before the second swap ends on tone 0.
+       Model test test_tone_in_flight_keeps_old_set_until_copy
+   * - R8
+     - The lane has no TopMetal2, against the density rule of 25 to 70%.
+     - serious
+     - Not changed. Sign-off runs the DRC deck without density rules, and
+       chip integration adds the fill. The TopMetal2 strap pattern over the
+       lanes is fixed by the floorplan so that fill can be planned around it.
+     - THP engine integration notes, section Metal fill
+   * - R9
+     - The storage figure of 184,320 bits counts both sets, not one.
+     - minor
+     - Figure corrected.
+     - no test needed
+   * - R10
+     - The coefficient read takes three cycles, not two, so the latency sum
+       is 34 with 12 spare.
+     - minor
+     - Latency budget corrected.
+     - FIGURE latency_cycles of every bench run, against the sign-off goals
+       bench_max_latency_cycles and latency_spread_cycles
+   * - R11
+     - SRAM input hold at the slow corner reaches 1.05 ns on data and 1.38 ns
+       on address at large slews, not 0.85 ns.
+     - minor
+     - Hold budget of 1.2 ns, with about two delay cells per driven SRAM
+       input reserved in the pin channels.
+     - hold slack at the slow and fast corners in the sign-off of thp_lane
+   * - R12
+     - A registered scan_en drops during shift, and a reset register makes
+       the assertion wait for a clock.
+     - minor
+     - Clocks, resets, test_mode and scan_en are not registered. The lane
+       reset stage has asynchronous assertion and a test_mode bypass.
+     - bench run core_reset, with a core reset while the clock is stopped.
+       Planned: scan shift simulation through every chain
+   * - R13
+     - A synchronizer wrapper per kit breaks the rule that only memory and
+       clock-gate wrappers differ between kits.
+     - minor
+     - ``thp_sync`` and ``thp_reset_sync`` are kit-neutral.
+     - planned: sky130 reference synthesis from the same RTL
+   * - R14
+     - The lane reaches 56% only with halos near 20 um. The default of 40 um
+       gives 71%.
+     - minor
+     - 20 um halo on edges without pins and a 60 um shared pin channel.
+     - planned: utilization script on the placed and routed lane
+   * - R15
+     - Reflection vectors scaled to u^H u = 2 reach the square root of 2 and
+       need one integer bit.
+     - minor
+     - Reflection elements are Q1.10 with range [-2, 2).
+     - model test test_precode_matches_float_thp, whose reflection vectors
+       are quantized from a floating-point QR
+   * - R16
+     - The post-swap bit-load copy overwrites a shadow value that the host
+       has already written for the next update.
+     - serious
+     - BITLOAD writes are refused during the copy and while a swap is armed
+       (BITLOAD_REFUSED).
+     - bench runs workload (BITLOAD write during the copy) and swap (BITLOAD
+       write with a swap armed). Model test test_bitload_shadow_write_and_copy
+   * - R17
+     - Reflection dot products overflow 12 bits for legal samples.
+     - serious
+     - Reflection state and dot products are 16 bits and saturate there. The
+       output saturates at 12 bits, and the largest M is 512.
+     - model tests test_reflection_overflow_is_not_wrapped,
+       test_state_saturates_at_16_bits, test_output_saturates_at_12_bits and
+       test_largest_constellation_fits_without_saturation. Bench run workload,
+       whose tones include full-scale samples
+   * - R18
+     - Normalized feedback coefficients exceed the Q1.10 range, with L = 2.25
+       when two receivers see the channel rows (1, 0, 0, 0) and
+       (0.9, 0.4, 0, 0).
+     - serious
+     - A per-row exponent of 0 to 3 in spare bits of the set, and saturation
+       with COEF_SATURATED. A zero diagonal sets ZERO_DIAGONAL.
+     - model tests test_feedback_uses_row_exponent (the two rows of the
+       finding), test_saturated_row and test_zero_column. Bench run workload,
+       which compares both status bits with the model after a full update
+       with zero, full-scale and strong-crosstalk channels
+   * - R19
+     - An asynchronous core reset can cut an SRAM access inside its hold
+       window and corrupt the word.
+     - serious
+     - SRAM contents are undefined after a core reset. The host reloads the
+       bit loading and runs an update of all tones and a swap before the
+       output carries data.
+     - bench run recovery. The gate-level runs of sign-off start from random
+       memory contents

@@ -1,0 +1,116 @@
+Re-triangularization arithmetic
+-------------------------------
+
+The engine computes the coefficient set of one tone from its channel matrix C
+with integers only. The reference model (``model/thp_retri.py``) follows this
+section bit for bit and the RTL matches the model. The arithmetic is chosen
+so that every product is one 16-bit by 14-bit signed multiplication (a
+complex product is four of them), and so that the reflections computed here
+are the quantized ones that the lanes apply. L is therefore consistent with
+the stored ua, ub and uc rather than with an unquantized QR.
+
+Notation
+~~~~~~~~
+
+``rnd(a, n)`` is ``(a + 2^(n-1)) >> n`` with an arithmetic shift for n of 1
+or more, and a for n = 0. ``sat(a, n)`` clamps a to the n-bit signed range.
+Both act on each part of a complex value. ``rsb(a)`` of a 16-bit value is the
+number of bits below the sign bit that equal it (0 to 15), and ``rsb`` of a
+vector is the smallest over all its parts. For a complex x,
+``h(x) = sat(rnd(x, 4), 12)`` and ``energy(x) = Re(x) Re(h(x)) + Im(x) Im(h(x))``.
+
+Reciprocal square root
+~~~~~~~~~~~~~~~~~~~~~~
+
+``rsqrt(X)`` is defined for 1 <= X < 2^30 and returns a mantissa Y, an
+exponent E and a normalized operand MA.
+
+1. E = floor((29 - msb(X)) / 2), where msb(X) is the position of the highest
+   set bit. M = X << 2E lies in [2^28, 2^30).
+2. i = M >> 23 (32 to 127) indexes two tables with
+   ``seed[i] = 32 * round(2048 / (sqrt(i/32) + sqrt((i+1)/32)))`` and
+   ``cube[i] = (seed[i]^3 + 2^28) >> 29``. Here round is to the nearest
+   integer.
+3. One Newton step: ``Y = min(32767, ((3 seed[i] << 15) - (M >> 14) cube[i] + 2^15) >> 16)``.
+4. MA = M >> 15.
+
+Y approximates 2^(29-E) / sqrt(X) with a relative error below 2^-13. The
+multiplier operands use ``y13(Y) = min(8191, rnd(Y, 2))``.
+
+Sort and load
+~~~~~~~~~~~~~
+
+The squared norm of column j is ``n[j] = sum over i of |C[i][j]|^2``, exact.
+``order`` lists the columns by decreasing n, and equal norms keep the lower
+line first. Column k of the working matrix B is line ``order[k]`` shifted left
+by ``s[k] + 2``, where s[k] is the rsb of that column's 12-bit parts (11 for
+a zero column). B has 16-bit parts, and every value that the reflections
+produce stays below 2^14.6 in magnitude.
+
+Householder step
+~~~~~~~~~~~~~~~~
+
+Step k (k = 0 to 3) works on the active column x with elements
+``x[i] = B[k+i][k]`` for i = 0 to 3 - k.
+
+1. Normalize. ``sigma = min(14, rsb(x))`` and ``x' = x << sigma``.
+   ``N = sum over i of energy(x'[i])``. If N is 0 the diagonal element is
+   zero (see below).
+2. ``(YN, EN, -) = rsqrt(N)`` and ``yn = y13(YN)``. Because x' is normalized,
+   N lies in [2^24, 2^29] and EN is 0, 1 or 2.
+3. Pivot. ``tau = min(14, rsb(x[0]))``, ``p0 = x[0] << tau`` and
+   ``A = energy(p0)``. If A is 0, ``W = 16384`` and ``T = 0``. Otherwise
+   ``(YA, EA, MA) = rsqrt(A)``, ``ya = y13(YA)``,
+   ``W = sat(rnd(p0 ya, 15 - EA), 16)``, ``S = rnd(MA ya, 13)`` and
+   ``T = sat(rnd(S yn, 10 + EA - EN + tau - sigma), 18)``.
+   W is the phase of the pivot in Q1.14 and T is |x[0]| / ||x|| in Q0.16.
+4. ``Cf = sat(rnd(W yn, 14), 14)``, the feedback factor of the row.
+5. Reflection vector (k < 3 only).
+   ``X[i] = sat(rnd(x'[i] yn, 15 - EN), 16)`` is the unit vector in Q1.14,
+   ``(Yq, -, -) = rsqrt(65536 + T)`` and ``q = y13(Yq)``.
+   ``u[0] = sat(rnd(X[0] q + W q, 17), 12)`` and
+   ``u[i] = sat(rnd(X[i] q, 17), 12)`` for i of 1 or more.
+   Step 0 gives uc, step 1 gives ub and step 2 gives ua.
+6. Reflect (k < 3 only). For every column j > k, with b the rows k to 3 of
+   column j, ``p = sat(rnd(sum over i of conj(u[i]) b[i], 10), 16)`` and
+   ``b[i] = sat(b[i] - rnd(u[i] p, 10), 16)``.
+
+Feedback row
+~~~~~~~~~~~~
+
+Row k of L (k = 1 to 3) is formed in step k from the elements above the
+diagonal of column k, ``R[j] = B[j][k]`` for j < k, which are final after
+step k - 1. ``F[j] = -conj(R[j]) Cf`` for k = 1 and 2, and
+``F[j] = +conj(R[j]) Cf`` for k = 3, because the last diagonal element is not
+reflected. With ``base = 19 - sigma - EN``, the row exponent e[k] is the
+smallest e in 0 to 3 for which every part of ``rnd(F[j], base + e)`` lies in
+[-2048, 2047], and L[k][j] is that value. If no e fits, e[k] is 3, the parts
+are ``sat(rnd(F[j], base + 3), 12)`` and the saturated flag is raised.
+
+Zero diagonal
+~~~~~~~~~~~~~
+
+If N is 0 in step k, the active column is exactly zero. Row k of L is zero
+with e[k] = 0, the reflection vector of the step is zero (a reflection that
+changes nothing) and the zero-diagonal flag is raised. An all-zero matrix
+therefore gives order 0, 1, 2, 3 and an otherwise empty set.
+
+Packing
+~~~~~~~
+
+The set is packed as the section Coefficient set layout gives, with the
+reserved bits at zero. The engine raises STATUS.COEF_SATURATED when a tone
+has the saturated flag and STATUS.ZERO_DIAGONAL when a tone has the
+zero-diagonal flag.
+
+Accuracy
+~~~~~~~~
+
+The model tests compare each step with a floating-point Householder step
+that starts from the same quantized reflections. The reflection elements are
+within 1 LSB in the first step and within 3 LSB in every step of channels
+with a condition number below 20, and ``u^H u`` is within 0.006 of 2. L is
+within 4 LSB of the feedback that the stored reflections actually produce
+(C^H Q in encoding order), with a mean below 1 LSB. Precoding through the
+lane arithmetic then leaves a receiver error within that of a floating-point
+QR quantized to the same formats.
