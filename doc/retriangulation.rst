@@ -2,8 +2,8 @@ Re-triangularization arithmetic
 -------------------------------
 
 The engine computes the coefficient set of one tone from its channel matrix C
-with integers only. The reference model (``model/thp_retri.py``) follows this
-section bit for bit and the RTL matches the model. The arithmetic is chosen
+with integers only. The reference model follows this section bit for bit and
+the RTL matches the model. The arithmetic is chosen
 so that every product is one 16-bit by 14-bit signed multiplication (a
 complex product is four of them), and so that the reflections computed here
 are the quantized ones that the lanes apply. L is therefore consistent with
@@ -27,10 +27,11 @@ exponent E and a normalized operand MA.
 
 1. E = floor((29 - msb(X)) / 2), where msb(X) is the position of the highest
    set bit. M = X << 2E lies in [2^28, 2^30).
-2. i = M >> 23 (32 to 127) indexes two tables with
-   ``seed[i] = 32 * round(2048 / (sqrt(i/32) + sqrt((i+1)/32)))`` and
-   ``cube[i] = (seed[i]^3 + 2^28) >> 29``. Here round is to the nearest
-   integer.
+2. i = M >> 23 (32 to 127) indexes two tables. With ``isqrt`` the integer
+   square root (rounded down), ``d = isqrt((2i + 2) << 60) - isqrt(2i << 60)``,
+   ``seed[i] = ((d + 2^16) >> 17) << 5`` and ``cube[i] = (seed[i]^3 + 2^28) >> 29``.
+   The seed is 2^15 / sqrt(m) at the geometric middle of the interval of m
+   that the index covers, to about 10 bits.
 3. One Newton step: ``Y = min(32767, ((3 seed[i] << 15) - (M >> 14) cube[i] + 2^15) >> 16)``.
 4. MA = M >> 15.
 
@@ -53,12 +54,12 @@ Householder step
 Step k (k = 0 to 3) works on the active column x with elements
 ``x[i] = B[k+i][k]`` for i = 0 to 3 - k.
 
-1. Normalize. ``sigma = min(14, rsb(x))`` and ``x' = x << sigma``.
+1. Normalize. ``sigma = rsb(x)`` and ``x' = x << sigma``.
    ``N = sum over i of energy(x'[i])``. If N is 0 the diagonal element is
    zero (see below).
 2. ``(YN, EN, -) = rsqrt(N)`` and ``yn = y13(YN)``. Because x' is normalized,
    N lies in [2^24, 2^29] and EN is 0, 1 or 2.
-3. Pivot. ``tau = min(14, rsb(x[0]))``, ``p0 = x[0] << tau`` and
+3. Pivot. ``tau = rsb(x[0])``, ``p0 = x[0] << tau`` and
    ``A = energy(p0)``. If A is 0, ``W = 16384`` and ``T = 0``. Otherwise
    ``(YA, EA, MA) = rsqrt(A)``, ``ya = y13(YA)``,
    ``W = sat(rnd(p0 ya, 15 - EA), 16)``, ``S = rnd(MA ya, 13)`` and
@@ -114,3 +115,36 @@ within 4 LSB of the feedback that the stored reflections actually produce
 (C^H Q in encoding order), with a mean below 1 LSB. Precoding through the
 lane arithmetic then leaves a receiver error within that of a floating-point
 QR quantized to the same formats.
+
+Engine schedule
+~~~~~~~~~~~~~~~
+
+The engine (``thp_retri``) works on two tones at once. Even cycles belong to
+one tone and odd cycles to the other, so every operation of a tone sees the
+four-stage pipelines of the complex multiply-accumulators and of the
+reciprocal square root as two of its own cycles. Each tone has its own
+working matrix, scalars, reflection vectors and feedback rows, and follows a
+fixed program of 80 of its own cycles (160 clock cycles): one cycle to load
+the matrix, 26, 22 and 18 cycles for steps 0 to 2, and 13 cycles for step 3
+and the packing of the set. The sustained interval is therefore 80 cycles per
+tone when beats are available.
+
+While the two tones run, the next matrix is collected from six beats and its
+column norms and order are formed, one element per cycle, by the norm
+sorter. A tone starts when its matrix is sorted, its context is free and the
+words of the previous tone of that context have been taken.
+
+The six words of a set leave in tone order on ``coef_*``. A lane that holds
+``coef_ready`` low delays only that tone's words and, once both contexts wait,
+the start of the next tones. ``busy`` rises in the cycle after ``start`` and
+falls after the last word of the update has been taken. The flags
+``saturated`` and ``zero_diagonal`` pulse once per tone, in tone order, when
+the set is packed.
+
+============================================== =====================
+Figure                                         Value
+============================================== =====================
+program of one tone                            160 cycles
+sustained interval                             80 cycles per tone
+64-tone update, start to last word (measured)  5364 cycles, 83.8 per tone
+============================================== =====================

@@ -1,0 +1,50 @@
+{
+  "top": "thp_top",
+  "files": [
+    "rtl/thp_retri_pkg.sv",
+    "rtl/thp_bitload_table.sv",
+    "rtl/thp_distributor.sv",
+    "rtl/thp_lane.sv",
+    "rtl/thp_lane_feedback.sv",
+    "rtl/thp_lane_mac.sv",
+    "rtl/thp_lane_reflect.sv",
+    "rtl/thp_lane_store.sv",
+    "rtl/thp_merge.sv",
+    "rtl/thp_norm_sort.sv",
+    "rtl/thp_reg_bank.sv",
+    "rtl/thp_reg_front.sv",
+    "rtl/thp_reset_sync.sv",
+    "rtl/thp_retri.sv",
+    "rtl/thp_retri_cmac.sv",
+    "rtl/thp_retri_datapath.sv",
+    "rtl/thp_retri_row_exponent.sv",
+    "rtl/thp_retri_sequencer.sv",
+    "rtl/thp_rsqrt.sv",
+    "rtl/thp_sync.sv",
+    "rtl/thp_top.sv",
+    "rtl/thp_update_fifo.sv",
+    "rtl/sky130/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 9.435, "target_ns": 9.435},
+    {"port": "clk_reg", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "thp_tb",
+    "files": ["tb/thp_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload", "+test=update", "+test=registers", "+test=reg_reset", "+test=core_reset", "+test=swap", "+test=recovery"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/thp_model.py",
+  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "platform": "sky130hd",
+  "flow": {"config": "flow/thp_ref_sky130/config.mk", "sdc": ["constraints/thp_top.sdc"]},
+  "goal": {"figure": "area", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

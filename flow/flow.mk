@@ -1,0 +1,130 @@
+THP_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD = $(THP_ROOT)/build/flow
+OPENROAD_EXE ?= openroad
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
+# thread counts are pinned, because placement and routing results depend on them
+LANE_THREADS = 8
+TOP_THREADS = 4
+
+# synth ends at the netlist, so that the top synthesizes before the lane views exist
+FLOW_STAGES = synth floorplan place cts route final
+ORFS_STAGES = synth floorplan place cts route finish
+ORFS_CLEANS = clean_synth clean_floorplan clean_place clean_cts clean_route clean_finish
+ORFS_RESULTS = 1_synth.odb 2_floorplan.odb 3_place.odb 4_cts.odb 5_route.odb 6_final.odb
+
+# a stage restarts when one of its own scripts is newer than its database
+STAGE_SCRIPTS_synth =
+STAGE_SCRIPTS_floorplan = $(addprefix $(THP_ROOT)/flow/,floorplan.py macro_place.tcl scan_replace.tcl \
+  pdn_lane.tcl pdn_top.tcl make_tracks.tcl fastroute.tcl)
+STAGE_SCRIPTS_place = $(THP_ROOT)/flow/scan_stitch.tcl $(THP_ROOT)/flow/post_global_place.tcl
+STAGE_SCRIPTS_cts = $(THP_ROOT)/flow/post_cts.tcl
+STAGE_SCRIPTS_route = $(THP_ROOT)/flow/global_route.tcl
+STAGE_SCRIPTS_final =
+
+stage_index = $(strip $(foreach n,1 2 3 4 5 6,$(if $(filter $(1),$(word $(n),$(FLOW_STAGES))),$(n))))
+cleans_from = $(wordlist $(call stage_index,$(1)),6,$(ORFS_CLEANS))
+
+LANE_RESULTS = $(FLOW_BUILD)/thp_lane/results/ihp-sg13g2/thp_lane/base
+TOP_RESULTS = $(FLOW_BUILD)/thp_top/results/ihp-sg13g2/thp_top/base
+
+# orfs LEVEL THREADS
+orfs = mkdir -p $(FLOW_BUILD)/$(1) && cd $(FLOW_BUILD)/$(1) && \
+  $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(THP_ROOT)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) NUM_CORES=$(2)
+
+# stage PREFIX LEVEL THREADS STAGE PREVIOUS
+define stage
+.PHONY: $(1)-$(4)
+$(1)-$(4): $(1)-$(or $(filter-out x,$(5)),restart)
+	@result=$(FLOW_BUILD)/$(2)/results/ihp-sg13g2/$(2)/base/$(word $(call stage_index,$(4)),$(ORFS_RESULTS)); \
+	if [ -e $$$$result ] && [ -n "$(strip $(STAGE_SCRIPTS_$(4)))" ] && \
+	   [ -n "$$$$(find $(STAGE_SCRIPTS_$(4)) -newer $$$$result)" ]; then \
+	  echo "$(1)-$(4): scripts changed, restarting from $(4)"; \
+	  $$(call orfs,$(2),$(3)) $$(call cleans_from,$(4)); \
+	fi
+	$$(call orfs,$(2),$(3)) $(if $(filter synth,$(4)),$(FLOW_BUILD)/$(2)/results/ihp-sg13g2/$(2)/base/1_2_yosys.v,$(word $(call stage_index,$(4)),$(ORFS_STAGES)))
+endef
+
+# FROM=STAGE restarts a level from that stage
+define restart
+.PHONY: $(1)-restart
+$(1)-restart:
+ifneq ($(FROM),)
+	$$(call orfs,$(2),$(3)) $$(call cleans_from,$(FROM))
+endif
+endef
+
+$(eval $(call restart,lane,thp_lane,$(LANE_THREADS)))
+$(eval $(call restart,top,thp_top,$(TOP_THREADS)))
+$(foreach n,1 2 3 4 5 6,$(eval $(call stage,lane,thp_lane,$(LANE_THREADS),$(word $(n),$(FLOW_STAGES)),$(word $(n),x $(FLOW_STAGES)))))
+$(foreach n,1 2 3 4 5 6,$(eval $(call stage,top,thp_top,$(TOP_THREADS),$(word $(n),$(FLOW_STAGES)),$(word $(n),x $(FLOW_STAGES)))))
+
+# timing views of the lane, each corner in a session of its own, so that the fast
+# view does not take the slow corner's clock-to-output
+.PHONY: lane-abstract lane-abstract-placed
+lane-abstract: lane-final
+	$(call orfs,thp_lane,$(LANE_THREADS)) do-generate_abstract CORNERS=slow
+	$(call orfs,thp_lane,$(LANE_THREADS)) do-generate_abstract CORNERS=fast
+
+# views of the placed lane, so that the top can be placed before the lane is routed
+lane-abstract-placed: lane-place
+	$(call orfs,thp_lane,$(LANE_THREADS)) do-generate_abstract CORNERS=slow ABSTRACT_SOURCE=3_place
+	$(call orfs,thp_lane,$(LANE_THREADS)) do-generate_abstract CORNERS=fast ABSTRACT_SOURCE=3_place
+
+# lane outline from the synthesized cell area
+.PHONY: lane-outline
+lane-outline: lane-floorplan
+	$(OPENROAD_EXE) -exit -no_init -no_splash -python $(THP_ROOT)/flow/floorplan.py \
+	  --odb $(LANE_RESULTS)/2_1_floorplan.odb --outline
+
+# checks of a placed level against the floorplan and scan targets
+# check LEVEL ODB
+check_floorplan = $(call orfs,$(1),1) vars >/dev/null && \
+  $(OPENROAD_EXE) -exit -no_init -no_splash -python $(THP_ROOT)/flow/check_floorplan.py \
+  --odb $(2) --vars $(FLOW_BUILD)/$(1)/objects/ihp-sg13g2/$(1)/base/vars.sh
+
+.PHONY: lane-check top-check lane-check-routed
+lane-check:
+	$(call check_floorplan,thp_lane,$(LANE_RESULTS)/3_place.odb)
+
+lane-check-routed:
+	$(call check_floorplan,thp_lane,$(LANE_RESULTS)/6_final.odb) --routed
+
+top-check:
+	$(call check_floorplan,thp_top,$(TOP_RESULTS)/3_place.odb)
+
+# the check must fail on a floorplan that breaks its targets, and for that reason only
+.PHONY: check-floorplan-fails
+check-floorplan-fails:
+	@mkdir -p $(FLOW_BUILD)
+	@if $(OPENROAD_EXE) -exit -no_init -no_splash -python $(THP_ROOT)/flow/check_floorplan.py \
+	    --def $(THP_ROOT)/tests/cases/floorplan_broken/thp_lane.def \
+	    --vars $(THP_ROOT)/tests/cases/floorplan_broken/vars.sh > $(FLOW_BUILD)/check_floorplan_broken.log 2>&1; then \
+	  cat $(FLOW_BUILD)/check_floorplan_broken.log; echo "check_floorplan passed a broken floorplan"; exit 1; \
+	fi
+	@grep "^FAIL" $(FLOW_BUILD)/check_floorplan_broken.log
+	@grep -q "of the targets failed" $(FLOW_BUILD)/check_floorplan_broken.log || \
+	  { cat $(FLOW_BUILD)/check_floorplan_broken.log; echo "check_floorplan did not judge the broken floorplan"; exit 1; }
+	@echo "check_floorplan failed the broken floorplan, as it must"
+
+# lane through global placement: constraints, macros and supplies must be clean
+.PHONY: lane-ci
+lane-ci:
+	$(call orfs,thp_lane,$(LANE_THREADS)) synth floorplan 3_3_place_gp
+	$(call orfs,thp_lane,$(LANE_THREADS)) run RUN_SCRIPT=$(THP_ROOT)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed
+	$(call check_floorplan,thp_lane,$(LANE_RESULTS)/3_3_place_gp.odb)
+
+# pictures of a level for the documents
+# picture LEVEL STAGE
+picture = QT_QPA_PLATFORM=offscreen THP_PICTURE_ODB=$(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base/$(2).odb \
+  THP_PICTURE=$(FLOW_BUILD)/$(1)_$(2).png $(OPENROAD_EXE) -exit -no_init -no_splash $(THP_ROOT)/flow/picture.tcl
+
+.PHONY: lane-picture top-picture
+lane-picture:
+	$(call picture,thp_lane,$(or $(STAGE),3_place))
+
+top-picture:
+	$(call picture,thp_top,$(or $(STAGE),3_place))

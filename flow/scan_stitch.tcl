@@ -1,0 +1,177 @@
+# scan chains stitched by location after global placement
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set port_buffer [$db findMaster sg13g2_buf_2]
+
+proc ::scan_clock_root { iterm } {
+  set net [$iterm getNet]
+  for { set depth 0 } { $depth < 64 && $net != "NULL" } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] == "INPUT" } {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      return ""
+    }
+    set next "NULL"
+    foreach pin {CLK A} {
+      set next [[$driver getInst] findITerm $pin]
+      if { $next != "NULL" } {
+        break
+      }
+    }
+    if { $next == "NULL" } {
+      return ""
+    }
+    set net [$next getNet]
+  }
+  return ""
+}
+
+proc ::scan_output_net { iterm name } {
+  set net [$iterm getNet]
+  if { $net == "NULL" } {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# a tie or buffer left without a load once a port is taken over
+proc ::scan_remove_dangling { net } {
+  while { $net != "NULL" && [llength [$net getBTerms]] == 0 } {
+    set driver [$net getFirstOutput]
+    foreach iterm [$net getITerms] {
+      if { $iterm != $driver } {
+        return
+      }
+    }
+    odb::dbNet_destroy $net
+    if { $driver == "NULL" } {
+      return
+    }
+    set inst [$driver getInst]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if { [[$iterm getMTerm] getSigType] == "SIGNAL" && [[$iterm getMTerm] getIoType] == "INPUT" } {
+        lappend inputs $iterm
+      }
+    }
+    set net "NULL"
+    if { [llength $inputs] == 1 } {
+      set net [[lindex $inputs 0] getNet]
+    }
+    odb::dbInst_destroy $inst
+  }
+}
+
+proc ::scan_buffer_at { name bterm } {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr { min(max([$pin xMin], [$core xMin]), [$core xMax] - 2000) }]
+  set y [expr { min(max([$pin yMin], [$core yMin]), [$core yMax] - 4000) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# flops by clock domain
+set domains {}
+foreach inst [$block getInsts] {
+  set data [$inst findITerm SCD]
+  set clock [$inst findITerm CLK]
+  if { $data == "NULL" || $clock == "NULL" } {
+    continue
+  }
+  set root [scan_clock_root $clock]
+  if { $root == "" } {
+    utl::error FLW 911 "no clock port found for scan flop [$inst getName]"
+  }
+  dict lappend domains $root $inst
+}
+
+# serpentine order in bands of ten rows, cut into equal chains
+set band [expr { 10 * 3780 }]
+set port [expr { $::env(THP_SCAN_FIRST_PORT) }]
+foreach entry $::env(THP_SCAN_CHAINS) {
+  lassign [split $entry :] clock chain_count
+  if { ![dict exists $domains $clock] } {
+    utl::error FLW 912 "no scan flops on clock $clock"
+  }
+  set keyed {}
+  foreach inst [dict get $domains $clock] {
+    lassign [$inst getLocation] x y
+    set row [expr { $y / $band }]
+    set along [expr { $row % 2 ? -$x : $x }]
+    lappend keyed [list $row $along [$inst getName] $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
+    lappend ordered [lindex $item 3]
+  }
+  dict unset domains $clock
+
+  set total [llength $ordered]
+  for { set chain 0 } { $chain < $chain_count } { incr chain } {
+    set first [expr { $chain * $total / $chain_count }]
+    set last [expr { ($chain + 1) * $total / $chain_count - 1 }]
+    set flops [lrange $ordered $first $last]
+
+    # a chain must not end on the first stage of a synchronizer
+    set end [expr { [llength $flops] - 1 }]
+    while { $end > 0 && [string match $::env(THP_SCAN_NO_END) [[lindex $flops $end] getName]] } {
+      incr end -1
+    }
+    if { $end < [llength $flops] - 1 } {
+      set tail [lindex $flops $end]
+      set flops [lreplace $flops $end $end]
+      lappend flops $tail
+    }
+
+    # scan_in port, through a buffer, to the first flop
+    set in_port [$block findBTerm "scan_in\[$port\]"]
+    set out_port [$block findBTerm "scan_out\[$port\]"]
+    if { $in_port == "NULL" || $out_port == "NULL" } {
+      utl::error FLW 913 "scan port $port missing"
+    }
+    set in_net [$in_port getNet]
+    if { $in_net == "NULL" } {
+      set in_net [odb::dbNet_create $block "scan_in\[$port\]"]
+      $in_port connect $in_net
+    }
+    set in_buffer [scan_buffer_at "scan_in_buffer_$port" $in_port]
+    [$in_buffer findITerm A] connect $in_net
+    set previous [scan_output_net [$in_buffer findITerm X] "scan_in_buffered_$port"]
+
+    foreach flop $flops {
+      set data [$flop findITerm SCD]
+      $data disconnect
+      $data connect $previous
+      set previous [scan_output_net [$flop findITerm Q] "[$flop getName]_scan_q"]
+    }
+
+    # last flop, through a buffer, to the scan_out port
+    set old_net [$out_port getNet]
+    if { $old_net != "NULL" } {
+      $out_port disconnect
+      scan_remove_dangling $old_net
+    }
+    set out_buffer [scan_buffer_at "scan_out_buffer_$port" $out_port]
+    [$out_buffer findITerm A] connect $previous
+    set out_net [odb::dbNet_create $block "scan_out_driven_$port"]
+    [$out_buffer findITerm X] connect $out_net
+    $out_port connect $out_net
+
+    utl::info FLW 914 "scan chain $port on $clock: [llength $flops] flops"
+    incr port
+  }
+}
+
+if { [dict size $domains] > 0 } {
+  utl::error FLW 915 "scan flops on clocks without chains: [dict keys $domains]"
+}

@@ -1,0 +1,64 @@
+export THP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+include $(THP_ROOT)/flow/common.mk
+
+# design
+export PLATFORM        = ihp-sg13g2
+export DESIGN_NAME     = thp_lane
+export DESIGN_NICKNAME = thp_lane
+
+export VERILOG_FILES = $(THP_RTL_FILES)
+export SDC_FILE      = $(THP_LANE_SDC)
+export THP_SDC       = $(THP_LANE_SDC)
+
+export ADDITIONAL_LEFS = $(THP_SRAM_DIR)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
+export ADDITIONAL_GDS  = $(THP_SRAM_DIR)/gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds
+export ADDITIONAL_LIBS = $(THP_SRAM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
+export SLOW_LIB_FILES  = $(THP_STDCELL_SLOW) $(THP_SRAM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
+export FAST_LIB_FILES  = $(THP_STDCELL_FAST) $(THP_SRAM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib
+export TYP_LIB_FILES   = $(THP_STDCELL_TYP) $(THP_SRAM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib
+export LIB_FILES       = $(SLOW_LIB_FILES)
+export CORNERS         = slow fast
+
+# synthesis
+export SYNTH_HDL_FRONTEND    = slang
+export SYNTH_HIERARCHICAL    = 1
+export ABC_AREA              = 1
+export ABC_CLOCK_PERIOD_IN_PS = 9435
+# scan flops come in after floorplan, so synthesis must not use them for enables
+export DONT_USE_CELLS += sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1
+
+# floorplan
+# from flow/floorplan.py --outline on the first synthesis: 495,932 um2 of cells after scan
+# insertion, grown by 18% for the tree and repair, at 56%, and wide enough for a 2:1 top
+export DIE_AREA  = 0 0 1084.32 1772.82
+export CORE_AREA = 7.68 7.56 1076.64 1765.26
+
+export MAKE_TRACKS         = $(THP_ROOT)/flow/make_tracks.tcl
+export FASTROUTE_TCL       = $(THP_ROOT)/flow/fastroute.tcl
+export REMOVE_ABC_BUFFERS  = 1
+export POST_FLOORPLAN_TCL  = $(THP_ROOT)/flow/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(THP_ROOT)/flow/macro_place.tcl
+export PDN_TCL             = $(THP_ROOT)/flow/pdn_lane.tcl
+
+# scan chains per clock domain, in scan port order
+export THP_SCAN_CHAINS     = clk_core:4
+export THP_SCAN_FIRST_PORT = 0
+
+# placement
+export PLACE_DENSITY         = 0.62
+export POST_GLOBAL_PLACE_TCL = $(THP_ROOT)/flow/post_global_place.tcl
+
+# clock tree
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(THP_ROOT)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 0.05
+
+# routing
+# Metal4 is the only signal layer that crosses the SRAMs upright, between their supply pins, so the
+# buses from the shared pin channel also take TopMetal1 between the supply straps
+export MIN_ROUTING_LAYER    = Metal2
+export MAX_ROUTING_LAYER    = TopMetal1
+export PRE_GLOBAL_ROUTE_TCL = $(THP_ROOT)/flow/global_route.tcl
+export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,0 +1,74 @@
+export THP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+include $(THP_ROOT)/flow/common.mk
+
+# design
+export PLATFORM        = ihp-sg13g2
+export DESIGN_NAME     = thp_top
+export DESIGN_NICKNAME = thp_top
+
+export VERILOG_FILES = $(THP_RTL_FILES)
+export SDC_FILE      = $(THP_TOP_SDC)
+export THP_SDC       = $(THP_TOP_SDC)
+
+# the lane comes in as its abstract, each timing view written in a session of its own;
+# synthesis runs before the views exist and then takes the lane as a black box
+THP_LANE_VIEWS = $(THP_ROOT)/build/flow/thp_lane/results/ihp-sg13g2/thp_lane/base
+THP_LANE_SLOW  = $(wildcard $(THP_LANE_VIEWS)/thp_lane_slow.lib)
+THP_LANE_FAST  = $(wildcard $(THP_LANE_VIEWS)/thp_lane_fast.lib)
+THP_SRAMS      = RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(THP_LANE_VIEWS)/thp_lane.lef $(foreach sram,$(THP_SRAMS),$(THP_SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS  = $(THP_LANE_VIEWS)/6_final.gds $(foreach sram,$(THP_SRAMS),$(THP_SRAM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_LIBS = $(THP_LANE_SLOW) \
+                         $(foreach sram,$(THP_SRAMS),$(THP_SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export SLOW_LIB_FILES  = $(THP_STDCELL_SLOW) $(THP_LANE_SLOW) \
+                         $(foreach sram,$(THP_SRAMS),$(THP_SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES  = $(THP_STDCELL_FAST) $(THP_LANE_FAST) \
+                         $(foreach sram,$(THP_SRAMS),$(THP_SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES   = $(THP_STDCELL_TYP) \
+                         $(foreach sram,$(THP_SRAMS),$(THP_SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+# the lane SRAM view lets synthesis read the lane's SRAM wrapper, which stays a black box
+export LIB_FILES       = $(SLOW_LIB_FILES) $(THP_SRAM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
+export CORNERS         = slow fast
+
+# synthesis
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_HIERARCHICAL     = 1
+export SYNTH_BLACKBOXES       = thp_lane
+export ABC_AREA               = 1
+export ABC_CLOCK_PERIOD_IN_PS = 9435
+# scan flops come in after floorplan, so synthesis must not use them for enables
+export DONT_USE_CELLS += sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1
+
+# floorplan
+# four lanes of 1084.32 um with 30 um channels fill the core width, a strip of 398 um holds
+# the top's own logic above them, and the margins hold the ring on the site and row grid
+export DIE_AREA  = 0 0 4507.92 2254.14
+export CORE_AREA = 40.32 41.58 4467.60 2212.56
+
+export MAKE_TRACKS         = $(THP_ROOT)/flow/make_tracks.tcl
+export FASTROUTE_TCL       = $(THP_ROOT)/flow/fastroute.tcl
+export REMOVE_ABC_BUFFERS  = 1
+export POST_FLOORPLAN_TCL  = $(THP_ROOT)/flow/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(THP_ROOT)/flow/macro_place.tcl
+export PDN_TCL             = $(THP_ROOT)/flow/pdn_top.tcl
+
+# scan chains per clock domain, in scan port order; ports 0 to 15 belong to the lanes
+export THP_SCAN_CHAINS     = clk_core:3 clk_reg:1
+export THP_SCAN_FIRST_PORT = 16
+
+# placement
+export PLACE_DENSITY         = 0.55
+export POST_GLOBAL_PLACE_TCL = $(THP_ROOT)/flow/post_global_place.tcl
+
+# clock tree
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(THP_ROOT)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 0.05
+
+# routing
+export MIN_ROUTING_LAYER    = Metal2
+export MAX_ROUTING_LAYER    = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(THP_ROOT)/flow/global_route.tcl
+export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,0 +1,7 @@
+export TECH_LEF='${FLOW_HOME}/platforms/ihp-sg13g2/lef/sg13g2_tech.lef'
+export SC_LEF='${FLOW_HOME}/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef'
+export ADDITIONAL_LEFS='${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef'
+export MAX_ROUTING_LAYER='TopMetal2'
+export THP_SCAN_CHAINS='clk_core:4'
+export THP_SCAN_FIRST_PORT='0'
+export THP_SCAN_NO_END='*first_stage*'
