@@ -255,7 +255,7 @@ module thp_tb;
     return text;
   endfunction
 
-  // case files
+  // case file checks
 
   function automatic logic [31:0] sum_words(logic [95:0] word, int bits);
     logic [31:0] total = '0;
@@ -963,6 +963,10 @@ module thp_tb;
     check_status(STICKY, flags_a, "after clearing BITLOAD_REFUSED");
     foreach (bitload_a[t]) begin
       if (t < 4 || t % 97 == 0 || t == TONES - 1) check_bitload(t, {bitload_a[t], bitload_a[t]}, "after the first copy");
+    end
+    for (int t = TONES; t < 1024; t += 21) begin
+      reg_read(ADDR_BITLOAD + 12'(t), value);
+      if (value[31:16] !== value[15:0]) fail($sformatf("BITLOAD[%0d] reads %08h after the first copy", t, value));
     end
 
     // second set with one line joining
