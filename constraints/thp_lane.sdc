@@ -1,10 +1,13 @@
 source /opt/signoff/sdc.tcl
 
-# signoff sets SIGNOFF_MODE. The flow leaves it unset and then sees test_mode
-# and scan_en free, so that it also repairs hold on the shift paths.
-set mode flow
-if {[info exists ::env(SIGNOFF_MODE)]} {
-    set mode $::env(SIGNOFF_MODE)
+# signoff sets SIGNOFF_MODE, as a Tcl variable and in the environment. The flow
+# leaves it unset and then sees test_mode and scan_en free, so that it also
+# repairs hold on the shift paths.
+set timing_mode flow
+if {[info exists ::SIGNOFF_MODE]} {
+    set timing_mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set timing_mode $::env(SIGNOFF_MODE)
 }
 
 # clocks
@@ -17,7 +20,7 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # test controls
-if {$mode eq "func"} {
+if {$timing_mode eq "func"} {
     # functional mode: scan shift is off and the reset stage and clock gates work
     set_case_analysis 0 [get_ports test_mode]
     # functional mode: every flop takes its functional input
@@ -28,7 +31,7 @@ if {$mode eq "func"} {
 # the clock port gets no driver in the flow, because write_timing_model would add that cell to every arc of the lane's views
 set data_inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk_core]]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X $data_inputs
-if {$mode ne "flow"} {
+if {$timing_mode ne "flow"} {
     set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports clk_core]
 }
 set_load 0.020 [all_outputs]
@@ -60,7 +63,7 @@ set_output_delay {*}$outside -max 2.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # test controls in the flow
-if {$mode eq "flow"} {
+if {$timing_mode eq "flow"} {
     set test_inputs [get_ports {test_mode scan_en}]
     set_input_delay {*}$outside -max 2.0 $test_inputs
     set_input_delay {*}$outside -min 0.0 $test_inputs

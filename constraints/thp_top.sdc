@@ -1,10 +1,13 @@
 source /opt/signoff/sdc.tcl
 
-# signoff sets SIGNOFF_MODE. The flow leaves it unset and then sees test_mode
-# and scan_en free, so that it also repairs hold on the shift paths.
-set mode flow
-if {[info exists ::env(SIGNOFF_MODE)]} {
-    set mode $::env(SIGNOFF_MODE)
+# signoff sets SIGNOFF_MODE, as a Tcl variable and in the environment. The flow
+# leaves it unset and then sees test_mode and scan_en free, so that it also
+# repairs hold on the shift paths.
+set timing_mode flow
+if {[info exists ::SIGNOFF_MODE]} {
+    set timing_mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set timing_mode $::env(SIGNOFF_MODE)
 }
 
 # clocks
@@ -27,7 +30,7 @@ if {$typical_only ne ""} {
 }
 
 # test controls
-if {$mode eq "func"} {
+if {$timing_mode eq "func"} {
     # functional mode: scan shift is off and the reset synchronizers and clock gates work
     set_case_analysis 0 [get_ports test_mode]
     # functional mode: every flop takes its functional input
@@ -76,7 +79,7 @@ set_output_delay {*}$core_outside -max 2.0 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
 
 # clk_core: test controls in the flow
-if {$mode eq "flow"} {
+if {$timing_mode eq "flow"} {
     set test_inputs [get_ports {test_mode scan_en}]
     set_input_delay {*}$core_outside -max 2.0 $test_inputs
     set_input_delay {*}$core_outside -min 0.0 $test_inputs

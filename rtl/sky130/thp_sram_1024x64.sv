@@ -94,8 +94,8 @@ module thp_sram_1024x64 (
 
     assign fresh_data = read_bank ? {bank1_high, bank1_low} : {bank0_high, bank0_low};
 
-    // the macros drive their outputs only from the falling edge after a read to the next rising edge, so the
-    // word is kept here to hold it until the next read, as the IHP macro does
+    // the macros hold read data only until the next rising edge, so the word is kept here
+    // until the next read, as the IHP macro keeps it
     always_ff @(posedge clk)
         if (read_pending)
             held_data <= fresh_data;

@@ -53,8 +53,8 @@ module thp_sram_256x64 (
     always_ff @(posedge clk)
         read_pending <= enable & ~write_enable;
 
-    // the macros drive their outputs only from the falling edge after a read to the next rising edge, so the
-    // word is kept here to hold it until the next read, as the IHP macro does
+    // the macros hold read data only until the next rising edge, so the word is kept here
+    // until the next read, as the IHP macro keeps it
     always_ff @(posedge clk)
         if (read_pending)
             held_data <= {high_data, low_data};
