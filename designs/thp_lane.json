@@ -1,6 +1,7 @@
 {
   "top": "thp_lane",
   "files": [
+    "rtl/thp_pkg.sv",
     "rtl/thp_lane.sv",
     "rtl/thp_lane_feedback.sv",
     "rtl/thp_lane_mac.sv",
@@ -16,6 +17,7 @@
   "bench": {
     "top": "thp_tb",
     "files": [
+      "rtl/thp_pkg.sv",
       "rtl/thp_retri_pkg.sv",
       "rtl/thp_bitload_table.sv",
       "rtl/thp_distributor.sv",

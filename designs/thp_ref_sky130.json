@@ -1,6 +1,7 @@
 {
   "top": "thp_top",
   "files": [
+    "rtl/thp_pkg.sv",
     "rtl/thp_retri_pkg.sv",
     "rtl/thp_bitload_table.sv",
     "rtl/thp_distributor.sv",

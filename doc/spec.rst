@@ -7,7 +7,7 @@ constellation point per line, permutes the four points into the tone's
 encoding order, removes the interference of the lines already encoded by a
 strictly lower-triangular feedback with a modulo reduction on each row, and
 applies three Householder reflections. The result leaves in line order.
-The chip carries two engines, each serving 960 tones at 48,000 symbols/s.
+The chip carries two engines, each serving 800 tones at 48,000 symbols/s.
 
 The engine contains four identical lane partitions (``thp_lane``, instances
 ``u_lane0`` to ``u_lane3``) and a top level (``thp_top``) with the input
@@ -21,13 +21,20 @@ Parameters
 ========================== ============ ========================================
 Name                       Value        Meaning
 ========================== ============ ========================================
-``LANE_MACS``              4            complex multiply-accumulators per lane
-``TONES``                  960          tones per symbol
-``LANE_INTERVAL``          9            minimum cycles between two tones of one lane
+``LANE_MACS``              3            complex multiply-accumulators per lane
+``TONES``                  800          tones per symbol
+``LANE_INTERVAL``          11           minimum cycles between two tones of one lane
 ``LATENCY``                36           clk_core cycles from tone input to tone output
 ``LANE_LATENCY``           30           cycles from ``lane_in_*`` to ``lane_out_*``
 ``CYCLES_PER_SYMBOL``      2208         clk_core cycles in one symbol period
 ========================== ============ ========================================
+
+``LANE_MACS`` is set in the package ``thp_pkg`` and may be 3 or 4. At 4 a lane
+takes a tone every 9 cycles and the engine serves 960 tones. The value 3 was
+chosen because its lane came nearer the planned 18,000 cells (the first
+synthesis gave 29,389 logic cells at 3 and 34,582 at 4). ``LANE_INTERVAL``
+and ``TONES`` follow from it, and the rest of this document gives the values
+for 3.
 
 The core clock is 105.984 MHz (9.435 ns), half the 211.968 MHz line sample
 clock. The register clock is 50 MHz and asynchronous to it.
@@ -117,7 +124,7 @@ Bits of S       Field       Contents
 The set is stored as six 64-bit words, W[n] = S[64n+63:64n]. Lane SRAM k
 (k = 0 to 2) holds W[k] at word 0 and W[k+3] at word 1 of each tone, so one
 read of all three SRAMs delivers the order and the feedback first. The SRAM
-address is ``{set, tone div 4, word}`` (1 + 8 + 1 bits). Rows 0 to 239 are
+address is ``{set, tone div 4, word}`` (1 + 8 + 1 bits). Rows 0 to 199 are
 used.
 
 Re-triangularization
@@ -137,7 +144,7 @@ Channel update stream
 A tone's matrix is 16 complex 24-bit elements, element ``C[i][j]`` at index
 4j + i (column-major) of a 384-bit vector, sent as six 64-bit beats, beat b
 carrying bits 64b+63:64b. Tones follow in the order first, first + 1 and so on,
-wrapping from 959 to 0.
+wrapping from 799 to 0.
 
 Top-level ports
 ---------------
@@ -151,7 +158,7 @@ rst_core_n          in    1        core reset, active low, asynchronous assertio
 rst_reg_n           in    1        register-port reset, active low
 tone_in_valid       in    1        a tone is presented in this cycle
 tone_in_sos         in    1        the tone is the first of a symbol
-tone_in_index       in    10       tone index, 0 to 959
+tone_in_index       in    10       tone index, 0 to 799
 tone_in_data        in    96       line l in bits 24l+23:24l, real part low
 tone_out_valid      out   1        a precoded tone is presented
 tone_out_sos        out   1        copy of tone_in_sos
@@ -182,7 +189,7 @@ Tone input contract
 
 At most one tone is presented per cycle, and two tones of the same lane
 (same index mod 4) are at least ``LANE_INTERVAL`` cycles apart. A tone that
-breaks the interval, or has an index of 960 or more, is dropped without
+breaks the interval, or has an index of 800 or more, is dropped without
 output, counted in ``DROP_COUNT`` and flagged in ``STATUS.TONE_DROPPED``.
 Every other tone leaves on ``tone_out_*`` exactly ``LATENCY`` cycles after it
 was presented: if ``tone_in_valid`` is high in cycle n, ``tone_out_valid`` is
@@ -190,8 +197,8 @@ high in cycle n + 36 with the same index and start-of-symbol flag. Because the
 latency is fixed and the input carries at most one tone per cycle, no two
 lanes present a tone in the same cycle.
 
-Each lane serves one tone every 9 cycles, so the engine takes 960 tones in
-2160 of the 2208 cycles of a symbol.
+Each lane serves one tone every 11 cycles, so the engine takes 800 tones in
+2200 of the 2208 cycles of a symbol.
 
 Symbols and the active set
 --------------------------
@@ -219,7 +226,7 @@ Address  Name              Access Contents
 0x001    CONTROL           WO     bit 0 UPDATE_START, reads 0
 0x002    STATUS            RO/W1C see below
 0x003    UPDATE_FIRST      RW     bits 9:0, first tone of the next update
-0x004    UPDATE_COUNT      RW     bits 10:0, tones in the next update, 1 to 960
+0x004    UPDATE_COUNT      RW     bits 10:0, tones in the next update, 1 to 800
 0x005    SWAP_SYMBOL       RW     bits 15:0, a write arms a swap at that symbol
 0x006    SYMBOL_COUNT      RO     bits 15:0
 0x007    ACTIVE_SET        RO     bit 0
@@ -239,7 +246,7 @@ Bit Name                Access Set when
 1   UPDATE_BUSY         RO     an accepted update has not written its last tone
 2   SWAP_ARMED          RO     SWAP_SYMBOL was accepted and has not been reached
 3   COPY_BUSY           RO     a post-swap copy runs in a lane or the bit-load table
-4   FULL_UPDATE_DONE    RO     an update of all 960 tones completed since reset
+4   FULL_UPDATE_DONE    RO     an update of all 800 tones completed since reset
 8   UPDATE_REFUSED      W1C    an UPDATE_START was refused
 9   SWAP_REFUSED        W1C    a SWAP_SYMBOL write was refused
 10  BITLOAD_REFUSED     W1C    a BITLOAD write was refused
@@ -269,7 +276,7 @@ An update runs in this order.
    beats per tone are taken. It is low at all other times, so beats offered
    without an accepted update are never taken.
 4. The engine computes each tone's set and writes it into the shadow set of
-   lane t mod 4. UPDATE_BUSY falls after the last write. An update of all 960
+   lane t mod 4. UPDATE_BUSY falls after the last write. An update of all 800
    tones sets FULL_UPDATE_DONE when it completes.
 5. The host writes SWAP_SYMBOL = S. At the start of symbol S the active set
    flips. If FULL_UPDATE_DONE is set, COEF_VALID rises at that flip.
@@ -285,7 +292,7 @@ The refusals below leave the engine unchanged and set the status bit named.
 Request                      Refused while                                            Status bit
 ============================ ======================================================== ================
 UPDATE_START                 UPDATE_BUSY, SWAP_ARMED or COPY_BUSY, or UPDATE_COUNT    UPDATE_REFUSED
-                             not in 1 to 960, or UPDATE_FIRST of 960 or more
+                             not in 1 to 800, or UPDATE_FIRST of 800 or more
 SWAP_SYMBOL write            UPDATE_BUSY, SWAP_ARMED or COPY_BUSY; a lane write        SWAP_REFUSED
                              buffer holds a tone; COEF_VALID and FULL_UPDATE_DONE
                              both clear; S not ahead of the symbol counter
@@ -307,7 +314,7 @@ A core reset alone clears the pipelines, the FIFO pointers, the active set
 bit, the symbol counter, COEF_VALID, FULL_UPDATE_DONE and every core
 register. The SRAM contents are undefined after it, because an asynchronous
 assertion can cut an SRAM access inside its hold window. The host must write
-the bit loading of every tone and run an update of all 960 tones, followed by
+the bit loading of every tone and run an update of all 800 tones, followed by
 a swap, before the output carries data. Until then ``tone_out_data`` is zero
 while ``tone_out_valid``, ``tone_out_index`` and ``tone_out_sos`` follow the
 input as usual. While the core reset is asserted ``upd_ready`` and
@@ -355,8 +362,8 @@ Latency and throughput
 Figure                        Value
 ============================= =================================================
 tone latency                  36 cycles, the same for every tone
-lane interval                 9 cycles
-tones per symbol              960 at 9 cycles a lane (981 possible)
+lane interval                 11 cycles
+tones per symbol              800 at 11 cycles a lane (802 possible)
 re-triangularization interval 96 cycles per tone, at most 100 measured over a
                               64-tone update from UPDATE_START to the last
                               shadow write
@@ -389,7 +396,7 @@ lane_out_sos         out   1     start-of-symbol flag of the tone
 lane_out_index       out   10    tone index
 lane_out_data        out   96    precoded samples in line order
 coef_valid           in    1     a coefficient word is presented
-coef_row             in    8     SRAM row of the tone, 0 to 239
+coef_row             in    8     SRAM row of the tone, 0 to 199
 coef_word            in    3     word number, 0 to 5, sent in order
 coef_data            in    64    word W[coef_word] of the set
 coef_ready           out   1     the word presented in this cycle is taken

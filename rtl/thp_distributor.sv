@@ -1,4 +1,6 @@
-module thp_distributor (
+module thp_distributor #(
+    parameter int LANE_INTERVAL = 9
+) (
     input  logic        clk,
     input  logic        rst_n,
 
@@ -74,14 +76,14 @@ module thp_distributor (
     assign interval_met = lane_wait[input_lane] == 4'd0;
     assign accept = input_valid & in_range & interval_met;
 
-    // a lane takes its next tone 9 cycles after an accepted one at the earliest
+    // a lane takes its next tone LANE_INTERVAL cycles after an accepted one at the earliest
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             lane_wait <= '0;
         end else begin
             for (int lane = 0; lane < 4; lane++) begin
                 if (accept && input_lane == 2'(lane)) begin
-                    lane_wait[lane] <= 4'd8;
+                    lane_wait[lane] <= 4'(LANE_INTERVAL - 1);
                 end else if (lane_wait[lane] != 4'd0) begin
                     lane_wait[lane] <= lane_wait[lane] - 4'd1;
                 end

@@ -1,4 +1,6 @@
-module thp_lane (
+module thp_lane #(
+    parameter int LANE_MACS = thp_pkg::LANE_MACS
+) (
     input  logic        clk_core,
     input  logic        rst_n,
     input  logic        test_mode,
@@ -50,6 +52,7 @@ module thp_lane (
     logic [19:0]  y3;
     logic [31:0]  dot_a;
     logic [47:0]  dot_b_first;
+    logic [57:0]  product_a;
     logic [215:0] reflection;
 
     // scan chains are stitched in the netlist
@@ -161,7 +164,9 @@ module thp_lane (
     );
 
     // permute, feedback and the first reflection's dot product
-    thp_lane_feedback u_feedback (
+    thp_lane_feedback #(
+        .LANE_MACS (LANE_MACS)
+    ) u_feedback (
         .clk          (gated_clk),
         .tone_at      (tone_at[15:4]),
         .read_word    (read_word),
@@ -173,11 +178,14 @@ module thp_lane (
         .y3           (y3),
         .dot_a        (dot_a),
         .dot_b_first  (dot_b_first),
+        .product_a    (product_a),
         .reflection   (reflection)
     );
 
     // remaining reflections and the output saturation
-    thp_lane_reflect u_reflect (
+    thp_lane_reflect #(
+        .LANE_MACS (LANE_MACS)
+    ) u_reflect (
         .clk         (gated_clk),
         .tone_at     (tone_at[28:13]),
         .reflection  (reflection),
@@ -187,6 +195,7 @@ module thp_lane (
         .y3          (y3),
         .dot_a       (dot_a),
         .dot_b_first (dot_b_first),
+        .product_a   (product_a),
         .result      (lane_out_data)
     );
 

@@ -1,4 +1,6 @@
-module thp_lane_feedback (
+module thp_lane_feedback #(
+    parameter int LANE_MACS = 4
+) (
     input  logic         clk,
     input  logic [15:4]  tone_at,
     input  logic [191:0] read_word,
@@ -10,11 +12,18 @@ module thp_lane_feedback (
     output logic [19:0]  y3,
     output logic [31:0]  dot_a,
     output logic [47:0]  dot_b_first,
+    output logic [57:0]  product_a,
     output logic [215:0] reflection
 );
 
+    // with three MACs this one also forms the ua update products, which take p as the vector
+    localparam int VECTOR_WIDTH = (LANE_MACS == 3) ? 14 : 10;
+    localparam int PRODUCT_WIDTH = VECTOR_WIDTH + 13;
+    localparam bit UPDATE_A = LANE_MACS == 3;
+
     logic [7:0]         order;
-    logic [179:0]       feedback;
+    logic [143:0]       feedback;
+    logic [5:0]         exponent;
     logic [31:0]        reflection_low;
     logic [183:0]       reflection_high;
     logic [1:0]         line [4];
@@ -28,11 +37,16 @@ module thp_lane_feedback (
     logic [3:0]         size2;
     logic [3:0]         size3;
     logic [19:0]        first_row;
-    logic [29:0]        coefficient;
-    logic [19:0]        vector;
+    logic [19:0]        row_vector;
+    logic [23:0]        coefficient;
+    logic [2*VECTOR_WIDTH-1:0] vector;
+    logic               vector_hold;
     logic               conjugate;
-    logic signed [23:0] product_re;
-    logic signed [23:0] product_im;
+    logic signed [PRODUCT_WIDTH-1:0] product_re;
+    logic signed [PRODUCT_WIDTH-1:0] product_im;
+    logic [1:0]         shift;
+    logic [23:0]        aligned_re;
+    logic [23:0]        aligned_im;
     logic               start;
     logic [23:0]        base_re;
     logic [23:0]        base_im;
@@ -59,29 +73,12 @@ module thp_lane_feedback (
         end
     endfunction
 
-    // the row exponent is applied to L as it is loaded, because only the low 20 bits of the row sum reach y
-    function automatic logic [29:0] scaled(input logic [23:0] element, input logic [1:0] shift);
-        logic [14:0] element_re;
-        logic [14:0] element_im;
-        element_re = {{3{element[11]}}, element[11:0]} << shift;
-        element_im = {{3{element[23]}}, element[23:12]} << shift;
-        scaled = {element_im, element_re};
-    endfunction
-
-    function automatic logic [29:0] widen(input logic [23:0] element);
-        widen = {{3{element[23]}}, element[23:12], {3{element[11]}}, element[11:0]};
-    endfunction
-
     // set words
     always_ff @(posedge clk) begin
         if (tone_at[4]) begin
             order <= read_word[7:0];
-            feedback[29:0] <= scaled(read_word[39:16], read_word[9:8]);
-            feedback[59:30] <= scaled(read_word[63:40], read_word[11:10]);
-            feedback[89:60] <= scaled(read_word[87:64], read_word[11:10]);
-            feedback[119:90] <= scaled(read_word[111:88], read_word[13:12]);
-            feedback[149:120] <= scaled(read_word[135:112], read_word[13:12]);
-            feedback[179:150] <= scaled(read_word[159:136], read_word[13:12]);
+            exponent <= read_word[13:8];
+            feedback <= read_word[159:16];
             reflection_low <= read_word[191:160];
         end
         if (tone_at[5])
@@ -116,45 +113,72 @@ module thp_lane_feedback (
 
     // operands, chosen a cycle ahead
     // a fresh row result goes straight into the operand register
-    assign coefficient = ({30{tone_at[5]}} & feedback[29:0])
-                       | ({30{tone_at[6]}} & feedback[59:30])
-                       | ({30{tone_at[7]}} & feedback[89:60])
-                       | ({30{tone_at[8]}} & feedback[119:90])
-                       | ({30{tone_at[9]}} & feedback[179:150])
-                       | ({30{tone_at[10]}} & feedback[149:120])
-                       | ({30{tone_at[11]}} & widen(reflection_low[23:0]))
-                       | ({30{tone_at[12]}} & widen({reflection_high[15:0], reflection_low[31:24]}))
-                       | ({30{tone_at[13]}} & widen(reflection_high[39:16]));
+    assign coefficient = ({24{tone_at[5]}} & feedback[23:0])
+                       | ({24{tone_at[6]}} & feedback[47:24])
+                       | ({24{tone_at[7]}} & feedback[71:48])
+                       | ({24{tone_at[8]}} & feedback[95:72])
+                       | ({24{tone_at[9]}} & feedback[143:120])
+                       | ({24{tone_at[10]}} & feedback[119:96])
+                       | ({24{tone_at[11] | (UPDATE_A & tone_at[14])}} & reflection_low[23:0])
+                       | ({24{tone_at[12] | (UPDATE_A & tone_at[15])}} & {reflection_high[15:0], reflection_low[31:24]})
+                       | ({24{tone_at[13]}} & reflection_high[39:16]);
 
-    assign vector = ({20{tone_at[5]}} & first_row)
-                  | ({20{tone_at[6] | tone_at[8]}} & y0)
-                  | ({20{tone_at[7] | tone_at[9] | tone_at[12]}} & row_result)
-                  | ({20{tone_at[10] | tone_at[13]}} & y1)
-                  | ({20{tone_at[11]}} & y2);
+    assign row_vector = ({20{tone_at[5]}} & first_row)
+                      | ({20{tone_at[6] | tone_at[8]}} & y0)
+                      | ({20{tone_at[7] | tone_at[9] | tone_at[12]}} & row_result)
+                      | ({20{tone_at[10] | tone_at[13]}} & y1)
+                      | ({20{tone_at[11]}} & y2);
+
+    // ua2 p and ua3 p, with p held in the vector register for the second product
+    generate
+        if (LANE_MACS == 3) begin : g_three_macs
+            assign vector = {{4{row_vector[19]}}, row_vector[19:10], {4{row_vector[9]}}, row_vector[9:0]}
+                          | ({28{tone_at[14]}} & {sum_im[23:10], sum_re[23:10]});
+            assign vector_hold = tone_at[15];
+        end else begin : g_four_macs
+            assign vector = row_vector;
+            assign vector_hold = 1'b0;
+        end
+    endgenerate
 
     assign conjugate = tone_at[11] | tone_at[12] | tone_at[13];
 
     thp_lane_mac #(
-        .COEFFICIENT_WIDTH (15),
-        .VECTOR_WIDTH      (10),
-        .PRODUCT_WIDTH     (24)
+        .COEFFICIENT_WIDTH (12),
+        .VECTOR_WIDTH      (VECTOR_WIDTH),
+        .PRODUCT_WIDTH     (PRODUCT_WIDTH)
     ) u_mac (
         .clk              (clk),
         .coefficient_next (coefficient),
         .vector_next      (vector),
-        .vector_hold      (1'b0),
+        .vector_hold      (vector_hold),
         .conjugate_next   (conjugate),
         .product_re       (product_re),
         .product_im       (product_im)
     );
 
     // accumulate
+    // the row exponent is applied to each product of its row, because only the low 20 bits of the row sum reach y
+    always_comb begin
+        if (tone_at[7])
+            shift = exponent[1:0];
+        else if (tone_at[8] | tone_at[9])
+            shift = exponent[3:2];
+        else if (tone_at[10] | tone_at[11] | tone_at[12])
+            shift = exponent[5:4];
+        else
+            shift = 2'd0;
+    end
+
+    assign aligned_re = 24'(product_re) << shift;
+    assign aligned_im = 24'(product_im) << shift;
+
     assign start = tone_at[7] | tone_at[8] | tone_at[10] | tone_at[13] | tone_at[15];
 
     assign base_re = start ? 24'd512 : accumulator_re;
     assign base_im = start ? 24'd512 : accumulator_im;
-    assign sum_re = base_re + product_re;
-    assign sum_im = base_im + product_im;
+    assign sum_re = base_re + aligned_re;
+    assign sum_im = base_im + aligned_im;
 
     always_ff @(posedge clk) begin
         accumulator_re <= sum_re;
@@ -176,8 +200,8 @@ module thp_lane_feedback (
         end
     end
 
-    assign difference_re = {row_value[9:0], 10'h3ff} - base_re[19:0] - product_re[19:0];
-    assign difference_im = {row_value[19:10], 10'h3ff} - base_im[19:0] - product_im[19:0];
+    assign difference_re = {row_value[9:0], 10'h3ff} - base_re[19:0] - aligned_re[19:0];
+    assign difference_im = {row_value[19:10], 10'h3ff} - base_im[19:0] - aligned_im[19:0];
     assign row_result = {modulo(difference_im[19:10], row_size), modulo(difference_re[19:10], row_size)};
 
     always_ff @(posedge clk) begin
@@ -193,5 +217,7 @@ module thp_lane_feedback (
     assign dot_a = {{2{sum_im[23]}}, sum_im[23:10], {2{sum_re[23]}}, sum_re[23:10]};
 
     assign dot_b_first = {sum_im, sum_re};
+
+    assign product_a = {{(29-PRODUCT_WIDTH){product_im[PRODUCT_WIDTH-1]}}, product_im, {(29-PRODUCT_WIDTH){product_re[PRODUCT_WIDTH-1]}}, product_re};
 
 endmodule

@@ -1,4 +1,6 @@
-module thp_lane_reflect (
+module thp_lane_reflect #(
+    parameter int LANE_MACS = 4
+) (
     input  logic         clk,
     input  logic [28:13] tone_at,
     input  logic [215:0] reflection,
@@ -8,6 +10,7 @@ module thp_lane_reflect (
     input  logic [19:0]  y3,
     input  logic [31:0]  dot_a,
     input  logic [47:0]  dot_b_first,
+    input  logic [57:0]  product_a,
     output logic [95:0]  result
 );
 
@@ -26,6 +29,8 @@ module thp_lane_reflect (
     logic [30:0]        b_sum_im;
     logic [30:0]        b_accumulator_re;
     logic [30:0]        b_accumulator_im;
+    logic signed [28:0] update_product_re;
+    logic signed [28:0] update_product_im;
     logic [31:0]        b_minuend;
     logic [31:0]        b_update;
     logic [31:0]        z2_a;
@@ -50,8 +55,6 @@ module thp_lane_reflect (
     logic [31:0]        dot_c;
     logic [31:0]        c_minuend;
     logic [23:0]        c_update;
-    logic [23:0]        d_coefficient;
-    logic [31:0]        d_vector;
     logic signed [28:0] d_product_re;
     logic signed [28:0] d_product_im;
     logic [31:0]        d_minuend;
@@ -85,32 +88,74 @@ module thp_lane_reflect (
     endfunction
 
     // holds, none kept longer than the tone interval
+    // the 11-cycle interval lets the reflections and y0 be taken late enough to last to the end
+    generate
+        if (LANE_MACS == 3) begin : g_three_hold
+            always_ff @(posedge clk) begin
+                if (tone_at[15])
+                    vectors <= reflection;
+                if (tone_at[16])
+                    y0_middle <= y0;
+            end
+
+            assign vectors_late = vectors[215:120];
+            assign y0_late = y0_middle;
+        end else begin : g_four_hold
+            always_ff @(posedge clk) begin
+                if (tone_at[13])
+                    vectors <= reflection;
+                if (tone_at[22])
+                    vectors_late <= vectors[215:120];
+                if (tone_at[14])
+                    y0_middle <= y0;
+                if (tone_at[23])
+                    y0_late <= y0_middle;
+            end
+        end
+    endgenerate
+
     always_ff @(posedge clk) begin
-        if (tone_at[13])
-            vectors <= reflection;
-        if (tone_at[22])
-            vectors_late <= vectors[215:120];
-        if (tone_at[14])
-            y0_middle <= y0;
-        if (tone_at[23])
-            y0_late <= y0_middle;
         if (tone_at[16])
             y1_late <= y1;
     end
 
-    // ua update, ub dot product and ub update
     // operands are chosen a cycle ahead, and a dot product stays in the operand register while it is used
-    assign b_coefficient = ({24{tone_at[14]}} & vectors[23:0])
-                         | ({24{tone_at[15]}} & vectors[47:24])
-                         | ({24{tone_at[16] | tone_at[20]}} & vectors[95:72])
-                         | ({24{tone_at[17] | tone_at[21]}} & vectors[119:96])
-                         | ({24{tone_at[19]}} & vectors[71:48]);
+    generate
+        if (LANE_MACS == 3) begin : g_three_b
+            // ub dot product, ub update and the uc update of rows 2 and 3, after the ua products of the feedback MAC
+            assign b_coefficient = ({24{tone_at[16] | tone_at[20]}} & vectors[95:72])
+                                 | ({24{tone_at[17] | tone_at[21]}} & vectors[119:96])
+                                 | ({24{tone_at[19]}} & vectors[71:48])
+                                 | ({24{tone_at[25]}} & vectors_late[71:48])
+                                 | ({24{tone_at[26]}} & vectors_late[95:72]);
 
-    assign b_vector = ({32{tone_at[14]}} & dot_a)
-                    | ({32{tone_at[16] | tone_at[17]}} & b_update)
-                    | ({32{tone_at[19]}} & dot_b);
+            assign b_vector = ({32{tone_at[16] | tone_at[17]}} & b_update)
+                            | ({32{tone_at[19]}} & dot_b)
+                            | ({32{tone_at[25]}} & dot_c);
 
-    assign b_hold = tone_at[15] | tone_at[20] | tone_at[21];
+            assign b_hold = tone_at[20] | tone_at[21] | tone_at[26];
+
+            assign update_product_re = (tone_at[16] | tone_at[17]) ? product_a[28:0] : b_product_re;
+            assign update_product_im = (tone_at[16] | tone_at[17]) ? product_a[57:29] : b_product_im;
+        end else begin : g_four_b
+            // ua update, ub dot product and ub update
+            assign b_coefficient = ({24{tone_at[14]}} & vectors[23:0])
+                                 | ({24{tone_at[15]}} & vectors[47:24])
+                                 | ({24{tone_at[16] | tone_at[20]}} & vectors[95:72])
+                                 | ({24{tone_at[17] | tone_at[21]}} & vectors[119:96])
+                                 | ({24{tone_at[19]}} & vectors[71:48]);
+
+            assign b_vector = ({32{tone_at[14]}} & dot_a)
+                            | ({32{tone_at[16] | tone_at[17]}} & b_update)
+                            | ({32{tone_at[19]}} & dot_b);
+
+            assign b_hold = tone_at[15] | tone_at[20] | tone_at[21];
+
+            assign update_product_re = b_product_re;
+            assign update_product_im = b_product_im;
+        end
+    endgenerate
+
     assign b_conjugate = tone_at[16] | tone_at[17];
 
     thp_lane_mac #(
@@ -145,7 +190,7 @@ module thp_lane_reflect (
                      | ({32{tone_at[22]}} & z2_a)
                      | ({32{tone_at[23]}} & z3_a);
 
-    assign b_update = {saturate16(update(b_minuend[31:16], b_product_im)), saturate16(update(b_minuend[15:0], b_product_re))};
+    assign b_update = {saturate16(update(b_minuend[31:16], update_product_im)), saturate16(update(b_minuend[15:0], update_product_re))};
 
     assign dot_b = {saturate16({b_sum_im[30], b_sum_im[30:10]}), saturate16({b_sum_re[30], b_sum_re[30:10]})};
 
@@ -208,22 +253,32 @@ module thp_lane_reflect (
     assign c_update = {saturate12(update(c_minuend[31:16], c_product_im)), saturate12(update(c_minuend[15:0], c_product_re))};
 
     // uc update of rows 2 and 3
-    assign d_coefficient = ({24{tone_at[25]}} & vectors_late[71:48])
-                         | ({24{tone_at[26]}} & vectors_late[95:72]);
+    generate
+        if (LANE_MACS == 3) begin : g_three_d
+            assign d_product_re = b_product_re;
+            assign d_product_im = b_product_im;
+        end else begin : g_four_d
+            logic [23:0] d_coefficient;
+            logic [31:0] d_vector;
 
-    assign d_vector = {32{tone_at[25]}} & dot_c;
+            assign d_coefficient = ({24{tone_at[25]}} & vectors_late[71:48])
+                                 | ({24{tone_at[26]}} & vectors_late[95:72]);
 
-    thp_lane_mac #(
-        .VECTOR_WIDTH (16)
-    ) u_mac_d (
-        .clk              (clk),
-        .coefficient_next (d_coefficient),
-        .vector_next      (d_vector),
-        .vector_hold      (tone_at[26]),
-        .conjugate_next   (1'b0),
-        .product_re       (d_product_re),
-        .product_im       (d_product_im)
-    );
+            assign d_vector = {32{tone_at[25]}} & dot_c;
+
+            thp_lane_mac #(
+                .VECTOR_WIDTH (16)
+            ) u_mac_d (
+                .clk              (clk),
+                .coefficient_next (d_coefficient),
+                .vector_next      (d_vector),
+                .vector_hold      (tone_at[26]),
+                .conjugate_next   (1'b0),
+                .product_re       (d_product_re),
+                .product_im       (d_product_im)
+            );
+        end
+    endgenerate
 
     assign d_minuend = tone_at[27] ? z2_b : z3_b;
 

@@ -31,6 +31,8 @@ module thp_top (
     output logic [19:0] scan_out
 );
 
+    localparam int LANE_INTERVAL = thp_pkg::LANE_INTERVAL;
+
     logic             core_rst_n;
     logic             reg_rst_n;
 
@@ -158,7 +160,9 @@ module thp_top (
     );
 
     // tone path
-    thp_distributor u_distributor (
+    thp_distributor #(
+        .LANE_INTERVAL (LANE_INTERVAL)
+    ) u_distributor (
         .clk             (clk_core),
         .rst_n           (core_rst_n),
         .tone_in_valid   (tone_in_valid),
