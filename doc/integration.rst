@@ -4,7 +4,7 @@ THP engine integration notes
 The THP engine is delivered as one hard block, ``thp_top``, in the IHP SG13G2
 process. It contains four instances of the hardened lane partition
 (``thp_lane``) and 14 SRAM macros, and it is closed as a whole. The chip
-carries two engines, each an instance of the same block, and each serves 960
+carries two engines, each an instance of the same block, and each serves 800
 downstream tones at 48,000 symbols/s. The behaviour at the ports is given in
 the THP engine interface document and the function in the THP engine
 specification.

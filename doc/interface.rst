@@ -52,14 +52,14 @@ Tone t belongs to lane t mod 4. A tone is dropped when either condition holds.
 =========================================== ==========================================
 Condition                                   Example
 =========================================== ==========================================
-``tone_in_index`` is 960 or more            index 1000
-the lane took a tone in cycle m and this    tones 8 and 12 in cycles 100 and 108
-tone arrives in cycle n with n - m < 9
+``tone_in_index`` is 800 or more            index 1000
+the lane took a tone in cycle m and this    tones 8 and 12 in cycles 100 and 110
+tone arrives in cycle n with n - m < 11
 =========================================== ==========================================
 
 The interval is counted from the last tone that the lane took, so a dropped
-tone does not restart it. Tones 8, 12 and 16 in cycles 100, 105 and 109 give
-two tones out (8 and 16), because tone 16 is 9 cycles after tone 8.
+tone does not restart it. Tones 8, 12 and 16 in cycles 100, 107 and 111 give
+two tones out (8 and 16), because tone 16 is 11 cycles after tone 8.
 
 A dropped tone gives no output, so ``tone_out_valid`` stays low in its cycle
 n + 36. It increments DROP_COUNT, which stops at 0xFFFF, and sets
@@ -67,8 +67,8 @@ STATUS.TONE_DROPPED. It does not enter a lane and does not read the bit-load
 table. Tones presented while the core is in reset are ignored and are not
 counted as dropped.
 
-Each lane takes one tone every 9 cycles at most, so the engine takes 960 tones
-in 2160 of the 2208 cycles of a symbol.
+Each lane takes one tone every 11 cycles at most, so the engine takes 800 tones
+in 2200 of the 2208 cycles of a symbol.
 
 Symbols and the active set
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -105,7 +105,7 @@ offered again or withdrawn.
 In any other cycle of an accepted update it may be high. Exactly
 6 x UPDATE_COUNT beats are taken for an accepted update, and none for a
 refused one. Beat 6k + b of an update (b = 0 to 5) is beat b of tone
-(UPDATE_FIRST + k) mod 960.
+(UPDATE_FIRST + k) mod 800.
 
 An accepted update has no abort. It ends after its last shadow write, or at a
 core reset, which discards the beats in the FIFO.
@@ -218,7 +218,7 @@ to 0x7FF
 
 Writes to UPDATE_FIRST and UPDATE_COUNT during an update do not affect it,
 because the update keeps the values that it was started with. UPDATE_FIRST and
-UPDATE_COUNT take any value of their width, and the check against 960 is made
+UPDATE_COUNT take any value of their width, and the check against 800 is made
 at UPDATE_START.
 
 UPDATE_CYCLES restarts from 0 at an accepted UPDATE_START, counts clk_core
@@ -238,7 +238,7 @@ Bit     Name                Set                                              Cle
 3       COPY_BUSY           at the flip                                      when the lanes and the
                                                                              bit-load table have both
                                                                              finished the copy
-4       FULL_UPDATE_DONE    an update of 960 tones completes                 core reset
+4       FULL_UPDATE_DONE    an update of 800 tones completes                 core reset
 8       UPDATE_REFUSED      UPDATE_START refused                             write 1, core reset
 9       SWAP_REFUSED        SWAP_SYMBOL write refused                        write 1, core reset
 10      BITLOAD_REFUSED     BITLOAD write refused                            write 1, core reset
@@ -276,7 +276,7 @@ ACTIVE_SET  Half written with reg_wdata[15:0]    Half kept
 1           15:0                                 31:16
 =========== ==================================== ==================
 
-A BITLOAD write is refused while SWAP_ARMED or COPY_BUSY is set. Words 960 to
+A BITLOAD write is refused while SWAP_ARMED or COPY_BUSY is set. Words 800 to
 1023 are read, written and copied like the others, but no tone uses them.
 
 Update and swap sequence
@@ -313,8 +313,8 @@ handshake as usual and set the status bit named.
 Request           Refused when                                            Status bit
 ================= ======================================================= ================
 UPDATE_START      UPDATE_BUSY, SWAP_ARMED or COPY_BUSY is set,            UPDATE_REFUSED
-                  UPDATE_COUNT is 0 or more than 960, or
-                  UPDATE_FIRST is 960 or more
+                  UPDATE_COUNT is 0 or more than 800, or
+                  UPDATE_FIRST is 800 or more
 SWAP_SYMBOL       UPDATE_BUSY, SWAP_ARMED or COPY_BUSY is set,            SWAP_REFUSED
 write             a lane write buffer still holds a tone,
                   COEF_VALID and FULL_UPDATE_DONE are both 0,
@@ -326,7 +326,7 @@ A lane write buffer is not shown in STATUS. UPDATE_BUSY stays high until the
 last tone has been written from its buffer into the SRAM, so a SWAP_SYMBOL
 write that follows a read of UPDATE_BUSY = 0 is not refused for a buffer.
 
-After a core reset no swap is accepted until an update of all 960 tones has
+After a core reset no swap is accepted until an update of all 800 tones has
 completed. The first swap after it raises COEF_VALID. Later swaps may follow
 updates of any size.
 
@@ -377,9 +377,9 @@ is written.
 After a core reset the output data is zero until the host has done the
 following:
 
-1. write the bit loading of tones 0 to 959 (the shadow halves, bits 31:16,
+1. write the bit loading of tones 0 to 799 (the shadow halves, bits 31:16,
    because ACTIVE_SET is 0),
-2. run an update of all 960 tones and wait until FULL_UPDATE_DONE is set,
+2. run an update of all 800 tones and wait until FULL_UPDATE_DONE is set,
 3. arm a swap and wait for it, after which COEF_VALID is set.
 
 A register transfer that is in progress when the core reset is asserted ends

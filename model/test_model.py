@@ -254,7 +254,7 @@ def test_set_layout_and_word_order():
 
     assert m.sram_contents(value) == [(words[0], words[3]), (words[1], words[4]),
                                       (words[2], words[5])]
-    assert m.sram_address(1, 959, 1) == (1 << 9) | (239 << 1) | 1
+    assert m.sram_address(1, 799, 1) == (1 << 9) | (199 << 1) | 1
 
 
 def test_pack_set_rejects_bad_fields():
@@ -303,7 +303,7 @@ def loaded_engine(tag=1024, bitload16=0x9999):
 
 
 def test_constants():
-    assert (m.LATENCY, m.LANE_INTERVAL, m.TONES, m.CYCLES_PER_SYMBOL) == (36, 9, 960, 2208)
+    assert (m.LANE_MACS, m.LATENCY, m.LANE_INTERVAL, m.TONES, m.CYCLES_PER_SYMBOL) == (3, 36, 11, 800, 2208)
 
 
 def test_ahead_rule():
@@ -374,7 +374,7 @@ def test_tone_in_flight_keeps_old_set_until_copy():
 def test_update_refusals():
     engine = loaded_engine()
     before = engine.sets[engine.shadow_set][:]
-    cases = [dict(first=0, count=0), dict(first=0, count=961), dict(first=960, count=1),
+    cases = [dict(first=0, count=0), dict(first=0, count=801), dict(first=800, count=1),
              dict(first=0, count=1, update_busy=True), dict(first=0, count=1, copy_busy=True)]
     for case in cases:
         assert not engine.start_update(**case)
@@ -384,15 +384,15 @@ def test_update_refusals():
         assert not engine.status() & m.STATUS_UPDATE_REFUSED
         assert engine.tones_expected() == []
 
-    assert engine.start_update(959, 2)
-    assert engine.tones_expected() == [959, 0]
+    assert engine.start_update(799, 2)
+    assert engine.tones_expected() == [799, 0]
     assert not engine.start_update(0, 1)
     engine.update_tone(channel(5))
     engine.update_tone(m.pack_matrix(channel(6)))
     assert not engine.update_busy and engine.tones_expected() == []
-    assert engine.sets[engine.shadow_set][959] == fake_retriangulate(channel(5))[0]
+    assert engine.sets[engine.shadow_set][799] == fake_retriangulate(channel(5))[0]
     assert engine.sets[engine.shadow_set][0] == fake_retriangulate(channel(6))[0]
-    assert engine.sets[engine.shadow_set][1:959] == before[1:959]
+    assert engine.sets[engine.shadow_set][1:799] == before[1:799]
 
     assert engine.arm_swap(engine.symbol_count + 3)
     assert not engine.start_update(0, 1)
@@ -475,12 +475,12 @@ def test_update_flags_and_full_update_done():
 def test_drop_rules():
     engine = loaded_engine(tag=0)
     x = [(1, 2), (3, 4), (5, 6), (7, 8)]
-    stream = [(0, 0, True, x), (1, 1, False, x), (8, 4, False, x), (9, 8, False, x),
-              (10, 960, False, x), (11, 1023, False, x), (12, 5, False, x),
-              (17, 12, False, x), (18, 16, False, x)]
+    stream = [(0, 0, True, x), (1, 1, False, x), (10, 4, False, x), (11, 8, False, x),
+              (12, 800, False, x), (13, 1023, False, x), (14, 5, False, x),
+              (21, 12, False, x), (22, 16, False, x)]
     outputs = engine.tone_stream(stream)
     assert [(cycle, index) for cycle, index, _, _ in outputs] == [
-        (36, 0), (37, 1), (45, 8), (48, 5), (54, 16)]
+        (36, 0), (37, 1), (47, 8), (50, 5), (58, 16)]
     assert all(y == x for _, _, _, y in outputs)
     assert engine.read_register(m.REG_DROP_COUNT) == 4
     assert engine.status() & m.STATUS_TONE_DROPPED
@@ -488,10 +488,10 @@ def test_drop_rules():
     assert engine.drop_count == 0
 
     engine.drop_count = 0xFFFE
-    engine.tone_stream([(20, 16, False, x), (21, 20, False, x)])
+    engine.tone_stream([(24, 16, False, x), (25, 20, False, x)])
     assert engine.drop_count == 0xFFFF
     with pytest.raises(ValueError):
-        engine.tone_stream([(21, 2, False, x)])
+        engine.tone_stream([(25, 2, False, x)])
 
 
 def test_dropped_start_of_symbol():
@@ -535,9 +535,9 @@ def test_core_reset():
     engine.start_of_symbol()
     assert engine.coef_valid
     with pytest.raises(m.UnknownContent):
-        engine.tone_stream([(10, 0, False, x)])
-    outputs = engine.tone_stream([(20, 0, False, x)], unknown="marker")
-    assert outputs == [(56, 0, False, m.UNKNOWN)]
+        engine.tone_stream([(11, 0, False, x)])
+    outputs = engine.tone_stream([(22, 0, False, x)], unknown="marker")
+    assert outputs == [(58, 0, False, m.UNKNOWN)]
 
     for tone in range(m.TONES):
         assert engine.write_bitload(tone, 0x9999, copy_busy=False)
@@ -727,7 +727,7 @@ def test_full_symbol_through_engine():
     symbol = [rng.randint(-2048, 2047) for _ in range(2 * 4 * m.TONES)]
     inputs = [[(symbol[8 * t + 2 * line], symbol[8 * t + 2 * line + 1]) for line in range(4)]
               for t in range(m.TONES)]
-    stream = [(9 * (t // 4) + 2 * (t % 4), t, t == 0, inputs[t]) for t in range(m.TONES)]
+    stream = [(m.LANE_INTERVAL * (t // 4) + 2 * (t % 4), t, t == 0, inputs[t]) for t in range(m.TONES)]
 
     engine = m.ThpEngine()
     for t in range(m.TONES):

@@ -6,8 +6,10 @@ a pair (re, im).
 
 LATENCY = 36
 LANE_LATENCY = 30
-LANE_INTERVAL = 9
-TONES = 960
+# complex multiply-accumulators per lane, as in thp_pkg
+LANE_MACS = 3
+LANE_INTERVAL = 11 if LANE_MACS == 3 else 9
+TONES = 800 if LANE_MACS == 3 else 960
 CYCLES_PER_SYMBOL = 2208
 BITLOAD_WORDS = 1024
 ID_VALUE = 0x54485031

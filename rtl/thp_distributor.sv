@@ -1,5 +1,6 @@
 module thp_distributor #(
-    parameter int LANE_INTERVAL = 9
+    parameter int LANE_INTERVAL = thp_pkg::LANE_INTERVAL,
+    parameter int TONES = thp_pkg::TONES
 ) (
     input  logic        clk,
     input  logic        rst_n,
@@ -72,7 +73,7 @@ module thp_distributor #(
 
     // input contract
     assign input_lane = input_index[1:0];
-    assign in_range = input_index < 10'd960;
+    assign in_range = input_index < 10'(TONES);
     assign interval_met = lane_wait[input_lane] == 4'd0;
     assign accept = input_valid & in_range & interval_met;
 

@@ -90,7 +90,7 @@ module thp_lane_store (
     assign write_second = buffer_full & first_written & ~tone_read;
     assign copy_read = (copy_state == COPY_READ) & ~tone_read;
     assign copy_write = ((copy_state == COPY_LOAD) | (copy_state == COPY_WRITE)) & ~tone_read;
-    assign copy_last = (copy_row == 8'd239) & copy_word;
+    assign copy_last = (copy_row == 8'(thp_pkg::TONES / 4 - 1)) & copy_word;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

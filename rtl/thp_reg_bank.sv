@@ -1,4 +1,6 @@
-module thp_reg_bank (
+module thp_reg_bank #(
+    parameter int TONES = thp_pkg::TONES
+) (
     input  logic        clk,
     input  logic        rst_n,
 
@@ -113,8 +115,8 @@ module thp_reg_bank (
     assign swap_distance = command_wdata - symbol_after;
 
     assign start_write = write_access & (command_address == 12'h001) & command_wdata[0];
-    assign start_blocked = update_busy | swap_armed | copy_busy | (update_count == 11'd0) | (update_count > 11'd960)
-                           | (update_first >= 10'd960);
+    assign start_blocked = update_busy | swap_armed | copy_busy | (update_count == 11'd0) | (update_count > 11'(TONES))
+                           | (update_first >= 10'(TONES));
     assign start_accept = start_write & ~start_blocked;
 
     assign swap_write = write_access & (command_address == 12'h005);
@@ -235,7 +237,7 @@ module thp_reg_bank (
                 update_busy <= 1'b1;
                 update_idle_before <= 1'b0;
                 update_cycles <= '0;
-                full_update_pending <= update_count == 11'd960;
+                full_update_pending <= update_count == 11'(TONES);
             end else begin
                 update_idle_before <= update_idle;
                 if (update_busy && update_cycles != 24'hff_ffff) begin

@@ -126,7 +126,7 @@ module thp_retri
                                 beat_number <= 3'd0;
                                 buffer_state <= BUFFER_SORTING;
                                 buffer_tone <= fill_tone;
-                                fill_tone <= (fill_tone == 10'd959) ? 10'd0 : fill_tone + 10'd1;
+                                fill_tone <= (fill_tone == 10'(thp_pkg::TONES - 1)) ? 10'd0 : fill_tone + 10'd1;
                                 fill_remaining <= fill_remaining - 11'd1;
                             end
                         end

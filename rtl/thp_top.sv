@@ -31,8 +31,6 @@ module thp_top (
     output logic [19:0] scan_out
 );
 
-    localparam int LANE_INTERVAL = thp_pkg::LANE_INTERVAL;
-
     logic             core_rst_n;
     logic             reg_rst_n;
 
@@ -160,9 +158,7 @@ module thp_top (
     );
 
     // tone path
-    thp_distributor #(
-        .LANE_INTERVAL (LANE_INTERVAL)
-    ) u_distributor (
+    thp_distributor u_distributor (
         .clk             (clk_core),
         .rst_n           (core_rst_n),
         .tone_in_valid   (tone_in_valid),

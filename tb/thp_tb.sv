@@ -2,9 +2,9 @@ module thp_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int TONES = 960;
+  localparam int TONES = 800;
   localparam int LATENCY = 36;
-  localparam int LANE_INTERVAL = 9;
+  localparam int LANE_INTERVAL = 11;
   localparam int CYCLES_PER_SYMBOL = 2208;
   localparam int FRAMES = TONES / 4;
   localparam int IDLE_CYCLES = CYCLES_PER_SYMBOL - FRAMES * LANE_INTERVAL;
@@ -137,6 +137,7 @@ module thp_tb;
   longint latency_min = NEVER;
   longint latency_max = 0;
   longint outputs_seen = 0;
+  logic [31:0] output_digest = '1;
   bit interval_on = 1'b0;
   longint interval_min = NEVER;
   longint lane_last_out [4];
@@ -205,6 +206,7 @@ module thp_tb;
     if (finished) return;
     finished = 1'b1;
     if (outputs_seen > 0) $display("FIGURE latency_cycles %0d", latency_max);
+    $display("FIGURE output_digest %0d", ~output_digest);
     if (interval_min != NEVER) $display("FIGURE lane_interval_cycles %0d", interval_min);
     if (update_figure_on) $display("FIGURE update_cycles_per_tone %0.3f", update_figure);
     if (sustained_to_ns > 0.0) begin
@@ -548,6 +550,18 @@ module thp_tb;
   endfunction
 
   always @(negedge clk_core) check_outputs();
+
+  // crc-32 of every output beat with its cycle, printed in decimal because figures are read as numbers
+  function automatic void digest_output();
+    logic [143:0] beat = {32'(core_cycle), 5'd0, tone_out_sos, tone_out_index, tone_out_data};
+    for (int n = 0; n < 144; n++) begin
+      output_digest = (output_digest >> 1) ^ ((output_digest[0] ^ beat[n]) ? 32'hedb8_8320 : 32'h0);
+    end
+  endfunction
+
+  always @(negedge clk_core) begin
+    if (tone_out_valid === 1'b1) digest_output();
+  end
 
   task automatic check_reset_window();
     int taken = 0;
@@ -1099,7 +1113,7 @@ module thp_tb;
     longint at;
     lane_slot = '{1, 3, 5, 8};
     unmapped = '{12'h00a, 12'h00f, 12'h010, 12'h0ff, 12'h3ff, 12'h803, 12'hc00, 12'hfff};
-    bitload_tones = '{0, 1, 2, 3, 511, 959, 960, 1023};
+    bitload_tones = '{0, 1, 2, 3, 511, TONES - 1, TONES, 1023};
     power_up();
 
     // reset values
@@ -1166,23 +1180,24 @@ module thp_tb;
     check_status('1, '0, "SWAP_REFUSED cleared");
 
     // input contract: short lane intervals, then indices past the last tone
+    // a drop must not restart the interval, so tones 24 and 36 are one interval after the last accepted tone of their lane
     at = core_cycle + 20;
     inject(at, 4, 1'b0, tone_table[4], '0, 1'b1, 0);
     inject(at + 1, 5, 1'b0, tone_table[5], '0, 1'b1, 0);
-    inject(at + 8, 8, 1'b0, tone_table[8], '0, 1'b0, 16'hffff);
-    inject(at + 17, 12, 1'b0, tone_table[12], '0, 1'b1, 0);
-    inject(at + 18, 6, 1'b0, tone_table[6], '0, 1'b1, 0);
-    inject(at + 26, 16, 1'b0, tone_table[16], '0, 1'b1, 0);
-    inject(at + 27, 20, 1'b0, tone_table[20], '0, 1'b0, 16'hffff);
-    inject(at + 36, 24, 1'b0, tone_table[24], '0, 1'b1, 0);
-    inject(at + 37, 13, 1'b0, tone_table[13], '0, 1'b1, 0);
-    inject(at + 48, 960, 1'b0, tone_table[0], '0, 1'b0, 16'hffff);
-    inject(at + 49, 1023, 1'b0, tone_table[1], '0, 1'b0, 16'hffff);
-    inject(at + 58, 1002, 1'b0, tone_table[2], '0, 1'b0, 16'hffff);
-    inject(at + 70, 28, 1'b0, tone_table[28], '0, 1'b1, 0);
-    inject(at + 75, 32, 1'b0, tone_table[32], '0, 1'b0, 16'hffff);
-    inject(at + 79, 36, 1'b0, tone_table[36], '0, 1'b1, 0);
-    wait_cycles(120);
+    inject(at + LANE_INTERVAL - 1, 8, 1'b0, tone_table[8], '0, 1'b0, 16'hffff);
+    inject(at + 2 * LANE_INTERVAL - 1, 12, 1'b0, tone_table[12], '0, 1'b1, 0);
+    inject(at + 2 * LANE_INTERVAL, 6, 1'b0, tone_table[6], '0, 1'b1, 0);
+    inject(at + 3 * LANE_INTERVAL - 1, 16, 1'b0, tone_table[16], '0, 1'b1, 0);
+    inject(at + 3 * LANE_INTERVAL, 20, 1'b0, tone_table[20], '0, 1'b0, 16'hffff);
+    inject(at + 4 * LANE_INTERVAL - 1, 24, 1'b0, tone_table[24], '0, 1'b1, 0);
+    inject(at + 4 * LANE_INTERVAL, 13, 1'b0, tone_table[13], '0, 1'b1, 0);
+    inject(at + 5 * LANE_INTERVAL, TONES, 1'b0, tone_table[0], '0, 1'b0, 16'hffff);
+    inject(at + 5 * LANE_INTERVAL + 1, 1023, 1'b0, tone_table[1], '0, 1'b0, 16'hffff);
+    inject(at + 6 * LANE_INTERVAL, 1002, 1'b0, tone_table[2], '0, 1'b0, 16'hffff);
+    inject(at + 7 * LANE_INTERVAL, 28, 1'b0, tone_table[28], '0, 1'b1, 0);
+    inject(at + 7 * LANE_INTERVAL + 5, 32, 1'b0, tone_table[32], '0, 1'b0, 16'hffff);
+    inject(at + 8 * LANE_INTERVAL, 36, 1'b0, tone_table[36], '0, 1'b1, 0);
+    wait_cycles(8 * LANE_INTERVAL + 50);
     check_reg(ADDR_DROP_COUNT, 32'd6, "DROP_COUNT after six broken tones");
     check_status('1, TONE_DROPPED, "after broken tones");
     reg_write(ADDR_DROP_COUNT, 32'h1234);
@@ -1203,7 +1218,7 @@ module thp_tb;
     // start of symbol counting
     at = core_cycle + 10;
     for (int n = 0; n < 3; n++) begin
-      inject(at + 10 * n, 4 * n, 1'b1, tone_table[4 * n], '0, 1'b1, 0);
+      inject(at + LANE_INTERVAL * n, 4 * n, 1'b1, tone_table[4 * n], '0, 1'b1, 0);
       symbol_number++;
     end
     wait_cycles(80);
@@ -1539,7 +1554,7 @@ module thp_tb;
     open_stream(BEATS_B, 0, PART_BEATS);
     start_update(part_first, PART_TONES);
     reg_write(ADDR_UPDATE_FIRST, 32'd100);
-    reg_write(ADDR_UPDATE_COUNT, 32'd960);
+    reg_write(ADDR_UPDATE_COUNT, 32'(TONES));
     reg_write(ADDR_SWAP_SYMBOL, 32'(symbol_number + 2));
     reg_write(ADDR_CONTROL, 32'h1);
     check_status(UPDATE_BUSY | SWAP_ARMED | SWAP_REFUSED | UPDATE_REFUSED, UPDATE_BUSY | SWAP_REFUSED | UPDATE_REFUSED,
