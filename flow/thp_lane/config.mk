@@ -28,10 +28,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 9435
 export DONT_USE_CELLS += sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1
 
 # floorplan
-# from flow/floorplan.py --outline on the first synthesis: 495,932 um2 of cells after scan
-# insertion, grown by 18% for the tree and repair, at 56%, and wide enough for a 2:1 top
-export DIE_AREA  = 0 0 1084.32 1772.82
-export CORE_AREA = 7.68 7.56 1076.64 1765.26
+# from flow/floorplan.py --outline on the synthesis at LANE_MACS = 3: 431,045 um2 of cells after
+# scan insertion, grown by 18% for the tree and repair, at 56%, and wide enough for a 2:1 top
+export DIE_AREA  = 0 0 1049.28 1697.22
+export CORE_AREA = 7.68 7.56 1041.60 1689.66
 
 export MAKE_TRACKS         = $(THP_ROOT)/flow/make_tracks.tcl
 export FASTROUTE_TCL       = $(THP_ROOT)/flow/fastroute.tcl

@@ -1,0 +1,213 @@
+Floorplan and clocking plan
+===========================
+
+The engine is laid out as two levels on IHP SG13G2. The lane partition
+``thp_lane`` is hardened once and placed four times (``u_lane0`` to
+``u_lane3``) in one row along the south edge of ``thp_top``. A strip along the
+north edge of the top holds the top's own logic and its two SRAMs. The tone
+bus runs east along the south edge of that strip and drops into the north edge
+of each lane. This document derives the outlines, the power grid, the clock
+tree and the lane port budgets. Figures marked as estimates rest on synthesis
+or placement and are replaced by routed figures in the run records.
+
+Sizes
+-----
+
+The first synthesis of the lane, with the flow's own settings, gave these
+counts (ABC buffers and tie cells aside).
+
+============ ============ ======= ==================
+LANE_MACS    Logic cells  Flops   Logic area (um2)
+============ ============ ======= ==================
+4            34,582       2,646   438,970
+3            29,389       2,383   376,656
+============ ============ ======= ==================
+
+Both are well above the planned 18,000 cells, and 3 is the nearer, so the
+lane has three complex MACs, takes a tone every 11 cycles and the engine
+serves 800 tones.
+
+The lane outline follows from the cell area after scan insertion, 431,045 um2,
+grown by 18% for the clock tree and timing repair, which gives 508,633 um2.
+At the required 56% utilization that needs 908,274 um2 of placeable core. The
+three SRAMs with their halos take 830,239 um2 more. The SRAMs are 784.48 um
+wide, so the core is 1033.92 x 1682.10 um and the die 1049.28 x 1697.22 um.
+Utilization is counted as standard-cell area without fill, decap or tap over
+the core less the macros and their halos, and the routed lane must lie within
+2 points of 56%.
+
+The top is four lanes and three 30.24 um channels wide plus its ring, and a
+400 um strip high above the lanes, which fits the 1024x32 SRAM (416.64 x
+336.46 um) with its halo. That gives a die of about 4367.76 x 2180.38 um, a
+2:1 landscape outline.
+
+Lane floorplan
+--------------
+
+All lane pins are on the north edge, where the logic band lies. The three
+SRAMs (784.48 x 336.46 um, every signal pin on one long edge) are stacked
+below it against the west edge of the core.
+
+============ ============= ==========================================================
+Instance     Orientation   Placement
+============ ============= ==========================================================
+u_sram0      MX            top of the stack, pins face north into the logic band
+u_sram1      R0            pins face south into the shared pin channel
+u_sram2      MX            bottom of the stack, pins face north into the same channel
+============ ============= ==========================================================
+
+The pin channel between ``u_sram1`` and ``u_sram2`` holds the address and
+read-capture registers of both and their hold buffers. Edges without pins
+keep a 20 um halo. The core east of the stack is the side channel (about
+229 um at this outline), which takes the buses of the pin channel north to
+the logic band. A soft blockage at the east mouth of the pin channel keeps
+cells out of the spot where those buses turn north, because global routing
+overflowed there when the placer filled it.
+
+Routing in the lane uses Metal2 to TopMetal1. Metal4 crosses the SRAMs between
+their supply pins, and Metal5 and TopMetal1 cross them freely.
+
+Top floorplan
+-------------
+
+============================== ================================================
+Object                         Placement
+============================== ================================================
+u_lane0 to u_lane3             one row along the south edge, all R0, 30.24 um
+                               channels that carry only supply
+bit-load table (1024x32 SRAM)  north-west, beside the tone input pins
+update FIFO (256x64 SRAM)      middle of the north edge, under the update pins
+distributor                    west end of the strip
+merge                          east end of the strip, beside the output pins
+register port, engine          middle of the strip
+============================== ================================================
+
+Pins are placed by interface: ``tone_in_*`` on the west edge, ``tone_out_*``
+on the east edge, and ``upd_*``, ``reg_*``, clocks, resets, ``test_mode``,
+``scan_en`` and the scan ports on the north edge. The top routes on Metal2 to
+TopMetal2.
+
+Power grid
+----------
+
+The supply is one 1.2 V net pair (VDD, VSS). The SRAM supplies VDD!,
+VDDARRAY! and VSS! join VDD and VSS.
+
+================ ============ ============ =================================
+Level, layer     Width (um)   Pitch (um)   Use
+================ ============ ============ =================================
+lane Metal1      0.44         row          standard-cell rails
+lane Metal5      2.2          22           straps over the SRAMs, which cross
+                                           their Metal4 supply pins
+lane TopMetal1   3.0          60           straps, the lane's supply pins
+top ring         10.0         (5.0 apart)  TopMetal2 and TopMetal1, the only
+                                           feed of the top
+top TopMetal1    4.0          60           straps over the strip
+top TopMetal2    4.8          60           straps over the whole die, which
+                                           join the lanes' TopMetal1 pins
+================ ============ ============ =================================
+
+The TopMetal2 straps stay below 5 um wide, so the kit's rule TM2.bR (5 um
+between TopMetal2 lines wider than 5 um running side by side over 50 um) only
+binds the ring, whose two sides are 5 um apart. The strap pattern over the
+lanes is fixed at 4.8 um every 60 um, offset 20 um from the core edge, so that
+chip integration can plan its fill around it. The block is delivered without
+metal fill.
+
+The static IR drop limit of 3% per rail is shared as 1.0% in the lane and
+2.0% in the top, because the drops of the two levels add. The lane is judged
+fed at its TopMetal1 pins and the top only at its ring.
+
+Clock tree
+----------
+
+============ ======================= =============================================
+Clock        Period                  Sinks
+============ ======================= =============================================
+clk_core     9.435 ns (func), 40 ns  lanes, distributor, merge, engine, FIFO,
+             (shift)                 core side of the register port
+clk_reg      20 ns (func), 40 ns     register front end and its scan chain
+             (shift)
+============ ======================= =============================================
+
+The trees are built by the flow's tree builder with clusters of at most 8
+sinks and a buffer distance of 100 um, because the library limits every net,
+clock nets too, to a fanout of 8. Clock gates (``sg13g2_slgcp_1``) gate each
+lane's datapath, the engine and the FIFO's data registers. Their test enable
+is ``test_mode`` or ``scan_en``, so the clock passes in test mode.
+
+An SRAM gives read data 7.27 to 7.58 ns after its clock at the slow corner,
+which with the 5% derate is 7.6 to 8.0 ns of the 9.435 ns period. That leaves
+about 1.1 ns for the setup of the capture register, the 0.3 ns uncertainty and
+wire. Read data is therefore captured next to the pins, and the SRAM clock
+must not arrive later than the clock of its capture registers. The SRAM
+address, data and mask pins need up to 1.2 ns of hold at the slow corner, so
+about two delay cells per driven pin are expected in the pin channels.
+
+The top's tree is balanced against the lanes' clock insertion delay as the
+lanes' timing views give it. Each view is written in a session with one
+corner loaded, because with several corners the fast view takes the slow
+clock-to-output and hides hold misses at the top.
+
+Lane port budgets
+-----------------
+
+The lane registers every data and handshake port at its pins, and the top
+drives the lane inputs from registers and captures the lane outputs in
+registers. A cycle at a lane port is therefore split between the top's wire
+and a short path inside the lane. Budgets count from the mean clock arrival at
+the lane's registers.
+
+The longest top-level path is a tone-bus bit across up to 3.5 mm, from the
+distributor to the farthest lane or from a lane to the merge. A register
+(sg13g2_dfrbp_1) driving ten 350 um Metal3 segments through nine sg13g2_buf_8
+repeaters arrives 2.43 ns after its clock at the slow corner with the 5%
+derate, of which 0.60 ns is clock-to-output (2.23 ns on Metal4). With 0.5 ns
+between the top register's clock and the lane's mean arrival, the worst case
+is 2.9 ns.
+
+==================================== =========== ============ =========
+Ports                                Input max   Output max   Minimum
+==================================== =========== ============ =========
+``lane_in_*``, ``coef_*`` inputs     6.0 ns                   0.0 ns
+``lane_out_*``, ``coef_*`` outputs               6.0 ns       0.0 ns
+``scan_in``, ``scan_out`` (func)     2.0 ns      2.0 ns       0.0 ns
+every port (shift, 40 ns)            10.0 ns     10.0 ns      0.0 ns
+==================================== =========== ============ =========
+
+The budget of 6.0 ns leaves the top 3.1 ns over its estimate for detours
+around the SRAM strips. The lane keeps 9.435 - 0.3 - 6.0 = 3.1 ns between a
+pin and its register and needs about 0.8 ns of it. The minimum of 0 ns holds
+because the fastest launch is a fast-corner clock-to-output of 0.12 ns into at
+least one repeater. Flat timing across both levels confirms the budgets on
+the final layout.
+
+Latency budget
+--------------
+
+================================================= ========
+Stage                                             Cycles
+================================================= ========
+input register, bit-load read and capture         3
+distributor output register (tone bus)            1
+lane: input register to output register           30
+merge register and output register                2
+total, tone_in to tone_out                        36
+================================================= ========
+
+Inside the lane, two cycles of SRAM address and read and one of capture bring
+the set, permute takes one, and the feedback and reflections run on a static
+schedule in which every MAC's work on one tone lies within 11 consecutive
+cycles. Two tones of a lane are at least 11 cycles apart, so they never meet
+on a MAC. The 36 cycles leave 10 of the 46 allowed.
+
+SRAM bandwidth
+--------------
+
+A lane reads two SRAM words per tone, 400 cycles of the 2208 in a symbol at
+200 tones. The coefficient writes of an update and the post-swap copy (200
+rows, two words, a read and a write each, about four cycles a word-row in
+practice) use the free cycles, and the copy ends within one symbol. The
+bit-load table serves 800 tone reads a symbol, and the post-swap copy of its
+1024 words takes two free cycles a word, 2048 of the 1408 free cycles a
+symbol, so it ends within two symbols.
