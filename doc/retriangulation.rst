@@ -4,9 +4,8 @@ Re-triangularization arithmetic
 The engine computes the coefficient set of one tone from its channel matrix C
 with integers only. The reference model follows this section bit for bit and
 the RTL matches the model. The arithmetic is chosen
-so that every product is one 16-bit by 14-bit signed multiplication (a
-complex product is four of them), and so that the reflections computed here
-are the quantized ones that the lanes apply. L is therefore consistent with
+so that every product has a 16-bit and a 14-bit signed operand, and so that
+the reflections computed here are the quantized ones that the lanes apply. L is therefore consistent with
 the stored ua, ub and uc rather than with an unquantized QR.
 
 Notation
@@ -120,31 +119,57 @@ Engine schedule
 ~~~~~~~~~~~~~~~
 
 The engine (``thp_retri``) works on two tones at once. Even cycles belong to
-one tone and odd cycles to the other, so every operation of a tone sees the
-four-stage pipelines of the complex multiply-accumulators and of the
-reciprocal square root as two of its own cycles. Each tone has its own
-working matrix, scalars, reflection vectors and feedback rows, and follows a
-fixed program of 80 of its own cycles (160 clock cycles): one cycle to load
-the matrix, 26, 22 and 18 cycles for steps 0 to 2, and 13 cycles for step 3
-and the packing of the set. The sustained interval is therefore 80 cycles per
-tone when beats are available.
+one tone and odd cycles to the other, and each tone has its own working
+matrix, reflection vectors, feedback rows and scalars. Two complex
+multiply-accumulators serve both tones. Unit 0 takes the elements of the even
+rows and unit 1 those of the odd rows, and a sum over rows adds the product of
+unit 0 into the accumulator of unit 1 in the same cycle. A complex product
+(xr + j xi)(yr + j yi) is formed exactly from three real products,
+``yr (xr + xi)``, ``xr (yr - yi)`` and ``xi (yr + yi)``, so it is the same
+integer as the four-product form.
 
-While the two tones run, the next matrix is collected from six beats and its
-column norms and order are formed, one element per cycle, by the norm
-sorter. A tone starts when its matrix is sorted, its context is free and the
-words of the previous tone of that context have been taken.
+Seen from one tone, the result of an operation can be used two of its own
+cycles later, and a reciprocal square root four of its own cycles after the
+operation that produces its operand. The working matrix is held in sorted
+column order. The column measure of a step (sigma, tau and the zero tests) is
+collected while the elements of the next active column are written, so the
+step can use it in its first cycle.
 
-The six words of a set leave in tone order on ``coef_*``. A lane that holds
-``coef_ready`` low delays only that tone's words and, once both contexts wait,
-the start of the next tones. ``busy`` rises in the cycle after ``start`` and
-falls after the last word of the update has been taken. The flags
-``saturated`` and ``zero_diagonal`` pulse once per tone, in tone order, when
-the set is packed.
+Each feedback element is computed twice. A trial product, truncated to
+``base - 1`` bits, gives the row exponent, and the final product is rounded at
+``base + e[k]`` and saturated to 12 bits by the multiply-accumulator itself.
+
+=========== ============== ===========================================================
+Phase       Own cycles     Work
+=========== ============== ===========================================================
+load        9              two elements a cycle, scaled by ``s + 2``, in sorted order
+step 0      26             reflection uc, columns 1 to 3
+step 1      22             row 1 of L, reflection ub, columns 2 and 3
+step 2      17             row 2 of L, reflection ua, column 3
+step 3      15             row 3 of L, then the set is packed
+=========== ============== ===========================================================
+
+The program of one tone is 89 of its own cycles (178 clock cycles), so the
+sustained interval is 89 cycles per tone when beats are available.
+
+While the two tones run, the next matrix is collected from six beats. Its
+column norms are formed in cycles in which neither unit has work, two elements
+at a time, and the norm sorter only adds, compares and finds the column
+shifts. A tone starts to load when its matrix is sorted and its context is
+idle.
+
+The six words of a set leave in tone order on ``coef_*``. The next tone of a
+context may load while the words of its last tone leave, and its first step
+waits until they have been taken, so a lane that holds ``coef_ready`` low
+delays that context and, once both wait, the start of the next tones.
+``busy`` rises in the cycle after ``start`` and falls after the last word of
+the update has been taken. The flags ``saturated`` and ``zero_diagonal`` pulse
+once per tone, in tone order, when the set is packed.
 
 ============================================== =====================
 Figure                                         Value
 ============================================== =====================
-program of one tone                            160 cycles
-sustained interval                             80 cycles per tone
-64-tone update, start to last word (measured)  5364 cycles, 83.8 per tone
+program of one tone                            178 cycles
+sustained interval                             89 cycles per tone
+64-tone update, start to last word (measured)  5768 cycles, 90.1 per tone
 ============================================== =====================

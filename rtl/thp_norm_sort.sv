@@ -3,67 +3,76 @@ module thp_norm_sort (
     input  logic        rst_n,
 
     input  logic        start,
-    output logic [3:0]  element_index,
-    input  logic [23:0] element,
+    output logic        request,
+    output logic [2:0]  request_index,
+    input  logic        issued,
+    input  logic        flags_valid,
+    input  logic [1:0]  flags_line,
+    input  logic [21:0] issued_flags,
+
+    input  logic        sum_valid,
+    input  logic [1:0]  sum_line,
+    input  logic [24:0] sum,
 
     output logic        done,
     output logic [7:0]  order,
     output logic [15:0] column_shift
 );
 
-    // one element a cycle, column-major
-    logic        scanning;
-    logic        square_valid;
-    logic        sum_valid;
-    logic [1:0]  square_column;
-    logic [22:0] square_re;
-    logic [22:0] square_im;
-    logic [10:0] square_flags;
+    // the engine squares two elements of a line at a time in idle multiplier slots
+    logic [3:0]  pending;
+    logic        finish;
     logic [25:0] norm [4];
     logic [10:0] flags [4];
 
-    logic signed [11:0] part_re;
-    logic signed [11:0] part_im;
+    logic        requesting;
 
-    assign part_re = element[11:0];
-    assign part_im = element[23:12];
+    assign request = requesting;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            scanning <= 1'b0;
-            element_index <= 4'd0;
-            square_valid <= 1'b0;
-            sum_valid <= 1'b0;
+            pending <= 4'd0;
+            request_index <= 3'd0;
+            requesting <= 1'b0;
+            finish <= 1'b0;
             done <= 1'b0;
         end else begin
-            square_valid <= scanning;
-            sum_valid <= square_valid && (square_column == 2'd3) && !scanning;
-            done <= sum_valid;
+            finish <= 1'b0;
+            done <= finish;
             if (start) begin
-                scanning <= 1'b1;
-                element_index <= 4'd0;
-            end else if (scanning) begin
-                element_index <= element_index + 4'd1;
-                if (element_index == 4'd15) begin
-                    scanning <= 1'b0;
+                pending <= 4'd8;
+                request_index <= 3'd0;
+                requesting <= 1'b1;
+            end else begin
+                if (issued) begin
+                    request_index <= request_index + 3'd1;
+                    if (request_index == 3'd7) begin
+                        requesting <= 1'b0;
+                    end
+                end
+                if (sum_valid) begin
+                    pending <= pending - 4'd1;
+                    if (pending == 4'd1) begin
+                        finish <= 1'b1;
+                    end
                 end
             end
         end
     end
 
     always_ff @(posedge clk) begin
-        square_column <= element_index[3:2];
-        square_re <= 23'(part_re * part_re);
-        square_im <= 23'(part_im * part_im);
-        square_flags <= (part_re[10:0] ^ {11{part_re[11]}}) | (part_im[10:0] ^ {11{part_im[11]}});
         if (start) begin
-            for (int column = 0; column < 4; column++) begin
-                norm[column] <= 26'd0;
-                flags[column] <= 11'd0;
+            for (int line = 0; line < 4; line++) begin
+                norm[line] <= 26'd0;
+                flags[line] <= 11'd0;
             end
-        end else if (square_valid) begin
-            norm[square_column] <= norm[square_column] + 26'(square_re) + 26'(square_im);
-            flags[square_column] <= flags[square_column] | square_flags;
+        end else begin
+            if (sum_valid) begin
+                norm[sum_line] <= norm[sum_line] + 26'(sum);
+            end
+            if (flags_valid) begin
+                flags[flags_line] <= flags[flags_line] | issued_flags[10:0] | issued_flags[21:11];
+            end
         end
     end
 
@@ -74,13 +83,17 @@ module thp_norm_sort (
     always_comb begin
         for (int line = 0; line < 4; line++) begin
             rank[line] = 2'd0;
-            for (int other = 0; other < 4; other++) begin
-                if (other != line) begin
-                    if ((norm[other] > norm[line]) || ((norm[other] == norm[line]) && (other < line))) begin
-                        rank[line] = rank[line] + 2'd1;
-                    end
+        end
+        for (int low = 0; low < 3; low++) begin
+            for (int high = low + 1; high < 4; high++) begin
+                if (norm[high] > norm[low]) begin
+                    rank[low] = rank[low] + 2'd1;
+                end else begin
+                    rank[high] = rank[high] + 2'd1;
                 end
             end
+        end
+        for (int line = 0; line < 4; line++) begin
             shift[line] = 4'd11;
             for (int position = 0; position < 11; position++) begin
                 if (flags[line][position]) begin
@@ -91,7 +104,7 @@ module thp_norm_sort (
     end
 
     always_ff @(posedge clk) begin
-        if (sum_valid) begin
+        if (finish) begin
             for (int line = 0; line < 4; line++) begin
                 order[2 * rank[line] +: 2] <= 2'(line);
                 column_shift[4 * line +: 4] <= shift[line];

@@ -70,11 +70,12 @@ module thp_retri
     assign finished = running && (send_remaining == 11'd0);
 
     // input buffer
-    typedef enum logic [1:0] {
+    typedef enum logic [2:0] {
         BUFFER_EMPTY,
         BUFFER_FILLING,
         BUFFER_SORTING,
-        BUFFER_READY
+        BUFFER_READY,
+        BUFFER_LOADING
     } buffer_state_t;
 
     buffer_state_t buffer_state;
@@ -83,20 +84,41 @@ module thp_retri
     logic [9:0]    buffer_tone;
     logic          sort_start;
     logic          sort_done;
-    logic [3:0]    element_index;
+    logic          sort_request;
+    logic [2:0]    sort_index;
+    logic          sort_issue;
+    logic [21:0]   sort_flags;
+    logic          sort_flags_valid;
+    logic [1:0]    sort_flags_line;
+    logic          sort_valid;
+    logic [1:0]    sort_line;
+    logic [24:0]   sort_sum;
     logic [7:0]    sorted_order;
     logic [15:0]   column_shift;
-    logic          load;
+    logic          load_start;
+    logic          load_last;
     logic          beat_taken;
 
     assign beat_ready = (buffer_state == BUFFER_FILLING);
     assign beat_taken = beat_valid && beat_ready;
     assign sort_start = beat_taken && (beat_number == 3'd5);
 
-    always_ff @(posedge clk) begin
-        if (beat_taken) begin
-            buffer[64 * beat_number +: 64] <= beat_data;
+    for (genvar beat = 0; beat < 6; beat++) begin : g_beat
+        logic        gated;
+        logic [63:0] value;
+
+        thp_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (beat_taken && beat_number == 3'(beat)),
+            .test_enable (test_mode || scan_en),
+            .gated_clk   (gated)
+        );
+
+        always_ff @(posedge gated) begin
+            value <= beat_data;
         end
+
+        assign buffer[64 * beat +: 64] = value;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -137,7 +159,12 @@ module thp_retri
                         end
                     end
                     BUFFER_READY: begin
-                        if (load) begin
+                        if (load_start) begin
+                            buffer_state <= BUFFER_LOADING;
+                        end
+                    end
+                    BUFFER_LOADING: begin
+                        if (load_last) begin
                             buffer_state <= (fill_remaining != 11'd0) ? BUFFER_FILLING : BUFFER_EMPTY;
                         end
                     end
@@ -152,8 +179,15 @@ module thp_retri
         .clk           (clk),
         .rst_n         (rst_n),
         .start         (sort_start),
-        .element_index (element_index),
-        .element       (buffer[24 * element_index +: 24]),
+        .request       (sort_request),
+        .request_index (sort_index),
+        .issued        (sort_issue),
+        .flags_valid   (sort_flags_valid),
+        .flags_line    (sort_flags_line),
+        .issued_flags  (sort_flags),
+        .sum_valid     (sort_valid),
+        .sum_line      (sort_line),
+        .sum           (sort_sum),
         .done          (sort_done),
         .order         (sorted_order),
         .column_shift  (column_shift)
@@ -161,45 +195,54 @@ module thp_retri
 
     // sequencer and arithmetic
     logic       slot;
-    logic [1:0] step [2];
+    logic [1:0] step;
     mac_op_t    mac_op [2];
-    logic       rsqrt_issue;
-    logic       measure;
+    logic       step_start;
     logic       pack;
     logic [1:0] pending;
     logic [9:0] tone [2];
+    logic [9:0] set_tone [2];
     logic       send_turn;
     logic [2:0] send_word;
     logic [63:0] word_data;
 
     thp_retri_sequencer u_sequencer (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .enable      (running),
-        .input_ready (buffer_state == BUFFER_READY),
-        .set_free    (~pending),
-        .slot        (slot),
-        .step        (step),
-        .mac_op      (mac_op),
-        .rsqrt_issue (rsqrt_issue),
-        .measure     (measure),
-        .load        (load),
-        .pack        (pack)
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .enable       (running),
+        .input_ready  (buffer_state == BUFFER_READY),
+        .set_free     (~pending),
+        .sort_request (sort_request),
+        .sort_index   (sort_index),
+        .sort_issue       (sort_issue),
+        .issue_slot       (slot),
+        .issue_step       (step),
+        .issue_op         (mac_op),
+        .issue_step_start (step_start),
+        .issue_load_start (load_start),
+        .issue_load_last  (load_last),
+        .issue_pack       (pack)
     );
 
     thp_retri_datapath u_datapath (
         .clk             (clk),
         .rst_n           (rst_n),
+        .test_enable     (test_mode || scan_en),
         .slot            (slot),
         .step            (step),
         .mac_op          (mac_op),
-        .rsqrt_issue     (rsqrt_issue),
-        .measure         (measure),
-        .load            (load),
+        .step_start      (step_start),
+        .load_start      (load_start),
         .pack            (pack),
         .matrix_in       (buffer),
         .order_in        (sorted_order),
         .column_shift_in (column_shift),
+        .sort_flags      (sort_flags),
+        .sort_flags_valid (sort_flags_valid),
+        .sort_flags_line (sort_flags_line),
+        .sort_valid      (sort_valid),
+        .sort_line       (sort_line),
+        .sort_sum        (sort_sum),
         .word_context    (send_turn),
         .word_number     (send_word),
         .word_data       (word_data),
@@ -208,8 +251,11 @@ module thp_retri
     );
 
     always_ff @(posedge clk) begin
-        if (load) begin
+        if (load_start) begin
             tone[slot] <= buffer_tone;
+        end
+        if (pack) begin
+            set_tone[slot] <= tone[slot];
         end
     end
 
@@ -217,8 +263,8 @@ module thp_retri
     logic [1:0] send_lane;
     logic       word_taken;
 
-    assign send_lane = tone[send_turn][1:0];
-    assign coef_row = tone[send_turn][9:2];
+    assign send_lane = set_tone[send_turn][1:0];
+    assign coef_row = set_tone[send_turn][9:2];
     assign coef_word = send_word;
     assign coef_data = word_data;
     assign word_taken = pending[send_turn] && coef_ready[send_lane];

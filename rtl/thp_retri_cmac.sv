@@ -1,5 +1,8 @@
 module thp_retri_cmac
     import thp_retri_pkg::*;
+#(
+    parameter bit SUMMING = 1'b1
+)
 (
     input  logic               clk,
     input  logic               rst_n,
@@ -10,146 +13,171 @@ module thp_retri_cmac
     input  logic signed [15:0] a_im,
     input  logic signed [13:0] b_re,
     input  logic signed [13:0] b_im,
-    input  logic               conj_a,
     input  logic               conj_b,
+    input  logic               conj_result,
     input  logic               negate,
     input  logic               first,
-    input  logic               last,
     input  logic               pair,
     input  logic               round,
     input  logic [4:0]         shift,
     input  width_t             width,
     input  logic               preload,
+    input  logic signed [15:0] minuend_re,
+    input  logic signed [15:0] minuend_im,
 
     input  logic               partner_valid,
-    input  logic signed [35:0] partner_re,
-    input  logic signed [35:0] partner_im,
+    input  logic signed [30:0] partner_common,
+    input  logic signed [30:0] partner_left,
+    input  logic signed [30:0] partner_right,
     output logic               term_valid,
-    output logic signed [35:0] term_re,
-    output logic signed [35:0] term_im,
+    output logic signed [30:0] term_common,
+    output logic signed [30:0] term_left,
+    output logic signed [30:0] term_right,
 
-    output mac_tag_t           accumulate_tag,
-    input  logic signed [15:0] preload_re,
-    input  logic signed [15:0] preload_im,
     output logic               result_valid,
     output mac_tag_t           result_tag,
-    output logic signed [31:0] result_re,
-    output logic signed [31:0] result_im
+    output logic signed [33:0] result_raw,
+    output logic signed [29:0] result_re,
+    output logic signed [17:0] result_im
 );
 
-    // stage 1: operands
+    // stage 1: operands and pre-additions of the three-product complex multiply
     logic               valid_1;
-    logic               last_1;
     mac_tag_t           tag_1;
     logic signed [15:0] a_re_1;
     logic signed [15:0] a_im_1;
+    logic signed [16:0] a_sum_1;
     logic signed [13:0] b_re_1;
-    logic signed [13:0] b_im_1;
-    logic               conj_a_1;
-    logic               conj_b_1;
-    logic               negate_1;
+    logic signed [14:0] b_left_1;
+    logic signed [14:0] b_right_1;
+    logic               negate_re_1;
+    logic               negate_im_1;
     logic               first_1;
     logic               pair_1;
     logic               round_1;
     logic [4:0]         shift_1;
     width_t             width_1;
     logic               preload_1;
+    logic signed [15:0] minuend_re_1;
+    logic signed [15:0] minuend_im_1;
 
+    // b has |b| below 2^13.5 whenever it is complex, so the sums fit 15 bits;
+    // the left product enters the sum negated
     always_ff @(posedge clk) begin
         tag_1 <= tag_in;
         a_re_1 <= a_re;
         a_im_1 <= a_im;
+        a_sum_1 <= 17'(a_re) + 17'(a_im);
         b_re_1 <= b_re;
-        b_im_1 <= b_im;
-        conj_a_1 <= conj_a;
-        conj_b_1 <= conj_b;
-        negate_1 <= negate;
+        b_left_1 <= conj_b ? 15'(b_re) + 15'(b_im) : 15'(b_re) - 15'(b_im);
+        b_right_1 <= conj_b ? 15'(b_re) - 15'(b_im) : 15'(b_re) + 15'(b_im);
+        negate_re_1 <= negate;
+        negate_im_1 <= negate ^ conj_result;
         first_1 <= first;
         pair_1 <= pair;
         round_1 <= round;
         shift_1 <= shift;
         width_1 <= width;
         preload_1 <= preload;
+        minuend_re_1 <= minuend_re;
+        minuend_im_1 <= minuend_im;
     end
 
     // stage 2: products
     logic               valid_2;
-    logic               last_2;
     mac_tag_t           tag_2;
-    logic signed [29:0] product_rr;
-    logic signed [29:0] product_ii;
-    logic signed [29:0] product_ri;
-    logic signed [29:0] product_ir;
-    logic               conj_a_2;
-    logic               conj_b_2;
-    logic               negate_2;
+    logic signed [30:0] product_common;
+    logic signed [30:0] product_left;
+    logic signed [30:0] product_right;
+    logic               negate_re_2;
+    logic               negate_im_2;
     logic               first_2;
     logic               pair_2;
-    logic               round_2;
+    logic signed [33:0] start_value;
     logic [4:0]         shift_2;
     width_t             width_2;
     logic               preload_2;
+    logic signed [15:0] minuend_re_2;
+    logic signed [15:0] minuend_im_2;
 
     always_ff @(posedge clk) begin
         tag_2 <= tag_1;
-        product_rr <= a_re_1 * b_re_1;
-        product_ii <= a_im_1 * b_im_1;
-        product_ri <= a_re_1 * b_im_1;
-        product_ir <= a_im_1 * b_re_1;
-        conj_a_2 <= conj_a_1;
-        conj_b_2 <= conj_b_1;
-        negate_2 <= negate_1;
+        product_common <= b_re_1 * a_sum_1;
+        product_left <= a_re_1 * b_left_1;
+        product_right <= a_im_1 * b_right_1;
+        negate_re_2 <= negate_re_1;
+        negate_im_2 <= negate_im_1;
         first_2 <= first_1;
         pair_2 <= pair_1;
-        round_2 <= round_1;
+        start_value <= round_1 ? (34'sd1 <<< (shift_1 - 5'd1)) : 34'sd0;
         shift_2 <= shift_1;
         width_2 <= width_1;
         preload_2 <= preload_1;
+        minuend_re_2 <= minuend_re_1;
+        minuend_im_2 <= minuend_im_1;
     end
 
-    // stage 3: accumulate into the context's own register
-    logic signed [35:0] acc_re [2];
-    logic signed [35:0] acc_im [2];
-    logic signed [35:0] start_value;
-    logic signed [35:0] base_re;
-    logic signed [35:0] base_im;
+    // stage 3: combine and accumulate in one carry-save sum
+    logic signed [33:0] acc_re;
+    logic signed [33:0] acc_im;
+    logic signed [33:0] base_re;
+    logic signed [33:0] base_im;
+    logic signed [33:0] previous_re;
+    logic signed [33:0] previous_im;
+    logic signed [33:0] common_re;
+    logic signed [33:0] common_im;
+    logic signed [33:0] right;
+    logic signed [33:0] left;
+    logic signed [33:0] partner_common_term;
+    logic signed [33:0] partner_right_term;
+    logic signed [33:0] partner_left_term;
+    logic signed [33:0] carry;
 
     always_comb begin
-        term_re = 36'(product_rr) + ((conj_a_2 || conj_b_2) ? 36'(product_ii) : -36'(product_ii));
-        term_im = (conj_b_2 ? -36'(product_ri) : 36'(product_ri)) + (conj_a_2 ? -36'(product_ir) : 36'(product_ir));
-        if (negate_2) begin
-            term_re = -term_re;
-            term_im = -term_im;
-        end
-        start_value = round_2 ? (36'sd1 <<< (shift_2 - 5'd1)) : 36'sd0;
-        base_re = first_2 ? start_value : acc_re[tag_2.context_id];
-        base_im = first_2 ? start_value : acc_im[tag_2.context_id];
+        base_re = (SUMMING && !first_2) ? previous_re : start_value;
+        base_im = (SUMMING && !first_2) ? previous_im : start_value;
 
         // b - rnd(x, 10) equals (b * 1024 - x + 511) >> 10, so the update starts from its old element
         if (preload_2) begin
-            base_re = (36'(preload_re) <<< 10) + 36'sd511;
-            base_im = (36'(preload_im) <<< 10) + 36'sd511;
+            base_re = (34'(minuend_re_2) <<< 10) + 34'sd511;
+            base_im = (34'(minuend_im_2) <<< 10) + 34'sd511;
         end
-        if (partner_valid) begin
-            base_re = base_re + partner_re;
-            base_im = base_im + partner_im;
-        end
+
+        // x - y and y - x are both a sum with one complemented term and a carry of one
+        common_re = negate_re_2 ? ~34'(product_common) : 34'(product_common);
+        common_im = negate_im_2 ? ~34'(product_common) : 34'(product_common);
+        right = negate_re_2 ? 34'(product_right) : ~34'(product_right);
+        left = negate_im_2 ? 34'(product_left) : ~34'(product_left);
+
+        // a paired product is never negated
+        partner_common_term = 34'(partner_common) & {34{partner_valid}};
+        partner_right_term = ~34'(partner_right) & {34{partner_valid}};
+        partner_left_term = ~34'(partner_left) & {34{partner_valid}};
+        carry = partner_valid ? 34'sd2 : 34'sd1;
     end
 
-    assign accumulate_tag = tag_2;
-
-    // a paired operation hands its term to the other unit in the same cycle
     assign term_valid = valid_2 && pair_2;
+    assign term_common = product_common;
+    assign term_left = product_left;
+    assign term_right = product_right;
 
     always_ff @(posedge clk) begin
-        if (valid_2 && !pair_2) begin
-            acc_re[tag_2.context_id] <= base_re + term_re;
-            acc_im[tag_2.context_id] <= base_im + term_im;
+        acc_re <= base_re + common_re + right + partner_common_term + partner_right_term + carry;
+        acc_im <= base_im + common_im + left + partner_common_term + partner_left_term + carry;
+    end
+
+    // the same context returns every other cycle, so its running sum is two registers back
+    if (SUMMING) begin : g_previous
+        always_ff @(posedge clk) begin
+            previous_re <= acc_re;
+            previous_im <= acc_im;
         end
+    end else begin : g_single
+        assign previous_re = 34'sd0;
+        assign previous_im = 34'sd0;
     end
 
     logic               valid_3;
-    logic               last_3;
     mac_tag_t           tag_3;
     logic [4:0]         shift_3;
     width_t             width_3;
@@ -161,54 +189,46 @@ module thp_retri_cmac
     end
 
     // stage 4: scale and saturate
-    logic signed [35:0] sum_re;
-    logic signed [35:0] sum_im;
-
-    always_comb begin
-        sum_re = acc_re[tag_3.context_id] >>> shift_3;
-        sum_im = acc_im[tag_3.context_id] >>> shift_3;
-        result_re = saturate(sum_re, width_3);
-        result_im = saturate(sum_im, width_3);
-    end
-
-    function automatic logic signed [31:0] saturate(input logic signed [35:0] value, input width_t limit);
-        logic signed [35:0] high;
+    function automatic logic signed [29:0] saturate(input logic signed [33:0] value, input width_t limit);
+        logic signed [33:0] high;
         case (limit)
-            WIDTH_12: high = 36'sd2047;
-            WIDTH_14: high = 36'sd8191;
-            WIDTH_16: high = 36'sd32767;
-            WIDTH_17: high = 36'sd65535;
-            WIDTH_18: high = 36'sd131071;
-            default:  high = 36'sd2147483647;
+            WIDTH_12: high = 34'sd2047;
+            WIDTH_14: high = 34'sd8191;
+            WIDTH_16: high = 34'sd32767;
+            WIDTH_17: high = 34'sd65535;
+            WIDTH_18: high = 34'sd131071;
+            default:  high = 34'sd536870911;
         endcase
         if (value > high) begin
-            return 32'(high);
+            return 30'(high);
         end
-        if (value < -high - 36'sd1) begin
-            return 32'(-high - 36'sd1);
+        if (value < -high - 34'sd1) begin
+            return 30'(-high - 34'sd1);
         end
-        return 32'(value);
+        return 30'(value);
     endfunction
 
-    assign result_valid = valid_3 && last_3;
+    logic signed [29:0] scaled_im;
+
+    always_comb begin
+        result_raw = acc_re;
+        result_re = saturate(acc_re >>> shift_3, width_3);
+        scaled_im = saturate(acc_im >>> shift_3, width_3);
+        result_im = 18'(scaled_im);
+    end
+
+    assign result_valid = valid_3 && tag_3.last;
     assign result_tag = tag_3;
 
-    // pipeline valid bits
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             valid_1 <= 1'b0;
             valid_2 <= 1'b0;
             valid_3 <= 1'b0;
-            last_1 <= 1'b0;
-            last_2 <= 1'b0;
-            last_3 <= 1'b0;
         end else begin
             valid_1 <= issue;
             valid_2 <= valid_1;
             valid_3 <= valid_2;
-            last_1 <= issue && last;
-            last_2 <= last_1;
-            last_3 <= last_2;
         end
     end
 

@@ -3,18 +3,25 @@ module thp_retri_datapath
 (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         test_enable,
 
     input  logic         slot,
-    input  logic [1:0]   step [2],
+    input  logic [1:0]   step,
     input  mac_op_t      mac_op [2],
-    input  logic         rsqrt_issue,
-    input  logic         measure,
-    input  logic         load,
+    input  logic         step_start,
+    input  logic         load_start,
     input  logic         pack,
 
     input  logic [383:0] matrix_in,
     input  logic [7:0]   order_in,
     input  logic [15:0]  column_shift_in,
+
+    output logic [21:0]  sort_flags,
+    output logic         sort_flags_valid,
+    output logic [1:0]   sort_flags_line,
+    output logic         sort_valid,
+    output logic [1:0]   sort_line,
+    output logic [24:0]  sort_sum,
 
     input  logic         word_context,
     input  logic [2:0]   word_number,
@@ -24,40 +31,11 @@ module thp_retri_datapath
     output logic         zero_diagonal
 );
 
-    // context state
-    logic signed [15:0] matrix_re [2][4][4];
-    logic signed [15:0] matrix_im [2][4][4];
-    logic [1:0]         order [2][4];
-    logic [3:0]         column_shift [2][4];
-    logic [3:0]         sigma [2];
-    logic [3:0]         tau [2];
-    logic               pivot_zero [2];
-    logic               column_zero [2];
-    logic               zero_seen [2];
-    logic [29:0]        rsqrt_operand [2];
-    logic [3:0]         pivot_exponent [2];
-    logic signed [15:0] phase_re [2];
-    logic signed [15:0] phase_im [2];
-    logic signed [15:0] root [2];
-    logic signed [13:0] factor_re [2];
-    logic signed [13:0] factor_im [2];
-    logic signed [15:0] dot_re [2][1:3];
-    logic signed [15:0] dot_im [2][1:3];
-    logic signed [11:0] vector_re [2][9];
-    logic signed [11:0] vector_im [2][9];
-    logic signed [16:0] lower_re [2][6];
-    logic signed [16:0] lower_im [2][6];
-    logic [1:0]         exponent [2][3];
-
-    logic [12:0] rsqrt_mantissa [2];
-    logic [3:0]  rsqrt_exponent [2];
-    logic [14:0] rsqrt_normalized [2];
-
     function automatic logic [3:0] vector_slot(input logic [1:0] step_number, input logic [1:0] row);
         case (step_number)
             2'd0:    return 4'd5 + 4'(row);
-            2'd1:    return 4'd2 + 4'(row);
-            default: return 4'(row);
+            2'd1:    return 4'd1 + 4'(row);
+            default: return 4'(row) - 4'd2;
         endcase
     endfunction
 
@@ -90,6 +68,68 @@ module thp_retri_datapath
         return (rounded > 17'sd2047) ? 14'sd2047 : 14'(rounded);
     endfunction
 
+    // context state
+    logic signed [15:0] matrix_re [2][4][4];
+    logic signed [15:0] matrix_im [2][4][4];
+    logic signed [11:0] vector_re [2][9];
+    logic signed [11:0] vector_im [2][9];
+    logic signed [11:0] lower_re [2][6];
+    logic signed [11:0] lower_im [2][6];
+    logic signed [15:0] dot_re [2][1:3];
+    logic signed [15:0] dot_im [2][1:3];
+    logic [1:0]         order [2][4];
+    logic [7:0]         set_order [2];
+    logic [1:0]         exponent [2][3];
+    logic [3:0]         fits [2];
+    logic               saturated_seen [2];
+    logic               zero_seen [2];
+    logic [3:0]         sigma [2];
+    logic [3:0]         tau [2];
+    logic               pivot_zero [2];
+    logic               column_zero [2];
+    logic [14:0]        next_flags [2];
+    logic               next_nonzero [2];
+    logic [14:0]        next_pivot_flags [2];
+    logic               next_pivot_nonzero [2];
+    logic [3:0]         pivot_exponent [2];
+    logic [3:0]         norm_exponent [2];
+    logic signed [15:0] phase_re [2];
+    logic signed [15:0] phase_im [2];
+    logic signed [15:0] root [2];
+    logic signed [13:0] factor_re [2];
+    logic signed [13:0] factor_im [2];
+
+    logic [12:0] rsqrt_mantissa [2];
+    logic [3:0]  rsqrt_exponent [2];
+    logic [14:0] rsqrt_normalized [2];
+
+    // measure of the active column, ready when its step starts
+    logic [3:0] sigma_now;
+    logic [3:0] tau_now;
+
+    logic [3:0] next_sigma [2];
+    logic [3:0] next_tau [2];
+
+    always_comb begin
+        sigma_now = step_start ? next_sigma[slot] : sigma[slot];
+        tau_now = step_start ? next_tau[slot] : tau[slot];
+    end
+
+    // row exponent of the step from its trial products
+    logic [1:0] row_exponent;
+
+    always_comb begin
+        if (fits[slot][0]) begin
+            row_exponent = 2'd0;
+        end else if (fits[slot][1]) begin
+            row_exponent = 2'd1;
+        end else if (fits[slot][2]) begin
+            row_exponent = 2'd2;
+        end else begin
+            row_exponent = 2'd3;
+        end
+    end
+
     // operands
     logic               issue [2];
     mac_tag_t           tag [2];
@@ -97,56 +137,69 @@ module thp_retri_datapath
     logic signed [15:0] a_im [2];
     logic signed [13:0] b_re [2];
     logic signed [13:0] b_im [2];
-    logic               conj_a [2];
     logic               conj_b [2];
+    logic               conj_result [2];
     logic               negate [2];
     logic               round [2];
     logic [4:0]         shift [2];
     width_t             width [2];
     logic               preload [2];
+    logic signed [15:0] element_re [2];
+    logic signed [15:0] element_im [2];
+    logic signed [11:0] input_re [2];
+    logic signed [11:0] input_im [2];
 
     for (genvar unit = 0; unit < 2; unit++) begin : g_operand
-        logic [1:0]         k;
         logic [1:0]         row;
         logic [1:0]         column;
-        logic [1:0]         physical_column;
+        logic [1:0]         k;
+        logic [1:0]         line;
         logic [3:0]         element_shift;
-        logic signed [15:0] element_re;
-        logic signed [15:0] element_im;
-        logic [3:0]         slot_vector;
+        logic signed [15:0] shifted_re;
+        logic signed [15:0] shifted_im;
+        logic [3:0]         input_shift;
+        logic signed [15:0] loaded_re;
+        logic signed [15:0] loaded_im;
         logic [5:0]         ratio_shift;
+        logic [3:0]         vector_index;
         logic [4:0]         lower_shift;
 
         always_comb begin
-            k = step[slot];
+            row = {mac_op[unit].row[1], 1'(unit)};
             column = mac_op[unit].column;
-            row = (mac_op[unit].opcode == OP_FEEDBACK) ? column : k + mac_op[unit].row;
-            physical_column = (mac_op[unit].opcode == OP_DOT) ? order[slot][column] : order[slot][k];
-            case (mac_op[unit].opcode)
-                OP_PIVOT, OP_PHASE: element_shift = tau[slot];
-                OP_NORM, OP_UNIT:   element_shift = sigma[slot];
-                OP_DOT:             element_shift = (k == 2'd0) ? column_shift[slot][physical_column] + 4'd2 : 4'd0;
-                default:            element_shift = 4'd0;
-            endcase
-            element_re = matrix_re[slot][row][physical_column] <<< element_shift;
-            element_im = matrix_im[slot][row][physical_column] <<< element_shift;
-            slot_vector = vector_slot(k, mac_op[unit].row);
-            ratio_shift = 6'd10 + 6'(pivot_exponent[slot]) - 6'(rsqrt_exponent[slot]) + 6'(tau[slot]) - 6'(sigma[slot]);
-            lower_shift = 5'd18 - 5'(sigma[slot]) - 5'(rsqrt_exponent[slot]);
+            k = step;
+            element_re[unit] = matrix_re[slot][row][column];
+            element_im[unit] = matrix_im[slot][row][column];
+            element_shift = (mac_op[unit].opcode == OP_PIVOT || mac_op[unit].opcode == OP_PHASE) ? tau_now : sigma_now;
+            shifted_re = element_re[unit] <<< element_shift;
+            shifted_im = element_im[unit] <<< element_shift;
 
-            issue[unit] = mac_op[unit].valid;
+            // the next matrix, by line for the norms and in sorted order for the load
+            line = (mac_op[unit].opcode == OP_LOAD) ? order_in[2 * column +: 2] : column;
+            input_re[unit] = matrix_in[24 * (4 * line + row) +: 12];
+            input_im[unit] = matrix_in[24 * (4 * line + row) + 12 +: 12];
+            input_shift = column_shift_in[4 * line +: 4] + 4'd2;
+            loaded_re = 16'(input_re[unit]) <<< input_shift;
+            loaded_im = 16'(input_im[unit]) <<< input_shift;
+
+            ratio_shift = 6'd10 + 6'(pivot_exponent[slot]) - 6'(rsqrt_exponent[slot]) + 6'(tau_now) - 6'(sigma_now);
+            lower_shift = 5'd18 - 5'(sigma_now) - 5'(norm_exponent[slot]);
+            vector_index = vector_slot(k, row);
+
+            issue[unit] = (mac_op[unit].opcode != OP_IDLE);
             tag[unit].context_id = slot;
             tag[unit].opcode = mac_op[unit].opcode;
             tag[unit].step = k;
-            tag[unit].row = mac_op[unit].row;
+            tag[unit].row = row;
             tag[unit].column = column;
+            tag[unit].last = mac_op[unit].last;
 
-            a_re[unit] = element_re;
-            a_im[unit] = element_im;
+            a_re[unit] = 16'sd0;
+            a_im[unit] = 16'sd0;
             b_re[unit] = 14'(rsqrt_mantissa[slot]);
             b_im[unit] = 14'sd0;
-            conj_a[unit] = 1'b0;
             conj_b[unit] = 1'b0;
+            conj_result[unit] = 1'b0;
             negate[unit] = 1'b0;
             round[unit] = 1'b1;
             shift[unit] = 5'd0;
@@ -154,23 +207,25 @@ module thp_retri_datapath
             preload[unit] = 1'b0;
             case (mac_op[unit].opcode)
                 OP_PIVOT, OP_NORM: begin
-                    b_re[unit] = high_part(element_re);
-                    b_im[unit] = high_part(element_im);
-                    conj_a[unit] = 1'b1;
+                    a_re[unit] = shifted_re;
+                    a_im[unit] = shifted_im;
+                    b_re[unit] = high_part(shifted_re);
+                    b_im[unit] = high_part(shifted_im);
+                    conj_b[unit] = 1'b1;
                     round[unit] = 1'b0;
                     width[unit] = WIDTH_RAW;
                 end
                 OP_PHASE: begin
+                    a_re[unit] = shifted_re;
+                    a_im[unit] = shifted_im;
                     shift[unit] = 5'd15 - 5'(rsqrt_exponent[slot]);
                 end
                 OP_ROOT: begin
                     a_re[unit] = 16'(rsqrt_normalized[slot]);
-                    a_im[unit] = 16'sd0;
                     shift[unit] = 5'd13;
                 end
                 OP_RATIO: begin
                     a_re[unit] = root[slot];
-                    a_im[unit] = 16'sd0;
                     shift[unit] = ratio_shift[4:0];
                     width[unit] = WIDTH_18;
                 end
@@ -181,42 +236,71 @@ module thp_retri_datapath
                     width[unit] = WIDTH_14;
                 end
                 OP_UNIT: begin
+                    a_re[unit] = shifted_re;
+                    a_im[unit] = shifted_im;
                     shift[unit] = 5'd15 - 5'(rsqrt_exponent[slot]);
                 end
                 OP_VECTOR: begin
+                    a_re[unit] = element_re[unit];
+                    a_im[unit] = element_im[unit];
                     shift[unit] = 5'd17;
                     width[unit] = WIDTH_12;
                 end
                 OP_VECTOR_PHASE: begin
                     a_re[unit] = phase_re[slot];
                     a_im[unit] = phase_im[slot];
-                    round[unit] = 1'b0;
+                    shift[unit] = 5'd17;
+                    width[unit] = WIDTH_12;
                 end
-                OP_FEEDBACK: begin
+                OP_TRIAL, OP_FEEDBACK: begin
+                    a_re[unit] = element_re[unit];
+                    a_im[unit] = element_im[unit];
                     b_re[unit] = factor_re[slot];
                     b_im[unit] = factor_im[slot];
-                    conj_a[unit] = 1'b1;
+                    conj_b[unit] = 1'b1;
+                    conj_result[unit] = 1'b1;
                     negate[unit] = (k != 2'd3);
-                    round[unit] = 1'b0;
-                    shift[unit] = lower_shift;
-                    width[unit] = WIDTH_17;
+                    if (mac_op[unit].opcode == OP_TRIAL) begin
+                        round[unit] = 1'b0;
+                        shift[unit] = lower_shift;
+                        width[unit] = WIDTH_17;
+                    end else begin
+                        shift[unit] = lower_shift + 5'd1 + 5'(row_exponent);
+                        width[unit] = WIDTH_12;
+                    end
                 end
                 OP_DOT: begin
-                    b_re[unit] = 14'(vector_re[slot][slot_vector]);
-                    b_im[unit] = 14'(vector_im[slot][slot_vector]);
+                    a_re[unit] = element_re[unit];
+                    a_im[unit] = element_im[unit];
+                    b_re[unit] = 14'(vector_re[slot][vector_index]);
+                    b_im[unit] = 14'(vector_im[slot][vector_index]);
                     conj_b[unit] = 1'b1;
-                    round[unit] = (unit == 0);
                     shift[unit] = 5'd10;
                 end
                 OP_UPDATE: begin
                     a_re[unit] = dot_re[slot][column];
                     a_im[unit] = dot_im[slot][column];
-                    b_re[unit] = 14'(vector_re[slot][slot_vector]);
-                    b_im[unit] = 14'(vector_im[slot][slot_vector]);
+                    b_re[unit] = 14'(vector_re[slot][vector_index]);
+                    b_im[unit] = 14'(vector_im[slot][vector_index]);
                     negate[unit] = 1'b1;
                     round[unit] = 1'b0;
                     shift[unit] = 5'd10;
                     preload[unit] = 1'b1;
+                end
+                OP_SORT: begin
+                    a_re[unit] = 16'(input_re[unit]);
+                    a_im[unit] = 16'(input_im[unit]);
+                    b_re[unit] = 14'(input_re[unit]);
+                    b_im[unit] = 14'(input_im[unit]);
+                    conj_b[unit] = 1'b1;
+                    round[unit] = 1'b0;
+                    width[unit] = WIDTH_RAW;
+                end
+                OP_LOAD: begin
+                    a_re[unit] = loaded_re;
+                    a_im[unit] = loaded_im;
+                    b_re[unit] = 14'sd1;
+                    round[unit] = 1'b0;
                 end
                 default: begin
                 end
@@ -224,209 +308,299 @@ module thp_retri_datapath
         end
     end
 
+    // column shift flags of the pair being squared
+    always_comb begin
+        sort_flags[10:0] = (11'(input_re[0]) ^ {11{input_re[0][11]}}) | (11'(input_im[0]) ^ {11{input_im[0][11]}});
+        sort_flags[21:11] = (11'(input_re[1]) ^ {11{input_re[1][11]}}) | (11'(input_im[1]) ^ {11{input_im[1][11]}});
+        sort_flags_valid = (mac_op[0].opcode == OP_SORT);
+        sort_flags_line = mac_op[0].column;
+    end
+
     // complex multiply-accumulators
     logic               term_valid [2];
-    logic signed [35:0] term_re [2];
-    logic signed [35:0] term_im [2];
-    mac_tag_t           accumulate_tag [2];
-    logic signed [15:0] minuend_re [2];
-    logic signed [15:0] minuend_im [2];
+    logic signed [30:0] term_common [2];
+    logic signed [30:0] term_left [2];
+    logic signed [30:0] term_right [2];
     logic               result_valid [2];
     mac_tag_t           result_tag [2];
-    logic signed [31:0] result_re [2];
-    logic signed [31:0] result_im [2];
+    logic signed [33:0] result_raw [2];
+    logic signed [29:0] result_re [2];
+    logic signed [17:0] result_im [2];
 
     for (genvar unit = 0; unit < 2; unit++) begin : g_mac
-        thp_retri_cmac u_mac (
-            .clk          (clk),
-            .rst_n        (rst_n),
-            .issue        (issue[unit]),
-            .tag_in       (tag[unit]),
-            .a_re         (a_re[unit]),
-            .a_im         (a_im[unit]),
-            .b_re         (b_re[unit]),
-            .b_im         (b_im[unit]),
-            .conj_a       (conj_a[unit]),
-            .conj_b       (conj_b[unit]),
-            .negate       (negate[unit]),
-            .first        (mac_op[unit].first),
-            .last         (mac_op[unit].last),
-            .pair         (unit == 1 && mac_op[unit].pair),
-            .round        (round[unit]),
-            .shift        (shift[unit]),
-            .width        (width[unit]),
-            .preload      (preload[unit]),
-            .partner_valid (unit == 0 && term_valid[1]),
-            .partner_re   (term_re[1]),
-            .partner_im   (term_im[1]),
-            .term_valid   (term_valid[unit]),
-            .term_re      (term_re[unit]),
-            .term_im      (term_im[unit]),
-            .accumulate_tag (accumulate_tag[unit]),
-            .preload_re   (minuend_re[unit]),
-            .preload_im   (minuend_im[unit]),
-            .result_valid (result_valid[unit]),
-            .result_tag   (result_tag[unit]),
-            .result_re    (result_re[unit]),
-            .result_im    (result_im[unit])
+        thp_retri_cmac #(
+            .SUMMING (unit == 1)
+        ) u_mac (
+            .clk           (clk),
+            .rst_n         (rst_n),
+            .issue         (issue[unit]),
+            .tag_in        (tag[unit]),
+            .a_re          (a_re[unit]),
+            .a_im          (a_im[unit]),
+            .b_re          (b_re[unit]),
+            .b_im          (b_im[unit]),
+            .conj_b        (conj_b[unit]),
+            .conj_result   (conj_result[unit]),
+            .negate        (negate[unit]),
+            .first         (mac_op[unit].first),
+            .pair          (mac_op[unit].pair),
+            .round         (round[unit]),
+            .shift         (shift[unit]),
+            .width         (width[unit]),
+            .preload       (preload[unit]),
+            .minuend_re    (element_re[unit]),
+            .minuend_im    (element_im[unit]),
+            .partner_valid  (unit == 1 && term_valid[0]),
+            .partner_common (term_common[0]),
+            .partner_left   (term_left[0]),
+            .partner_right  (term_right[0]),
+            .term_valid     (term_valid[unit]),
+            .term_common    (term_common[unit]),
+            .term_left      (term_left[unit]),
+            .term_right     (term_right[unit]),
+            .result_valid  (result_valid[unit]),
+            .result_tag    (result_tag[unit]),
+            .result_raw    (result_raw[unit]),
+            .result_re     (result_re[unit]),
+            .result_im     (result_im[unit])
         );
+    end
 
-        // the update reads its old element in the accumulation stage
-        logic       minuend_context;
-        logic [1:0] minuend_row;
-        logic [1:0] minuend_column;
-        logic [3:0] minuend_shift;
+    // result decode
+    logic signed [15:0] bus_re [2];
+    logic signed [15:0] bus_im [2];
+    logic [3:0]         trial_fits [2];
+    logic               write_matrix [2][4][4];
+    logic               write_vector [2][9];
+    logic               write_lower [2][6];
+    logic               write_dot [2][1:3];
+
+    for (genvar unit = 0; unit < 2; unit++) begin : g_result
+        logic signed [16:0] trial_re;
+        logic signed [16:0] trial_im;
 
         always_comb begin
-            minuend_context = accumulate_tag[unit].context_id;
-            minuend_row = accumulate_tag[unit].step + accumulate_tag[unit].row;
-            minuend_column = order[minuend_context][accumulate_tag[unit].column];
-            minuend_shift = (accumulate_tag[unit].step == 2'd0) ? column_shift[minuend_context][minuend_column] + 4'd2 : 4'd0;
-            minuend_re[unit] = matrix_re[minuend_context][minuend_row][minuend_column] <<< minuend_shift;
-            minuend_im[unit] = matrix_im[minuend_context][minuend_row][minuend_column] <<< minuend_shift;
+            bus_re[unit] = 16'(result_re[unit]);
+            bus_im[unit] = 16'(result_im[unit]);
+            trial_re = 17'(result_re[unit]);
+            trial_im = 17'(result_im[unit]);
+        end
+
+        thp_retri_row_exponent u_fits (
+            .value_re (trial_re),
+            .value_im (trial_im),
+            .fits     (trial_fits[unit])
+        );
+    end
+
+    always_comb begin
+        for (int c = 0; c < 2; c++) begin
+            for (int row = 0; row < 4; row++) begin
+                for (int column = 0; column < 4; column++) begin
+                    write_matrix[c][row][column] = 1'b0;
+                end
+            end
+            for (int index = 0; index < 9; index++) begin
+                write_vector[c][index] = 1'b0;
+            end
+            for (int index = 0; index < 6; index++) begin
+                write_lower[c][index] = 1'b0;
+            end
+            for (int index = 1; index < 4; index++) begin
+                write_dot[c][index] = 1'b0;
+            end
+        end
+        for (int unit = 0; unit < 2; unit++) begin
+            if (result_valid[unit]) begin
+                case (result_tag[unit].opcode)
+                    OP_LOAD, OP_UNIT, OP_UPDATE: begin
+                        write_matrix[result_tag[unit].context_id][result_tag[unit].row][result_tag[unit].column] = 1'b1;
+                    end
+                    OP_VECTOR: begin
+                        write_vector[result_tag[unit].context_id][vector_slot(result_tag[unit].step, result_tag[unit].row)] = 1'b1;
+                    end
+                    OP_VECTOR_PHASE: begin
+                        write_vector[result_tag[unit].context_id][vector_slot(result_tag[unit].step, result_tag[unit].step)] = 1'b1;
+                    end
+                    OP_FEEDBACK: begin
+                        write_lower[result_tag[unit].context_id][lower_slot(result_tag[unit].step, result_tag[unit].row)] = 1'b1;
+                    end
+                    OP_DOT: begin
+                        write_dot[result_tag[unit].context_id][result_tag[unit].column] = 1'b1;
+                    end
+                    default: begin
+                    end
+                endcase
+            end
         end
     end
 
-    // reciprocal square root
+    // registers written from the result buses, each group on its own clock gate
+    for (genvar c = 0; c < 2; c++) begin : g_context
+        for (genvar row = 0; row < 4; row++) begin : g_row
+            for (genvar column = 0; column < 4; column++) begin : g_element
+                logic               gated;
+                logic signed [15:0] value_re;
+                logic signed [15:0] value_im;
+
+                thp_clock_gate u_gate (
+                    .clk         (clk),
+                    .enable      (write_matrix[c][row][column]),
+                    .test_enable (test_enable),
+                    .gated_clk   (gated)
+                );
+
+                always_ff @(posedge gated) begin
+                    value_re <= bus_re[row % 2];
+                    value_im <= bus_im[row % 2];
+                end
+
+                assign matrix_re[c][row][column] = value_re;
+                assign matrix_im[c][row][column] = value_im;
+            end
+        end
+
+        // the first element of every vector sums in unit 1
+        for (genvar index = 0; index < 9; index++) begin : g_vector
+            localparam int UNIT = (index == 3 || index == 7) ? 0 : 1;
+
+            logic               gated;
+            logic signed [11:0] value_re;
+            logic signed [11:0] value_im;
+
+            thp_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (write_vector[c][index]),
+                .test_enable (test_enable),
+                .gated_clk   (gated)
+            );
+
+            always_ff @(posedge gated) begin
+                value_re <= column_zero[c] ? 12'sd0 : 12'(result_re[UNIT]);
+                value_im <= column_zero[c] ? 12'sd0 : 12'(result_im[UNIT]);
+            end
+
+            assign vector_re[c][index] = value_re;
+            assign vector_im[c][index] = value_im;
+        end
+
+        for (genvar index = 0; index < 6; index++) begin : g_lower
+            localparam int UNIT = (index == 0 || index == 1 || index == 3 || index == 5) ? 0 : 1;
+
+            logic               gated;
+            logic signed [11:0] value_re;
+            logic signed [11:0] value_im;
+
+            thp_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (write_lower[c][index]),
+                .test_enable (test_enable),
+                .gated_clk   (gated)
+            );
+
+            always_ff @(posedge gated) begin
+                value_re <= column_zero[c] ? 12'sd0 : 12'(result_re[UNIT]);
+                value_im <= column_zero[c] ? 12'sd0 : 12'(result_im[UNIT]);
+            end
+
+            assign lower_re[c][index] = value_re;
+            assign lower_im[c][index] = value_im;
+        end
+
+        for (genvar index = 1; index < 4; index++) begin : g_dot
+            logic               gated;
+            logic signed [15:0] value_re;
+            logic signed [15:0] value_im;
+
+            thp_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (write_dot[c][index]),
+                .test_enable (test_enable),
+                .gated_clk   (gated)
+            );
+
+            always_ff @(posedge gated) begin
+                value_re <= bus_re[1];
+                value_im <= bus_im[1];
+            end
+
+            assign dot_re[c][index] = value_re;
+            assign dot_im[c][index] = value_im;
+        end
+    end
+
+    // reciprocal square root, fed by the energies and the ratio
+    logic        rsqrt_issue;
+    logic        rsqrt_context;
+    logic [29:0] rsqrt_operand;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rsqrt_issue <= 1'b0;
+        end else begin
+            rsqrt_issue <= 1'b0;
+            for (int unit = 0; unit < 2; unit++) begin
+                if (result_valid[unit] && (result_tag[unit].opcode == OP_PIVOT || result_tag[unit].opcode == OP_NORM ||
+                                           result_tag[unit].opcode == OP_RATIO)) begin
+                    rsqrt_issue <= 1'b1;
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int unit = 0; unit < 2; unit++) begin
+            if (result_valid[unit]) begin
+                case (result_tag[unit].opcode)
+                    OP_PIVOT, OP_NORM: begin
+                        rsqrt_context <= result_tag[unit].context_id;
+                        rsqrt_operand <= result_raw[unit][29:0];
+                    end
+                    OP_RATIO: begin
+                        rsqrt_context <= result_tag[unit].context_id;
+                        rsqrt_operand <= 30'd65536 + (pivot_zero[result_tag[unit].context_id] ? 30'd0 : 30'(result_re[unit][17:0]));
+                    end
+                    default: begin
+                    end
+                endcase
+            end
+        end
+    end
+
     thp_rsqrt u_rsqrt (
         .clk               (clk),
         .rst_n             (rst_n),
         .issue             (rsqrt_issue),
-        .context_in        (slot),
-        .operand           (rsqrt_operand[slot]),
+        .context_in        (rsqrt_context),
+        .operand           (rsqrt_operand),
         .result_mantissa   (rsqrt_mantissa),
         .result_exponent   (rsqrt_exponent),
         .result_normalized (rsqrt_normalized)
     );
 
-    // active column normalization
-    logic [1:0]  measure_step;
-    logic [1:0]  measure_column;
-    logic [14:0] column_flags;
-    logic [14:0] pivot_flags;
-    logic        column_nonzero;
-    logic        pivot_nonzero;
-
+    // norms of the next matrix
     always_comb begin
-        measure_step = step[slot];
-        measure_column = order[slot][measure_step];
-        column_flags = '0;
-        column_nonzero = 1'b0;
-        for (int row = 0; row < 4; row++) begin
-            if (2'(row) >= measure_step) begin
-                column_flags |= sign_flags(matrix_re[slot][row][measure_column]);
-                column_flags |= sign_flags(matrix_im[slot][row][measure_column]);
-                column_nonzero |= (matrix_re[slot][row][measure_column] != 16'sd0);
-                column_nonzero |= (matrix_im[slot][row][measure_column] != 16'sd0);
-            end
-        end
-        pivot_flags = sign_flags(matrix_re[slot][measure_step][measure_column]) |
-                      sign_flags(matrix_im[slot][measure_step][measure_column]);
-        pivot_nonzero = (matrix_re[slot][measure_step][measure_column] != 16'sd0) ||
-                        (matrix_im[slot][measure_step][measure_column] != 16'sd0);
+        sort_valid = result_valid[1] && (result_tag[1].opcode == OP_SORT);
+        sort_line = result_tag[1].column;
+        sort_sum = result_raw[1][24:0];
     end
 
-    // feedback rows of the context being packed
-    logic [1:0]         row_exponent [3];
-    logic               row_saturated [3];
-    logic signed [11:0] row_re [3][3];
-    logic signed [11:0] row_im [3][3];
-
-    for (genvar row = 0; row < 3; row++) begin : g_row
-        logic signed [16:0] input_re [3];
-        logic signed [16:0] input_im [3];
-
-        always_comb begin
-            for (int column = 0; column < 3; column++) begin
-                if (column <= row) begin
-                    input_re[column] = lower_re[slot][lower_slot(2'(row + 1), 2'(column))];
-                    input_im[column] = lower_im[slot][lower_slot(2'(row + 1), 2'(column))];
-                end else begin
-                    input_re[column] = 17'sd0;
-                    input_im[column] = 17'sd0;
-                end
-            end
-        end
-
-        thp_retri_row_exponent u_row (
-            .value_re  (input_re),
-            .value_im  (input_im),
-            .exponent  (row_exponent[row]),
-            .saturated (row_saturated[row]),
-            .result_re (row_re[row]),
-            .result_im (row_im[row])
-        );
-    end
-
-    // state updates
+    // scalars of the step
     always_ff @(posedge clk) begin
-        if (load) begin
-            for (int column = 0; column < 4; column++) begin
-                for (int row = 0; row < 4; row++) begin
-                    matrix_re[slot][row][column] <= 16'(signed'(matrix_in[24 * (4 * column + row) +: 12]));
-                    matrix_im[slot][row][column] <= 16'(signed'(matrix_in[24 * (4 * column + row) + 12 +: 12]));
-                end
-                order[slot][column] <= order_in[2 * column +: 2];
-                column_shift[slot][column] <= column_shift_in[4 * column +: 4];
-            end
-            zero_seen[slot] <= 1'b0;
-        end
-
-        if (measure) begin
-            sigma[slot] <= leading_zeros(column_flags);
-            tau[slot] <= leading_zeros(pivot_flags);
-            pivot_zero[slot] <= !pivot_nonzero;
-            column_zero[slot] <= !column_nonzero;
-            zero_seen[slot] <= zero_seen[slot] || !column_nonzero;
-        end
-
-        if (mac_op[0].valid && mac_op[0].opcode == OP_PHASE) begin
-            pivot_exponent[slot] <= rsqrt_exponent[slot];
-        end
-
         for (int unit = 0; unit < 2; unit++) begin
             if (result_valid[unit]) begin
-                automatic logic       context_id = result_tag[unit].context_id;
-                automatic logic [1:0] k = result_tag[unit].step;
-                automatic logic [1:0] row = result_tag[unit].row;
-                automatic logic [1:0] column = result_tag[unit].column;
+                automatic logic c = result_tag[unit].context_id;
                 case (result_tag[unit].opcode)
-                    OP_PIVOT, OP_NORM: begin
-                        rsqrt_operand[context_id] <= result_re[unit][29:0];
-                    end
                     OP_PHASE: begin
-                        phase_re[context_id] <= pivot_zero[context_id] ? 16'sd16384 : 16'(result_re[unit]);
-                        phase_im[context_id] <= pivot_zero[context_id] ? 16'sd0 : 16'(result_im[unit]);
+                        phase_re[c] <= pivot_zero[c] ? 16'sd16384 : bus_re[unit];
+                        phase_im[c] <= pivot_zero[c] ? 16'sd0 : bus_im[unit];
                     end
                     OP_ROOT: begin
-                        root[context_id] <= 16'(result_re[unit]);
-                    end
-                    OP_RATIO: begin
-                        rsqrt_operand[context_id] <= 30'd65536 + (pivot_zero[context_id] ? 30'd0 : 30'(result_re[unit][17:0]));
+                        root[c] <= bus_re[unit];
                     end
                     OP_FACTOR: begin
-                        factor_re[context_id] <= 14'(result_re[unit]);
-                        factor_im[context_id] <= 14'(result_im[unit]);
-                    end
-                    OP_UNIT: begin
-                        matrix_re[context_id][k + row][order[context_id][k]] <= 16'(result_re[unit]);
-                        matrix_im[context_id][k + row][order[context_id][k]] <= 16'(result_im[unit]);
-                    end
-                    OP_VECTOR: begin
-                        vector_re[context_id][vector_slot(k, row)] <= column_zero[context_id] ? 12'sd0 : 12'(result_re[unit]);
-                        vector_im[context_id][vector_slot(k, row)] <= column_zero[context_id] ? 12'sd0 : 12'(result_im[unit]);
-                    end
-                    OP_FEEDBACK: begin
-                        lower_re[context_id][lower_slot(k, column)] <= column_zero[context_id] ? 17'sd0 : 17'(result_re[unit]);
-                        lower_im[context_id][lower_slot(k, column)] <= column_zero[context_id] ? 17'sd0 : 17'(result_im[unit]);
-                    end
-                    OP_DOT: begin
-                        dot_re[context_id][column] <= 16'(result_re[unit]);
-                        dot_im[context_id][column] <= 16'(result_im[unit]);
-                    end
-                    OP_UPDATE: begin
-                        matrix_re[context_id][k + row][order[context_id][column]] <= 16'(result_re[unit]);
-                        matrix_im[context_id][k + row][order[context_id][column]] <= 16'(result_im[unit]);
+                        factor_re[c] <= 14'(result_re[unit]);
+                        factor_im[c] <= 14'(result_im[unit]);
                     end
                     default: begin
                     end
@@ -434,14 +608,119 @@ module thp_retri_datapath
             end
         end
 
-        // final rows replace the unrounded ones
+        for (int unit = 0; unit < 2; unit++) begin
+            if (mac_op[unit].opcode == OP_PHASE) begin
+                pivot_exponent[slot] <= rsqrt_exponent[slot];
+            end
+            if (mac_op[unit].opcode == OP_FACTOR) begin
+                norm_exponent[slot] <= rsqrt_exponent[slot];
+            end
+        end
+
+        if (load_start) begin
+            for (int column = 0; column < 4; column++) begin
+                order[slot][column] <= order_in[2 * column +: 2];
+            end
+        end
         if (pack) begin
-            for (int row = 0; row < 3; row++) begin
-                exponent[slot][row] <= row_exponent[row];
-                for (int column = 0; column <= row; column++) begin
-                    lower_re[slot][lower_slot(2'(row + 1), 2'(column))] <= 17'(row_re[row][column]);
-                    lower_im[slot][lower_slot(2'(row + 1), 2'(column))] <= 17'(row_im[row][column]);
+            set_order[slot] <= {order[slot][3], order[slot][2], order[slot][1], order[slot][0]};
+        end
+    end
+
+    // column measure, collected as the next active column is written
+    logic [14:0] written_flags [2];
+    logic        written_nonzero [2];
+    logic        column_written [2];
+    logic        pivot_written [2];
+    logic [14:0] pivot_flags [2];
+    logic        pivot_nonzero [2];
+    logic [3:0]  trial_mask [2];
+
+    always_comb begin
+        for (int c = 0; c < 2; c++) begin
+            written_flags[c] = 15'd0;
+            written_nonzero[c] = 1'b0;
+            column_written[c] = 1'b0;
+            pivot_written[c] = 1'b0;
+            pivot_flags[c] = 15'd0;
+            pivot_nonzero[c] = 1'b0;
+            trial_mask[c] = 4'b1111;
+        end
+        for (int unit = 0; unit < 2; unit++) begin
+            if (result_valid[unit]) begin
+                automatic logic        c = result_tag[unit].context_id;
+                automatic logic [2:0]  k = 3'(result_tag[unit].step);
+                automatic logic [2:0]  row = 3'(result_tag[unit].row);
+                automatic logic [2:0]  column = 3'(result_tag[unit].column);
+                automatic logic        load = (result_tag[unit].opcode == OP_LOAD);
+                automatic logic        update = (result_tag[unit].opcode == OP_UPDATE);
+                automatic logic [14:0] flags = sign_flags(bus_re[unit]) | sign_flags(bus_im[unit]);
+                automatic logic        nonzero = (bus_re[unit] != 16'sd0) || (bus_im[unit] != 16'sd0);
+
+                if ((load && column == 3'd0) || (update && column == k + 3'd1 && row > k)) begin
+                    column_written[c] = 1'b1;
+                    written_flags[c] = written_flags[c] | flags;
+                    written_nonzero[c] = written_nonzero[c] | nonzero;
                 end
+                if ((load && column == 3'd0 && row == 3'd0) || (update && column == k + 3'd1 && row == k + 3'd1)) begin
+                    pivot_written[c] = 1'b1;
+                    pivot_flags[c] = flags;
+                    pivot_nonzero[c] = nonzero;
+                end
+                if (result_tag[unit].opcode == OP_TRIAL && !column_zero[c]) begin
+                    trial_mask[c] = trial_mask[c] & trial_fits[unit];
+                end
+            end
+        end
+    end
+
+    // a context starts a step only in its own slot, when none of its results arrive
+    always_ff @(posedge clk) begin
+        for (int c = 0; c < 2; c++) begin
+            next_sigma[c] <= leading_zeros(next_flags[c] | written_flags[c]);
+            next_tau[c] <= leading_zeros(pivot_written[c] ? pivot_flags[c] : next_pivot_flags[c]);
+            if ((load_start || step_start) && slot == 1'(c)) begin
+                next_flags[c] <= 15'd0;
+                next_nonzero[c] <= 1'b0;
+                next_pivot_flags[c] <= 15'd0;
+                next_pivot_nonzero[c] <= 1'b0;
+            end else begin
+                if (column_written[c]) begin
+                    next_flags[c] <= next_flags[c] | written_flags[c];
+                    next_nonzero[c] <= next_nonzero[c] | written_nonzero[c];
+                end
+                if (pivot_written[c]) begin
+                    next_pivot_flags[c] <= pivot_flags[c];
+                    next_pivot_nonzero[c] <= pivot_nonzero[c];
+                end
+            end
+            if (step_start && slot == 1'(c)) begin
+                fits[c] <= 4'b1111;
+            end else begin
+                fits[c] <= fits[c] & trial_mask[c];
+            end
+        end
+
+        if (step_start) begin
+            sigma[slot] <= sigma_now;
+            tau[slot] <= tau_now;
+            pivot_zero[slot] <= !next_pivot_nonzero[slot];
+            column_zero[slot] <= !next_nonzero[slot];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (load_start) begin
+            saturated_seen[slot] <= 1'b0;
+            zero_seen[slot] <= 1'b0;
+        end
+        if (step_start) begin
+            zero_seen[slot] <= zero_seen[slot] || !next_nonzero[slot];
+        end
+        for (int unit = 0; unit < 2; unit++) begin
+            if (mac_op[unit].opcode == OP_FEEDBACK) begin
+                exponent[slot][step - 2'd1] <= row_exponent;
+                saturated_seen[slot] <= saturated_seen[slot] || !fits[slot][3];
             end
         end
     end
@@ -452,7 +731,7 @@ module thp_retri_datapath
             saturated <= 1'b0;
             zero_diagonal <= 1'b0;
         end else begin
-            saturated <= pack && (row_saturated[0] || row_saturated[1] || row_saturated[2]);
+            saturated <= pack && saturated_seen[slot];
             zero_diagonal <= pack && zero_seen[slot];
         end
     end
@@ -462,15 +741,13 @@ module thp_retri_datapath
 
     always_comb begin
         coefficient_set = '0;
-        for (int k = 0; k < 4; k++) begin
-            coefficient_set[2 * k +: 2] = order[word_context][k];
-        end
+        coefficient_set[7:0] = set_order[word_context];
         for (int k = 0; k < 3; k++) begin
             coefficient_set[8 + 2 * k +: 2] = exponent[word_context][k];
         end
         for (int index = 0; index < 6; index++) begin
-            coefficient_set[16 + 24 * index +: 12] = lower_re[word_context][index][11:0];
-            coefficient_set[28 + 24 * index +: 12] = lower_im[word_context][index][11:0];
+            coefficient_set[16 + 24 * index +: 12] = lower_re[word_context][index];
+            coefficient_set[28 + 24 * index +: 12] = lower_im[word_context][index];
         end
         for (int index = 0; index < 9; index++) begin
             coefficient_set[160 + 24 * index +: 12] = vector_re[word_context][index];

@@ -1,6 +1,7 @@
 package thp_retri_pkg;
 
     typedef enum logic [3:0] {
+        OP_IDLE,
         OP_PIVOT,
         OP_NORM,
         OP_PHASE,
@@ -10,9 +11,12 @@ package thp_retri_pkg;
         OP_UNIT,
         OP_VECTOR,
         OP_VECTOR_PHASE,
+        OP_TRIAL,
         OP_FEEDBACK,
         OP_DOT,
-        OP_UPDATE
+        OP_UPDATE,
+        OP_SORT,
+        OP_LOAD
     } opcode_t;
 
     typedef enum logic [2:0] {
@@ -24,8 +28,8 @@ package thp_retri_pkg;
         WIDTH_RAW
     } width_t;
 
+    // row is absolute; unit 0 owns the even rows and unit 1 the odd rows
     typedef struct packed {
-        logic       valid;
         opcode_t    opcode;
         logic [1:0] row;
         logic [1:0] column;
@@ -40,6 +44,7 @@ package thp_retri_pkg;
         logic [1:0] step;
         logic [1:0] row;
         logic [1:0] column;
+        logic       last;
     } mac_tag_t;
 
 endpackage
