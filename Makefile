@@ -8,6 +8,9 @@ PYTHON ?= python3
 # per-stage targets of the physical flow, lane-synth to lane-final and top-synth to top-final
 include $(THP_ROOT)/flow/flow.mk
 
+# the project's own checks, each with a run on a bad input
+include $(THP_ROOT)/checks/checks.mk
+
 # bench on the RTL
 .PHONY: bench
 bench:
@@ -65,4 +68,5 @@ signoff: lane-final lane-abstract top-final ref
 	$(SIGNOFF) run signoff/thp_lane.toml || status=1; \
 	$(SIGNOFF) run signoff/thp_top.toml || status=1; \
 	$(SIGNOFF) run signoff/thp_ref_sky130.toml --only lock,design,bench,size || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status

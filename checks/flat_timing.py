@@ -1,0 +1,203 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
+SIGNOFF = ROOT / "build" / "signoff"
+FLOW = ROOT / "build" / "flow"
+LANES = ["u_lane0", "u_lane1", "u_lane2", "u_lane3"]
+SRAMS = ["RM_IHPSG13_1P_1024x64_c2_bm_bist", "RM_IHPSG13_1P_1024x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"]
+STAGES = ["6_final.odb", "5_route.odb", "4_cts.odb", "3_place.odb"]
+
+# the SRAMs' fast view is characterized at -55 C, the cells' at -40 C
+CORNERS = {
+    "slow_1p08V_125C": "slow_1p08V_125C",
+    "fast_1p32V_m40C": "fast_1p32V_m55C",
+}
+MODES = {
+    "func": ROOT / "constraints" / "thp_top.sdc",
+    "shift": ROOT / "constraints" / "thp_top_shift.sdc",
+}
+
+SESSION = """
+foreach lib {{{libs}}} {{ read_liberty $lib }}
+read_verilog {lane}
+read_verilog {top}
+link_design thp_top
+
+proc read_divided {{spef args}} {{
+    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+    read_spef {{*}}$args $spef
+    sta::set_path_divider /
+}}
+set top_spef {{{top_spef}}}
+set lane_spef {{{lane_spef}}}
+if {{$top_spef ne ""}} {{
+    read_divided $top_spef
+    foreach lane {{{lanes}}} {{ read_divided $lane_spef -path $lane }}
+}}
+
+set ::SIGNOFF_MODE {mode}
+set ::env(SIGNOFF_MODE) {mode}
+set ::clock_tree_built {propagated}
+source {helper}
+read_sdc {sdc}
+if {{{propagated}}} {{ set_propagated_clock [all_clocks] }}
+
+report_parasitic_annotation
+foreach side {{max min}} {{
+    puts "FLAT $side worst [sta::format_time [sta::worst_slack_cmd $side] 4]"
+    puts "FLAT $side total [sta::format_time [sta::total_negative_slack_cmd $side] 4]"
+}}
+report_checks -path_delay max -format full_clock_expanded -digits 3
+report_checks -path_delay min -format full_clock_expanded -digits 3
+"""
+
+
+class CannotRun(Exception):
+    pass
+
+
+def verdict(passed, text):
+    print(f"flat_timing: {'PASS' if passed else 'FAIL'} {text}")
+    sys.exit(0 if passed else 1)
+
+
+def existing(path):
+    if not Path(path).is_file():
+        raise CannotRun(f"{path} is missing")
+    return str(path)
+
+
+def run(command, log, timeout):
+    try:
+        with open(log, "w") as out:
+            result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=timeout, cwd=ROOT)
+    except subprocess.TimeoutExpired:
+        raise CannotRun(f"{Path(command[0]).name} timed out after {timeout} s, see {log}")
+    if result.returncode != 0:
+        raise CannotRun(f"{Path(command[0]).name} exited with {result.returncode}, see {log}")
+
+
+def libraries(corner):
+    sram = CORNERS[corner]
+    return [existing(KIT / "sg13g2_stdcell" / "lib" / f"sg13g2_stdcell_{corner}.lib"),
+            *[existing(KIT / "sg13g2_sram" / "lib" / f"{name}_{sram}.lib") for name in SRAMS]]
+
+
+def final_inputs():
+    needed = {
+        "top": SIGNOFF / "thp_top" / "layout" / "final.v",
+        "lane": SIGNOFF / "thp_lane" / "layout" / "final.v",
+    }
+    for corner in CORNERS:
+        needed[f"top {corner}"] = SIGNOFF / "thp_top" / "parasitics" / f"{corner}.spef"
+        needed[f"lane {corner}"] = SIGNOFF / "thp_lane" / "parasitics" / f"{corner}.spef"
+    missing = [str(path.relative_to(ROOT)) for path in needed.values() if not path.is_file()]
+    if missing:
+        raise CannotRun(f"the routed levels are not signed off yet, missing {', '.join(missing)}")
+    return {key: str(path) for key, path in needed.items()}
+
+
+def placed_inputs(work, timeout):
+    found = {}
+    for level, key in (("thp_top", "top"), ("thp_lane", "lane")):
+        results = FLOW / level / "results" / "ihp-sg13g2" / level / "base"
+        stages = [results / stage for stage in STAGES if (results / stage).is_file()]
+        if not stages:
+            raise CannotRun(f"{level} has no placed database under {results}")
+        snapshot = work / f"{level}_{stages[0].name}"
+        shutil.copyfile(stages[0], snapshot)
+        script = work / f"{level}_netlist.tcl"
+        script.write_text(f"read_db {snapshot}\nwrite_verilog {work / f'{level}.v'}\n")
+        run(["openroad", "-exit", "-no_init", "-no_splash", "-threads", "1", str(script)], work / f"{level}_netlist.log", timeout)
+        found[key] = str(work / f"{level}.v")
+        print(f"flat_timing: dry run on {stages[0].relative_to(ROOT)}")
+    return found
+
+
+def session(mode, corner, inputs, dry, work, timeout):
+    name = f"{mode}_{corner}"
+    script = work / f"{name}.tcl"
+    script.write_text(SESSION.format(
+        libs=" ".join(libraries(corner)), lane=inputs["lane"], top=inputs["top"],
+        top_spef="" if dry else inputs[f"top {corner}"], lane_spef="" if dry else inputs[f"lane {corner}"],
+        lanes=" ".join(LANES), mode=mode, propagated=0 if dry else 1, helper=existing("/opt/signoff/sdc.tcl"), sdc=existing(MODES[mode])))
+    log = work / f"{name}.log"
+    started = time.time()
+    run(["sta", "-no_init", "-no_splash", "-exit", "-threads", "1", str(script)], log, timeout)
+    text = log.read_text()
+    figures = {}
+    for side, kind, value in re.findall(r"^FLAT (max|min) (worst|total) (\S+)$", text, re.M):
+        try:
+            figures[(side, kind)] = float(value)
+        except ValueError:
+            raise CannotRun(f"{name}: the slack {value} is no number, see {log}")
+    if len(figures) != 4:
+        raise CannotRun(f"{name}: the slack report is incomplete, see {log}")
+    unannotated = re.search(r"Found (\d+) unannotated drivers", text)
+    if not dry and not unannotated:
+        raise CannotRun(f"{name}: no parasitic annotation report, see {log}")
+    figures["unannotated"] = int(unannotated.group(1)) if unannotated else 0
+    figures["seconds"] = time.time() - started
+    return name, figures
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--dry-run", action="store_true", help="placed databases without parasitics; never passes")
+    parser.add_argument("--func-sdc", help="constraints of the functional mode in place of the project's")
+    parser.add_argument("--work", default=str(ROOT / "build" / "checks" / "flat_timing"))
+    parser.add_argument("--timeout", type=int, default=3600)
+    args = parser.parse_args()
+
+    started = time.time()
+    if args.func_sdc:
+        MODES["func"] = Path(args.func_sdc).resolve()
+    try:
+        for tool in ("sta",) + (("openroad",) if args.dry_run else ()):
+            if not shutil.which(tool):
+                raise CannotRun(f"{tool} is not installed")
+        work = Path(args.work)
+        if work.exists():
+            shutil.rmtree(work)
+        work.mkdir(parents=True)
+        # a dry run keeps the clocks ideal, because the placed top has no clock tree yet
+        inputs = placed_inputs(work, args.timeout) if args.dry_run else final_inputs()
+
+        # each corner in its own session, as at sign-off, four at a time
+        jobs = [(mode, corner) for mode in MODES for corner in CORNERS]
+        with ThreadPoolExecutor(max_workers=4) as pool:
+            results = dict(pool.map(lambda job: session(*job, inputs, args.dry_run, work, args.timeout), jobs))
+    except CannotRun as error:
+        verdict(False, f"cannot run: {error}")
+
+    problems = []
+    for name, figures in results.items():
+        print(f"flat_timing: {name}: setup WNS {figures[('max', 'worst')]:.3f} TNS {figures[('max', 'total')]:.3f}, "
+              f"hold WNS {figures[('min', 'worst')]:.3f} TNS {figures[('min', 'total')]:.3f} ns, "
+              f"{figures['unannotated']} unannotated drivers, {figures['seconds']:.0f} s")
+        if figures[("max", "worst")] < 0:
+            problems.append(f"setup {name}")
+        if figures[("min", "worst")] < 0:
+            problems.append(f"hold {name}")
+        if figures["unannotated"] > 0 and not args.dry_run:
+            problems.append(f"unannotated drivers {name}")
+    setup = min(figures[("max", "worst")] for figures in results.values())
+    hold = min(figures[("min", "worst")] for figures in results.values())
+    summary = f"worst setup {setup:.3f} ns, worst hold {hold:.3f} ns over {len(results)} sessions, {time.time() - started:.0f} s"
+    if args.dry_run:
+        verdict(False, f"dry run without parasitics, which never passes: {summary}")
+    verdict(not problems, (f"negative slack or missing parasitics in {', '.join(problems)}: " if problems else "") + summary)
+
+
+if __name__ == "__main__":
+    main()
