@@ -59,6 +59,7 @@ module thp_lane_store (
     logic         copy_read;
     logic         copy_write;
     logic         copy_last;
+    logic         upper_load;
 
     // coefficient port registers
     always_ff @(posedge clk or negedge rst_n) begin
@@ -119,7 +120,7 @@ module thp_lane_store (
         for (int word = 0; word < 3; word++) begin
             if (word_taken && (word_number == 3'(word)))
                 sram_write_data[64*word +: 64] <= word_data;
-            else if (write_second)
+            else if (upper_load)
                 sram_write_data[64*word +: 64] <= upper_words[64*word +: 64];
             else if (copy_state == COPY_LOAD)
                 sram_write_data[64*word +: 64] <= read_word[64*word +: 64];
@@ -146,10 +147,14 @@ module thp_lane_store (
         if (!rst_n) begin
             held <= 3'd0;
             first_written <= 1'b0;
+            upper_load <= 1'b0;
             coef_ready <= 1'b0;
             coef_write_busy <= 1'b0;
         end else begin
             held <= held_next;
+            // words 3 to 5 move up in the cycle after the first write is issued, which the
+            // SRAM samples at the same edge, so the wide data select comes from a register
+            upper_load <= write_first;
             if (write_first)
                 first_written <= 1'b1;
             else if (write_second)
