@@ -1,0 +1,18 @@
+Runs
+====
+
+Each row is one run of a level that decided something. Slack is the flow's
+own figure at the slow corner with the 5% derate and 0.3 ns setup
+uncertainty, with propagated clocks after the tree. Overflow is the global
+router's total. Area is the standard-cell area in um2, SRAMs aside. A figure
+that was not produced by the run reads "not run".
+
+===== ============================== ======== ========= ======== ========= ========= ========= ========== ================
+Run   Level, stage reached           Commit   WNS (ns)  TNS (ns) Hold (ns) Overflow  DRC       Area       Record
+===== ============================== ======== ========= ======== ========= ========= ========= ========== ================
+L1    thp_lane at 4 MACs, global     e521d86  not run   not run  not run   71        not run   478,000    lane_l1.rst
+      route (failed)
+L2    thp_lane at 3 MACs, placement  a306c12  0.00      0.00     not run   not run   not run   431,045    lane_l2.rst
+L3    thp_lane at 3 MACs, global     b1619ee  -1.30     -2.03    13 paths  0         not run   512,728    lane_l3.rst
+      route
+===== ============================== ======== ========= ======== ========= ========= ========= ========== ================
