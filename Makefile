@@ -14,7 +14,7 @@ include $(THP_ROOT)/checks/checks.mk
 # bench on the RTL
 .PHONY: bench
 bench:
-	$(SIGNOFF) run signoff/thp_top.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/thp_top.toml --only lock,design,bench,mutants
 
 .PHONY: bench-ref
 bench-ref:

@@ -78,6 +78,7 @@ module thp_norm_sort (
 
     // ties keep the lower line first
     logic [1:0] rank [4];
+    logic [1:0] ranked_line [4];
     logic [3:0] shift [4];
 
     always_comb begin
@@ -93,6 +94,14 @@ module thp_norm_sort (
                 end
             end
         end
+        for (int position = 0; position < 4; position++) begin
+            ranked_line[position] = 2'd0;
+            for (int line = 0; line < 4; line++) begin
+                if (rank[line] == 2'(position)) begin
+                    ranked_line[position] = 2'(line);
+                end
+            end
+        end
         for (int line = 0; line < 4; line++) begin
             shift[line] = 4'd11;
             for (int position = 0; position < 11; position++) begin
@@ -105,8 +114,10 @@ module thp_norm_sort (
 
     always_ff @(posedge clk) begin
         if (finish) begin
+            for (int position = 0; position < 4; position++) begin
+                order[2 * position +: 2] <= ranked_line[position];
+            end
             for (int line = 0; line < 4; line++) begin
-                order[2 * rank[line] +: 2] <= 2'(line);
                 column_shift[4 * line +: 4] <= shift[line];
             end
         end

@@ -12,6 +12,7 @@ module thp_tb;
   localparam int FULL_BEATS = 6 * TONES;
   localparam int PART_TONES = 64;
   localparam int PART_BEATS = 6 * PART_TONES;
+  localparam int SCALED_TONES = 200;
   localparam int PARAMS = 12;
   localparam int LOST_AFTER = 60;
   localparam int GUARD_CYCLES = 8;
@@ -110,6 +111,7 @@ module thp_tb;
   logic [15:0] bitload_b [TONES];
   logic [63:0] update_a [FULL_BEATS];
   logic [63:0] update_b [PART_BEATS];
+  logic [63:0] update_scaled [FULL_BEATS];
   logic [95:0] tone_table [TABLES * TONES];
   logic [95:0] expect_a [TABLES * TONES];
   logic [95:0] expect_b [TABLES * TONES];
@@ -183,7 +185,7 @@ module thp_tb;
   longint maybe_from = 0;
   longint must_from = 0;
 
-  typedef enum int {BEATS_IDLE, BEATS_JUNK, BEATS_A, BEATS_B} beats_t;
+  typedef enum int {BEATS_IDLE, BEATS_JUNK, BEATS_A, BEATS_B, BEATS_SCALED} beats_t;
   beats_t beat_source = BEATS_IDLE;
   int beat_next = 0;
   int beat_end = 0;
@@ -296,6 +298,43 @@ module thp_tb;
     part_first = int'(params[1]);
     flags_a = params[3];
     flags_b = params[4];
+  endfunction
+
+  // column shifts make the set independent of the scale of each column, so doubling the
+  // strongest two or three columns of a tone, which keeps the order, must give the same set
+  function automatic void scale_columns();
+    for (int n = 0; n < TONES; n++) begin
+      logic [383:0] matrix;
+      longint norm [4];
+      int order [4];
+      int doubled = 2 + n % 2;
+      bit room = 1'b1;
+      for (int b = 0; b < 6; b++) matrix[64 * b +: 64] = update_a[6 * n + b];
+      for (int j = 0; j < 4; j++) begin
+        norm[j] = 0;
+        for (int i = 0; i < 8; i++) begin
+          longint part = longint'($signed(matrix[96 * j + 12 * i +: 12]));
+          norm[j] += part * part;
+        end
+      end
+      for (int j = 0; j < 4; j++) begin
+        order[j] = 0;
+        for (int other = 0; other < 4; other++) begin
+          if (norm[other] > norm[j] || (norm[other] == norm[j] && other < j)) order[j]++;
+        end
+      end
+      for (int j = 0; j < 4; j++) begin
+        for (int i = 0; i < 8; i++) begin
+          if (order[j] < doubled && matrix[96 * j + 12 * i + 11] != matrix[96 * j + 12 * i + 10]) room = 1'b0;
+        end
+      end
+      for (int j = 0; j < 4; j++) begin
+        if (room && order[j] < doubled) begin
+          for (int i = 0; i < 8; i++) matrix[96 * j + 12 * i +: 12] = matrix[96 * j + 12 * i +: 12] << 1;
+        end
+      end
+      for (int b = 0; b < 6; b++) update_scaled[6 * n + b] = matrix[64 * b +: 64];
+    end
   endfunction
 
   function automatic int entry_of(longint symbol, int index);
@@ -577,7 +616,7 @@ module thp_tb;
   // update stream
 
   function automatic void drive_beat();
-    bit stream = (beat_source == BEATS_A || beat_source == BEATS_B) && beat_next < beat_end;
+    bit stream = (beat_source == BEATS_A || beat_source == BEATS_B || beat_source == BEATS_SCALED) && beat_next < beat_end;
     if (rst_core_n !== 1'b1) begin
       upd_valid = beat_source != BEATS_IDLE;
       upd_data = {$urandom, $urandom};
@@ -599,6 +638,7 @@ module thp_tb;
     upd_valid = 1'b1;
     if (!stream) upd_data = {$urandom, $urandom};
     else if (beat_source == BEATS_A) upd_data = update_a[beat_next];
+    else if (beat_source == BEATS_SCALED) upd_data = update_scaled[beat_next];
     else upd_data = update_b[beat_next];
     if (upd_ready === 1'b1 && beats_allowed && stream) begin
       beat_next++;
@@ -1025,6 +1065,8 @@ module thp_tb;
     real busy_req;
     real bound_high;
     real bound_low;
+    longint target;
+    longint flip;
     lane_slot = '{0, 2, 4, 6};
     beat_gaps = 1'b0;
     power_up();
@@ -1102,6 +1144,32 @@ module thp_tb;
     check_reg(ADDR_UPDATE_FIRST, '0, "UPDATE_FIRST after a core reset");
     wait_symbol_window();
     check_symbol_count("symbol count after the core reset");
+
+    // recovery, then the same set again from doubled columns over the first tones
+    preload();
+    arm_swap(target);
+    a_from = target;
+    wait_symbol(target);
+    flip = last_sos_cycle;
+    wait_copy(flip);
+    scale_columns();
+    clear_sticky();
+    open_stream(BEATS_SCALED, 0, 6 * SCALED_TONES);
+    start_update(full_first, SCALED_TONES);
+    wait_status(UPDATE_BUSY, '0, 110 * SCALED_TONES, "update from doubled columns");
+    if (beats_taken != 6 * SCALED_TONES) fail($sformatf("the update from doubled columns took %0d beats", beats_taken));
+    check_status(STICKY & ~flags_a, '0, "after the update from doubled columns");
+    offer_junk();
+
+    // tones past the update read rows that only the copy wrote
+    arm_swap(target);
+    wait_symbol(target);
+    flip = last_sos_cycle;
+    check_reg(ADDR_ACTIVE_SET, 32'h0, "after the swap to doubled columns");
+    wait_copy(flip);
+    wait_symbol(symbol_number + 1);
+    wait_symbol_window();
+    check_status(STATUS_BITS & ~STICKY, COEF_VALID | FULL_UPDATE_DONE, "after the swap to doubled columns");
     stop_traffic();
   endtask
 
@@ -1648,7 +1716,7 @@ module thp_tb;
     // clk_reg runs near 50 MHz with its own ratio and phase in every run
     reg_period = 20.0 * (1.0 + 0.0007 * variant);
     reg_phase = 1.3 + 2.9 * variant;
-    budget = variant == 0 ? 200000 : variant >= 5 ? 300000 : 100000;
+    budget = variant <= 1 ? 200000 : variant >= 5 ? 300000 : 100000;
     load_cases();
     fork
       run_core_clock();
