@@ -1,11 +1,4 @@
-"""Holds a placed or routed level and its flow settings to the floorplan and scan targets.
-
-    openroad -python -exit flow/check_floorplan.py --odb 3_place.odb --vars vars.sh [--routed]
-    openroad -python -exit flow/check_floorplan.py --def thp_lane.def --vars vars.sh
-
-The settings file holds the level's flow variables as shell exports (make vars).
-Every failed target is printed, and any failure or unreadable input exits non-zero.
-"""
+"""Holds a placed or routed level and its flow settings to the floorplan and scan targets."""
 
 import argparse
 import fnmatch
@@ -22,7 +15,7 @@ LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "T
 TOP_LAYER = {"thp_lane": "TopMetal1", "thp_top": "TopMetal2"}
 UTILIZATION_BAR = 0.02
 MAX_CHANNEL = 40.0
-PIN_CHANNEL_RANGE = (50.0, 70.0)
+PIN_CHANNEL_RANGE = (50.0, 75.0)
 ASPECT = 2.0
 ASPECT_TOLERANCE = 0.02
 

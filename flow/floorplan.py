@@ -1,13 +1,4 @@
-"""Floorplan of thp_lane and thp_top, written as Tcl for the macro placement step.
-
-Run inside openroad -python on the floorplan database:
-
-    openroad -python -exit flow/floorplan.py --odb 2_1_floorplan.odb --tcl plan.tcl
-    openroad -python -exit flow/floorplan.py --odb 2_1_floorplan.odb --outline
-
-Macros are found by master name, lanes and SRAMs ordered by the index in their
-instance names, and ports grouped by name prefix.
-"""
+"""Floorplan of thp_lane and thp_top, written as Tcl for the macro placement step."""
 
 import argparse
 import math
@@ -26,8 +17,10 @@ ROW_HEIGHT = 3.78
 GRID = 0.005
 
 HALO = 20.0
-PIN_CHANNEL = 60.0
+# global routing overflowed a few tracks at the mouth of a 60 um channel
+PIN_CHANNEL = 68.0
 SIDE_CHANNEL = 150.0
+MOUTH = 80.0
 LANE_CHANNEL = 30.0
 LANE_MARGIN_X = 16 * 0.48
 LANE_MARGIN_Y = 2 * 3.78
@@ -175,9 +168,12 @@ class Plan:
                           f"-orientation {orient} -status FIRM")
         return Box(x, y, x + width, y + height)
 
-    def blockage(self, box):
+    def blockage(self, box, soft=False):
         box = box.clip(self.core)
         if box.empty():
+            return
+        if soft:
+            self.lines.append(f"create_blockage -region {{{box.tcl()}}} -soft")
             return
         self.keepouts.append(box)
         self.lines.append(f"create_blockage -region {{{box.tcl()}}}")
@@ -213,7 +209,7 @@ class Plan:
 
 def lane_stack(core, width, height):
     """Lower-left corners and orientations of the three lane SRAMs, first one on top."""
-    x = core.x1
+    x = snap(core.x1 + HALO, SITE_WIDTH)
     third_y = core.y1
     second_y = snap(third_y + height + PIN_CHANNEL, ROW_HEIGHT, core.y1)
     first_y = snap(second_y + height + HALO, ROW_HEIGHT, core.y1)
@@ -222,10 +218,12 @@ def lane_stack(core, width, height):
 
 def lane_keepouts(core, width, height):
     """Regions beside the stacked SRAMs where no cell may sit: the gap between the
-    pinless edges of the first and second SRAM and the halo along their east edges."""
+    pinless edges of the first and second SRAM and the halos along their west and east
+    edges. The west halo also carries the buses from the west end of the pin channel."""
     stack = lane_stack(core, width, height)
     east = stack[0][0] + width
-    boxes = [Box(core.x1, stack[1][1] + height, east + HALO, stack[0][1])]
+    boxes = [Box(core.x1, stack[1][1] + height, east + HALO, stack[0][1]),
+             Box(core.x1, core.y1, stack[0][0], stack[0][1] + height)]
     for x, y, _ in stack:
         boxes.append(Box(east, y, east + HALO, y + height))
     return boxes
@@ -241,6 +239,13 @@ def plan_lane(block):
         plan.place_macro(inst, x, y, orient)
     for box in lane_keepouts(plan.core, width, height):
         plan.blockage(box)
+
+    # the buses of the shared pin channel leave it at its east end, where global routing
+    # overflowed with cells placed up to the mouth, so only buffers may sit there
+    stack = lane_stack(plan.core, width, height)
+    east = stack[0][0] + width
+    channel_bottom, channel_top = stack[2][1] + height, stack[1][1]
+    plan.blockage(Box(east - MOUTH, channel_bottom, east + HALO + MOUTH / 2, channel_top), soft=True)
 
     # every lane pin on the north edge: tone input west, coefficients middle, output east
     names = []

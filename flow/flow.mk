@@ -18,7 +18,7 @@ ORFS_RESULTS = 1_synth.odb 2_floorplan.odb 3_place.odb 4_cts.odb 5_route.odb 6_f
 # a stage restarts when one of its own scripts is newer than its database
 STAGE_SCRIPTS_synth =
 STAGE_SCRIPTS_floorplan = $(addprefix $(THP_ROOT)/flow/,floorplan.py macro_place.tcl scan_replace.tcl \
-  pdn_lane.tcl pdn_top.tcl make_tracks.tcl fastroute.tcl)
+  make_tracks.tcl fastroute.tcl)
 STAGE_SCRIPTS_place = $(THP_ROOT)/flow/scan_stitch.tcl $(THP_ROOT)/flow/post_global_place.tcl
 STAGE_SCRIPTS_cts = $(THP_ROOT)/flow/post_cts.tcl
 STAGE_SCRIPTS_route = $(THP_ROOT)/flow/global_route.tcl
@@ -40,8 +40,8 @@ define stage
 .PHONY: $(1)-$(4)
 $(1)-$(4): $(1)-$(or $(filter-out x,$(5)),restart)
 	@result=$(FLOW_BUILD)/$(2)/results/ihp-sg13g2/$(2)/base/$(word $(call stage_index,$(4)),$(ORFS_RESULTS)); \
-	if [ -e $$$$result ] && [ -n "$(strip $(STAGE_SCRIPTS_$(4)))" ] && \
-	   [ -n "$$$$(find $(STAGE_SCRIPTS_$(4)) -newer $$$$result)" ]; then \
+	scripts="$(strip $(STAGE_SCRIPTS_$(4)) $(if $(filter floorplan,$(4)),$(THP_ROOT)/flow/pdn_$(1).tcl))"; \
+	if [ -e $$$$result ] && [ -n "$$$$scripts" ] && [ -n "$$$$(find $$$$scripts -newer $$$$result)" ]; then \
 	  echo "$(1)-$(4): scripts changed, restarting from $(4)"; \
 	  $$(call orfs,$(2),$(3)) $$(call cleans_from,$(4)); \
 	fi
@@ -61,6 +61,14 @@ $(eval $(call restart,lane,thp_lane,$(LANE_THREADS)))
 $(eval $(call restart,top,thp_top,$(TOP_THREADS)))
 $(foreach n,1 2 3 4 5 6,$(eval $(call stage,lane,thp_lane,$(LANE_THREADS),$(word $(n),$(FLOW_STAGES)),$(word $(n),x $(FLOW_STAGES)))))
 $(foreach n,1 2 3 4 5 6,$(eval $(call stage,top,thp_top,$(TOP_THREADS),$(word $(n),$(FLOW_STAGES)),$(word $(n),x $(FLOW_STAGES)))))
+
+# global route alone, where congestion and timing ideas are judged
+.PHONY: lane-grt top-grt
+lane-grt: lane-cts
+	$(call orfs,thp_lane,$(LANE_THREADS)) grt
+
+top-grt: top-cts
+	$(call orfs,thp_top,$(TOP_THREADS)) grt
 
 # timing views of the lane, each corner in a session of its own, so that the fast
 # view does not take the slow corner's clock-to-output
@@ -110,12 +118,14 @@ check-floorplan-fails:
 	  { cat $(FLOW_BUILD)/check_floorplan_broken.log; echo "check_floorplan did not judge the broken floorplan"; exit 1; }
 	@echo "check_floorplan failed the broken floorplan, as it must"
 
-# lane through global placement: constraints, macros and supplies must be clean
+# lane through global placement, where constraints, macros and supplies must be clean,
+# then legalized, because halos are only held by a legal placement
 .PHONY: lane-ci
 lane-ci:
 	$(call orfs,thp_lane,$(LANE_THREADS)) synth floorplan 3_3_place_gp
 	$(call orfs,thp_lane,$(LANE_THREADS)) run RUN_SCRIPT=$(THP_ROOT)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed
-	$(call check_floorplan,thp_lane,$(LANE_RESULTS)/3_3_place_gp.odb)
+	$(call orfs,thp_lane,$(LANE_THREADS)) 3_5_place_dp
+	$(call check_floorplan,thp_lane,$(LANE_RESULTS)/3_5_place_dp.odb)
 
 # pictures of a level for the documents
 # picture LEVEL STAGE

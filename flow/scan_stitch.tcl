@@ -1,8 +1,6 @@
 # scan chains stitched by location after global placement
 set block [ord::get_db_block]
 set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
-set port_buffer [$db findMaster sg13g2_buf_2]
 
 proc ::scan_clock_root { iterm } {
   set net [$iterm getNet]

@@ -26,24 +26,28 @@ export FAST_LIB_FILES  = $(THP_STDCELL_FAST) $(THP_LANE_FAST) \
                          $(foreach sram,$(THP_SRAMS),$(THP_SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
 export TYP_LIB_FILES   = $(THP_STDCELL_TYP) \
                          $(foreach sram,$(THP_SRAMS),$(THP_SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
-# the lane SRAM view lets synthesis read the lane's SRAM wrapper, which stays a black box
-export LIB_FILES       = $(SLOW_LIB_FILES) $(THP_SRAM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
+# synthesis takes the lane from its RTL as a black box, since the lane's own view has no
+# parameter, and reads the lane SRAM view only so that the lane's wrapper elaborates
+export LIB_FILES       = $(THP_STDCELL_SLOW) \
+                         $(foreach sram,$(THP_SRAMS),$(THP_SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) \
+                         $(THP_SRAM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
 export CORNERS         = slow fast
 
 # synthesis
 export SYNTH_HDL_FRONTEND     = slang
 export SYNTH_HIERARCHICAL     = 1
 export SYNTH_BLACKBOXES       = thp_lane
+export SYNTH_CANONICALIZE_TCL = $(THP_ROOT)/flow/synth_top.tcl
 export ABC_AREA               = 1
 export ABC_CLOCK_PERIOD_IN_PS = 9435
 # scan flops come in after floorplan, so synthesis must not use them for enables
 export DONT_USE_CELLS += sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1
 
 # floorplan
-# four lanes of 1084.32 um with 30 um channels fill the core width, a strip of 398 um holds
+# four lanes of 1049.28 um with 30.24 um channels fill the core width, a strip of 400 um holds
 # the top's own logic above them, and the margins hold the ring on the site and row grid
-export DIE_AREA  = 0 0 4507.92 2254.14
-export CORE_AREA = 40.32 41.58 4467.60 2212.56
+export DIE_AREA  = 0 0 4368.48 2184.42
+export CORE_AREA = 40.32 41.58 4328.16 2142.84
 
 export MAKE_TRACKS         = $(THP_ROOT)/flow/make_tracks.tcl
 export FASTROUTE_TCL       = $(THP_ROOT)/flow/fastroute.tcl
