@@ -15,4 +15,6 @@ L1    thp_lane at 4 MACs, global     e521d86  not run   not run  not run   71   
 L2    thp_lane at 3 MACs, placement  a306c12  0.00      0.00     not run   not run   not run   431,045    lane_l2.rst
 L3    thp_lane at 3 MACs, global     b1619ee  -1.30     -2.03    13 paths  0         not run   512,728    lane_l3.rst
       route
+L4    thp_lane at 3 MACs, detailed   a306c12  0.09      0.00     -0.24     0         0         not read   lane_l4.rst
+      route (own extraction)
 ===== ============================== ======== ========= ======== ========= ========= ========= ========== ================

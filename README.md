@@ -10,7 +10,7 @@ runs at 105.984 MHz on IHP SG13G2, with four hardened lane partitions (three
 re-triangularization engine, the register port and two more SRAMs. The same
 RTL is synthesized on sky130hd as a reference.
 
-![thp_lane after placement](runs/thp_lane_place.png)
+![thp_lane after detailed routing (run L4)](runs/thp_lane_route.png)
 
 ## Targets and results
 
