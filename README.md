@@ -15,32 +15,46 @@ RTL is synthesized on sky130hd as a reference.
 ## Targets and results
 
 Figures name the run (see `runs/README.rst`) and the commit that gave them.
-Nothing here is signed off yet: no level has a whole `signoff` run.
+Nothing here is signed off: no level has had a whole `signoff` run yet.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 9.435 ns (105.984 MHz) | lane placed with 0.00 ns WNS at the slow corner | L2, a306c12 |
-| Latency, tone in to tone out | at most 46 cycles, fixed | 36 for every tone of every bench run | bench, a306c12 |
-| Lane interval | 800 tones a symbol or more | 11 cycles, 802 tones possible, 800 served | bench, a306c12 |
-| Update, 64 tones | at most 100 cycles a tone | 84.3 | bench, a306c12 |
-| Lane cells | about 18,000 (plan) | 29,389 logic cells at 3 MACs (34,582 at 4) | synthesis, 713a8d7 |
-| Partition utilization | 56% within 2 points | not yet measured on a routed lane | |
-| Channels between partitions | at most 40 um | 30.24 um by construction | floorplan |
-| Outline | 2:1 landscape | 4367.76 x 2180.38 um planned | floorplan |
-| Static IR drop | 3% per rail (1.0% lane, 2.0% top) | not yet measured | |
-| sky130 reference | synthesized | 155,040 logic cells | ref synthesis |
+| Core clock, lane | 9.435 ns, slow corner with OCV | routed lane: setup +0.09 ns, hold -0.24 ns at the inputs (own extraction, slow corner only) | L4, a306c12 |
+| Core clock, top | 9.435 ns | placed top: -3.38 ns in the engine's MAC pre-add | T1, 13226bd |
+| Latency, tone in to tone out | at most 46 cycles, fixed | 36 for every tone of every bench run | bench, 6ebb0dd |
+| Tones per symbol | at least 800 | 802 (lane interval 11 cycles), 800 served | bench, 6ebb0dd |
+| Update, 64 tones | at most 100 cycles a tone | 90.8 | bench, 6ebb0dd |
+| Mutants, top | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | mutants, 6ebb0dd |
+| Mutants, lane | 26 of 30, 14 of 20 control | 25 of 30, 15 of 20 (pending) | mutants, 6ebb0dd |
+| Lane cells | about 18,000 | 29,389 logic cells at 3 MACs (34,582 at 4) | synthesis, 713a8d7 |
+| Top's own cells | about 14,000 | 42,426 cells with ABC buffers (engine about 24,200) | T1, 13226bd |
+| Partition utilization | 56% within 2 points | about 56.4% at global route (512,728 um2 of cells), not measured on the routed lane | L3, b1619ee |
+| Channels between partitions | at most 40 um | 30.24 um | T1, 13226bd |
+| Outline | 2:1 landscape | 4367.76 x 2180.38 um | T1, 13226bd |
+| Static IR drop | 3% per rail (1.0% lane, 2.0% top) | not measured | |
+| sky130 reference | synthesized | 155,040 logic cells (before the 3-MAC change) | ref synthesis, 284779d |
 
 ## What is closed and what is open
 
 Closed: the specification, the reference model with its tests, the full RTL
-at 3 MACs per lane, the self-checking testbench (7 runs, all passing on the
-RTL), constraints for both modes, the sign-off configurations and the sky130
-reference synthesis.
+at 3 MACs per lane, the self-checking testbench (7 runs, passing on the RTL
+and on the RTL as Yosys reads it), the top's mutants, constraints for both
+modes, the sign-off configurations, the sky130 reference synthesis, the
+project's own checks (each seen to fail on a bad input), and CI.
 
-Open: both IHP levels still have to be routed and signed off; the
-re-triangularization engine is larger than planned; mutants, gate-level
-simulation, equivalence and the project's own checks have not run on final
-netlists. `signoff/pending` and `tb/pending` list each miss with its figure.
+Open, with the reason:
+- The top misses placement timing by 3.38 ns in the engine's MAC pre-add,
+  because the top's synthesis maps its adders as ripple chains (run T1).
+- The lane routes without router violations but misses hold by 0.24 ns at
+  its inputs and has three fanout misses (run L4); its RTL changed after that
+  run, so it needs a new run before the top can use it.
+- No level has a routed GDS with a whole `signoff` run, so DRC, LVS, IR drop,
+  antennas, the fast corner, equivalence and gate-level simulation are not
+  judged. Flat timing, TopMetal2 spacing and the IR share wait for those
+  results.
+- The lane's mutants miss the bar by one (`tb/pending`).
+- Coverage, measured at 99.1% of lines and 98.1% of branches on the
+  four-MAC RTL, was not run again at three MACs.
 
 ## Tools
 
