@@ -18,4 +18,5 @@ L3    thp_lane at 3 MACs, global     b1619ee  -1.30     -2.03    13 paths  0    
 L4    thp_lane at 3 MACs, detailed   a306c12  0.09      0.00     -0.24     0         0         not read   lane_l4.rst
       route (own extraction)
 T1    thp_top, placement             13226bd  -3.38     -159.16  not run   not run   not run   not read   top_t1.rst
+L5    thp_lane at 3 MACs, GDS        e069f55  -0.08     -0.12    22 paths  0         0         507,013    lane_l5.rst
 ===== ============================== ======== ========= ======== ========= ========= ========= ========== ================

@@ -19,7 +19,7 @@ Nothing here is signed off: no level has had a whole `signoff` run yet.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, lane | 9.435 ns, slow corner with OCV | routed lane: setup +0.09 ns, hold -0.24 ns at the inputs (own extraction, slow corner only) | L4, a306c12 |
+| Core clock, lane | 9.435 ns, slow corner with OCV | lane to GDS: setup -0.08 ns (3 endpoints), 22 hold misses, flow report | L5, e069f55 |
 | Core clock, top | 9.435 ns | placed top: -3.38 ns in the engine's MAC pre-add | T1, 13226bd |
 | Latency, tone in to tone out | at most 46 cycles, fixed | 36 for every tone of every bench run | bench, 6ebb0dd |
 | Tones per symbol | at least 800 | 802 (lane interval 11 cycles), 800 served | bench, 6ebb0dd |
@@ -28,7 +28,7 @@ Nothing here is signed off: no level has had a whole `signoff` run yet.
 | Mutants, lane | 26 of 30, 14 of 20 control | 25 of 30, 15 of 20 (pending) | mutants, 6ebb0dd |
 | Lane cells | about 18,000 | 29,389 logic cells at 3 MACs (34,582 at 4) | synthesis, 713a8d7 |
 | Top's own cells | about 14,000 | 42,426 cells with ABC buffers (engine about 24,200) | T1, 13226bd |
-| Partition utilization | 56% within 2 points | about 56.4% at global route (512,728 um2 of cells), not measured on the routed lane | L3, b1619ee |
+| Partition utilization | 56% within 2 points | 55.8% on the routed lane, by hand count | L5, e069f55 |
 | Channels between partitions | at most 40 um | 30.24 um | T1, 13226bd |
 | Outline | 2:1 landscape | 4367.76 x 2180.38 um | T1, 13226bd |
 | Static IR drop | 3% per rail (1.0% lane, 2.0% top) | not measured | |
@@ -45,10 +45,10 @@ project's own checks (each seen to fail on a bad input), and CI.
 Open, with the reason:
 - The top misses placement timing by 3.38 ns in the engine's MAC pre-add,
   because the top's synthesis maps its adders as ripple chains (run T1).
-- The lane routes without router violations but misses hold by 0.24 ns at
-  its inputs and has three fanout misses (run L4); its RTL changed after that
-  run, so it needs a new run before the top can use it.
-- No level has a routed GDS with a whole `signoff` run, so DRC, LVS, IR drop,
+- The lane reaches GDS with no router violations but misses setup by
+  0.08 ns on three endpoints and hold on 22, mostly its inputs behind the
+  delayed register tree, with slew, capacitance and fanout misses (run L5).
+- No level has a whole `signoff` run, so DRC, LVS, IR drop,
   antennas, the fast corner, equivalence and gate-level simulation are not
   judged. Flat timing, TopMetal2 spacing and the IR share wait for those
   results.
