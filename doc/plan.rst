@@ -99,7 +99,7 @@ Level, layer     Width (um)   Pitch (um)   Use
 lane Metal1      0.44         row          standard-cell rails
 lane Metal5      2.2          22           straps over the SRAMs, which cross
                                            their Metal4 supply pins
-lane TopMetal1   3.0          60           straps, the lane's supply pins
+lane TopMetal1   3.0          30           straps, the lane's supply pins
 top ring         10.0         (5.0 apart)  TopMetal2 and TopMetal1, the only
                                            feed of the top
 top TopMetal1    4.0          60           straps over the strip

@@ -19,7 +19,6 @@ GRID = 0.005
 HALO = 20.0
 # global routing overflowed a few tracks at the mouth of a 60 um channel
 PIN_CHANNEL = 68.0
-SIDE_CHANNEL = 150.0
 MOUTH = 80.0
 LANE_CHANNEL = 30.0
 LANE_MARGIN_X = 16 * 0.48
@@ -159,7 +158,6 @@ class Plan:
         self.core = rect_box(block, block.getCoreArea())
         self.lines = []
         self.placed_ports = set()
-        self.keepouts = []
 
     def place_macro(self, inst, x, y, orient):
         x, y = on_grid(x), on_grid(y)
@@ -175,7 +173,6 @@ class Plan:
         if soft:
             self.lines.append(f"create_blockage -region {{{box.tcl()}}} -soft")
             return
-        self.keepouts.append(box)
         self.lines.append(f"create_blockage -region {{{box.tcl()}}}")
 
     def pins(self, names, edge, low, high, layer):

@@ -8,10 +8,11 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# core grid, its TopMetal1 straps are the lane supply pins
+# core grid, its TopMetal1 straps are the lane supply pins; at 60 um between straps of one net
+# the Metal1 rails alone dropped 6.6% at placement, so each net has a strap every 30 um
 define_pdn_grid -name lane -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid lane -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid lane -layer TopMetal1 -width 3.0 -spacing 27.0 -pitch 60.0 -offset 15.0
+add_pdn_stripe -grid lane -layer TopMetal1 -width 3.0 -spacing 12.0 -pitch 30.0 -offset 7.5
 add_pdn_connect -grid lane -layers {Metal1 TopMetal1}
 
 # sram supply pins run upright on Metal4, so Metal5 straps cross them

@@ -19,11 +19,16 @@ with no violations after its antenna rounds.
   Design area 1299170 um^2 75% utilization.
 
 These are the flow's own final figures with its extraction, both corners
-loaded. Standard cells take 507,013 um2, which is 55.8% of the core less the
-SRAMs and their halos (908,274 um2), inside the 56% +/- 2 points target, by
-this hand count rather than by the project's utilization check. Setup misses
+loaded. flow/check_floorplan.py passes on the routed lane and reads 57.2%
+utilization, inside the 56% +/- 2 points target but near its edge (a count
+by hand of the standard-cell area over the core less the SRAMs and halos gave
+55.8%; the check is the figure of record). Setup misses
 by 0.08 ns on three endpoints and hold on 22, most of them the lane inputs
-behind the delayed register tree (see L4). The slew, capacitance and fanout
-misses are not yet read path by path. No signoff run, DRC, LVS, IR drop or
+behind the delayed register tree (see L4). The slew misses include the SRAM
+address pins (1.38 ns against 0.60 ns), and the fanout misses come from
+buffers added in repair. After this run the lane's TopMetal1 straps went from
+one per net every 60 um to one every 30 um, because the flow's own IR estimate
+at placement read 71 mV of worst drop (49 mV after the change); that grid has
+not been routed. No signoff run, DRC, LVS, IR drop or
 fast-corner timing of its own was made on this database; the figures above
 are the flow's.

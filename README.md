@@ -28,7 +28,7 @@ Nothing here is signed off: no level has had a whole `signoff` run yet.
 | Mutants, lane | 26 of 30, 14 of 20 control | 25 of 30, 15 of 20 (pending) | mutants, 6ebb0dd |
 | Lane cells | about 18,000 | 29,389 logic cells at 3 MACs (34,582 at 4) | synthesis, 713a8d7 |
 | Top's own cells | about 14,000 | 42,426 cells with ABC buffers (engine about 24,200) | T1, 13226bd |
-| Partition utilization | 56% within 2 points | 55.8% on the routed lane, by hand count | L5, e069f55 |
+| Partition utilization | 56% within 2 points | 57.2% on the routed lane (flow/check_floorplan.py) | L5, e069f55 |
 | Channels between partitions | at most 40 um | 30.24 um | T1, 13226bd |
 | Outline | 2:1 landscape | 4367.76 x 2180.38 um | T1, 13226bd |
 | Static IR drop | 3% per rail (1.0% lane, 2.0% top) | not measured | |
