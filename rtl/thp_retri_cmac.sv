@@ -41,15 +41,14 @@ module thp_retri_cmac
     output logic signed [17:0] result_im
 );
 
-    // stage 1: operands and pre-additions of the three-product complex multiply
+    // stage 1: operands
     logic               valid_1;
     mac_tag_t           tag_1;
     logic signed [15:0] a_re_1;
     logic signed [15:0] a_im_1;
-    logic signed [16:0] a_sum_1;
     logic signed [13:0] b_re_1;
-    logic signed [14:0] b_left_1;
-    logic signed [14:0] b_right_1;
+    logic signed [13:0] b_im_1;
+    logic               conj_b_1;
     logic               negate_re_1;
     logic               negate_im_1;
     logic               first_1;
@@ -67,10 +66,9 @@ module thp_retri_cmac
         tag_1 <= tag_in;
         a_re_1 <= a_re;
         a_im_1 <= a_im;
-        a_sum_1 <= 17'(a_re) + 17'(a_im);
         b_re_1 <= b_re;
-        b_left_1 <= conj_b ? 15'(b_re) + 15'(b_im) : 15'(b_re) - 15'(b_im);
-        b_right_1 <= conj_b ? 15'(b_re) - 15'(b_im) : 15'(b_re) + 15'(b_im);
+        b_im_1 <= b_im;
+        conj_b_1 <= conj_b;
         negate_re_1 <= negate;
         negate_im_1 <= negate ^ conj_result;
         first_1 <= first;
@@ -100,11 +98,22 @@ module thp_retri_cmac
     logic signed [15:0] minuend_re_2;
     logic signed [15:0] minuend_im_2;
 
+    // pre-additions of the three-product form
+    logic signed [16:0] a_sum;
+    logic signed [14:0] b_left;
+    logic signed [14:0] b_right;
+
+    always_comb begin
+        a_sum = 17'(a_re_1) + 17'(a_im_1);
+        b_left = conj_b_1 ? 15'(b_re_1) + 15'(b_im_1) : 15'(b_re_1) - 15'(b_im_1);
+        b_right = conj_b_1 ? 15'(b_re_1) - 15'(b_im_1) : 15'(b_re_1) + 15'(b_im_1);
+    end
+
     always_ff @(posedge clk) begin
         tag_2 <= tag_1;
-        product_common <= b_re_1 * a_sum_1;
-        product_left <= a_re_1 * b_left_1;
-        product_right <= a_im_1 * b_right_1;
+        product_common <= b_re_1 * a_sum;
+        product_left <= a_re_1 * b_left;
+        product_right <= a_im_1 * b_right;
         negate_re_2 <= negate_re_1;
         negate_im_2 <= negate_im_1;
         first_2 <= first_1;
