@@ -38,10 +38,20 @@ set_load 0.020 [all_outputs]
 
 set outside [at_mean_arrival clk_core]
 
+# The inputs' minimum budget is 0 ns after the register nearest the tree's mean
+# arrival. In the flow alone it is taken 0.25 ns lower: the port registers sit on
+# a later branch of the tree than that reference register, and in run L5 the
+# routed clock wires widened that skew by up to 0.2 ns after the last hold repair,
+# which left 22 input paths short of hold. Sign-off's modes keep 0 ns.
+set input_min 0.0
+if {$timing_mode eq "flow"} {
+    set input_min -0.25
+}
+
 # tone input
 set tone_inputs [get_ports lane_in_*]
 set_input_delay {*}$outside -max 6.0 $tone_inputs
-set_input_delay {*}$outside -min 0.0 $tone_inputs
+set_input_delay {*}$outside -min $input_min $tone_inputs
 
 # tone output
 set tone_outputs [get_ports lane_out_*]
@@ -51,14 +61,14 @@ set_output_delay {*}$outside -min 0.0 $tone_outputs
 # coefficient writes
 set coefficient_inputs [get_ports {coef_valid coef_row[*] coef_word[*] coef_data[*] coef_active_set coef_refresh}]
 set_input_delay {*}$outside -max 6.0 $coefficient_inputs
-set_input_delay {*}$outside -min 0.0 $coefficient_inputs
+set_input_delay {*}$outside -min $input_min $coefficient_inputs
 set coefficient_outputs [get_ports {coef_ready coef_write_busy coef_copy_busy}]
 set_output_delay {*}$outside -max 6.0 $coefficient_outputs
 set_output_delay {*}$outside -min 0.0 $coefficient_outputs
 
 # scan chains
 set_input_delay {*}$outside -max 2.0 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min $input_min [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 2.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
@@ -66,7 +76,7 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 if {$timing_mode eq "flow"} {
     set test_inputs [get_ports {test_mode scan_en}]
     set_input_delay {*}$outside -max 2.0 $test_inputs
-    set_input_delay {*}$outside -min 0.0 $test_inputs
+    set_input_delay {*}$outside -min $input_min $test_inputs
 }
 
 # reset

@@ -24,6 +24,12 @@ STAGE_SCRIPTS_cts = $(THP_ROOT)/flow/post_cts.tcl
 STAGE_SCRIPTS_route = $(THP_ROOT)/flow/global_route.tcl
 STAGE_SCRIPTS_final =
 
+# scripts of one level only
+LEVEL_SCRIPTS_lane_floorplan = $(THP_ROOT)/flow/pdn_lane.tcl
+LEVEL_SCRIPTS_top_floorplan = $(THP_ROOT)/flow/pdn_top.tcl
+LEVEL_SCRIPTS_top_place = $(THP_ROOT)/flow/post_resize.tcl
+LEVEL_SCRIPTS_top_route = $(THP_ROOT)/flow/top_global_route.tcl
+
 stage_index = $(strip $(foreach n,1 2 3 4 5 6,$(if $(filter $(1),$(word $(n),$(FLOW_STAGES))),$(n))))
 cleans_from = $(wordlist $(call stage_index,$(1)),6,$(ORFS_CLEANS))
 
@@ -40,7 +46,7 @@ define stage
 .PHONY: $(1)-$(4)
 $(1)-$(4): $(1)-$(or $(filter-out x,$(5)),restart)
 	@result=$(FLOW_BUILD)/$(2)/results/ihp-sg13g2/$(2)/base/$(word $(call stage_index,$(4)),$(ORFS_RESULTS)); \
-	scripts="$(strip $(STAGE_SCRIPTS_$(4)) $(if $(filter floorplan,$(4)),$(THP_ROOT)/flow/pdn_$(1).tcl))"; \
+	scripts="$(strip $(STAGE_SCRIPTS_$(4)) $(LEVEL_SCRIPTS_$(1)_$(4)))"; \
 	if [ -e $$$$result ] && [ -n "$$$$scripts" ] && [ -n "$$$$(find $$$$scripts -newer $$$$result)" ]; then \
 	  echo "$(1)-$(4): scripts changed, restarting from $(4)"; \
 	  $$(call orfs,$(2),$(3)) $$(call cleans_from,$(4)); \
@@ -70,12 +76,27 @@ lane-grt: lane-cts
 top-grt: top-cts
 	$(call orfs,thp_top,$(TOP_THREADS)) grt
 
-# timing views of the lane, each corner in a session of its own, so that the fast
-# view does not take the slow corner's clock-to-output
-.PHONY: lane-abstract lane-abstract-placed
-lane-abstract: lane-final
-	$(call orfs,thp_lane,$(LANE_THREADS)) do-generate_abstract CORNERS=slow
-	$(call orfs,thp_lane,$(LANE_THREADS)) do-generate_abstract CORNERS=fast
+# ECO on the routed lane, in a flow variant of its own so that the routed database stays
+# the restart point, then the flow's own fill, final report and GDS on the result
+LANE_ECO = $(FLOW_BUILD)/thp_lane/results/ihp-sg13g2/thp_lane/eco
+
+.PHONY: lane-eco
+lane-eco: lane-route
+	mkdir -p $(LANE_ECO)
+	$(call orfs,thp_lane,$(LANE_THREADS)) FLOW_VARIANT=eco run RUN_SCRIPT=$(THP_ROOT)/flow/eco_extract.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(call orfs,thp_lane,$(LANE_THREADS)) FLOW_VARIANT=eco run RUN_SCRIPT=$(THP_ROOT)/flow/eco.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco
+	$(call orfs,thp_lane,$(LANE_THREADS)) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc \
+	  do-6_report do-gds
+
+# timing views of the lane after its ECO, each corner in a session of its own, so that the
+# fast view does not take the slow corner's clock-to-output
+.PHONY: lane-abstract
+lane-abstract: lane-eco
+	$(call orfs,thp_lane,$(LANE_THREADS)) FLOW_VARIANT=eco do-generate_abstract CORNERS=slow
+	$(call orfs,thp_lane,$(LANE_THREADS)) FLOW_VARIANT=eco do-generate_abstract CORNERS=fast
+	$(call orfs,thp_lane,$(LANE_THREADS)) FLOW_VARIANT=eco do-generate_abstract CORNERS=typ
 
 # views of the placed lane, so that the top can be placed before the lane is routed
 lane-abstract-placed: lane-place
@@ -99,7 +120,7 @@ lane-check:
 	$(call check_floorplan,thp_lane,$(LANE_RESULTS)/3_place.odb)
 
 lane-check-routed:
-	$(call check_floorplan,thp_lane,$(LANE_RESULTS)/6_final.odb) --routed
+	$(call check_floorplan,thp_lane,$(LANE_ECO)/6_final.odb) --routed
 
 top-check:
 	$(call check_floorplan,thp_top,$(TOP_RESULTS)/3_place.odb)
@@ -137,4 +158,4 @@ lane-picture:
 	$(call picture,thp_lane,$(or $(STAGE),3_place))
 
 top-picture:
-	$(call picture,thp_top,$(or $(STAGE),3_place))
+	THP_PICTURE_RESOLUTION=3 $(call picture,thp_top,$(or $(STAGE),3_place))

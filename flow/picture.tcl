@@ -6,5 +6,7 @@ set view {
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::fit
 }
-append view "save_image -resolution 1.5 $::env(THP_PICTURE)"
+# microns per pixel, so that each level comes out about 700 pixels wide
+set resolution [expr {[info exists ::env(THP_PICTURE_RESOLUTION)] ? $::env(THP_PICTURE_RESOLUTION) : 1.5}]
+append view "save_image -resolution $resolution $::env(THP_PICTURE)"
 gui::show $view false

@@ -3,11 +3,12 @@ design = "designs/thp_lane.json"
 
 [vars]
 results = "build/flow/thp_lane/results/ihp-sg13g2/thp_lane/base"
+eco = "build/flow/thp_lane/results/ihp-sg13g2/thp_lane/eco"
 
 [files]
 synth = "$results/1_2_yosys.v"
-odb = "$results/6_final.odb"
-gds = "$results/6_final.gds"
+odb = "$eco/6_final.odb"
+gds = "$eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -4,7 +4,7 @@ patience = 3
 
 [vars]
 results = "build/flow/thp_top/results/ihp-sg13g2/thp_top/base"
-lane = "build/flow/thp_lane/results/ihp-sg13g2/thp_lane/base"
+lane = "build/flow/thp_lane/results/ihp-sg13g2/thp_lane/eco"
 
 [files]
 synth = "$results/1_2_yosys.v"
@@ -83,3 +83,25 @@ reason = "hold registers that stay stable while the request is high and are samp
 scheme = "qualified"
 from = ["u_reg_bank*read_data"]
 reason = "read data held stable while the acknowledge is high and sampled after its synchronizer"
+
+[power]
+# the top is fed only at its ring: points about every 540 um on the TopMetal2 sides and
+# every 500 um on the TopMetal1 sides, on each net's own ring line
+sources.VDD = [
+    ["TopMetal2", 100, 16.58], ["TopMetal2", 100, 2164.48], ["TopMetal2", 640, 16.58], ["TopMetal2", 640, 2164.48],
+    ["TopMetal2", 1180, 16.58], ["TopMetal2", 1180, 2164.48], ["TopMetal2", 1720, 16.58], ["TopMetal2", 1720, 2164.48],
+    ["TopMetal2", 2260, 16.58], ["TopMetal2", 2260, 2164.48], ["TopMetal2", 2800, 16.58], ["TopMetal2", 2800, 2164.48],
+    ["TopMetal2", 3340, 16.58], ["TopMetal2", 3340, 2164.48], ["TopMetal2", 3880, 16.58], ["TopMetal2", 3880, 2164.48],
+    ["TopMetal2", 4260, 16.58], ["TopMetal2", 4260, 2164.48], ["TopMetal1", 15.32, 100], ["TopMetal1", 4353.16, 100],
+    ["TopMetal1", 15.32, 600], ["TopMetal1", 4353.16, 600], ["TopMetal1", 15.32, 1100], ["TopMetal1", 4353.16, 1100],
+    ["TopMetal1", 15.32, 1600], ["TopMetal1", 4353.16, 1600], ["TopMetal1", 15.32, 2080], ["TopMetal1", 4353.16, 2080],
+]
+sources.VSS = [
+    ["TopMetal2", 100, 31.58], ["TopMetal2", 100, 2149.48], ["TopMetal2", 640, 31.58], ["TopMetal2", 640, 2149.48],
+    ["TopMetal2", 1180, 31.58], ["TopMetal2", 1180, 2149.48], ["TopMetal2", 1720, 31.58], ["TopMetal2", 1720, 2149.48],
+    ["TopMetal2", 2260, 31.58], ["TopMetal2", 2260, 2149.48], ["TopMetal2", 2800, 31.58], ["TopMetal2", 2800, 2149.48],
+    ["TopMetal2", 3340, 31.58], ["TopMetal2", 3340, 2149.48], ["TopMetal2", 3880, 31.58], ["TopMetal2", 3880, 2149.48],
+    ["TopMetal2", 4260, 31.58], ["TopMetal2", 4260, 2149.48], ["TopMetal1", 30.32, 100], ["TopMetal1", 4338.16, 100],
+    ["TopMetal1", 30.32, 600], ["TopMetal1", 4338.16, 600], ["TopMetal1", 30.32, 1100], ["TopMetal1", 4338.16, 1100],
+    ["TopMetal1", 30.32, 1600], ["TopMetal1", 4338.16, 1600], ["TopMetal1", 30.32, 2080], ["TopMetal1", 4338.16, 2080],
+]

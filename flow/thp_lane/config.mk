@@ -6,7 +6,10 @@ export PLATFORM        = ihp-sg13g2
 export DESIGN_NAME     = thp_lane
 export DESIGN_NICKNAME = thp_lane
 
-export VERILOG_FILES = $(THP_RTL_FILES)
+# the lane's own sources, so that a change in the top's logic does not restart the lane
+export VERILOG_FILES = $(addprefix $(THP_ROOT)/rtl/,thp_pkg.sv thp_lane.sv thp_lane_feedback.sv \
+  thp_lane_mac.sv thp_lane_reflect.sv thp_lane_store.sv thp_reset_sync.sv \
+  ihp/thp_clock_gate.sv ihp/thp_sram_1024x64.sv)
 export SDC_FILE      = $(THP_LANE_SDC)
 export THP_SDC       = $(THP_LANE_SDC)
 
@@ -54,6 +57,11 @@ export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(THP_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.05
+# run L5 ended 0.08 ns short of setup on three endpoints, and routed wires left
+# SRAM address pins at 1.38 ns against their 0.60 ns limit: repair leaves margin
+export SETUP_SLACK_MARGIN     = 0.1
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
 
 # routing
 # Metal4 is the only signal layer that crosses the SRAMs upright, between their supply pins, so the
@@ -61,4 +69,7 @@ export HOLD_SLACK_MARGIN      = 0.05
 export MIN_ROUTING_LAYER    = Metal2
 export MAX_ROUTING_LAYER    = TopMetal1
 export PRE_GLOBAL_ROUTE_TCL = $(THP_ROOT)/flow/global_route.tcl
+# run L6 ended global routing with seven single-track overflows in the side channel, where
+# the SRAM read buses turn north; the detailed router is left to clear them
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

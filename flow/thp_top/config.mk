@@ -39,7 +39,10 @@ export SYNTH_HIERARCHICAL     = 1
 export SYNTH_BLACKBOXES       = thp_lane
 export SYNTH_CANONICALIZE_TCL = $(THP_ROOT)/flow/synth_top.tcl
 export ABC_AREA               = 1
-export ABC_CLOCK_PERIOD_IN_PS = 9435
+export SYNTH_ARGS             = -booth
+# each kept module is mapped with its ports at time zero, so the engine's pre-adds came out as
+# ripple chains at the full period; a tighter target maps the module-internal paths for delay
+export ABC_CLOCK_PERIOD_IN_PS = 6000
 # scan flops come in after floorplan, so synthesis must not use them for enables
 export DONT_USE_CELLS += sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1
 
@@ -63,6 +66,7 @@ export THP_SCAN_FIRST_PORT = 16
 # placement
 export PLACE_DENSITY         = 0.55
 export POST_GLOBAL_PLACE_TCL = $(THP_ROOT)/flow/post_global_place.tcl
+export POST_RESIZE_TCL       = $(THP_ROOT)/flow/post_resize.tcl
 
 # clock tree
 export CTS_CLUSTER_SIZE       = 8
@@ -74,5 +78,5 @@ export HOLD_SLACK_MARGIN      = 0.05
 # routing
 export MIN_ROUTING_LAYER    = Metal2
 export MAX_ROUTING_LAYER    = Metal5
-export PRE_GLOBAL_ROUTE_TCL = $(THP_ROOT)/flow/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(THP_ROOT)/flow/top_global_route.tcl
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,0 +1,80 @@
+# ECO on a routed level, run in the flow variant "eco": repair the slew, capacitance,
+# fanout, hold and setup misses that routing left, timed on parasitics extracted from the
+# routed wires, then route again only the nets whose pins changed. Reads the base variant's
+# 5_route.odb and its constraints, which were written after the tree with the port budgets,
+# and writes this variant's 5_route.odb, from which the flow's own fill, report and GDS
+# steps go on.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design ../base/5_route.odb ../base/5_route.sdc
+set_propagated_clock [all_clocks]
+
+proc eco_report {label} {
+    puts "ECO $label"
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -digits 3
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# each net's pins with their instances' places; a net whose entry changes loses its wires
+proc net_pins {} {
+    set found [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]"
+        }
+        foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+        dict set found [$net getName] [lsort $pins]
+    }
+    return $found
+}
+
+read_spef $::env(RESULTS_DIR)/5_route_base.spef
+eco_report before
+set pins_before [net_pins]
+
+remove_fillers
+global_route -start_incremental
+log_cmd repair_design -slew_margin 20 -cap_margin 20
+log_cmd repair_timing -setup -setup_margin 0.05
+log_cmd repair_timing -hold -hold_margin 0.05
+detailed_placement
+check_placement -verbose
+
+set pins_after [net_pins]
+set rerouted 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [dict get $pins_after $name]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr rerouted
+}
+puts "ECO nets to route again: $rerouted"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1]
+if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
+log_cmd detailed_route {*}$route_args
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr antenna_rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+
+# written first, because extraction drops the router's patches
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+eco_report after

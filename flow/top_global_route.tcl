@@ -1,0 +1,42 @@
+source $::env(THP_ROOT)/flow/global_route.tcl
+
+# the lane's abstract carries no antenna areas, so the checker can't see the gates behind
+# its inputs or the drivers behind its outputs; a diode sits beside each lane input pin
+# and beside each top gate that a lane output drives
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+
+proc place_diode {net x y} {
+    upvar #0 block block diode diode diodes diodes
+    set inst [odb::dbInst_create $block $diode "lane_diode_$diodes"]
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    incr diodes
+}
+
+foreach lane [$block getInsts] {
+    if {[[$lane getMaster] getName] ne "thp_lane"} continue
+    foreach iterm [$lane getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {[string match clk* [[$iterm getMTerm] getName]]} continue
+        set box [$iterm getBBox]
+        if {[$iterm isInputSignal]} {
+            place_diode $net [$box xMin] [expr {[$box yMax] + 2000}]
+            continue
+        }
+        foreach load [$net getITerms] {
+            set inst [$load getInst]
+            if {$inst eq $lane || [[$inst getMaster] isBlock] || ![$load isInputSignal]} continue
+            lassign [$inst getLocation] x y
+            place_diode $net $x $y
+        }
+    }
+}
+puts "lane diodes: $diodes"
+
+detailed_placement
+check_placement -verbose
+global_connect
