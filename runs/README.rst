@@ -19,4 +19,6 @@ L4    thp_lane at 3 MACs, detailed   a306c12  0.09      0.00     -0.24     0    
       route (own extraction)
 T1    thp_top, placement             13226bd  -3.38     -159.16  not run   not run   not run   not read   top_t1.rst
 L5    thp_lane at 3 MACs, GDS        e069f55  -0.08     -0.12    22 paths  0         0         507,013    lane_l5.rst
+T2    thp_top, placement             d5c9ee8  -2.63     -168.10  not run   not run   not run   not read   top_t2.rst
+T3    thp_top, placement             ba528e4  -0.20     -1.69    not run   not run   not run   750,937    top_t3.rst
 ===== ============================== ======== ========= ======== ========= ========= ========= ========== ================
