@@ -8,6 +8,11 @@ export THP_STDCELL_TYP  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 THP_RTL_FILES = $(sort $(wildcard $(THP_ROOT)/rtl/*.sv)) $(sort $(wildcard $(THP_ROOT)/rtl/ihp/*.sv))
 
+# the lane's own sources, so that a change in the top's logic does not restart the lane
+THP_LANE_RTL_FILES = $(addprefix $(THP_ROOT)/rtl/,thp_pkg.sv thp_lane.sv thp_lane_feedback.sv \
+  thp_lane_mac.sv thp_lane_reflect.sv thp_lane_store.sv thp_reset_sync.sv \
+  ihp/thp_clock_gate.sv ihp/thp_sram_1024x64.sv)
+
 THP_LANE_SDC ?= $(THP_ROOT)/constraints/thp_lane.sdc
 THP_TOP_SDC  ?= $(THP_ROOT)/constraints/thp_top.sdc
 

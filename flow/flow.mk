@@ -15,20 +15,33 @@ ORFS_STAGES = synth floorplan place cts route finish
 ORFS_CLEANS = clean_synth clean_floorplan clean_place clean_cts clean_route clean_finish
 ORFS_RESULTS = 1_synth.odb 2_floorplan.odb 3_place.odb 4_cts.odb 5_route.odb 6_final.odb
 
-# a stage restarts when one of its own scripts is newer than its database
-STAGE_SCRIPTS_synth =
-STAGE_SCRIPTS_floorplan = $(addprefix $(THP_ROOT)/flow/,floorplan.py macro_place.tcl scan_replace.tcl \
-  make_tracks.tcl fastroute.tcl)
-STAGE_SCRIPTS_place = $(THP_ROOT)/flow/scan_stitch.tcl $(THP_ROOT)/flow/post_global_place.tcl
-STAGE_SCRIPTS_cts = $(THP_ROOT)/flow/post_cts.tcl
-STAGE_SCRIPTS_route = $(THP_ROOT)/flow/global_route.tcl
-STAGE_SCRIPTS_final =
+include $(THP_ROOT)/flow/common.mk
+PYTHON ?= python3
 
-# scripts of one level only
-LEVEL_SCRIPTS_lane_floorplan = $(THP_ROOT)/flow/pdn_lane.tcl
-LEVEL_SCRIPTS_top_floorplan = $(THP_ROOT)/flow/pdn_top.tcl
-LEVEL_SCRIPTS_top_place = $(THP_ROOT)/flow/post_resize.tcl
-LEVEL_SCRIPTS_top_route = $(THP_ROOT)/flow/top_global_route.tcl
+# inputs of each stage besides its section of the level's config.mk; a stage restarts
+# when the content of its inputs or of an earlier stage's changes
+STAGE_INPUTS_synth = $(THP_ROOT)/flow/common.mk
+STAGE_INPUTS_floorplan = $(addprefix $(THP_ROOT)/flow/,floorplan.py macro_place.tcl scan_replace.tcl \
+  make_tracks.tcl fastroute.tcl)
+STAGE_INPUTS_place = $(THP_ROOT)/flow/scan_stitch.tcl $(THP_ROOT)/flow/post_global_place.tcl
+STAGE_INPUTS_cts = $(THP_ROOT)/flow/post_cts.tcl
+STAGE_INPUTS_route = $(THP_ROOT)/flow/global_route.tcl
+STAGE_INPUTS_final =
+
+LEVEL_INPUTS_lane_synth = $(THP_LANE_RTL_FILES) $(THP_LANE_SDC)
+LEVEL_INPUTS_lane_floorplan = $(THP_ROOT)/flow/pdn_lane.tcl
+LEVEL_INPUTS_lane_cts = $(THP_LANE_SDC)
+LEVEL_INPUTS_top_synth = $(THP_RTL_FILES) $(THP_TOP_SDC) $(THP_ROOT)/flow/synth_top.tcl
+LEVEL_INPUTS_top_floorplan = $(THP_ROOT)/flow/pdn_top.tcl $(wildcard $(LANE_ECO)/thp_lane.lef \
+  $(LANE_ECO)/thp_lane_*.lib $(LANE_ECO)/6_final.gds)
+LEVEL_INPUTS_top_place = $(THP_ROOT)/flow/post_resize.tcl
+LEVEL_INPUTS_top_cts = $(THP_TOP_SDC)
+LEVEL_INPUTS_top_route = $(THP_ROOT)/flow/top_global_route.tcl
+
+# stamps PREFIX LEVEL
+stamps = $(PYTHON) $(THP_ROOT)/flow/stamps.py --work $(FLOW_BUILD)/$(2) \
+  --results $(FLOW_BUILD)/$(2)/results/ihp-sg13g2/$(2)/base --config $(THP_ROOT)/flow/$(2)/config.mk \
+  $(foreach s,$(FLOW_STAGES),--$(s) $(STAGE_INPUTS_$(s)) $(LEVEL_INPUTS_$(1)_$(s)))
 
 stage_index = $(strip $(foreach n,1 2 3 4 5 6,$(if $(filter $(1),$(word $(n),$(FLOW_STAGES))),$(n))))
 cleans_from = $(wordlist $(call stage_index,$(1)),6,$(ORFS_CLEANS))
@@ -45,13 +58,14 @@ orfs = mkdir -p $(FLOW_BUILD)/$(1) && cd $(FLOW_BUILD)/$(1) && \
 define stage
 .PHONY: $(1)-$(4)
 $(1)-$(4): $(1)-$(or $(filter-out x,$(5)),restart)
-	@result=$(FLOW_BUILD)/$(2)/results/ihp-sg13g2/$(2)/base/$(word $(call stage_index,$(4)),$(ORFS_RESULTS)); \
-	scripts="$(strip $(STAGE_SCRIPTS_$(4)) $(LEVEL_SCRIPTS_$(1)_$(4)))"; \
-	if [ -e $$$$result ] && [ -n "$$$$scripts" ] && [ -n "$$$$(find $$$$scripts -newer $$$$result)" ]; then \
-	  echo "$(1)-$(4): scripts changed, restarting from $(4)"; \
-	  $$(call orfs,$(2),$(3)) $$(call cleans_from,$(4)); \
+	@from=$$$$($$(call stamps,$(1),$(2)) --action prepare --stage $(4)) || exit 1; \
+	if [ -n "$$$$from" ]; then \
+	  echo "$(1)-$(4): the inputs of $$$$from changed, restarting from $$$$from"; \
+	  first=$$$$(echo $(FLOW_STAGES) | tr ' ' '\n' | grep -n -x "$$$$from" | cut -d: -f1); \
+	  $$(call orfs,$(2),$(3)) $$$$(echo $(ORFS_CLEANS) | cut -d' ' -f$$$$first-); \
 	fi
 	$$(call orfs,$(2),$(3)) $(if $(filter synth,$(4)),$(FLOW_BUILD)/$(2)/results/ihp-sg13g2/$(2)/base/1_2_yosys.v,$(word $(call stage_index,$(4)),$(ORFS_STAGES)))
+	@$$(call stamps,$(1),$(2)) --action record --stage $(4)
 endef
 
 # FROM=STAGE restarts a level from that stage
@@ -82,13 +96,18 @@ LANE_ECO = $(FLOW_BUILD)/thp_lane/results/ihp-sg13g2/thp_lane/eco
 
 .PHONY: lane-eco
 lane-eco: lane-route
-	mkdir -p $(LANE_ECO)
+	@stamp=$$(cat $(LANE_RESULTS)/.stamp_route $(THP_ROOT)/flow/eco_extract.tcl $(THP_ROOT)/flow/eco.tcl | sha1sum | cut -c1-40); \
+	if [ -e $(LANE_ECO)/6_final.gds ] && [ "$$(cat $(LANE_ECO)/.stamp_eco 2>/dev/null)" = "$$stamp" ]; then \
+	  echo "lane-eco: up to date"; exit 0; \
+	fi; \
+	rm -rf $(LANE_ECO) && mkdir -p $(LANE_ECO) && \
 	$(call orfs,thp_lane,$(LANE_THREADS)) FLOW_VARIANT=eco run RUN_SCRIPT=$(THP_ROOT)/flow/eco_extract.tcl \
-	  RUN_LOG_NAME_STEM=5_4_eco_extract
+	  RUN_LOG_NAME_STEM=5_4_eco_extract && \
 	$(call orfs,thp_lane,$(LANE_THREADS)) FLOW_VARIANT=eco run RUN_SCRIPT=$(THP_ROOT)/flow/eco.tcl \
-	  RUN_LOG_NAME_STEM=5_4_eco
+	  RUN_LOG_NAME_STEM=5_4_eco && \
 	$(call orfs,thp_lane,$(LANE_THREADS)) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc \
-	  do-6_report do-gds
+	  do-6_report do-gds && \
+	echo $$stamp > $(LANE_ECO)/.stamp_eco
 
 # timing views of the lane after its ECO, each corner in a session of its own, so that the
 # fast view does not take the slow corner's clock-to-output

@@ -6,10 +6,7 @@ export PLATFORM        = ihp-sg13g2
 export DESIGN_NAME     = thp_lane
 export DESIGN_NICKNAME = thp_lane
 
-# the lane's own sources, so that a change in the top's logic does not restart the lane
-export VERILOG_FILES = $(addprefix $(THP_ROOT)/rtl/,thp_pkg.sv thp_lane.sv thp_lane_feedback.sv \
-  thp_lane_mac.sv thp_lane_reflect.sv thp_lane_store.sv thp_reset_sync.sv \
-  ihp/thp_clock_gate.sv ihp/thp_sram_1024x64.sv)
+export VERILOG_FILES = $(THP_LANE_RTL_FILES)
 export SDC_FILE      = $(THP_LANE_SDC)
 export THP_SDC       = $(THP_LANE_SDC)
 
