@@ -99,7 +99,7 @@ Level, layer     Width (um)   Pitch (um)   Use
 lane Metal1      0.44         row          standard-cell rails
 lane Metal5      2.2          22           straps over the SRAMs, which cross
                                            their Metal4 supply pins
-lane TopMetal1   3.0          30           straps, the lane's supply pins
+lane TopMetal1   2.0          30           straps, the lane's supply pins
 top ring         10.0         (5.0 apart)  TopMetal2 and TopMetal1, the only
                                            feed of the top
 top TopMetal1    4.0          60           straps over the strip
@@ -113,6 +113,11 @@ binds the ring, whose two sides are 5 um apart. The strap pattern over the
 lanes is fixed at 4.8 um every 60 um, offset 20 um from the core edge, so that
 chip integration can plan its fill around it. The block is delivered without
 metal fill.
+
+Each TopMetal1 strap joins every Metal1 rail below it through a stack of vias
+as wide as the strap, which takes Metal2 to Metal5 tracks along the strap's
+whole length. The straps are therefore kept narrow (2.0 um in the lane), and
+their pitch is set by the drop along the Metal1 rails.
 
 The static IR drop limit of 3% per rail is shared as 1.0% in the lane and
 2.0% in the top, because the drops of the two levels add. The lane is judged

@@ -38,6 +38,12 @@ set pins_before [net_pins]
 
 remove_fillers
 global_route -start_incremental
+
+# hold on the extracted parasitics, since its buffers sit on short local nets; slew,
+# capacitance and setup on the global routes, because the resizer estimates the nets
+# that it changes and would otherwise take them as wires of no length
+log_cmd repair_timing -hold -hold_margin 0.05
+estimate_parasitics -global_routing
 log_cmd repair_design -slew_margin 20 -cap_margin 20
 log_cmd repair_timing -setup -setup_margin 0.05
 log_cmd repair_timing -hold -hold_margin 0.05

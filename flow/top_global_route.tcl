@@ -3,20 +3,19 @@ source $::env(THP_ROOT)/flow/global_route.tcl
 # the lane's abstract carries no antenna areas, so the checker can't see the gates behind
 # its inputs or the drivers behind its outputs; a diode sits beside each lane input pin
 # and beside each top gate that a lane output drives
-set block [ord::get_db_block]
-set diode [[ord::get_db] findMaster sg13g2_antennanp]
-set diodes 0
+set ::diode_block [ord::get_db_block]
+set ::diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set ::diodes 0
 
 proc place_diode {net x y} {
-    upvar #0 block block diode diode diodes diodes
-    set inst [odb::dbInst_create $block $diode "lane_diode_$diodes"]
+    set inst [odb::dbInst_create $::diode_block $::diode_master "lane_diode_$::diodes"]
     $inst setLocation [expr {int($x)}] [expr {int($y)}]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $net
-    incr diodes
+    incr ::diodes
 }
 
-foreach lane [$block getInsts] {
+foreach lane [$::diode_block getInsts] {
     if {[[$lane getMaster] getName] ne "thp_lane"} continue
     foreach iterm [$lane getITerms] {
         set net [$iterm getNet]
@@ -35,7 +34,7 @@ foreach lane [$block getInsts] {
         }
     }
 }
-puts "lane diodes: $diodes"
+puts "lane diodes: $::diodes"
 
 detailed_placement
 check_placement -verbose
