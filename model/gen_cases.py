@@ -4,6 +4,11 @@
 Set a is loaded by a full update and set b by a 64-tone update that also
 brings one line into service on those tones. The bench reads the files with
 $readmemh, so every file is plain hex, one word a line.
+
+The lane files (lane_*.hex) serve the lane testbench, which writes two sets
+into every SRAM row itself. Beside sets from the re-triangularization they
+hold sets with free coefficients, some of them large enough to saturate the
+reflection dot products.
 """
 
 import cmath
@@ -29,6 +34,10 @@ PART_COUNT = 64
 JOINING_LINE = 2
 EXTRA_TONES = range(300, 332)
 RETRI_FLAGS = m.STATUS_COEF_SATURATED | m.STATUS_ZERO_DIAGONAL
+
+LANE_SEED = 20240715
+LANE_ROWS = m.TONES // 4
+LANE_MIN_SATURATED = 8
 
 
 def random_channel(rng, crosstalk):
@@ -198,5 +207,79 @@ def main():
     write_hex("params.hex", [FULL_FIRST, PART_FIRST, PART_COUNT, status_a, status_b] + sums, 32)
 
 
+# lane cases
+
+def free_element(rng, bound):
+    return (rng.randint(-bound, bound - 1), rng.randint(-bound, bound - 1))
+
+
+def free_set(rng, full_scale):
+    order = list(range(4))
+    rng.shuffle(order)
+    exponents = [rng.randint(0, 3) for _ in range(3)]
+    lower = [free_element(rng, 1024) for _ in range(6)]
+    if full_scale:
+        reflections = [(rng.choice((-2048, 2047)), rng.choice((-2048, 2047))) for _ in range(9)]
+    else:
+        reflections = [free_element(rng, 2048) for _ in range(9)]
+    return m.pack_set(order, exponents, lower, reflections[0:2], reflections[2:5], reflections[5:9])
+
+
+def lane_set(rng):
+    draw = rng.random()
+    if draw < 0.5:
+        value, _ = retriangulate(random_channel(rng, rng.choice((0.3, 3.0))))
+        return value
+    return free_set(rng, draw >= 0.8)
+
+
+def uc_dot_saturates(x, set_value, bitload16):
+    """Parts of the uc dot product that leave 16 bits before saturation."""
+    trace = m.precode_trace(x, set_value, bitload16)
+    uc = m.unpack_set(set_value)["uc"]
+    dot = [0, 0]
+    for i in range(4):
+        product = m.cmul(m.conj(uc[i]), trace["zb"][i])
+        dot[0] += product[0]
+        dot[1] += product[1]
+    return [m.sat(m.rnd10(part), m.STATE_BITS) != m.rnd10(part) for part in dot]
+
+
+def lane_cases():
+    rng = random.Random(LANE_SEED)
+    sets_a = [lane_set(rng) for _ in range(LANE_ROWS)]
+    sets_b = [lane_set(rng) for _ in range(LANE_ROWS)]
+    bitload = [random_bitload(rng) for _ in range(m.TONES)]
+    tones = [random_tone(rng) for _ in range(m.TONES)]
+
+    expect_a = []
+    expect_b = []
+    saturated = [0, 0]
+    for index in range(m.TONES):
+        row = index // 4
+        expect_a.append(m.pack_tone(m.precode(tones[index], sets_a[row], bitload[index])))
+        expect_b.append(m.pack_tone(m.precode(tones[index], sets_b[row], bitload[index])))
+        for set_value in (sets_a[row], sets_b[row]):
+            for part, hit in enumerate(uc_dot_saturates(tones[index], set_value, bitload[index])):
+                saturated[part] += hit
+
+    # the bench finds a row left on the old set by its outputs
+    for row in range(LANE_ROWS):
+        if all(expect_a[index] == expect_b[index] for index in range(4 * row, 4 * row + 4)):
+            raise RuntimeError("row %d gives the same outputs in both lane sets" % row)
+    if min(saturated) < LANE_MIN_SATURATED:
+        raise RuntimeError("too few lane tones saturate the uc dot product: %r" % (saturated,))
+
+    sums = [
+        write_hex("lane_sets.hex", sets_a + sets_b, m.SET_BITS),
+        write_hex("lane_bitload.hex", bitload, 16),
+        write_hex("lane_tones.hex", [m.pack_tone(x) for x in tones], 96),
+        write_hex("lane_expect_a.hex", expect_a, 96),
+        write_hex("lane_expect_b.hex", expect_b, 96),
+    ]
+    write_hex("lane_params.hex", [LANE_ROWS, m.TONES] + sums, 32)
+
+
 if __name__ == "__main__":
     main()
+    lane_cases()

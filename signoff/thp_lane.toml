@@ -67,3 +67,19 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n asserts asynchronously and is released through the lane's two-stage reset synchronizer"
 
+# the lane on its own ports: coefficient handshake, post-swap copy and reset release
+[[extra_bench]]
+top = "thp_lane_tb"
+files = [
+    "rtl/thp_pkg.sv",
+    "rtl/thp_lane.sv",
+    "rtl/thp_lane_feedback.sv",
+    "rtl/thp_lane_mac.sv",
+    "rtl/thp_lane_reflect.sv",
+    "rtl/thp_lane_store.sv",
+    "rtl/thp_reset_sync.sv",
+    "rtl/ihp/thp_clock_gate.sv",
+    "rtl/ihp/thp_sram_1024x64.sv",
+    "tb/thp_lane_tb.sv",
+]
+plusargs = ["+test=write", "+test=copy", "+test=reset"]
