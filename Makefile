@@ -63,7 +63,7 @@ ci-checks: lane-ci check-floorplan-fails
 # every level from the RTL to GDS, then the whole sign-off of each; the lane goes
 # first, because the top's check 'levels' reads the lane's own run
 .PHONY: signoff
-signoff: lane-abstract top-final ref
+signoff: lane-abstract top-eco ref
 	status=0; \
 	$(SIGNOFF) run signoff/thp_lane.toml || status=1; \
 	$(SIGNOFF) run signoff/thp_top.toml || status=1; \

@@ -181,3 +181,18 @@ top-level testbench, named by their test argument.
        output carries data.
      - bench run recovery. The gate-level runs of sign-off start from random
        memory contents
+   * - R20
+     - The engine's MAC operand stage held the operand select and the
+       15-bit pre-additions, 7.4 ns of logic before wires; across the 3 mm
+       that the engine takes in the strip the top placed at -3.38 ns.
+     - serious
+     - The pre-additions moved into the product stage, beside the
+       multipliers. Same results bit for bit.
+     - runs T2 and T3 (placed at -0.20 ns). Bench runs workload and update,
+       whose output digest and update rate are unchanged
+   * - R21
+     - The update FIFO in the middle of the strip left a 270 um channel for
+       the engine's east-west buses, which overflowed global routing.
+     - serious
+     - Both SRAMs at the ends of the strip.
+     - run T4 global route

@@ -76,7 +76,8 @@ Object                         Placement
 u_lane0 to u_lane3             one row along the south edge, all R0, 30.24 um
                                channels that carry only supply
 bit-load table (1024x32 SRAM)  north-west, beside the tone input pins
-update FIFO (256x64 SRAM)      middle of the north edge, under the update pins
+update FIFO (256x64 SRAM)      north-east, 120 um from the east edge, with the
+                               update pins west of it
 distributor                    west end of the strip
 merge                          east end of the strip, beside the output pins
 register port, engine          middle of the strip
@@ -86,6 +87,12 @@ Pins are placed by interface: ``tone_in_*`` on the west edge, ``tone_out_*``
 on the east edge, and ``upd_*``, ``reg_*``, clocks, resets, ``test_mode``,
 ``scan_en`` and the scan ports on the north edge. The top routes on Metal2 to
 TopMetal2.
+
+The engine takes about 60% of the strip. With the update FIFO in the middle of
+the north edge, the strip below it left about 270 um for the engine's
+east-west buses, and global routing overflowed there (run T3). Both SRAMs
+therefore sit at the ends of the strip, and the engine has its middle to
+itself.
 
 Power grid
 ----------
@@ -102,7 +109,7 @@ lane Metal5      2.2          22           straps over the SRAMs, which cross
 lane TopMetal1   2.0          30           straps, the lane's supply pins
 top ring         10.0         (5.0 apart)  TopMetal2 and TopMetal1, the only
                                            feed of the top
-top TopMetal1    4.0          60           straps over the strip
+top TopMetal1    2.0          60           straps over the strip
 top TopMetal2    4.8          60           straps over the whole die, which
                                            join the lanes' TopMetal1 pins
 ================ ============ ============ =================================
@@ -116,8 +123,8 @@ metal fill.
 
 Each TopMetal1 strap joins every Metal1 rail below it through a stack of vias
 as wide as the strap, which takes Metal2 to Metal5 tracks along the strap's
-whole length. The straps are therefore kept narrow (2.0 um in the lane), and
-their pitch is set by the drop along the Metal1 rails.
+whole length. The straps are therefore kept narrow (2.0 um at both levels),
+and their pitch is set by the drop along the Metal1 rails.
 
 The static IR drop limit of 3% per rail is shared as 1.0% in the lane and
 2.0% in the top, because the drops of the two levels add. The lane is judged

@@ -281,23 +281,25 @@ def plan_top(block):
     plan.blockage(Box(bitload_box.x1 - HALO, bitload_box.y1, bitload_box.x1, bitload_box.y2))
     plan.blockage(Box(bitload_box.x2, bitload_box.y1, bitload_box.x2 + HALO, bitload_box.y2))
 
-    # update fifo in the middle under the north pins, pins facing the engine below
+    # update fifo at the east end, pins facing the logic below; in the middle of the strip it
+    # left a channel of 270 um for the engine's east-west buses, which overflowed global routing
     fifo = find_macros(block, FIFO_SRAM, count=1)[0]
     width, height = master_size(block, fifo)
-    fifo_x = snap((plan.core.x1 + plan.core.x2 - width) / 2, SITE_WIDTH)
+    fifo_x = snap(plan.core.x2 - 120.0 - width, SITE_WIDTH)
     fifo_box = plan.place_macro(fifo, fifo_x, plan.core.y2 - height, "R0")
     plan.blockage(Box(fifo_box.x1 - HALO, fifo_box.y1, fifo_box.x1, fifo_box.y2))
     plan.blockage(Box(fifo_box.x2, fifo_box.y1, fifo_box.x2 + HALO, fifo_box.y2))
 
-    # tone input west, output east, the rest north on both sides of the fifo
+    # tone input west, output east, the rest north between the two srams
     plan.pins(group_ports(block, TOP_WEST), "west", strip_bottom + 10.0, plan.core.y2 - 10.0,
               PIN_LAYER_HORIZONTAL)
     plan.pins(group_ports(block, TOP_EAST), "east", strip_bottom + 10.0, plan.core.y2 - 10.0,
               PIN_LAYER_HORIZONTAL)
+    middle = (plan.core.x1 + plan.core.x2) / 2
     plan.pins(group_ports(block, TOP_NORTH_WEST), "north", bitload_box.x2 + HALO + 10.0,
+              middle - 10.0, PIN_LAYER_VERTICAL)
+    plan.pins(group_ports(block, TOP_NORTH_EAST), "north", middle + 10.0,
               fifo_box.x1 - HALO - 10.0, PIN_LAYER_VERTICAL)
-    plan.pins(group_ports(block, TOP_NORTH_EAST), "north", fifo_box.x2 + HALO + 10.0,
-              plan.core.x2 - 100.0, PIN_LAYER_VERTICAL)
     plan.check_ports()
     return plan
 

@@ -7,7 +7,7 @@ export FLOW_HOME PDK_ROOT
 
 # thread counts are pinned, because placement and routing results depend on them
 LANE_THREADS = 8
-TOP_THREADS = 4
+TOP_THREADS = 6
 
 # synth ends at the netlist, so that the top synthesizes before the lane views exist
 FLOW_STAGES = synth floorplan place cts route final
@@ -59,6 +59,11 @@ define stage
 .PHONY: $(1)-$(4)
 $(1)-$(4): $(1)-$(or $(filter-out x,$(5)),restart)
 	@from=$$$$($$(call stamps,$(1),$(2)) --action prepare --stage $(4)) || exit 1; \
+	if [ -n "$$$$from" ] && [ -e $(FLOW_BUILD)/$(2)/results/ihp-sg13g2/$(2)/base/1_2_yosys.v ] && [ "$(RESTART)" != 1 ]; then \
+	  echo "$(1)-$(4): the inputs of $$$$from changed. Give RESTART=1 to rebuild from $$$$from, or record"; \
+	  echo "the inputs as unchanged with 'make $(1)-accept STAGE=$(4)' where the change does not reach this level"; \
+	  exit 1; \
+	fi; \
 	if [ -n "$$$$from" ]; then \
 	  echo "$(1)-$(4): the inputs of $$$$from changed, restarting from $$$$from"; \
 	  first=$$$$(echo $(FLOW_STAGES) | tr ' ' '\n' | grep -n -x "$$$$from" | cut -d: -f1); \
@@ -67,6 +72,19 @@ $(1)-$(4): $(1)-$(or $(filter-out x,$(5)),restart)
 	$$(call orfs,$(2),$(3)) $(if $(filter synth,$(4)),$(FLOW_BUILD)/$(2)/results/ihp-sg13g2/$(2)/base/1_2_yosys.v,$(word $(call stage_index,$(4)),$(ORFS_STAGES)))
 	@$$(call stamps,$(1),$(2)) --action record --stage $(4)
 endef
+
+# records the current inputs of a level's stages up to STAGE as those of its databases, for a
+# change that does not reach the level, such as a comment or the other level's floorplan
+define accept
+.PHONY: $(1)-accept
+$(1)-accept:
+	@for stage in $$(wordlist 1,$$(call stage_index,$$(STAGE)),$(FLOW_STAGES)); do \
+	  $$(call stamps,$(1),$(2)) --action record --stage $$$$stage || exit 1; \
+	done
+endef
+
+$(eval $(call accept,lane,thp_lane))
+$(eval $(call accept,top,thp_top))
 
 # FROM=STAGE restarts a level from that stage
 define restart
@@ -90,24 +108,30 @@ lane-grt: lane-cts
 top-grt: top-cts
 	$(call orfs,thp_top,$(TOP_THREADS)) grt
 
-# ECO on the routed lane, in a flow variant of its own so that the routed database stays
+# ECO on a routed level, in a flow variant of its own so that the routed database stays
 # the restart point, then the flow's own fill, final report and GDS on the result
 LANE_ECO = $(FLOW_BUILD)/thp_lane/results/ihp-sg13g2/thp_lane/eco
+TOP_ECO = $(FLOW_BUILD)/thp_top/results/ihp-sg13g2/thp_top/eco
 
-.PHONY: lane-eco
-lane-eco: lane-route
-	@stamp=$$(cat $(LANE_RESULTS)/.stamp_route $(THP_ROOT)/flow/eco_extract.tcl $(THP_ROOT)/flow/eco.tcl | sha1sum | cut -c1-40); \
-	if [ -e $(LANE_ECO)/6_final.gds ] && [ "$$(cat $(LANE_ECO)/.stamp_eco 2>/dev/null)" = "$$stamp" ]; then \
-	  echo "lane-eco: up to date"; exit 0; \
+# eco PREFIX LEVEL THREADS
+define eco
+.PHONY: $(1)-eco
+$(1)-eco: $(1)-route
+	@results=$(FLOW_BUILD)/$(2)/results/ihp-sg13g2/$(2); \
+	stamp=$$$$(cat $$$$results/base/.stamp_route $(THP_ROOT)/flow/eco_extract.tcl $(THP_ROOT)/flow/eco.tcl | sha1sum | cut -c1-40); \
+	if [ -e $$$$results/eco/6_final.gds ] && [ "$$$$(cat $$$$results/eco/.stamp_eco 2>/dev/null)" = "$$$$stamp" ]; then \
+	  echo "$(1)-eco: up to date"; exit 0; \
 	fi; \
-	rm -rf $(LANE_ECO) && mkdir -p $(LANE_ECO) && \
-	$(call orfs,thp_lane,$(LANE_THREADS)) FLOW_VARIANT=eco run RUN_SCRIPT=$(THP_ROOT)/flow/eco_extract.tcl \
+	rm -rf $$$$results/eco && mkdir -p $$$$results/eco && \
+	$$(call orfs,$(2),$(3)) FLOW_VARIANT=eco run RUN_SCRIPT=$(THP_ROOT)/flow/eco_extract.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco_extract && \
-	$(call orfs,thp_lane,$(LANE_THREADS)) FLOW_VARIANT=eco run RUN_SCRIPT=$(THP_ROOT)/flow/eco.tcl \
-	  RUN_LOG_NAME_STEM=5_4_eco && \
-	$(call orfs,thp_lane,$(LANE_THREADS)) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc \
-	  do-6_report do-gds && \
-	echo $$stamp > $(LANE_ECO)/.stamp_eco
+	$$(call orfs,$(2),$(3)) FLOW_VARIANT=eco run RUN_SCRIPT=$(THP_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	$$(call orfs,$(2),$(3)) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
+	echo $$$$stamp > $$$$results/eco/.stamp_eco
+endef
+
+$(eval $(call eco,lane,thp_lane,$(LANE_THREADS)))
+$(eval $(call eco,top,thp_top,$(TOP_THREADS)))
 
 # timing views of the lane after its ECO, each corner in a session of its own, so that the
 # fast view does not take the slow corner's clock-to-output

@@ -8,14 +8,15 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# ring and core grid, fed only at the ring
+# ring and core grid, fed only at the ring; the TopMetal1 straps are narrow because each joins
+# every rail through a via stack of its own width, which takes Metal2 to Metal5 tracks
 # TopMetal2 lines wider than 5 um need 5 um to their neighbours (TM2.bR), so the ring keeps
 # 5 um between its sides and the straps stay at 4.8 um
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_ring -grid top -layers {TopMetal2 TopMetal1} -widths {10.0 10.0} -spacings {5.0 5.0} \
   -core_offsets {5.0 5.0}
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid top -layer TopMetal1 -width 4.0 -spacing 26.0 -pitch 60.0 -offset 20.0 \
+add_pdn_stripe -grid top -layer TopMetal1 -width 2.0 -spacing 28.0 -pitch 60.0 -offset 21.0 \
   -extend_to_core_ring
 add_pdn_stripe -grid top -layer TopMetal2 -width 4.8 -spacing 25.2 -pitch 60.0 -offset 20.0 \
   -extend_to_core_ring

@@ -4,12 +4,13 @@ patience = 3
 
 [vars]
 results = "build/flow/thp_top/results/ihp-sg13g2/thp_top/base"
+eco = "build/flow/thp_top/results/ihp-sg13g2/thp_top/eco"
 lane = "build/flow/thp_lane/results/ihp-sg13g2/thp_lane/eco"
 
 [files]
 synth = "$results/1_2_yosys.v"
-odb = "$results/6_final.odb"
-gds = "$results/6_final.gds"
+odb = "$eco/6_final.odb"
+gds = "$eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -12,7 +12,7 @@ export THP_SDC       = $(THP_TOP_SDC)
 
 # the lane comes in as its abstract, each timing view written in a session of its own;
 # synthesis runs before the views exist and then takes the lane as a black box
-THP_LANE_VIEWS = $(THP_ROOT)/build/flow/thp_lane/results/ihp-sg13g2/thp_lane/base
+THP_LANE_VIEWS = $(THP_ROOT)/build/flow/thp_lane/results/ihp-sg13g2/thp_lane/eco
 THP_LANE_SLOW  = $(wildcard $(THP_LANE_VIEWS)/thp_lane_slow.lib)
 THP_LANE_FAST  = $(wildcard $(THP_LANE_VIEWS)/thp_lane_fast.lib)
 THP_SRAMS      = RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -24,7 +24,7 @@ export SLOW_LIB_FILES  = $(THP_STDCELL_SLOW) $(THP_LANE_SLOW) \
                          $(foreach sram,$(THP_SRAMS),$(THP_SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
 export FAST_LIB_FILES  = $(THP_STDCELL_FAST) $(THP_LANE_FAST) \
                          $(foreach sram,$(THP_SRAMS),$(THP_SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
-export TYP_LIB_FILES   = $(THP_STDCELL_TYP) \
+export TYP_LIB_FILES   = $(THP_STDCELL_TYP) $(wildcard $(THP_LANE_VIEWS)/thp_lane_typ.lib) \
                          $(foreach sram,$(THP_SRAMS),$(THP_SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
 # synthesis takes the lane from its RTL as a black box, since the lane's own view has no
 # parameter, and reads the lane SRAM view only so that the lane's wrapper elaborates
@@ -52,6 +52,10 @@ export DONT_USE_CELLS += sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2
 export DIE_AREA  = 0 0 4368.48 2184.42
 export CORE_AREA = 40.32 41.58 4328.16 2142.84
 
+# the strip's logic overflowed global routing on Metal2 to Metal5 (runs T3 and T4), so the top
+# also routes on TopMetal1 and TopMetal2, as the partitioning allows; placement reads the layers too
+export MIN_ROUTING_LAYER   = Metal2
+export MAX_ROUTING_LAYER   = TopMetal2
 export MAKE_TRACKS         = $(THP_ROOT)/flow/make_tracks.tcl
 export FASTROUTE_TCL       = $(THP_ROOT)/flow/fastroute.tcl
 export REMOVE_ABC_BUFFERS  = 1
@@ -67,6 +71,9 @@ export THP_SCAN_FIRST_PORT = 16
 export PLACE_DENSITY         = 0.55
 export POST_GLOBAL_PLACE_TCL = $(THP_ROOT)/flow/post_global_place.tcl
 export POST_RESIZE_TCL       = $(THP_ROOT)/flow/post_resize.tcl
+# repair leaves margin for the routed wires, as in the lane
+export SLEW_MARGIN           = 20
+export CAP_MARGIN            = 20
 
 # clock tree
 export CTS_CLUSTER_SIZE       = 8
@@ -76,7 +83,5 @@ export POST_CTS_TCL           = $(THP_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.05
 
 # routing
-export MIN_ROUTING_LAYER    = Metal2
-export MAX_ROUTING_LAYER    = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(THP_ROOT)/flow/top_global_route.tcl
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
