@@ -21,4 +21,8 @@ T1    thp_top, placement             13226bd  -3.38     -159.16  not run   not r
 L5    thp_lane at 3 MACs, GDS        e069f55  -0.08     -0.12    22 paths  0         0         507,013    lane_l5.rst
 T2    thp_top, placement             d5c9ee8  -2.63     -168.10  not run   not run   not run   not read   top_t2.rst
 T3    thp_top, placement             ba528e4  -0.20     -1.69    not run   not run   not run   750,937    top_t3.rst
+L6    thp_lane, global route         ba528e4  not run   not run  not run   7         not run   not read   lane_l6.rst
+      (failed)
+T4    thp_top, global route          2b92e32  -0.21     -1.13    not run   1,661     not run   not read   top_t4.rst
+      (stopped)
 ===== ============================== ======== ========= ======== ========= ========= ========= ========== ================
