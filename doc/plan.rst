@@ -76,7 +76,7 @@ Object                         Placement
 u_lane0 to u_lane3             one row along the south edge, all R0, 30.24 um
                                channels that carry only supply
 bit-load table (1024x32 SRAM)  north-west, beside the tone input pins
-update FIFO (256x64 SRAM)      north-east, 120 um from the east edge, with the
+update FIFO (256x64 SRAM)      north-east, 400 um from the east edge, with the
                                update pins west of it
 distributor                    west end of the strip
 merge                          east end of the strip, beside the output pins

@@ -281,11 +281,12 @@ def plan_top(block):
     plan.blockage(Box(bitload_box.x1 - HALO, bitload_box.y1, bitload_box.x1, bitload_box.y2))
     plan.blockage(Box(bitload_box.x2, bitload_box.y1, bitload_box.x2 + HALO, bitload_box.y2))
 
-    # update fifo at the east end, pins facing the logic below; in the middle of the strip it
-    # left a channel of 270 um for the engine's east-west buses, which overflowed global routing
+    # update fifo toward the east end, pins facing the logic below; in the middle of the strip
+    # it left a channel of 270 um for the engine's east-west buses, which overflowed global
+    # routing, and 120 um from the edge the merge and its output buffers found no room beside it
     fifo = find_macros(block, FIFO_SRAM, count=1)[0]
     width, height = master_size(block, fifo)
-    fifo_x = snap(plan.core.x2 - 120.0 - width, SITE_WIDTH)
+    fifo_x = snap(plan.core.x2 - 400.0 - width, SITE_WIDTH)
     fifo_box = plan.place_macro(fifo, fifo_x, plan.core.y2 - height, "R0")
     plan.blockage(Box(fifo_box.x1 - HALO, fifo_box.y1, fifo_box.x1, fifo_box.y2))
     plan.blockage(Box(fifo_box.x2, fifo_box.y1, fifo_box.x2 + HALO, fifo_box.y2))

@@ -34,7 +34,7 @@ LEVEL_INPUTS_lane_cts = $(THP_LANE_SDC)
 LEVEL_INPUTS_top_synth = $(THP_RTL_FILES) $(THP_TOP_SDC) $(THP_ROOT)/flow/synth_top.tcl
 LEVEL_INPUTS_top_floorplan = $(THP_ROOT)/flow/pdn_top.tcl $(wildcard $(LANE_ECO)/thp_lane.lef \
   $(LANE_ECO)/thp_lane_*.lib $(LANE_ECO)/6_final.gds)
-LEVEL_INPUTS_top_place = $(THP_ROOT)/flow/post_resize.tcl
+LEVEL_INPUTS_top_place = $(THP_ROOT)/flow/post_resize.tcl $(THP_ROOT)/flow/pre_detail_place.tcl
 LEVEL_INPUTS_top_cts = $(THP_TOP_SDC)
 LEVEL_INPUTS_top_route = $(THP_ROOT)/flow/top_global_route.tcl
 

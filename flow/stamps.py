@@ -18,7 +18,8 @@ import time
 
 STAGES = ["synth", "floorplan", "place", "cts", "route", "final"]
 DATABASES = ["1_2_yosys.v", "2_floorplan.odb", "3_place.odb", "4_cts.odb", "5_route.odb", "6_final.odb"]
-SECTIONS = {"design": "synth", "synthesis": "synth", "floorplan": "floorplan", "placement": "place",
+SECTIONS = {"design": "synth", "synthesis": "synth", "macro views": "floorplan", "floorplan": "floorplan",
+            "placement": "place",
             "clock tree": "cts", "routing": "route"}
 
 

@@ -10,6 +10,26 @@ export VERILOG_FILES = $(THP_RTL_FILES)
 export SDC_FILE      = $(THP_TOP_SDC)
 export THP_SDC       = $(THP_TOP_SDC)
 
+# synthesis
+# synthesis takes the lane from its RTL as a black box, since the lane's own view has no
+# parameter, and reads the lane SRAM view only so that the lane's wrapper elaborates
+export LIB_FILES       = $(THP_STDCELL_SLOW) \
+                         $(foreach sram,$(THP_SRAMS),$(THP_SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) \
+                         $(THP_SRAM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
+export CORNERS         = slow fast
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_HIERARCHICAL     = 1
+export SYNTH_BLACKBOXES       = thp_lane
+export SYNTH_CANONICALIZE_TCL = $(THP_ROOT)/flow/synth_top.tcl
+export ABC_AREA               = 1
+export SYNTH_ARGS             = -booth
+# each kept module is mapped with its ports at time zero, so the engine's pre-adds came out as
+# ripple chains at the full period; a tighter target maps the module-internal paths for delay
+export ABC_CLOCK_PERIOD_IN_PS = 6000
+# scan flops come in after floorplan, so synthesis must not use them for enables
+export DONT_USE_CELLS += sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1
+
+# macro views
 # the lane comes in as its abstract, each timing view written in a session of its own;
 # synthesis runs before the views exist and then takes the lane as a black box
 THP_LANE_VIEWS = $(THP_ROOT)/build/flow/thp_lane/results/ihp-sg13g2/thp_lane/eco
@@ -26,25 +46,6 @@ export FAST_LIB_FILES  = $(THP_STDCELL_FAST) $(THP_LANE_FAST) \
                          $(foreach sram,$(THP_SRAMS),$(THP_SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
 export TYP_LIB_FILES   = $(THP_STDCELL_TYP) $(wildcard $(THP_LANE_VIEWS)/thp_lane_typ.lib) \
                          $(foreach sram,$(THP_SRAMS),$(THP_SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
-# synthesis takes the lane from its RTL as a black box, since the lane's own view has no
-# parameter, and reads the lane SRAM view only so that the lane's wrapper elaborates
-export LIB_FILES       = $(THP_STDCELL_SLOW) \
-                         $(foreach sram,$(THP_SRAMS),$(THP_SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) \
-                         $(THP_SRAM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
-export CORNERS         = slow fast
-
-# synthesis
-export SYNTH_HDL_FRONTEND     = slang
-export SYNTH_HIERARCHICAL     = 1
-export SYNTH_BLACKBOXES       = thp_lane
-export SYNTH_CANONICALIZE_TCL = $(THP_ROOT)/flow/synth_top.tcl
-export ABC_AREA               = 1
-export SYNTH_ARGS             = -booth
-# each kept module is mapped with its ports at time zero, so the engine's pre-adds came out as
-# ripple chains at the full period; a tighter target maps the module-internal paths for delay
-export ABC_CLOCK_PERIOD_IN_PS = 6000
-# scan flops come in after floorplan, so synthesis must not use them for enables
-export DONT_USE_CELLS += sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1
 
 # floorplan
 # four lanes of 1049.28 um with 30.24 um channels fill the core width, a strip of 400 um holds
@@ -71,6 +72,9 @@ export THP_SCAN_FIRST_PORT = 16
 export PLACE_DENSITY         = 0.55
 export POST_GLOBAL_PLACE_TCL = $(THP_ROOT)/flow/post_global_place.tcl
 export POST_RESIZE_TCL       = $(THP_ROOT)/flow/post_resize.tcl
+# global placement left a few of the merge's cells over the lanes, 1.6 mm below the strip (run
+# T5), where the legalizer found no site; they are moved to the strip edge first
+export PRE_DETAIL_PLACE_TCL  = $(THP_ROOT)/flow/pre_detail_place.tcl
 # repair leaves margin for the routed wires, as in the lane
 export SLEW_MARGIN           = 20
 export CAP_MARGIN            = 20
