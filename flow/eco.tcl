@@ -16,7 +16,8 @@ proc eco_report {label} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-# each net's pins with their instances' places; a net whose entry changes loses its wires
+# each net's pins with their instances' places and cells; a net whose entry changes, a resized
+# cell's included, loses its wires
 proc net_pins {} {
     set found [dict create]
     foreach net [[ord::get_db_block] getNets] {
@@ -24,7 +25,7 @@ proc net_pins {} {
         set pins {}
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]"
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]/[[$inst getMaster] getName]"
         }
         foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
         dict set found [$net getName] [lsort $pins]
@@ -37,13 +38,11 @@ eco_report before
 set pins_before [net_pins]
 
 remove_fillers
-global_route -start_incremental
 
-# hold on the extracted parasitics, since its buffers sit on short local nets; slew,
-# capacitance and setup on the global routes, because the resizer estimates the nets
-# that it changes and would otherwise take them as wires of no length
-log_cmd repair_timing -hold -hold_margin 0.05
-estimate_parasitics -global_routing
+# every repair on the extracted parasitics, and no incremental global route around them: on
+# the routed lane (run L7) an estimate from the global routes stopped with GRT-0228, the
+# resizer inside an incremental route with GRT-0703, and placement estimates hid the routed
+# wires' slew. Nets that the resizer adds count as wires of no length until the next extraction
 log_cmd repair_design -slew_margin 20 -cap_margin 20
 log_cmd repair_timing -setup -setup_margin 0.05
 log_cmd repair_timing -hold -hold_margin 0.05
@@ -61,7 +60,11 @@ foreach net [[ord::get_db_block] getNets] {
     incr rerouted
 }
 puts "ECO nets to route again: $rerouted"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# new guides for every net: the resizer stopped with GRT-0703 inside an incremental global
+# route on the routed lane (run L7), so the global route is made afresh after the changes
+source $::env(THP_ROOT)/flow/global_route.tcl
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
@@ -81,6 +84,5 @@ check_placement -verbose
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
 
-# written first, because extraction drops the router's patches
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-eco_report after
+# written first, because extraction drops the router's patches; the flow's final report
+# on this database gives the figures after the ECO

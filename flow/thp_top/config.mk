@@ -88,4 +88,7 @@ export HOLD_SLACK_MARGIN      = 0.05
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(THP_ROOT)/flow/top_global_route.tcl
+# the flow's setup repair after global routing ran for an hour on 529 endpoints without
+# converging (WNS -0.93 to -0.56 ns, run T5); timing is repaired after the tree and by the ECO
+export SKIP_INCREMENTAL_REPAIR = 1
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
