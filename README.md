@@ -17,11 +17,46 @@ RTL is synthesized on sky130hd as a reference.
 Figures name the run (see `runs/README.rst`) and the commit that gave them.
 Nothing here is signed off.
 
-FIGURES_TABLE
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Core clock, lane | 9.435 ns, slow corner with OCV | routed lane after one ECO: setup -0.98 ns on 13 endpoints (TNS -4.41 ns), no hold miss, 51 slew, 15 capacitance and 5 fanout misses, by the flow's final report | L7, 458cd25 |
+| Core clock, top, placed | within 5% of the period (-0.47 ns) | -0.02 ns at placement, -0.41 ns after the tree | T5, 0401293 |
+| Latency, tone in to tone out | at most 46 cycles, fixed | 36 for every tone of every bench run | bench, f1dfa3f |
+| Tones per symbol | at least 800 | 802 (lane interval 11 cycles), 800 served | bench, f1dfa3f |
+| Update, 64 tones | at most 100 cycles a tone | 90.8 | bench, f1dfa3f |
+| Mutants, top | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | mutants, f1dfa3f |
+| Mutants, lane | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 with the lane bench (25 and 15 with the top's bench alone) | mutants, 88e586d |
+| Lane cells | about 18,000 | 29,389 logic cells at 3 MACs (34,582 at 4) | synthesis, 713a8d7 |
+| Partition utilization | 56% within 2 points | 57.7% on the routed lane (flow/check_floorplan.py) | L7, 458cd25 |
+| Channels between partitions | at most 40 um | 30.24 um | T5, 0401293 |
+| Outline | 2:1 landscape, four partitions in one row | 4368.48 x 2184.42 um (2.000) | T5, 0401293 |
+| Top's global route | no overflow | 0 on Metal2 to TopMetal2 | T5, 0401293 |
+| Static IR drop | 3% per rail (1.0% lane, 2.0% top) | not measured yet | |
+| sky130 reference | synthesized, bench passes | 123,080 cells, bench passes | ref, f1dfa3f |
 
 ## What is closed and what is open
 
-CLOSED_OPEN
+Closed: the specification, the reference model with its tests, the full RTL
+at 3 MACs per lane, the self-checking top-level testbench (7 runs) and a
+lane-level testbench (3 runs), the mutants of both levels at their bars,
+constraints for both modes, the sign-off configurations, the sky130 reference
+synthesis, the project's own checks (each seen to fail on a bad input), CI,
+and placement of both IHP levels within 5% of the period.
+
+Open, with the reason:
+- The lane is routed and has been through one ECO round, but still misses
+  setup by up to 0.98 ns on 13 endpoints and the slew limit of some SRAM
+  address and enable pins (run L7). Its whole `signoff` run is listed in
+  `runs/lane_l7.rst`.
+- The top is routed on the views of the lane after its clock tree, not on
+  the routed lane's views (run T5); its GDS and whole `signoff` run follow.
+- Static IR drop, DRC, LVS, antennas and the fast corner are judged only by
+  the whole `signoff` runs; flat timing, TopMetal2 spacing and the IR share
+  wait for both levels' final databases.
+- The lane's extra bench counts for the mutants check outside a release
+  only; by the top's bench alone the lane has 25 of 30.
+- Coverage, measured at 99.1% of lines and 98.1% of branches on the
+  four-MAC RTL, was not run again at three MACs.
 
 ## Tools
 
