@@ -83,3 +83,10 @@ files = [
     "tb/thp_lane_tb.sv",
 ]
 plusargs = ["+test=write", "+test=copy", "+test=reset"]
+
+# the first feedback row reduces each sample modulo 2M with M at most 512, so only the ten low
+# bits of each 12-bit sample reach the result, and synthesis drops the two top bits
+[[allow]]
+what = "unread_input"
+names = ["lane_in_data[10]", "lane_in_data[11]", "lane_in_data[22]", "lane_in_data[23]", "lane_in_data[34]", "lane_in_data[35]", "lane_in_data[46]", "lane_in_data[47]", "lane_in_data[58]", "lane_in_data[59]", "lane_in_data[70]", "lane_in_data[71]", "lane_in_data[82]", "lane_in_data[83]", "lane_in_data[94]", "lane_in_data[95]"]
+reason = "each row is reduced into [-M, M) with M at most 512, which depends only on the ten low bits of each 12-bit sample"
