@@ -52,8 +52,8 @@ mutants (28 of 30, with the lane bench). It failed:
   clocks      slew/func/typ: 524.79 ps (at most 150) at u_store/sram_write_data[94]/CLK, 14 of 2368 pins
   routing     rules/Metal_Spacing/TopMetal1: 1, u_store/_1496_ at 397.040 1007.160 um
   drc         TM1.b (TopMetal1 space 1.64 um): 1 at (397.04, 1006.40)
-  gatesim     5 of 7 runs of the top bench with the lane's synthesized and final netlists read
-              STATUS.COEF_SATURATED as undefined from reset on; the RTL passes
+  gatesim     5 of 7 runs of the top bench with the lane's synthesized and final netlists start
+              with STATUS.COEF_SATURATED set
   structure   16 unread inputs, the two top bits of each 12-bit sample of lane_in_data
   record      no row in runs/signoff.csv yet
 
