@@ -19,7 +19,10 @@ Nothing here is signed off.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, lane | 9.435 ns, slow corner with OCV | routed lane after one ECO: setup -0.98 ns on 13 endpoints (TNS -4.41 ns), no hold miss, 51 slew, 15 capacitance and 5 fanout misses, by the flow's final report | L7, 458cd25 |
+| Core clock, lane | 9.435 ns, slow corner with OCV | signoff: setup -1.10 ns on 42 of 4968 endpoints (SRAM read path), hold met at every corner | L7, ef43db1 |
+| Electrical, lane | Liberty limits | signoff: 93 slew and 33 capacitance misses at the slow corner, clock slew 525 ps on 14 clock pins (typical) | L7, ef43db1 |
+| DRC and LVS, lane | clean | LVS clean; one TM1.b marker (also the router checker's one marker) | L7, ef43db1 |
+| Static IR drop, lane | 1.0% | passes in signoff (ir) | L7, ef43db1 |
 | Core clock, top, placed | within 5% of the period (-0.47 ns) | -0.02 ns at placement, -0.41 ns after the tree | T5, 0401293 |
 | Latency, tone in to tone out | at most 46 cycles, fixed | 36 for every tone of every bench run | bench, f1dfa3f |
 | Tones per symbol | at least 800 | 802 (lane interval 11 cycles), 800 served | bench, f1dfa3f |
@@ -31,7 +34,7 @@ Nothing here is signed off.
 | Channels between partitions | at most 40 um | 30.24 um | T5, 0401293 |
 | Outline | 2:1 landscape, four partitions in one row | 4368.48 x 2184.42 um (2.000) | T5, 0401293 |
 | Top's global route | no overflow | 0 on Metal2 to TopMetal2 | T5, 0401293 |
-| Static IR drop | 3% per rail (1.0% lane, 2.0% top) | not measured yet | |
+| Static IR drop, top | 2.0% | not measured yet | |
 | sky130 reference | synthesized, bench passes | 123,080 cells, bench passes | ref, f1dfa3f |
 
 ## What is closed and what is open
@@ -44,12 +47,20 @@ synthesis, the project's own checks (each seen to fail on a bad input), CI,
 and placement of both IHP levels within 5% of the period.
 
 Open, with the reason:
-- The lane is routed and has been through one ECO round, but still misses
-  setup by up to 0.98 ns on 13 endpoints and the slew limit of some SRAM
-  address and enable pins (run L7). Its whole `signoff` run is listed in
-  `runs/lane_l7.rst`.
-- The top is routed on the views of the lane after its clock tree, not on
-  the routed lane's views (run T5); its GDS and whole `signoff` run follow.
+- The lane reached GDS and had its first whole `signoff` run (run L7): LVS,
+  IR drop, antennas, equivalence, crossings, coverage, mutants, power and
+  hold at every corner pass. It misses setup by 1.10 ns on the read path of
+  its two lower SRAMs, the slew limit at their address pins, the clock slew
+  limit on 14 clock pins, and has one TopMetal1 spacing marker. These stand
+  in `signoff/pending`; the read-capture and address registers of the shared
+  pin channel need another placement of their drivers or a second ECO round.
+- Gate-level simulation fails 5 of 7 runs from a random start: the engine's
+  flag register behind its clock gate keeps its start value through the
+  first reset in simulation. RTL change before freeze: run the engine's
+  clock while its reset is asserted.
+- The top (run T5) is built on the lane's views after its clock tree, not
+  on the routed lane's views, and was in detailed routing at the time of
+  this landing; its GDS and whole `signoff` run are not made yet.
 - Static IR drop, DRC, LVS, antennas and the fast corner are judged only by
   the whole `signoff` runs; flat timing, TopMetal2 spacing and the IR share
   wait for both levels' final databases.
