@@ -59,7 +59,9 @@ define stage
 .PHONY: $(1)-$(4)
 $(1)-$(4): $(1)-$(or $(filter-out x,$(5)),restart)
 	@from=$$$$($$(call stamps,$(1),$(2)) --action prepare --stage $(4)) || exit 1; \
-	if [ -n "$$$$from" ] && [ -e $(FLOW_BUILD)/$(2)/results/ihp-sg13g2/$(2)/base/1_2_yosys.v ] && [ "$(RESTART)" != 1 ]; then \
+	built=$(FLOW_BUILD)/$(2)/results/ihp-sg13g2/$(2)/base; \
+	if [ -n "$$$$from" ] && [ -e $$$$built/$$$$(echo $(ORFS_RESULTS) | cut -d' ' -f$$$$(echo $(FLOW_STAGES) | tr ' ' '\n' | grep -n -x "$$$$from" | cut -d: -f1)) ] && \
+	   [ "$(RESTART)" != 1 ]; then \
 	  echo "$(1)-$(4): the inputs of $$$$from changed. Give RESTART=1 to rebuild from $$$$from, or record"; \
 	  echo "the inputs as unchanged with 'make $(1)-accept STAGE=$(4)' where the change does not reach this level"; \
 	  exit 1; \
