@@ -27,6 +27,6 @@ T4    thp_top, global route          2b92e32  -0.21     -1.13    not run   1,661
       (stopped)
 L7    thp_lane, GDS after one ECO    458cd25  -0.98     -4.41    met       0         1         511,971    lane_l7.rst
       round, whole signoff run
-T5    thp_top, clock tree and        0401293  -0.41     -1.25     0.049     0         not run   not read   top_t5.rst
-      global route
+T5    thp_top, GDS and whole         458cd25  -3.03     -692.8   -0.51     0         see drc   not read   top_t5.rst
+      signoff run
 ===== ============================== ======== ========= ======== ========= ========= ========= ========== ================

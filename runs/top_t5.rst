@@ -41,3 +41,46 @@ The flow's setup repair after global routing then ran for an hour on 529
 endpoints (WNS -0.93 to -0.56 ns) without converging, and was stopped. The
 top now skips it (``SKIP_INCREMENTAL_REPAIR = 1``) and is repaired after the
 tree and by the ECO on the routed database.
+
+Global routing was then run again without that repair, and detailed routing
+ended with no violations after two rounds of antenna repair. The flow's final
+report on the routed top (both corners loaded, parasitics from its own
+extraction, not signoff):
+
+::
+
+  finish report_wns   wns max -2.13
+  finish report_tns   tns max -248.21
+  setup violation count 652    hold violation count 172
+  max slew 135   max capacitance 23   max fanout 13
+
+No ECO round was run on the top. Its layout was made with the views of the
+lane after its tree (the lane's obstructions in that LEF stop 7.68 um inside
+its edge, those of the routed lane's LEF 0.335 um inside), while sign-off
+reads the routed lane's views, so the top has to be rebuilt from its
+floorplan on those views before its figures can stand.
+
+The whole ``signoff run signoff/thp_top.toml`` on this database (all checks
+but drc, which ran on its own; the lane's routed views as the macro):
+
+::
+
+  pass   lock, design, size, placement, antenna, grid, bench, parasitics, corners,
+         crossings, equiv, constrained, exceptions, sdc, coverage, gatesim, power,
+         routing, ir, mutants, goals
+  slack       setup/func/slow: -3.031 ns, u_retri/u_sequencer/issue_op[6] to
+              g_mac[1].u_mac/b_re_1[1]; 1192 of 11872 endpoints miss
+              hold/func/slow: -0.512 ns, u_update_fifo/write_pointer[2] to the FIFO SRAM's
+              A_ADDR[2]; 75 endpoints (150 at the fast corner)
+  electrical  slew/func/slow: 211 pins over, worst u_merge/_1073_/B 4.477 ns (at most 2.507)
+  clocks      port_skew/func/slow/clk_core: 0.866 ns (at most 0.5) at u_update_fifo/upd_ready
+  structure   16 unread inputs, reg_wdata[31:16] (by the register map; now allowed)
+  macros      8 differences from the LEF that the layout was made with (obstructions)
+  lvs         the lane's supply pins have no TopMetal1 under them, from the same LEF difference
+  rtl         26 registers (u_rsqrt.result_mantissa) differ between the check's two readings
+  levels      the lane's own run fails
+
+Static IR drop passes at the top with the ring as its only feed. The setup
+misses come from a top that skipped every repair after its tree; the operand
+stage that placed at -0.02 ns reads -3.03 ns routed. The top needs its ECO
+round and a rebuild on the routed lane's views.

@@ -85,6 +85,13 @@ scheme = "qualified"
 from = ["u_reg_bank*read_data"]
 reason = "read data held stable while the acknowledge is high and sampled after its synchronizer"
 
+# every writable field is 16 bits or less, and a bit-load write stores reg_wdata[15:0] into
+# the shadow half, so the upper half of the write data is never read
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no writable register field lies above bit 15, and a BITLOAD write stores reg_wdata[15:0] into the shadow half"
+
 [power]
 # the top is fed only at its ring: points about every 540 um on the TopMetal2 sides and
 # every 500 um on the TopMetal1 sides, on each net's own ring line

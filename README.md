@@ -10,7 +10,7 @@ runs at 105.984 MHz on IHP SG13G2, with four hardened lane partitions (three
 re-triangularization engine, the register port and two more SRAMs. The same
 RTL is synthesized on sky130hd as a reference.
 
-![thp_top after placement (run T3)](runs/thp_top_place.png)
+![thp_top after detailed routing (run T5)](runs/thp_top_route.png)
 
 ## Targets and results
 
@@ -24,6 +24,8 @@ Nothing here is signed off.
 | DRC and LVS, lane | clean | LVS clean; one TM1.b marker (also the router checker's one marker) | L7, ef43db1 |
 | Static IR drop, lane | 1.0% | passes in signoff (ir) | L7, ef43db1 |
 | Core clock, top, placed | within 5% of the period (-0.47 ns) | -0.02 ns at placement, -0.41 ns after the tree | T5, 0401293 |
+| Core clock, top, routed | 9.435 ns, slow corner with OCV | signoff: setup -3.03 ns on 1192 of 11872 endpoints, hold -0.51 ns on 75, no ECO round yet | T5, 458cd25 |
+| Static IR drop, top | 2.0%, fed at the ring only | passes in signoff (ir) | T5, 458cd25 |
 | Latency, tone in to tone out | at most 46 cycles, fixed | 36 for every tone of every bench run | bench, f1dfa3f |
 | Tones per symbol | at least 800 | 802 (lane interval 11 cycles), 800 served | bench, f1dfa3f |
 | Update, 64 tones | at most 100 cycles a tone | 90.8 | bench, f1dfa3f |
@@ -34,7 +36,6 @@ Nothing here is signed off.
 | Channels between partitions | at most 40 um | 30.24 um | T5, 0401293 |
 | Outline | 2:1 landscape, four partitions in one row | 4368.48 x 2184.42 um (2.000) | T5, 0401293 |
 | Top's global route | no overflow | 0 on Metal2 to TopMetal2 | T5, 0401293 |
-| Static IR drop, top | 2.0% | not measured yet | |
 | sky130 reference | synthesized, bench passes | 123,080 cells, bench passes | ref, f1dfa3f |
 
 ## What is closed and what is open
@@ -58,9 +59,17 @@ Open, with the reason:
   flag register behind its clock gate keeps its start value through the
   first reset in simulation. RTL change before freeze: run the engine's
   clock while its reset is asserted.
-- The top (run T5) is built on the lane's views after its clock tree, not
-  on the routed lane's views, and was in detailed routing at the time of
-  this landing; its GDS and whole `signoff` run are not made yet.
+- The top reached GDS and had its first whole `signoff` run (run T5), with
+  DRC run on its own: IR drop, antennas, routing, equivalence, crossings,
+  gate-level simulation, coverage and mutants pass. It misses setup by
+  3.03 ns and hold by 0.51 ns, because it skipped every repair after its
+  tree (the flow's repair after global routing did not converge) and has
+  had no ECO round. It was laid out on the lane's views after the lane's
+  tree, whose LEF differs from the routed lane's, which fails macros and
+  lvs: the top must be rebuilt from its floorplan on the routed lane's views.
+- One register group of the engine's reciprocal square root reads
+  differently between the two RTL readings that signoff compares (rtl
+  check). RTL change before freeze: write its Newton step in a plainer form.
 - Static IR drop, DRC, LVS, antennas and the fast corner are judged only by
   the whole `signoff` runs; flat timing, TopMetal2 spacing and the IR share
   wait for both levels' final databases.
