@@ -36,6 +36,11 @@ Nothing here is signed off.
 | Channels between partitions | at most 40 um | 30.24 um | T5, 0401293 |
 | Outline | 2:1 landscape, four partitions in one row | 4368.48 x 2184.42 um (2.000) | T5, 0401293 |
 | Top's global route | no overflow | 0 on Metal2 to TopMetal2 | T5, 0401293 |
+| IR share | 3% per rail | VDD 0.07% + 0.60%, VSS 0.05% + 0.71% (checks/ir_share.py) | L7 and T5, 9a97461 |
+| TopMetal2 spacing (TM2.bR) | none | 0 on the top's GDS (checks/tm2_spacing.py) | T5, 9a97461 |
+| Scan shift, lane | every chain | 4 chains of 592 flops shift (checks/scan_shift.py) | L7, 9a97461 |
+| Four-state simulation | no unknown control output after reset | 0 of 11,768 samples (RTL) | 9a97461 |
+| Flat timing | both modes, slow and fast | fails: most drivers without parasitics in the script's sessions | L7 and T5, 9a97461 |
 | sky130 reference | synthesized, bench passes | 123,080 cells, bench passes | ref, f1dfa3f |
 
 ## What is closed and what is open
@@ -70,9 +75,10 @@ Open, with the reason:
 - One register group of the engine's reciprocal square root reads
   differently between the two RTL readings that signoff compares (rtl
   check). RTL change before freeze: write its Newton step in a plainer form.
-- Static IR drop, DRC, LVS, antennas and the fast corner are judged only by
-  the whole `signoff` runs; flat timing, TopMetal2 spacing and the IR share
-  wait for both levels' final databases.
+- The project's flat timing script fails: it reads no parasitics for most
+  drivers of the top, so its figures do not stand. The comparison of the
+  sky130 reference with the IHP netlists and the scan shift of the top were
+  not finished in this session.
 - The lane's extra bench counts for the mutants check outside a release
   only; by the top's bench alone the lane has 25 of 30.
 - Coverage, measured at 99.1% of lines and 98.1% of branches on the
