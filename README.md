@@ -15,7 +15,9 @@ RTL is synthesized on sky130hd as a reference.
 ## Targets and results
 
 Figures name the run (see `runs/README.rst`) and the commit that gave them.
-Nothing here is signed off.
+Nothing here is signed off: both levels' whole `signoff` runs end FAIL or
+OPEN, with every miss in `signoff/pending`. The figures of this README come
+from commit 88d6376 and the runs it names.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -47,7 +49,8 @@ Nothing here is signed off.
 
 Closed: the specification, the reference model with its tests, the full RTL
 at 3 MACs per lane, the self-checking top-level testbench (7 runs) and a
-lane-level testbench (3 runs), the mutants of both levels at their bars,
+lane-level testbench (3 runs), the mutants and coverage of both levels at
+their bars (coverage in the whole runs L7 and T5),
 constraints for both modes, the sign-off configurations, the sky130 reference
 synthesis, the project's own checks (each seen to fail on a bad input), CI,
 and placement of both IHP levels within 5% of the period.
@@ -60,9 +63,9 @@ Open, with the reason:
   limit on 14 clock pins, and has one TopMetal1 spacing marker. These stand
   in `signoff/pending`; the read-capture and address registers of the shared
   pin channel need another placement of their drivers or a second ECO round.
-- Gate-level simulation fails 5 of 7 runs from a random start: the engine's
-  flag register behind its clock gate keeps its start value through the
-  first reset in simulation. RTL change before freeze: run the engine's
+- In the lane's run, gate-level simulation fails 5 of 7 runs from a random
+  start: the engine's flag register (RTL in that run) behind its clock gate
+  keeps its start value through the first reset in simulation. RTL change before freeze: run the engine's
   clock while its reset is asserted.
 - The top reached GDS and had its first whole `signoff` run (run T5), with
   DRC run on its own: IR drop, antennas, routing, equivalence, crossings,
@@ -81,8 +84,6 @@ Open, with the reason:
   not finished in this session.
 - The lane's extra bench counts for the mutants check outside a release
   only; by the top's bench alone the lane has 25 of 30.
-- Coverage, measured at 99.1% of lines and 98.1% of branches on the
-  four-MAC RTL, was not run again at three MACs.
 
 ## Tools
 
