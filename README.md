@@ -40,7 +40,7 @@ from commit 88d6376 and the runs it names.
 | Top's global route | no overflow | 0 on Metal2 to TopMetal2 | T5, 0401293 |
 | IR share | 3% per rail | VDD 0.07% + 0.60%, VSS 0.05% + 0.71% (checks/ir_share.py) | L7 and T5, 9a97461 |
 | TopMetal2 spacing (TM2.bR) | none | 0 on the top's GDS (checks/tm2_spacing.py) | T5, 9a97461 |
-| Scan shift, lane | every chain | 4 chains of 592 flops shift (checks/scan_shift.py) | L7, 9a97461 |
+| Scan shift | every chain | lane: 4 chains of 592 flops; top: 20 chains, 14,911 flops with the lanes (checks/scan_shift.py) | L7 and T5, 9a97461 |
 | Four-state simulation | no unknown control output after reset | 0 of 11,768 samples (RTL) | 9a97461 |
 | Flat timing | both modes, slow and fast | fails: most drivers without parasitics in the script's sessions | L7 and T5, 9a97461 |
 | sky130 reference | synthesized, bench passes | 123,080 cells, bench passes | ref, f1dfa3f |
@@ -80,8 +80,7 @@ Open, with the reason:
   check). RTL change before freeze: write its Newton step in a plainer form.
 - The project's flat timing script fails: it reads no parasitics for most
   drivers of the top, so its figures do not stand. The comparison of the
-  sky130 reference with the IHP netlists and the scan shift of the top were
-  not finished in this session.
+  sky130 reference with the IHP netlists was not run in this session.
 - The lane's extra bench counts for the mutants check outside a release
   only; by the top's bench alone the lane has 25 of 30.
 
