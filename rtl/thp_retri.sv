@@ -54,9 +54,12 @@ module thp_retri
 
     logic clk;
 
+    // the clock also runs while the reset is asserted, so that the gated registers see
+    // clock edges under reset as the ungated ones do; a register whose asynchronous reset
+    // is held from power-up without an edge otherwise keeps its start value in simulation
     thp_clock_gate u_clock_gate (
         .clk         (clk_core),
-        .enable      (active),
+        .enable      (active || !rst_n),
         .test_enable (test_mode || scan_en),
         .gated_clk   (clk)
     );

@@ -121,16 +121,22 @@ module thp_rsqrt (
     end
 
     // stage 4: newton step and operand rounding
-    logic signed [34:0] newton;
+    // y = (3 * seed * 2^15 - m * c + 2^15) >> 16, seed on the model's scale of 2^5, with every
+    // operand widened and made signed first; the >> 16 of a two's-complement value keeps its
+    // upper bits, and a result above 32767 saturates while a negative one keeps its low bits
+    logic [11:0]        seed_times_3;
+    logic signed [34:0] newton_sum;
+    logic signed [18:0] newton;
     logic [14:0]        mantissa;
     logic [15:0]        rounded;
 
-    always_comb begin
-        newton = ((35'(seed_3) * 35'sd3) <<< 20) - 35'(product_3) + 35'sd32768;
-        newton = newton >>> 16;
-        mantissa = (newton > 35'sd32767) ? 15'd32767 : newton[14:0];
-        rounded = (16'(mantissa) + 16'd2) >> 2;
-    end
+    assign seed_times_3 = {2'b00, seed_3} + {1'b0, seed_3, 1'b0};
+    assign newton_sum = $signed({3'b000, seed_times_3, 20'd0})
+                      - $signed({3'b000, product_3})
+                      + 35'sd32768;
+    assign newton = newton_sum[34:16];
+    assign mantissa = (!newton[18] && (newton[17:15] != 3'b000)) ? 15'd32767 : newton[14:0];
+    assign rounded = (16'(mantissa) + 16'd2) >> 2;
 
     // results are kept per context because the two contexts interleave
     always_ff @(posedge clk) begin
