@@ -6,8 +6,8 @@ PDK_ROOT ?= /opt/pdk
 export FLOW_HOME PDK_ROOT
 
 # thread counts are pinned, because placement and routing results depend on them
-LANE_THREADS = 8
-TOP_THREADS = 6
+LANE_THREADS = 6
+TOP_THREADS = 8
 
 # synth ends at the netlist, so that the top synthesizes before the lane views exist
 FLOW_STAGES = synth floorplan place cts route final
@@ -24,7 +24,7 @@ STAGE_INPUTS_synth = $(THP_ROOT)/flow/common.mk
 STAGE_INPUTS_floorplan = $(addprefix $(THP_ROOT)/flow/,floorplan.py macro_place.tcl scan_replace.tcl \
   make_tracks.tcl fastroute.tcl)
 STAGE_INPUTS_place = $(THP_ROOT)/flow/scan_stitch.tcl $(THP_ROOT)/flow/post_global_place.tcl
-STAGE_INPUTS_cts = $(THP_ROOT)/flow/post_cts.tcl
+STAGE_INPUTS_cts = $(THP_ROOT)/flow/post_cts.tcl $(THP_ROOT)/flow/clock_repair.tcl
 STAGE_INPUTS_route = $(THP_ROOT)/flow/global_route.tcl
 STAGE_INPUTS_final =
 
