@@ -1,11 +1,11 @@
 # ECO on a routed level, run in the flow variant "eco": repair the slew, capacitance,
 # fanout, hold and setup misses that routing left, timed on parasitics extracted from the
-# routed wires, then route again only the nets whose pins changed. Reads the base variant's
-# 5_route.odb and its constraints, which were written after the tree with the port budgets,
-# and writes this variant's 5_route.odb, from which the flow's own fill, report and GDS
-# steps go on.
+# routed wires, then route again only the nets whose pins changed. The first round reads the
+# base variant's 5_route.odb and its constraints, which were written after the tree with the
+# port budgets, a later round the round before it; each writes this variant's 5_route.odb,
+# from which the flow's own fill, report and GDS steps go on.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design ../base/5_route.odb ../base/5_route.sdc
+load_design $::env(THP_ECO_INPUT).odb $::env(THP_ECO_INPUT).sdc
 set_propagated_clock [all_clocks]
 
 proc eco_report {label} {
@@ -33,7 +33,7 @@ proc net_pins {} {
     return $found
 }
 
-read_spef $::env(RESULTS_DIR)/5_route_base.spef
+read_spef $::env(RESULTS_DIR)/$::env(THP_ECO_SPEF)
 eco_report before
 set pins_before [net_pins]
 

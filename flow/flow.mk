@@ -115,19 +115,34 @@ top-grt: top-cts
 LANE_ECO = $(FLOW_BUILD)/thp_lane/results/ihp-sg13g2/thp_lane/eco
 TOP_ECO = $(FLOW_BUILD)/thp_top/results/ihp-sg13g2/thp_top/eco
 
+# rounds of the ECO: a round's repairs see the wires that it adds as of no length, so the
+# lane, whose SRAM address wires kept 93 slew misses after one round (run L7), has two
+ECO_ROUNDS_lane = 2
+ECO_ROUNDS_top = 2
+
 # eco PREFIX LEVEL THREADS
 define eco
 .PHONY: $(1)-eco
 $(1)-eco: $(1)-route
 	@results=$(FLOW_BUILD)/$(2)/results/ihp-sg13g2/$(2); \
-	stamp=$$$$(cat $$$$results/base/.stamp_route $(THP_ROOT)/flow/eco_extract.tcl $(THP_ROOT)/flow/eco.tcl | sha1sum | cut -c1-40); \
+	stamp=$$$$( (cat $$$$results/base/.stamp_route $(THP_ROOT)/flow/eco_extract.tcl $(THP_ROOT)/flow/eco.tcl; \
+	  echo $(ECO_ROUNDS_$(1))) | sha1sum | cut -c1-40); \
 	if [ -e $$$$results/eco/6_final.gds ] && [ "$$$$(cat $$$$results/eco/.stamp_eco 2>/dev/null)" = "$$$$stamp" ]; then \
 	  echo "$(1)-eco: up to date"; exit 0; \
 	fi; \
 	rm -rf $$$$results/eco && mkdir -p $$$$results/eco && \
-	$$(call orfs,$(2),$(3)) FLOW_VARIANT=eco run RUN_SCRIPT=$(THP_ROOT)/flow/eco_extract.tcl \
-	  RUN_LOG_NAME_STEM=5_4_eco_extract && \
-	$$(call orfs,$(2),$(3)) FLOW_VARIANT=eco run RUN_SCRIPT=$(THP_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	input=../base/5_route; \
+	for round in $$$$(seq 1 $(ECO_ROUNDS_$(1))); do \
+	  if [ $$$$round -gt 1 ]; then \
+	    input=5_route_round$$$$((round - 1)); \
+	    cp $$$$results/eco/5_route.odb $$$$results/eco/$$$$input.odb && \
+	    cp $$$$results/eco/5_route.sdc $$$$results/eco/$$$$input.sdc || exit 1; \
+	  fi; \
+	  $$(call orfs,$(2),$(3)) FLOW_VARIANT=eco THP_ECO_INPUT=$$$$input THP_ECO_SPEF=5_route_eco$$$$round.spef \
+	    run RUN_SCRIPT=$(THP_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_$$$$round && \
+	  $$(call orfs,$(2),$(3)) FLOW_VARIANT=eco THP_ECO_INPUT=$$$$input THP_ECO_SPEF=5_route_eco$$$$round.spef \
+	    run RUN_SCRIPT=$(THP_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$$$round || exit 1; \
+	done; \
 	$$(call orfs,$(2),$(3)) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
 	echo $$$$stamp > $$$$results/eco/.stamp_eco
 endef

@@ -12,6 +12,11 @@ synth = "$results/1_2_yosys.v"
 odb = "$eco/6_final.odb"
 gds = "$eco/6_final.gds"
 
+# the kit's main rules, as at a release of over 10,000 cells; the extra rules took over 78
+# minutes on this die without ending (run T5)
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/thp_top.sdc"]

@@ -67,8 +67,10 @@ export MIN_ROUTING_LAYER    = Metal2
 export MAX_ROUTING_LAYER    = TopMetal1
 export PRE_GLOBAL_ROUTE_TCL = $(THP_ROOT)/flow/global_route.tcl
 # run L6 ended global routing with seven single-track overflows in the side channel, where
-# the SRAM read buses turn north, and the detailed router cleared them; run L7 routed globally
-# without overflow, so the flow's repair after global routing runs again: the ECO after
-# detailed routing left 93 slew misses on the SRAM address wires (run L7)
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# the SRAM read buses turn north, and the detailed router cleared them. The flow's repair
+# after global routing moved a buffer 363 um and its incremental route, which takes no such
+# option, then stopped on congestion (run L8), so timing is repaired after the tree and by
+# the ECO on the routed lane instead
+export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export SKIP_INCREMENTAL_REPAIR = 1
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
