@@ -196,3 +196,31 @@ top-level testbench, named by their test argument.
      - serious
      - Both SRAMs at the ends of the strip.
      - run T4 global route
+   * - R22
+     - The tree builder clocked each lane SRAM 0.46 ns after its read-capture
+       registers, through 20 delay buffers, and the top's FIFO SRAM 1.2 ns
+       after the registers that address it. The lane missed setup by 1.10 ns
+       on the read data and the top hold by 0.51 ns on the FIFO address.
+     - serious
+     - Delay buffers that reach SRAM clock pins only are removed after the
+       tree (flow/clock_repair.tcl), so each SRAM is clocked before its
+       registers. The same step buffers far clock-gate outputs and far
+       registers.
+     - runs L7 and T5; on the L7 placement the read path went from -0.15 to
+       +1.89 ns
+   * - R23
+     - The engine's clock gate was closed through the first reset, so the
+       gated registers saw no clock edge under reset. Simulation applies an
+       asynchronous reset only on its edge, and 5 of 7 gate-level runs of the
+       lane started with STATUS.COEF_SATURATED set.
+     - minor
+     - The gate also opens while the core reset is asserted.
+     - gatesim of the lane on its L7 netlist with the new RTL: every run passes
+   * - R24
+     - The reciprocal square root's Newton step reassigned a signed variable
+       from an expression of mixed signedness, which the two RTL readings of
+       the rtl check took differently (26 registers of result_mantissa).
+     - minor
+     - The step is written with explicit signed operands and bit selects.
+     - equal to the model on all 49,152 normalized mantissas; bench digest
+       unchanged

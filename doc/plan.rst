@@ -156,6 +156,17 @@ must not arrive later than the clock of its capture registers. The SRAM
 address, data and mask pins need up to 1.2 ns of hold at the slow corner, so
 about two delay cells per driven pin are expected in the pin channels.
 
+The tree builder balances SRAM clock pins against the registers with chains of
+delay buffers, which clocked the lane's SRAMs 0.46 ns after their capture
+registers (run L7). Every delay buffer that reaches SRAM clock pins only is
+therefore removed after the tree, so that an SRAM is clocked about 1.5 ns
+before the registers around it. Its read path gains that time, and its
+address and write-data paths, which had about 5 ns to spare, give it up. The
+same step puts a buffer beside each clock gate whose tree root lies over 60 um
+away, because the gate has a single drive strength, and gives registers that
+the builder left far from their clock driver a buffer of their own (the lane's
+pin channel had no room for leaf buffers).
+
 The top's tree is balanced against the lanes' clock insertion delay as the
 lanes' timing views give it. Each view is written in a session with one
 corner loaded, because with several corners the fast view takes the slow
