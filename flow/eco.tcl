@@ -44,7 +44,15 @@ remove_fillers
 # resizer inside an incremental route with GRT-0703, and placement estimates hid the routed
 # wires' slew. Nets that the resizer adds count as wires of no length until the next extraction
 log_cmd repair_design -slew_margin 20 -cap_margin 20
+
+# setup in the functional mode, where scan_en and test_mode are held at 0: the flow's
+# constraints leave them free, and their paths at the functional period are no real paths
+# (the top's scan_en read -0.83 ns at global routing, run T6). Hold sees both modes
+set test_ports [get_ports -quiet {scan_en test_mode}]
+if {[llength $test_ports] > 0} { set_case_analysis 0 $test_ports }
+eco_report "before setup repair, functional mode"
 log_cmd repair_timing -setup -setup_margin 0.05
+if {[llength $test_ports] > 0} { unset_case_analysis $test_ports }
 log_cmd repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose
