@@ -9,6 +9,7 @@ CHECKS = check-four-state check-four-state-netlist check-compare-ref check-scan-
 
 # each check on a bad input, where it must fail for the reason named
 CHECKS_FAIL = check-four-state-fails check-compare-ref-fails check-scan-shift-fails check-flat-timing-fails \
+  check-flat-timing-spef-fails \
   check-tm2-spacing-fails check-ir-share-fails
 
 .PHONY: checks checks-fail $(CHECKS) $(CHECKS_FAIL) check-flat-timing-dry
@@ -78,6 +79,13 @@ check-flat-timing-fails:
 	-$(PYTHON) $(THP_ROOT)/checks/flat_timing.py --func-sdc $(CHECKS_BUILD)/flat_timing_bad/thp_top.sdc \
 	  --work $(CHECKS_BUILD)/flat_timing_bad/work > $(CHECKS_BUILD)/flat_timing_bad.log 2>&1
 	@cat $(CHECKS_BUILD)/flat_timing_bad.log; $(call expect_failure,$(CHECKS_BUILD)/flat_timing_bad.log,"negative slack")
+
+# the lanes given the top's parasitics, whose names are not theirs
+check-flat-timing-spef-fails:
+	mkdir -p $(CHECKS_BUILD)/flat_timing_spef
+	-$(PYTHON) $(THP_ROOT)/checks/flat_timing.py --lane-spef $(THP_ROOT)/build/signoff/thp_top/parasitics/slow_1p08V_125C.spef \
+	  --work $(CHECKS_BUILD)/flat_timing_spef/work > $(CHECKS_BUILD)/flat_timing_spef.log 2>&1
+	@cat $(CHECKS_BUILD)/flat_timing_spef.log; $(call expect_failure,$(CHECKS_BUILD)/flat_timing_spef.log,"spef names not in the netlist")
 
 # TopMetal2 spacing of wide lines
 check-tm2-spacing:

@@ -33,16 +33,51 @@ read_verilog {lane}
 read_verilog {top}
 link_design thp_top
 
-proc read_divided {{spef args}} {{
-    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-    read_spef {{*}}$args $spef
-    sta::set_path_divider /
+# unannotated drivers by kind
+proc parasitic_coverage {{}} {{
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set report [sta::redirect_string_end]
+    set kind ""
+    foreach line [split $report \\n] {{
+        if {{[regexp {{^Found \\d+ (partially )?unannotated drivers}} $line -> partial]}} {{
+            puts $line
+            set kind [expr {{$partial eq "" ? "unannotated" : "partial"}}]
+            set indent -1
+        }} elseif {{[string trim $line] ne ""}} {{
+            # a partially annotated driver is followed by its unannotated loads, indented deeper
+            regexp {{^\\s*}} $line lead
+            if {{$indent < 0}} {{ set indent [string length $lead] }}
+            if {{[string length $lead] > $indent}} {{
+                puts "FLAT load [string trim $line]"
+                continue
+            }}
+            set name [string trim $line]
+            set pin [sta::find_pin $name]
+            if {{$kind eq "unannotated" && $pin ne "NULL" && [reaches_nothing $pin]}} {{
+                puts "FLAT open $name"
+            }} else {{
+                puts "FLAT $kind $name"
+            }}
+        }}
+    }}
 }}
+
+proc reaches_nothing {{pin}} {{
+    set pins [$pin connected_pin_iterator]
+    set loads 0
+    while {{[$pins has_next]}} {{ if {{[[$pins next] is_load]}} {{ incr loads }} }}
+    $pins finish
+    return [expr {{$loads == 0}}]
+}}
+
 set top_spef {{{top_spef}}}
 set lane_spef {{{lane_spef}}}
+# keep sta's divider at '/': read_spef maps the spef's *DIVIDER | itself, and finds flat names such as
+# u_reg_bank/_1617_ only under '/'
 if {{$top_spef ne ""}} {{
-    read_divided $top_spef
-    foreach lane {{{lanes}}} {{ read_divided $lane_spef -path $lane }}
+    read_spef $top_spef
+    foreach lane {{{lanes}}} {{ read_spef -path $lane $lane_spef }}
 }}
 
 set ::SIGNOFF_MODE {mode}
@@ -52,7 +87,7 @@ source {helper}
 read_sdc {sdc}
 if {{{propagated}}} {{ set_propagated_clock [all_clocks] }}
 
-report_parasitic_annotation
+if {{$top_spef ne ""}} {{ parasitic_coverage }}
 foreach side {{max min}} {{
     puts "FLAT $side worst [sta::format_time [sta::worst_slack_cmd $side] 4]"
     puts "FLAT $side total [sta::format_time [sta::total_negative_slack_cmd $side] 4]"
@@ -93,14 +128,14 @@ def libraries(corner):
             *[existing(KIT / "sg13g2_sram" / "lib" / f"{name}_{sram}.lib") for name in SRAMS]]
 
 
-def final_inputs():
+def final_inputs(lane_spef=None):
     needed = {
         "top": SIGNOFF / "thp_top" / "layout" / "final.v",
         "lane": SIGNOFF / "thp_lane" / "layout" / "final.v",
     }
     for corner in CORNERS:
         needed[f"top {corner}"] = SIGNOFF / "thp_top" / "parasitics" / f"{corner}.spef"
-        needed[f"lane {corner}"] = SIGNOFF / "thp_lane" / "parasitics" / f"{corner}.spef"
+        needed[f"lane {corner}"] = Path(lane_spef) if lane_spef else SIGNOFF / "thp_lane" / "parasitics" / f"{corner}.spef"
     missing = [str(path.relative_to(ROOT)) for path in needed.values() if not path.is_file()]
     if missing:
         raise CannotRun(f"the routed levels are not signed off yet, missing {', '.join(missing)}")
@@ -143,10 +178,18 @@ def session(mode, corner, inputs, dry, work, timeout):
             raise CannotRun(f"{name}: the slack {value} is no number, see {log}")
     if len(figures) != 4:
         raise CannotRun(f"{name}: the slack report is incomplete, see {log}")
-    unannotated = re.search(r"Found (\d+) unannotated drivers", text)
-    if not dry and not unannotated:
-        raise CannotRun(f"{name}: no parasitic annotation report, see {log}")
-    figures["unannotated"] = int(unannotated.group(1)) if unannotated else 0
+    drivers = {kind: re.findall(rf"^FLAT {kind} (\S+)$", text, re.M) for kind in ("open", "unannotated", "partial")}
+    if not dry:
+        whole = re.search(r"^Found (\d+) unannotated drivers\.$", text, re.M)
+        partial = re.search(r"^Found (\d+) partially unannotated drivers\.$", text, re.M)
+        if not whole or not partial:
+            raise CannotRun(f"{name}: no parasitic annotation report, see {log}")
+        if (len(drivers["open"]) + len(drivers["unannotated"]) != int(whole.group(1))
+                or len(drivers["partial"]) != int(partial.group(1))):
+            raise CannotRun(f"{name}: the annotation report does not add up, see {log}")
+    figures["open"] = drivers["open"]
+    figures["unannotated"] = len(drivers["unannotated"]) + len(drivers["partial"])
+    figures["unplaced"] = len(re.findall(r"^Warning \d+: \S+\.spef line \d+,", text, re.M))
     figures["seconds"] = time.time() - started
     return name, figures
 
@@ -155,6 +198,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dry-run", action="store_true", help="placed databases without parasitics; never passes")
     parser.add_argument("--func-sdc", help="constraints of the functional mode in place of the project's")
+    parser.add_argument("--lane-spef", help="parasitics for the lanes at every corner in place of their own")
     parser.add_argument("--work", default=str(ROOT / "build" / "checks" / "flat_timing"))
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
@@ -171,11 +215,11 @@ def main():
             shutil.rmtree(work)
         work.mkdir(parents=True)
         # a dry run keeps the clocks ideal, because the placed top has no clock tree yet
-        inputs = placed_inputs(work, args.timeout) if args.dry_run else final_inputs()
+        inputs = placed_inputs(work, args.timeout) if args.dry_run else final_inputs(args.lane_spef)
 
-        # each corner in its own session, as at sign-off, four at a time
+        # each corner in its own session, as at sign-off, two at a time
         jobs = [(mode, corner) for mode in MODES for corner in CORNERS]
-        with ThreadPoolExecutor(max_workers=4) as pool:
+        with ThreadPoolExecutor(max_workers=2) as pool:
             results = dict(pool.map(lambda job: session(*job, inputs, args.dry_run, work, args.timeout), jobs))
     except CannotRun as error:
         verdict(False, f"cannot run: {error}")
@@ -184,13 +228,21 @@ def main():
     for name, figures in results.items():
         print(f"flat_timing: {name}: setup WNS {figures[('max', 'worst')]:.3f} TNS {figures[('max', 'total')]:.3f}, "
               f"hold WNS {figures[('min', 'worst')]:.3f} TNS {figures[('min', 'total')]:.3f} ns, "
-              f"{figures['unannotated']} unannotated drivers, {figures['seconds']:.0f} s")
+              f"{figures['unannotated']} unannotated drivers, {len(figures['open'])} open drivers, "
+              f"{figures['unplaced']} spef lines not placed, {figures['seconds']:.0f} s")
+        if figures["open"]:
+            more = f" and {len(figures['open']) - 4} more in {work / name}.log" if len(figures["open"]) > 4 else ""
+            print(f"flat_timing: {name}: open drivers {' '.join(figures['open'][:4])}{more}")
         if figures[("max", "worst")] < 0:
             problems.append(f"setup {name}")
         if figures[("min", "worst")] < 0:
             problems.append(f"hold {name}")
+        # open drivers, such as the cts dummy loads and unused input ports, reach no load and so have no wire for
+        # the extractor to write; they are listed and allowed
         if figures["unannotated"] > 0 and not args.dry_run:
             problems.append(f"unannotated drivers {name}")
+        if figures["unplaced"] > 0:
+            problems.append(f"spef names not in the netlist {name}")
     setup = min(figures[("max", "worst")] for figures in results.values())
     hold = min(figures[("min", "worst")] for figures in results.values())
     summary = f"worst setup {setup:.3f} ns, worst hold {hold:.3f} ns over {len(results)} sessions, {time.time() - started:.0f} s"
