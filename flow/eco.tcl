@@ -39,6 +39,9 @@ set pins_before [net_pins]
 
 remove_fillers
 
+source $::env(THP_ROOT)/flow/sram_pins.tcl
+thp_sram_pin_buffers
+
 # every repair on the extracted parasitics, and no incremental global route around them: on
 # the routed lane (run L7) an estimate from the global routes stopped with GRT-0228, the
 # resizer inside an incremental route with GRT-0703, and placement estimates hid the routed

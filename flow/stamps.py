@@ -61,7 +61,7 @@ def redate(folders):
     files = []
     for folder in folders:
         for root, _, names in os.walk(folder):
-            files.extend(os.path.join(root, name) for name in names)
+            files.extend(path for path in (os.path.join(root, name) for name in names) if os.path.exists(path))
     files.sort(key=lambda name: os.stat(name).st_mtime_ns)
     now = max([os.stat(name).st_mtime_ns for name in files] + [time.time_ns()])
     for offset, name in enumerate(files, 1):
