@@ -13,9 +13,7 @@
 #    strength, and the engine's gate drove 0.9 mm of wire to its tree at 1.04 ns of slew (T5).
 # 3. Registers that the tree builder left on an upper net of the tree, or far from their leaf
 #    buffer, get a buffer at their centre. In the lane's pin channel, where no leaf buffer found
-#    room, registers hung up to 1.1 mm from their driver, at 525 ps of clock slew (L7). Tree
-#    buffers that the legalizer moved off the SRAMs, up to 1 mm from their own loads, get one too
-#    (a leaf in the channel took 1.58 ns, run L8).
+#    room, registers hung up to 1.1 mm from their driver, at 525 ps of clock slew (L7).
 
 proc thp_clock_is_buffer {inst} {
   set name [[$inst getMaster] getName]
@@ -179,34 +177,25 @@ proc thp_clock_far_sinks {master} {
     lassign [$drv getAvgXY] ok dx dy
     set mixed 0
     set sinks {}
-    set branches {}
     foreach iterm [$net getITerms] {
       if {$iterm eq $drv} continue
       set sink [$iterm getInst]
+      if {[thp_clock_is_buffer $sink] || [[$sink getMaster] isBlock]
+          || [string match "*lgcp*" [[$sink getMaster] getName]]} {
+        set mixed 1
+        continue
+      }
       lassign [$iterm getAvgXY] ok x y
-      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
-      if {[[$sink getMaster] isBlock]} {
-        set mixed 1
-      } elseif {[thp_clock_is_buffer $sink] || [string match "*lgcp*" [[$sink getMaster] getName]]} {
-        set mixed 1
-        lappend branches [list $iterm $x $y $distance]
-      } else {
-        lappend sinks [list $iterm $x $y $distance]
-      }
+      lappend sinks [list $iterm $x $y [expr {abs($x - $dx) + abs($y - $dy)}]]
     }
-
-    # registers on an upper net of the tree beyond 150 um, any beyond 300 um, and tree
-    # buffers beyond 400 um, which the legalizer moved off the SRAMs (run L8)
+    # registers on an upper net of the tree beyond 150 um, and any beyond 300 um
     set limit [expr {$mixed ? 150000 : 300000}]
-    set far_groups {}
-    foreach {kind members reach} [list registers $sinks $limit branches $branches 400000] {
-      set far {}
-      foreach s $members {
-        if {[lindex $s 3] > $reach} { lappend far [lrange $s 0 2] }
-      }
-      if {[llength $far] > 0} { lappend far_groups {*}[thp_clock_groups $far 200000] }
+    set far {}
+    foreach s $sinks {
+      if {[lindex $s 3] > $limit} { lappend far [lrange $s 0 2] }
     }
-    foreach group $far_groups {
+    if {[llength $far] == 0} continue
+    foreach group [thp_clock_groups $far 200000] {
       set sx 0; set sy 0; set loads {}
       foreach p $group {
         lassign $p iterm x y
@@ -220,7 +209,7 @@ proc thp_clock_far_sinks {master} {
       incr moved $n
     }
   }
-  puts "clock repair: $added buffers for $moved registers and tree buffers far from their clock driver"
+  puts "clock repair: $added buffers for $moved registers far from their clock driver"
 }
 
 proc thp_clock_repair {} {
