@@ -39,6 +39,8 @@ set pins_before [net_pins]
 
 remove_fillers
 
+source $::env(THP_ROOT)/flow/fanout_trees.tcl
+thp_fanout_trees
 source $::env(THP_ROOT)/flow/sram_pins.tcl
 thp_sram_pin_buffers
 

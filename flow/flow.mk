@@ -116,9 +116,10 @@ LANE_ECO = $(FLOW_BUILD)/thp_lane/results/ihp-sg13g2/thp_lane/eco
 TOP_ECO = $(FLOW_BUILD)/thp_top/results/ihp-sg13g2/thp_top/eco
 
 # rounds of the ECO: a round's repairs see the wires that it adds as of no length, so the
-# lane, whose SRAM address wires kept 93 slew misses after one round (run L7), has two
+# lane, whose SRAM address wires kept 93 slew misses after one round (run L7), has two, and
+# the top, whose engine read -1.73 ns again after the first (run T6), three
 ECO_ROUNDS_lane = 2
-ECO_ROUNDS_top = 2
+ECO_ROUNDS_top = 3
 
 # eco PREFIX LEVEL THREADS
 define eco
@@ -126,7 +127,7 @@ define eco
 $(1)-eco: $(1)-route
 	@results=$(FLOW_BUILD)/$(2)/results/ihp-sg13g2/$(2); \
 	stamp=$$$$( (cat $$$$results/base/.stamp_route $(THP_ROOT)/flow/eco_extract.tcl $(THP_ROOT)/flow/eco.tcl \
-	  $(THP_ROOT)/flow/sram_pins.tcl; \
+	  $(THP_ROOT)/flow/sram_pins.tcl $(THP_ROOT)/flow/fanout_trees.tcl; \
 	  echo $(ECO_ROUNDS_$(1))) | sha1sum | cut -c1-40); \
 	if [ -e $$$$results/eco/6_final.gds ] && [ "$$$$(cat $$$$results/eco/.stamp_eco 2>/dev/null)" = "$$$$stamp" ]; then \
 	  echo "$(1)-eco: up to date"; exit 0; \
