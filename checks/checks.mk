@@ -9,7 +9,7 @@ CHECKS = check-four-state check-four-state-netlist check-compare-ref check-scan-
 
 # each check on a bad input, where it must fail for the reason named
 CHECKS_FAIL = check-four-state-fails check-compare-ref-fails check-scan-shift-fails check-flat-timing-fails \
-  check-flat-timing-spef-fails \
+  check-flat-timing-spef-fails check-lane-lef-obs-fails \
   check-tm2-spacing-fails check-ir-share-fails
 
 .PHONY: checks checks-fail $(CHECKS) $(CHECKS_FAIL) check-flat-timing-dry
@@ -106,3 +106,12 @@ check-ir-share-fails:
 	-$(PYTHON) $(THP_ROOT)/checks/ir_share.py --lane $(THP_ROOT)/tests/cases/ir_share/thp_lane.json \
 	  --top $(THP_ROOT)/tests/cases/ir_share/thp_top.json > $(CHECKS_BUILD)/ir_share_bad.log 2>&1
 	@cat $(CHECKS_BUILD)/ir_share_bad.log; $(call expect_failure,$(CHECKS_BUILD)/ir_share_bad.log,"over 3%")
+
+# the lane abstract's held obstruction box on shapes that reach past it
+check-lane-lef-obs-fails:
+	mkdir -p $(CHECKS_BUILD)
+	cp $(THP_ROOT)/tests/cases/lane_lef/thp_lane_wide.lef $(CHECKS_BUILD)/thp_lane_wide.lef
+	@if $(PYTHON) $(THP_ROOT)/flow/lane_lef_obs.py $(CHECKS_BUILD)/thp_lane_wide.lef > $(CHECKS_BUILD)/lane_lef_obs_bad.log 2>&1; then \
+	  cat $(CHECKS_BUILD)/lane_lef_obs_bad.log; echo "lane_lef_obs held an obstruction that reaches past its box"; exit 1; fi
+	@cat $(CHECKS_BUILD)/lane_lef_obs_bad.log; grep -q "reaches past" $(CHECKS_BUILD)/lane_lef_obs_bad.log && \
+	  echo "lane_lef_obs failed on its bad input, as it must"

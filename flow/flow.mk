@@ -159,6 +159,7 @@ lane-abstract: lane-eco
 	$(call orfs,thp_lane,$(LANE_THREADS)) FLOW_VARIANT=eco do-generate_abstract CORNERS=slow
 	$(call orfs,thp_lane,$(LANE_THREADS)) FLOW_VARIANT=eco do-generate_abstract CORNERS=fast
 	$(call orfs,thp_lane,$(LANE_THREADS)) FLOW_VARIANT=eco do-generate_abstract CORNERS=typ
+	$(PYTHON) $(THP_ROOT)/flow/lane_lef_obs.py $(LANE_ECO)/thp_lane.lef
 
 # views of the placed lane, so that the top can be placed before the lane is routed
 lane-abstract-placed: lane-place
