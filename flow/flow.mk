@@ -115,10 +115,10 @@ top-grt: top-cts
 LANE_ECO = $(FLOW_BUILD)/thp_lane/results/ihp-sg13g2/thp_lane/eco
 TOP_ECO = $(FLOW_BUILD)/thp_top/results/ihp-sg13g2/thp_top/eco
 
-# rounds of the ECO: a round's repairs see the wires that it adds as of no length, so the
-# lane, whose SRAM address wires kept 93 slew misses after one round (run L7), has two, and
-# the top, whose engine read -1.73 ns again after the first (run T6), three
-ECO_ROUNDS_lane = 2
+# rounds of the ECO: a round's repairs see the wires that it adds as of no length. The lane
+# kept 93 slew misses after one round (run L7) and 42 setup misses after two (run L9), and the
+# top read -1.73 ns again after its first (run T6), so each has three
+ECO_ROUNDS_lane = 3
 ECO_ROUNDS_top = 3
 
 # eco PREFIX LEVEL THREADS
@@ -156,6 +156,10 @@ $(eval $(call eco,top,thp_top,$(TOP_THREADS)))
 # fast view does not take the slow corner's clock-to-output
 .PHONY: lane-abstract
 lane-abstract: lane-eco
+	$(MAKE) --no-print-directory -f $(THP_ROOT)/flow/flow.mk lane-abstract-only
+
+.PHONY: lane-abstract-only
+lane-abstract-only:
 	$(call orfs,thp_lane,$(LANE_THREADS)) FLOW_VARIANT=eco do-generate_abstract CORNERS=slow
 	$(call orfs,thp_lane,$(LANE_THREADS)) FLOW_VARIANT=eco do-generate_abstract CORNERS=fast
 	$(call orfs,thp_lane,$(LANE_THREADS)) FLOW_VARIANT=eco do-generate_abstract CORNERS=typ

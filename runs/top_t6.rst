@@ -1,0 +1,26 @@
+T6: top rebuilt on the new RTL, clock repair after the tree, three ECO rounds
+==============================================================================
+
+The top of commit 8d83d74 (engine clock under reset, plainer Newton step)
+was built from synthesis on the views of the routed lane of run L7. After the
+tree, ``flow/clock_repair.tcl`` removed 41 delay buffers in front of the two
+SRAMs, buffered the engine's clock gate, whose output had driven 0.9 mm of
+wire, and gave 16 far registers a buffer. Slew and capacitance were repaired
+after the tree, ahead of timing, since cells moved off the lanes before
+legalization still drove long wires.
+
+::
+
+  after the tree       worst setup -0.078 ns (repair), 416 hold buffers
+  global route         no overflow on Metal2 to TopMetal2 (M3 52.7%, M5 40.4%)
+  detailed route       42.7 minutes on 8 threads, no violation after one antenna round
+
+The routed top read -1.558 ns in the functional mode at the slow corner,
+with hold -0.28 ns. Two ECO rounds without the fanout rebuild ended at -1.73
+ns before the second round's repair: the engine's context select
+(``issue_slot``) reached its 1,133 loads through up to 14 chained buffers,
+5.4 ns across the strip, and each round's sizing was undone by the wires of
+the buffers it added. The second round's antenna routing then stopped inside
+the detailed router (``vector<bool>::_M_fill_insert``), and the ECO was run
+again from the routed database with ``flow/fanout_trees.tcl``, which rebuilt
+16 trees (``issue_slot`` from 14 levels to 4), and ``flow/sram_pins.tcl``.
