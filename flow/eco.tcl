@@ -33,7 +33,23 @@ proc net_pins {} {
     return $found
 }
 
-read_spef $::env(RESULTS_DIR)/$::env(THP_ECO_SPEF)
+# sign-off reads the extraction with its capacitance scaled to 1.12 at the slow corner and 0.88
+# at the fast one; with the nominal values the lane's round 3 saw -0.04 ns where sign-off read
+# -0.70 ns (run L9)
+proc eco_read_spef {spef} {
+    set in [open $spef]
+    set text [read $in]
+    close $in
+    foreach name [sta::scenes] {
+        set scale [dict get {slow 1.12 fast 0.88} $name]
+        set scaled [file rootname $spef]_$name.spef
+        set out [open $scaled w]
+        puts -nonewline $out [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+        close $out
+        read_spef -corner $name $scaled
+    }
+}
+eco_read_spef $::env(RESULTS_DIR)/$::env(THP_ECO_SPEF)
 eco_report before
 set pins_before [net_pins]
 
