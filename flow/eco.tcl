@@ -73,6 +73,9 @@ set test_ports [get_ports -quiet {scan_en test_mode}]
 if {[llength $test_ports] > 0} { set_case_analysis 0 $test_ports }
 eco_report "before setup repair, functional mode"
 log_cmd repair_timing -setup -setup_margin 0.05
+source $::env(THP_ROOT)/flow/useful_skew.tcl
+thp_useful_skew
+log_cmd repair_timing -setup -setup_margin 0.05
 if {[llength $test_ports] > 0} { unset_case_analysis $test_ports }
 log_cmd repair_timing -hold -hold_margin 0.05
 detailed_placement

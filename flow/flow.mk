@@ -127,7 +127,8 @@ define eco
 $(1)-eco: $(1)-route
 	@results=$(FLOW_BUILD)/$(2)/results/ihp-sg13g2/$(2); \
 	stamp=$$$$( (cat $$$$results/base/.stamp_route $(THP_ROOT)/flow/eco_extract.tcl $(THP_ROOT)/flow/eco.tcl \
-	  $(THP_ROOT)/flow/sram_pins.tcl $(THP_ROOT)/flow/fanout_trees.tcl; \
+	  $(THP_ROOT)/flow/sram_pins.tcl $(THP_ROOT)/flow/fanout_trees.tcl \
+	  $(THP_ROOT)/flow/useful_skew.tcl; \
 	  echo $(ECO_ROUNDS_$(1))) | sha1sum | cut -c1-40); \
 	if [ -e $$$$results/eco/6_final.gds ] && [ "$$$$(cat $$$$results/eco/.stamp_eco 2>/dev/null)" = "$$$$stamp" ]; then \
 	  echo "$(1)-eco: up to date"; exit 0; \

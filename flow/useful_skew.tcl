@@ -1,0 +1,44 @@
+# Registers that still miss setup after the timing repair are clocked later, through a chain of
+# buffers on their own clock pin, where the paths that they start have the time to spare. The
+# lane's complex multipliers end 0.1 to 0.4 ns short at the product registers after every
+# sizing (run L10), and the paths from those registers have 3.8 ns of slack.
+
+proc thp_useful_skew {} {
+  set block [ord::get_db_block]
+  set step 0.12
+  set delayed 0
+  set added 0
+  # endpoints first, since each insertion frees the timer's paths
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  foreach end $ends {
+    lassign $end name slack
+    # the database escapes the brackets of a bus register's name
+    set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $name]]]
+    if {$inst eq "NULL"} continue
+    set clock [$inst findITerm CLK]
+    set output [$inst findITerm Q]
+    if {$clock eq "NULL" || $output eq "NULL"} continue
+    set buffers [expr {int(ceil((0.05 - $slack) / $step))}]
+    if {$buffers > 5} continue
+
+    # the paths from the register must keep what the later clock takes from them
+    set downstream [get_property [get_pins [file dirname $name]/Q] slack_max]
+    if {$downstream eq "" || $downstream < $buffers * $step + 0.5} continue
+
+    lassign [$inst getLocation] x y
+    for {set i 0} {$i < $buffers} {incr i} {
+      while {[$block findInst "skew_buf_$added"] ne "NULL" || [$block findNet "skew_net_$added"] ne "NULL"} {
+        incr added
+      }
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list [file dirname $name]/CLK] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name "skew_buf_$added" -net_name "skew_net_$added"
+      incr added
+    }
+    incr delayed
+  }
+  puts "useful skew: $delayed registers clocked later through $added buffers"
+}
