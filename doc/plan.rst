@@ -205,6 +205,29 @@ because the fastest launch is a fast-corner clock-to-output of 0.12 ns into at
 least one repeater. Flat timing across both levels confirms the budgets on
 the final layout.
 
+Timing closure after routing
+----------------------------
+
+Each level is closed by an ECO on its routed database, in rounds. A round
+extracts the routed wires, reads them at each corner with the capacitance
+scaled as sign-off scales it (1.12 at the slow corner, 0.88 at the fast one),
+and then makes its changes in this order:
+
+1. Buffer trees of more than 64 loads and over five levels are rebuilt,
+   balanced by place. The placement's fanout repair chains its buffers, each
+   driving seven loads and the next buffer, which put the engine's context
+   select 14 buffers deep.
+2. SRAM pins that miss their slew or capacitance limit get a buffer beside
+   them. Wires that cross an SRAM cannot be buffered along their length.
+3. Slew and capacitance are repaired, then setup in the functional mode.
+4. Registers still short of setup are clocked later through buffers on their
+   own clock pin, where the paths that they start keep 0.5 ns over the delay.
+5. Hold is repaired in both modes, with scan_en and test_mode free.
+
+Only the nets whose pins changed are routed again. The wires that a round
+adds are timed as of no length until the next round extracts them, so the
+lane and the top each take three or more rounds.
+
 Latency budget
 --------------
 
