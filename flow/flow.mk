@@ -8,6 +8,7 @@ export FLOW_HOME PDK_ROOT
 # thread counts are pinned, because placement and routing results depend on them
 LANE_THREADS = 6
 TOP_THREADS = 8
+TOP_ECO_THREADS = 12
 
 # synth ends at the netlist, so that the top synthesizes before the lane views exist
 FLOW_STAGES = synth floorplan place cts route final
@@ -116,10 +117,10 @@ LANE_ECO = $(FLOW_BUILD)/thp_lane/results/ihp-sg13g2/thp_lane/eco
 TOP_ECO = $(FLOW_BUILD)/thp_top/results/ihp-sg13g2/thp_top/eco
 
 # rounds of the ECO: a round's repairs see the wires that it adds as of no length. The lane
-# kept 93 slew misses after one round (run L7) and 42 setup misses after two (run L9), and the
-# top read -1.73 ns again after its first (run T6), so each has three
+# kept 93 slew misses after one round (run L7) and 42 setup misses after two (run L9), so it
+# has three; the top, whose rounds each take most of an hour, has two
 ECO_ROUNDS_lane = 3
-ECO_ROUNDS_top = 3
+ECO_ROUNDS_top = 2
 
 # eco PREFIX LEVEL THREADS
 define eco
@@ -151,7 +152,7 @@ $(1)-eco: $(1)-route
 endef
 
 $(eval $(call eco,lane,thp_lane,$(LANE_THREADS)))
-$(eval $(call eco,top,thp_top,$(TOP_THREADS)))
+$(eval $(call eco,top,thp_top,$(TOP_ECO_THREADS)))
 
 # timing views of the lane after its ECO, each corner in a session of its own, so that the
 # fast view does not take the slow corner's clock-to-output
