@@ -117,9 +117,9 @@ LANE_ECO = $(FLOW_BUILD)/thp_lane/results/ihp-sg13g2/thp_lane/eco
 TOP_ECO = $(FLOW_BUILD)/thp_top/results/ihp-sg13g2/thp_top/eco
 
 # rounds of the ECO: a round's repairs see the wires that it adds as of no length. The lane
-# kept 93 slew misses after one round (run L7) and 42 setup misses after two (run L9), so it
-# has three; the top, whose rounds each take most of an hour, has two
-ECO_ROUNDS_lane = 3
+# kept 93 slew misses after one round (run L7) and 42 setup misses after two (run L9), and its
+# database of record took five (run L9); the top, whose rounds each take most of an hour, has two
+ECO_ROUNDS_lane = 5
 ECO_ROUNDS_top = 2
 
 # eco PREFIX LEVEL THREADS

@@ -1,16 +1,18 @@
-# Registers that still miss setup after the timing repair are clocked later, through a chain of
-# buffers on their own clock pin, where the paths that they start have the time to spare. The
-# lane's complex multipliers end 0.1 to 0.4 ns short at the product registers after every
-# sizing (run L10), and the paths from those registers have 3.8 ns of slack.
+# Registers within 0.3 ns of missing setup after the timing repair are clocked later, through a
+# chain of buffers on their own clock pin, where the paths that they start have the time to
+# spare. The lane's complex multipliers end 0.1 to 0.4 ns short at the product registers after
+# every sizing once the resized cells are routed again (run L9), and the paths from those
+# registers have 3.8 ns of slack.
 
 proc thp_useful_skew {} {
   set block [ord::get_db_block]
   set step 0.12
+  set guard 0.3
   set delayed 0
   set added 0
   # endpoints first, since each insertion frees the timer's paths
   set ends {}
-  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $guard] {
     lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
   }
   foreach end $ends {
@@ -21,7 +23,7 @@ proc thp_useful_skew {} {
     set clock [$inst findITerm CLK]
     set output [$inst findITerm Q]
     if {$clock eq "NULL" || $output eq "NULL"} continue
-    set buffers [expr {int(ceil((0.05 - $slack) / $step))}]
+    set buffers [expr {int(ceil(($guard - $slack) / $step))}]
     if {$buffers > 5} continue
 
     # the paths from the register must keep what the later clock takes from them
