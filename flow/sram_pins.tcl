@@ -85,4 +85,79 @@ proc thp_sram_pin_buffers {} {
   }
   global_connect
   puts "SRAM pin buffers: $added on [dict size $nets] nets"
+  thp_far_load_buffers
+}
+
+# Other nets that miss their limit with loads far from the driver get a buffer at each far group
+# of loads: a flop in the lane's logic band drove a mux in the pin channel 1.1 mm away, over
+# two SRAMs, at 745 fF against 600 fF, through seven ECO rounds (run L9).
+proc thp_far_load_buffers {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set report [sta::redirect_string_end]
+  set nets {}
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} continue
+    set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $pin]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm [file tail $pin]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[$net getSigType] ne "SIGNAL"} continue
+    dict set nets [$net getName] $net
+  }
+
+  set added 0
+  set count 0
+  dict for {name net} $nets {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] ok dx dy
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} continue
+      lassign [$iterm getAvgXY] ok x y
+      if {abs($x - $dx) + abs($y - $dy) > 300000} { lappend far [list $iterm $x $y] }
+    }
+    if {[llength $far] == 0} continue
+    foreach group [thp_fanout_split_span $far 200000] {
+      set sx 0; set sy 0
+      foreach p $group { set sx [expr {$sx + [lindex $p 1]}]; set sy [expr {$sy + [lindex $p 2]}] }
+      while {[$block findInst "far_load_buf_$added"] ne "NULL" || [$block findNet "far_load_net_$added"] ne "NULL"} {
+        incr added
+      }
+      set buffer [odb::dbInst_create $block $master "far_load_buf_$added"]
+      $buffer setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      set out_net [odb::dbNet_create $block "far_load_net_$added"]
+      foreach p $group {
+        [lindex $p 0] disconnect
+        [lindex $p 0] connect $out_net
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $out_net
+      incr added
+      incr count
+    }
+  }
+  global_connect
+  puts "far load buffers: $count"
+}
+
+# points {iterm x y} in groups no wider than span, split across the wider side
+proc thp_fanout_split_span {points span} {
+  set xs {}; set ys {}
+  foreach p $points { lappend xs [lindex $p 1]; lappend ys [lindex $p 2] }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $span || [llength $points] == 1} { return [list $points] }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [thp_fanout_split_span [lrange $sorted 0 [expr {$half - 1}]] $span] \
+                 [thp_fanout_split_span [lrange $sorted $half end] $span]]
 }
