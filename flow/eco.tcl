@@ -64,7 +64,7 @@ thp_sram_pin_buffers
 # the routed lane (run L7) an estimate from the global routes stopped with GRT-0228, the
 # resizer inside an incremental route with GRT-0703, and placement estimates hid the routed
 # wires' slew. Nets that the resizer adds count as wires of no length until the next extraction
-log_cmd repair_design -slew_margin 20 -cap_margin 20
+log_cmd repair_design -slew_margin 20 -cap_margin 25
 
 # setup in the functional mode, where scan_en and test_mode are held at 0: the flow's
 # constraints leave them free, and their paths at the functional period are no real paths
@@ -72,10 +72,11 @@ log_cmd repair_design -slew_margin 20 -cap_margin 20
 set test_ports [get_ports -quiet {scan_en test_mode}]
 if {[llength $test_ports] > 0} { set_case_analysis 0 $test_ports }
 eco_report "before setup repair, functional mode"
-log_cmd repair_timing -setup -setup_margin 0.05
+# the margin covers what the ECO's timer reads above sign-off's, up to 0.07 ns on the lane (run L9)
+log_cmd repair_timing -setup -setup_margin 0.15
 source $::env(THP_ROOT)/flow/useful_skew.tcl
 thp_useful_skew
-log_cmd repair_timing -setup -setup_margin 0.05
+log_cmd repair_timing -setup -setup_margin 0.15
 if {[llength $test_ports] > 0} { unset_case_analysis $test_ports }
 log_cmd repair_timing -hold -hold_margin 0.05
 detailed_placement
