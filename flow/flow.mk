@@ -118,9 +118,9 @@ TOP_ECO = $(FLOW_BUILD)/thp_top/results/ihp-sg13g2/thp_top/eco
 
 # rounds of the ECO: a round's repairs see the wires that it adds as of no length. The lane
 # kept 93 slew misses after one round (run L7) and 42 setup misses after two (run L9), and its
-# database of record took nine (run L9). The top's first round took 80 minutes on 12 threads
+# database of record took eleven (run L9). The top's first round took 80 minutes on 12 threads
 # (run T6), and the top has one
-ECO_ROUNDS_lane = 9
+ECO_ROUNDS_lane = 11
 ECO_ROUNDS_top = 1
 
 # eco PREFIX LEVEL THREADS

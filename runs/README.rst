@@ -3,8 +3,9 @@ Runs
 
 Each row is one run of a level that decided something. Slack is the flow's
 own figure at the slow corner with the 5% derate and 0.3 ns setup
-uncertainty, with propagated clocks after the tree. Overflow is the global
-router's total. Area is the standard-cell area in um2, SRAMs aside. A figure
+uncertainty, with propagated clocks after the tree; from run L8 on it is the
+whole sign-off run's figure in the functional mode instead, since the flow's
+own report times the scan ports free. Overflow is the global router's total. Area is the standard-cell area in um2, SRAMs aside. A figure
 that was not produced by the run reads "not run".
 
 ===== ============================== ======== ========= ======== ========= ========= ========= ========== ================
@@ -29,4 +30,10 @@ L7    thp_lane, GDS after one ECO    458cd25  -0.98     -4.41    met       0    
       round, whole signoff run
 T5    thp_top, GDS and whole         458cd25  -3.03     -692.8   -0.51     0         see drc   not read   top_t5.rst
       signoff run
+L8    thp_lane, SRAMs clocked early, 8d83d74  -0.479    -2.945   met       0         0         503,970    lane_l8.rst
+      two ECO rounds, signoff
+T6    thp_top on the new RTL, one    5aa855d  -6.46     -678.1   -0.088    0         TOP_DRC_CELL not read   top_t6.rst
+      ECO round, whole signoff
+L9    thp_lane, ECO rounds 1 to 11   81aa2df  +0.090    0.00     +0.054    0         0         512,247    lane_l9.rst
+      from L8's route, SIGNOFF PASS
 ===== ============================== ======== ========= ======== ========= ========= ========= ========== ================

@@ -24,3 +24,19 @@ the buffers it added. The second round's antenna routing then stopped inside
 the detailed router (``vector<bool>::_M_fill_insert``), and the ECO was run
 again from the routed database with ``flow/fanout_trees.tcl``, which rebuilt
 16 trees (``issue_slot`` from 14 levels to 4), and ``flow/sram_pins.tcl``.
+
+The ECO from the routed database then ran one round of the final script
+(12 threads, 80 minutes, most of it in routing 13,517 changed nets and two
+rounds of antenna repair):
+
+::
+
+  before, functional mode        setup -2.283 ns, hold -0.218 ns, TNS -632.6 ns
+  fanout trees                   16 rebuilt; SRAM pin buffers 7
+  setup repair (as the ECO saw)  -0.589 ns, then -0.479 ns after 11 registers were
+                                 clocked later through 20 buffers
+  hold repair                    107 buffers
+
+A second round was started and stopped, since it would not have ended
+within the session. The top's GDS was merged with the lane of run L9 after
+its ninth round, and signoff read that lane's views.

@@ -10,77 +10,76 @@ runs at 105.984 MHz on IHP SG13G2, with four hardened lane partitions (three
 re-triangularization engine, the register port and two more SRAMs. The same
 RTL is synthesized on sky130hd as a reference.
 
-![thp_top after detailed routing (run T5)](runs/thp_top_route.png)
+![thp_top after its ECO round (run T6): the strip of the top's own logic and its two SRAMs above the four lanes](runs/thp_top_route.png)
+
+![thp_lane after its ECO rounds (run L9): the three SRAMs stacked on the west, the pin channel between the lower two, and the logic band to the north](runs/thp_lane_route.png)
 
 ## Targets and results
 
 Figures name the run (see `runs/README.rst`) and the commit that gave them.
-Nothing here is signed off: both levels' whole `signoff` runs end FAIL or
-OPEN, with every miss in `signoff/pending`. The figures of this README come
-from commit 88d6376 and the runs it names.
+The lane is signed off: its whole `signoff` run ends SIGNOFF PASS (run L9,
+28 checks). The top is not: its run ends OPEN or FAIL, with every miss in
+`signoff/pending`. The figures of this
+README come from commit COMMIT_OF_FIGURES and the runs it names.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, lane | 9.435 ns, slow corner with OCV | signoff: setup -1.10 ns on 42 of 4968 endpoints (SRAM read path), hold met at every corner | L7, ef43db1 |
-| Electrical, lane | Liberty limits | signoff: 93 slew and 33 capacitance misses at the slow corner, clock slew 525 ps on 14 clock pins (typical) | L7, ef43db1 |
-| DRC and LVS, lane | clean | LVS clean; one TM1.b marker (also the router checker's one marker) | L7, ef43db1 |
-| Static IR drop, lane | 1.0% | passes in signoff (ir) | L7, ef43db1 |
-| Core clock, top, placed | within 5% of the period (-0.47 ns) | -0.02 ns at placement, -0.41 ns after the tree | T5, 0401293 |
-| Core clock, top, routed | 9.435 ns, slow corner with OCV | signoff: setup -3.03 ns on 1192 of 11872 endpoints, hold -0.51 ns on 75, no ECO round yet | T5, 458cd25 |
-| Static IR drop, top | 2.0%, fed at the ring only | passes in signoff (ir) | T5, 458cd25 |
-| Latency, tone in to tone out | at most 46 cycles, fixed | 36 for every tone of every bench run | bench, f1dfa3f |
-| Tones per symbol | at least 800 | 802 (lane interval 11 cycles), 800 served | bench, f1dfa3f |
-| Update, 64 tones | at most 100 cycles a tone | 90.8 | bench, f1dfa3f |
-| Mutants, top | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | mutants, f1dfa3f |
-| Mutants, lane | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 with the lane bench (25 and 15 with the top's bench alone) | mutants, 88e586d |
+| Core clock, lane | 9.435 ns, slow corner with OCV | signoff: setup +0.090 ns and hold +0.054 ns, in both modes at every corner | L9, 81aa2df |
+| Electrical, lane | Liberty limits | signoff: no slew, capacitance or fanout miss at any corner | L9, 81aa2df |
+| Clocks, lane | clock slew 150 ps (typical), port skew 0.5 ns | 81 ps, 0.37 ns (SRAMs clocked ahead of their registers) | L8, 8d83d74 |
+| DRC and LVS, lane | clean | DRC clean (the kit's 862 rules), LVS clean | L9, 81aa2df |
+| Static IR drop, lane | 1.0% | passes in signoff (ir) | L9, 81aa2df |
+| Core clock, top, placed | within 5% of the period (-0.47 ns) | -0.078 ns after the tree's repair | T6, 8d83d74 |
+| Core clock, top, routed | 9.435 ns, slow corner with OCV | signoff: setup -6.46 ns on 423 of 11872 endpoints, hold -0.088 ns on 1, after one ECO round | T6, 5aa855d |
+| Electrical, top | Liberty limits | signoff: 192 slew and 59 capacitance misses at the slow corner | T6, 5aa855d |
+| Clocks, top | port skew 0.5 ns | 1.24 ns on 234 of 286 port registers (slow corner) | T6, 5aa855d |
+| DRC and LVS, top | clean | TOP_DRC; LVS passes but for the lane's own clean run on the merged GDS | T6, 5aa855d |
+| Static IR drop, top | 2.0%, fed at the ring only | passes in signoff (ir) | T6, 5aa855d |
+| RTL against netlist (rtl) | every register and output | passes, 5442 registers (the Newton step rewritten) | T6, 96d2579 |
+| Latency, tone in to tone out | at most 46 cycles, fixed | 36 for every tone of every bench run | bench, 96d2579 |
+| Tones per symbol | at least 800 | 802 (lane interval 11 cycles), 800 served | bench, 96d2579 |
+| Update, 64 tones | at most 100 cycles a tone | 90.8 | bench, 96d2579 |
+| Mutants, top | 26 of 30, 14 of 20 control | TOP_MUTANTS | T6, 5aa855d |
+| Mutants, lane | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 with the lane bench (25 and 15 with the top's bench alone) | L9, 81aa2df |
+| Coverage | 90% of lines and branches | lane 97.7% and 95.2% by the design's bench; top passes | L9 and T6 |
 | Lane cells | about 18,000 | 29,389 logic cells at 3 MACs (34,582 at 4) | synthesis, 713a8d7 |
-| Partition utilization | 56% within 2 points | 57.7% on the routed lane (flow/check_floorplan.py) | L7, 458cd25 |
-| Channels between partitions | at most 40 um | 30.24 um | T5, 0401293 |
-| Outline | 2:1 landscape, four partitions in one row | 4368.48 x 2184.42 um (2.000) | T5, 0401293 |
-| Top's global route | no overflow | 0 on Metal2 to TopMetal2 | T5, 0401293 |
-| IR share | 3% per rail | VDD 0.07% + 0.60%, VSS 0.05% + 0.71% (checks/ir_share.py) | L7 and T5, 9a97461 |
-| TopMetal2 spacing (TM2.bR) | none | 0 on the top's GDS (checks/tm2_spacing.py) | T5, 9a97461 |
-| Scan shift | every chain | lane: 4 chains of 592 flops; top: 20 chains, 14,911 flops with the lanes (checks/scan_shift.py) | L7 and T5, 9a97461 |
-| Four-state simulation | no unknown control output after reset | 0 of 11,768 samples (RTL) | 9a97461 |
-| Flat timing | both modes, slow and fast | fails: most drivers without parasitics in the script's sessions | L7 and T5, 9a97461 |
-| sky130 reference | synthesized, bench passes | 123,080 cells, bench passes | ref, f1dfa3f |
+| Partition utilization | 56% within 2 points | 57.7% on the routed lane of L7 (flow/check_floorplan.py); not measured on L9 | L7, 458cd25 |
+| Channels between partitions | at most 40 um | 30.24 um | T6, 8d83d74 |
+| Outline | 2:1 landscape, four partitions in one row | 4368.48 x 2184.42 um (2.000) | T6, 8d83d74 |
+| Top's global route | no overflow | 0 on Metal2 to TopMetal2 | T6, 8d83d74 |
+CHECK_ROWS
+| sky130 reference | synthesized, bench passes | 123,100 cells, bench passes | ref, 96d2579 |
 
 ## What is closed and what is open
 
-Closed: the specification, the reference model with its tests, the full RTL
-at 3 MACs per lane, the self-checking top-level testbench (7 runs) and a
-lane-level testbench (3 runs), the mutants and coverage of both levels at
-their bars (coverage in the whole runs L7 and T5),
-constraints for both modes, the sign-off configurations, the sky130 reference
-synthesis, the project's own checks (each seen to fail on a bad input), CI,
-and placement of both IHP levels within 5% of the period.
+Closed: the specification, the reference model with its tests, the RTL at 3
+MACs per lane (frozen: the two changes that the last runs called for are in,
+see below), the top-level testbench (7 runs) and the lane-level testbench (3
+runs), coverage and mutants of both levels at their bars, the constraints for
+both modes, the sign-off configurations, the sky130 reference, the project's
+own checks (each seen to fail on a bad input), CI, and both IHP levels routed
+to GDS with whole `signoff` runs.
+
+RTL changes made in this round, each called for by a run, and none left
+before freeze:
+- The engine's clock gate also opens while the core reset is asserted. The
+  lane's gate-level runs (L7) started with a random STATUS.COEF_SATURATED in 5
+  of 7 runs; gatesim now passes at both levels.
+- The reciprocal square root's Newton step is written with explicit signed
+  operands; the rtl check now passes at the top (T6).
 
 Open, with the reason:
-- The lane reached GDS and had its first whole `signoff` run (run L7): LVS,
-  IR drop, antennas, equivalence, crossings, coverage, mutants, power and
-  hold at every corner pass. It misses setup by 1.10 ns on the read path of
-  its two lower SRAMs, the slew limit at their address pins, the clock slew
-  limit on 14 clock pins, and has one TopMetal1 spacing marker. These stand
-  in `signoff/pending`; the read-capture and address registers of the shared
-  pin channel need another placement of their drivers or a second ECO round.
-- In the lane's run, gate-level simulation fails 5 of 7 runs from a random
-  start: the engine's flag register (RTL in that run) behind its clock gate
-  keeps its start value through the first reset in simulation. RTL change before freeze: run the engine's
-  clock while its reset is asserted.
-- The top reached GDS and had its first whole `signoff` run (run T5), with
-  DRC run on its own: IR drop, antennas, routing, equivalence, crossings,
-  gate-level simulation, coverage and mutants pass. It misses setup by
-  3.03 ns and hold by 0.51 ns, because it skipped every repair after its
-  tree (the flow's repair after global routing did not converge) and has
-  had no ECO round. It was laid out on the lane's views after the lane's
-  tree, whose LEF differs from the routed lane's, which fails macros and
-  lvs: the top must be rebuilt from its floorplan on the routed lane's views.
-- One register group of the engine's reciprocal square root reads
-  differently between the two RTL readings that signoff compares (rtl
-  check). RTL change before freeze: write its Newton step in a plainer form.
-- The project's flat timing script fails: it reads no parasitics for most
-  drivers of the top, so its figures do not stand. The comparison of the
-  sky130 reference with the IHP netlists was not run in this session.
+- The top (run T6) had one ECO round. The round rebuilt the engine's chained
+  fanout trees, but timed the new upper nets as of no length, so their roots
+  (issue_op and issue_slot) drive up to 674 fF unrepaired and setup reads
+  -6.46 ns. A second round, which extracts those wires, is the next step; it
+  takes about 80 minutes. Port skew (1.24 ns) and one hold miss on an input
+  port stand too.
+- The top's GDS holds the lane of round 9 of run L9; the lane was improved
+  by further rounds after the top was merged, so the top must be merged and
+  run again with the lane's final GDS.
+- The lane's database of record took more ECO rounds, with the script growing
+  between them, than a clean `make` runs (see runs/lane_l9.rst).
 - The lane's extra bench counts for the mutants check outside a release
   only; by the top's bench alone the lane has 25 of 30.
 
@@ -107,7 +106,7 @@ read_slang, Verilator, Icarus Verilog, KLayout and Python 3 with pytest.
 A stage restarts only when the content of its inputs changes (a hash per
 stage in the build folder). Where the inputs of a built stage changed, the
 flow stops and asks for `RESTART=1`, or for `make LEVEL-accept STAGE=...`
-when the change does not reach that level. Thread counts are pinned (lane 8,
-top 6), because placement and routing depend on them.
+when the change does not reach that level. Thread counts are pinned (lane 6,
+top 8, top ECO 12), because placement and routing depend on them.
 
 The test command is `bash .ci/run`.
