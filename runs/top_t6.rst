@@ -40,3 +40,30 @@ rounds of antenna repair):
 A second round was started and stopped, since it would not have ended
 within the session. The top's GDS was merged with the lane of run L9 after
 its ninth round, and signoff read that lane's views.
+
+The whole ``signoff run signoff/thp_top.toml --record`` on this database,
+with the lane's views of round 9 of run L9 (``-D lane=...``), passed lock,
+design, size, placement, antenna, grid, parasitics, bench, corners,
+structure, crossings, equiv, coverage, macros (the lane's LEF now matches, see
+``flow/lane_lef_obs.py``), constrained, exceptions, sdc, gatesim, power,
+routing, mutants (27 of 30, 18 of 20), ir and rtl (the rewritten Newton step).
+It failed or left open:
+
+::
+
+  slack       setup/func/slow: -6.456 ns, u_retri/u_sequencer/issue_op[6] to
+              g_mac[1].u_mac/b_im_1[0]; 423 of 11872 endpoints
+              hold/func/slow: -0.088 ns, upd_data[61] to u_update_fifo/input_data[61]
+  electrical  slew/func/slow: 192 pins over, worst fanout_tree_buf_553/A 4.60 ns
+              capacitance/func/slow: 59 pins over, worst issue_op[6]/Q 674 fF (at most 300)
+  clocks      port_skew/func/slow: 1.245 ns (at most 0.5), 234 of 286 port registers
+  lvs         inside/thp_lane: no clean run of the lane on the GDS that was merged
+  levels      the lane's run on that GDS had not ended
+  DRC_LINE
+
+The setup and slew misses sit on the rebuilt fanout trees: the round built
+their upper nets, which cross the strip, and timed them as of no length, so
+the flops at their roots (sg13g2_sdfrbpq_2) were left driving up to 674 fF.
+A second round extracts those wires and repairs them; it is the first step
+of the next session. Flat timing of this top with the signed-off lane reads
+the same (-6.59 ns at the slow corner, hold -0.042 ns at the fast corner).

@@ -39,7 +39,7 @@ README come from commit COMMIT_OF_FIGURES and the runs it names.
 | Latency, tone in to tone out | at most 46 cycles, fixed | 36 for every tone of every bench run | bench, 96d2579 |
 | Tones per symbol | at least 800 | 802 (lane interval 11 cycles), 800 served | bench, 96d2579 |
 | Update, 64 tones | at most 100 cycles a tone | 90.8 | bench, 96d2579 |
-| Mutants, top | 26 of 30, 14 of 20 control | TOP_MUTANTS | T6, 5aa855d |
+| Mutants, top | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | T6, 5aa855d |
 | Mutants, lane | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 with the lane bench (25 and 15 with the top's bench alone) | L9, 81aa2df |
 | Coverage | 90% of lines and branches | lane 97.7% and 95.2% by the design's bench; top passes | L9 and T6 |
 | Lane cells | about 18,000 | 29,389 logic cells at 3 MACs (34,582 at 4) | synthesis, 713a8d7 |
