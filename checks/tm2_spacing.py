@@ -7,7 +7,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 LAYER_MAP = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2" / "sg13g2.map"
-GDS = ROOT / "build" / "flow" / "thp_top" / "results" / "ihp-sg13g2" / "thp_top" / "base" / "6_final.gds"
+GDS = ROOT / "build" / "flow" / "thp_top" / "results" / "ihp-sg13g2" / "thp_top" / "eco" / "6_final.gds"
 
 # the kit's TM2.bR, in which lines wider than 5 um that run side by side for over 50 um keep 5 um apart
 WIDE_UM = 5.0
