@@ -32,7 +32,7 @@ T5    thp_top, GDS and whole         458cd25  -3.03     -692.8   -0.51     0    
       signoff run
 L8    thp_lane, SRAMs clocked early, 8d83d74  -0.479    -2.945   met       0         0         503,970    lane_l8.rst
       two ECO rounds, signoff
-T6    thp_top on the new RTL, one    5aa855d  -6.46     -678.1   -0.088    0         TOP_DRC_CELL not read   top_t6.rst
+T6    thp_top on the new RTL, one    5aa855d  -6.46     -678.1   -0.088    0         not ended not read   top_t6.rst
       ECO round, whole signoff
 L9    thp_lane, ECO rounds 1 to 11   81aa2df  +0.090    0.00     +0.054    0         0         512,247    lane_l9.rst
       from L8's route, SIGNOFF PASS

@@ -59,7 +59,8 @@ It failed or left open:
   clocks      port_skew/func/slow: 1.245 ns (at most 0.5), 234 of 286 port registers
   lvs         inside/thp_lane: no clean run of the lane on the GDS that was merged
   levels      the lane's run on that GDS had not ended
-  DRC_LINE
+  drc         the kit's main rules had run 55 minutes without ending (front-end
+              deck at section 5.6) when this record was written; not judged
 
 The setup and slew misses sit on the rebuilt fanout trees: the round built
 their upper nets, which cross the strip, and timed them as of no length, so

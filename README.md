@@ -20,7 +20,7 @@ Figures name the run (see `runs/README.rst`) and the commit that gave them.
 The lane is signed off: its whole `signoff` run ends SIGNOFF PASS (run L9,
 28 checks). The top is not: its run ends OPEN or FAIL, with every miss in
 `signoff/pending`. The figures of this
-README come from commit COMMIT_OF_FIGURES and the runs it names.
+README come from the runs and commits named in each row; the project's checks ran on the tree of commit e29097b.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -33,7 +33,7 @@ README come from commit COMMIT_OF_FIGURES and the runs it names.
 | Core clock, top, routed | 9.435 ns, slow corner with OCV | signoff: setup -6.46 ns on 423 of 11872 endpoints, hold -0.088 ns on 1, after one ECO round | T6, 5aa855d |
 | Electrical, top | Liberty limits | signoff: 192 slew and 59 capacitance misses at the slow corner | T6, 5aa855d |
 | Clocks, top | port skew 0.5 ns | 1.24 ns on 234 of 286 port registers (slow corner) | T6, 5aa855d |
-| DRC and LVS, top | clean | TOP_DRC; LVS passes but for the lane's own clean run on the merged GDS | T6, 5aa855d |
+| DRC and LVS, top | clean | DRC not judged: the run's DRC (main rules) had not ended after 55 minutes when this README was written; LVS passes but for the lane's own clean run on the merged GDS | T6, 5aa855d |
 | Static IR drop, top | 2.0%, fed at the ring only | passes in signoff (ir) | T6, 5aa855d |
 | RTL against netlist (rtl) | every register and output | passes, 5442 registers (the Newton step rewritten) | T6, 96d2579 |
 | Latency, tone in to tone out | at most 46 cycles, fixed | 36 for every tone of every bench run | bench, 96d2579 |
@@ -47,7 +47,12 @@ README come from commit COMMIT_OF_FIGURES and the runs it names.
 | Channels between partitions | at most 40 um | 30.24 um | T6, 8d83d74 |
 | Outline | 2:1 landscape, four partitions in one row | 4368.48 x 2184.42 um (2.000) | T6, 8d83d74 |
 | Top's global route | no overflow | 0 on Metal2 to TopMetal2 | T6, 8d83d74 |
-CHECK_ROWS
+| IR share | 3% per rail | not run on T6: the script reads the top's sign-off report, which the run had not written while its DRC was still going; sign-off's own ir check passes at both levels | L9 and T6 |
+| TopMetal2 spacing (TM2.bR) | none | 0 on the top's GDS (checks/tm2_spacing.py) | T6, 5aa855d |
+| Scan shift | every chain | lane: 4 chains of 592 flops; top: 20 chains, 14,911 flops with the lanes (checks/scan_shift.py, final netlists) | L9 and T6 |
+| Four-state simulation | no unknown control output after reset | 0 of 11,768 samples, on the RTL and on the final netlists | L9 and T6 |
+| Flat timing | both modes, slow and fast | fails with the top: setup -6.59 ns (functional, slow), hold -0.042 ns (fast); every driver annotated (checks/flat_timing.py) | L9 and T6 |
+| sky130 against IHP | identical outputs, same latency, at most 46 cycles | identical output digests on the RTL, the sky130 reference and the IHP final netlists, latency 36 (checks/compare_ref.py) | L9, T6 and ref |
 | sky130 reference | synthesized, bench passes | 123,100 cells, bench passes | ref, 96d2579 |
 
 ## What is closed and what is open
@@ -74,7 +79,9 @@ Open, with the reason:
   (issue_op and issue_slot) drive up to 674 fF unrepaired and setup reads
   -6.46 ns. A second round, which extracts those wires, is the next step; it
   takes about 80 minutes. Port skew (1.24 ns) and one hold miss on an input
-  port stand too.
+  port stand too. The top's DRC had not ended when this README was written,
+  so it is not judged, and the project's IR share check, which reads the
+  top's finished sign-off report, did not run on T6.
 - The top's GDS holds the lane of round 9 of run L9; the lane was improved
   by further rounds after the top was merged, so the top must be merged and
   run again with the lane's final GDS.
