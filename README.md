@@ -18,9 +18,9 @@ RTL is synthesized on sky130hd as a reference.
 
 Figures name the run (see `runs/README.rst`) and the commit that gave them.
 The lane is signed off: its whole `signoff` run ends SIGNOFF PASS (run L9,
-28 checks). The top is not: its run ends OPEN or FAIL, with every miss in
-`signoff/pending`. The figures of this
-README come from the runs and commits named in each row; the project's checks ran on the tree of commit e29097b.
+28 checks). The top is not: its run (T6) had reported every check but drc,
+with the misses in `signoff/pending`, when this README was written. The
+figures of this README come from the runs and commits named in each row; the project's checks ran on the tree of commit e29097b.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -85,8 +85,9 @@ Open, with the reason:
 - The top's GDS holds the lane of round 9 of run L9; the lane was improved
   by further rounds after the top was merged, so the top must be merged and
   run again with the lane's final GDS.
-- The lane's database of record took more ECO rounds, with the script growing
-  between them, than a clean `make` runs (see runs/lane_l9.rst).
+- The lane's database of record took eleven ECO rounds, and the ECO script
+  grew between them (see runs/lane_l9.rst). A clean `make` runs the final
+  script in each of its eleven rounds; that build was not made here.
 - The lane's extra bench counts for the mutants check outside a release
   only; by the top's bench alone the lane has 25 of 30.
 
