@@ -60,6 +60,22 @@ thp_fanout_trees
 source $::env(THP_ROOT)/flow/sram_pins.tcl
 thp_sram_pin_buffers
 
+# clock gates that the tree builder left early get the tree's delay buffer in front of them
+# (flow/gate_balance.tcl); the paths that this lengthens are repaired below
+source $::env(THP_ROOT)/flow/gate_balance.tcl
+thp_gate_balance
+
+# a scan register may be sized up here: synthesis keeps the scan flops out only because scan
+# comes in after the floorplan, and the engine's issue_slot, a sdfrbpq_1, drove 0.53 pF at a
+# 3.3 ns slew that no other move could mend (run T6)
+unset_dont_use [get_lib_cells sg13g2_sdfrbpq_2]
+
+# the nets that the resizer adds are timed as wires of no length until the next extraction, so
+# it took its weakest buffers for them: a sg13g2_buf_1 of round 2 drove a 3.2 mm net to all four
+# lanes at a 4.7 ns slew, another one a reset tree's root at 2.8 ns (run T6). Here it takes
+# sg13g2_buf_4 and up
+set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
+
 # every repair on the extracted parasitics, and no incremental global route around them: on
 # the routed lane (run L7) an estimate from the global routes stopped with GRT-0228, the
 # resizer inside an incremental route with GRT-0703, and placement estimates hid the routed

@@ -123,15 +123,19 @@ TOP_ECO = $(FLOW_BUILD)/thp_top/results/ihp-sg13g2/thp_top/eco
 ECO_ROUNDS_lane = 11
 ECO_ROUNDS_top = 1
 
+ECO_SCRIPTS = $(addprefix $(THP_ROOT)/flow/,eco_extract.tcl eco.tcl sram_pins.tcl fanout_trees.tcl \
+  useful_skew.tcl gate_balance.tcl)
+
+# eco_stamp RESULTS PREFIX: the content stamp of a level's ECO, from its routed database's stamp,
+# the ECO's scripts and its number of rounds
+eco_stamp = $$( (cat $(1)/base/.stamp_route $(ECO_SCRIPTS); echo $(ECO_ROUNDS_$(2))) | sha1sum | cut -c1-40)
+
 # eco PREFIX LEVEL THREADS
 define eco
-.PHONY: $(1)-eco
+.PHONY: $(1)-eco $(1)-eco-accept
 $(1)-eco: $(1)-route
 	@results=$(FLOW_BUILD)/$(2)/results/ihp-sg13g2/$(2); \
-	stamp=$$$$( (cat $$$$results/base/.stamp_route $(THP_ROOT)/flow/eco_extract.tcl $(THP_ROOT)/flow/eco.tcl \
-	  $(THP_ROOT)/flow/sram_pins.tcl $(THP_ROOT)/flow/fanout_trees.tcl \
-	  $(THP_ROOT)/flow/useful_skew.tcl; \
-	  echo $(ECO_ROUNDS_$(1))) | sha1sum | cut -c1-40); \
+	stamp=$$(call eco_stamp,$$$$results,$(1)); \
 	if [ -e $$$$results/eco/6_final.gds ] && [ "$$$$(cat $$$$results/eco/.stamp_eco 2>/dev/null)" = "$$$$stamp" ]; then \
 	  echo "$(1)-eco: up to date"; exit 0; \
 	fi; \
@@ -150,6 +154,12 @@ $(1)-eco: $(1)-route
 	done; \
 	$$(call orfs,$(2),$(3)) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
 	echo $$$$stamp > $$$$results/eco/.stamp_eco
+
+# records the current ECO scripts as those of the level's ECO database, where a change of a
+# script does not reach this level
+$(1)-eco-accept:
+	@results=$(FLOW_BUILD)/$(2)/results/ihp-sg13g2/$(2); \
+	test -e $$$$results/eco/6_final.gds && echo $$(call eco_stamp,$$$$results,$(1)) > $$$$results/eco/.stamp_eco
 endef
 
 $(eval $(call eco,lane,thp_lane,$(LANE_THREADS)))

@@ -4,6 +4,18 @@
 # every sizing once the resized cells are routed again (run L9), and the paths from those
 # registers have 3.8 ns of slack.
 
+# a register that a top-level input reaches or that reaches a top-level output: a port's full
+# name has no hierarchy separator
+proc thp_on_port_path {register} {
+  foreach start [get_fanin -to [get_pins $register/D] -startpoints_only -flat] {
+    if {[string first / [get_full_name $start]] < 0} { return 1 }
+  }
+  foreach end [get_fanout -from [get_pins $register/Q] -endpoints_only -flat] {
+    if {[string first / [get_full_name $end]] < 0} { return 1 }
+  }
+  return 0
+}
+
 proc thp_useful_skew {} {
   set block [ord::get_db_block]
   set step 0.12
@@ -25,6 +37,10 @@ proc thp_useful_skew {} {
     if {$clock eq "NULL" || $output eq "NULL"} continue
     set buffers [expr {int(ceil(($guard - $slack) / $step))}]
     if {$buffers > 5} continue
+
+    # a register on a port path keeps its clock: sign-off holds those within 0.5 ns of the
+    # clock's mean arrival, and a useful-skew chain put one 0.5 ns after its neighbours (run T6)
+    if {[thp_on_port_path [file dirname $name]]} continue
 
     # the paths from the register must keep what the later clock takes from them
     set downstream [get_property [get_pins [file dirname $name]/Q] slack_max]
