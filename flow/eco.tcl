@@ -55,6 +55,11 @@ set pins_before [net_pins]
 
 remove_fillers
 
+# the rows beside the top-level SRAMs that NW.b1 forbids (flow/sram_rows.tcl); the detailed
+# placement below moves their cells out
+source $::env(THP_ROOT)/flow/sram_rows.tcl
+thp_sram_row_blockages
+
 source $::env(THP_ROOT)/flow/fanout_trees.tcl
 thp_fanout_trees
 source $::env(THP_ROOT)/flow/sram_pins.tcl
@@ -80,7 +85,10 @@ set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
 # the routed lane (run L7) an estimate from the global routes stopped with GRT-0228, the
 # resizer inside an incremental route with GRT-0703, and placement estimates hid the routed
 # wires' slew. Nets that the resizer adds count as wires of no length until the next extraction
-log_cmd repair_design -slew_margin 20 -cap_margin 25
+# slews held to 40% of the Liberty limit (1.0 ns at the slow corner, about a tenth of the
+# period): at 20% the top's engine kept a 2.1 ns slew on a buf_1 that carried issue_op[6]
+# across 2.6 mm of the strip, 1.9 ns of its path's -3.0 ns (round 2 of run T6)
+log_cmd repair_design -slew_margin 60 -cap_margin 25
 
 # setup in the functional mode, where scan_en and test_mode are held at 0: the flow's
 # constraints leave them free, and their paths at the functional period are no real paths

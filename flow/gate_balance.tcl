@@ -61,6 +61,26 @@ namespace eval thp_gate_balance {
         return [expr {$sum / $count}]
     }
 
+    # takes out the delay buffer that drives a gate's clock pin, if this script put it there;
+    # its loads move to its input net
+    proc unbuffer {gate} {
+        set net [[$gate findITerm CLK] getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match *gate_delay_buf_* [$driver getName]]} { return 0 }
+        set input [[$driver findITerm A] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] eq $driver} continue
+            $iterm disconnect
+            $iterm connect $input
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        return 1
+    }
+
     # the registers behind a gate, its nested gates' included
     proc behind {gate} {
         variable sinks
@@ -90,15 +110,30 @@ proc thp_gate_balance {{cell sg13g2_buf_16} {threshold 0.25} {most 20}} {
         foreach gate [array names thp_gate_balance::parent] {
             if {$thp_gate_balance::parent($gate) ne ""} continue
             set pins [thp_gate_balance::behind $gate]
+            set step 0.0
             set early [thp_gate_balance::mean $pins]
             if {$early eq ""} continue
             set name [$gate getName]
             puts [format "gate balance: %s, %d registers at %.3f ns, %d behind no gate at %.3f ns" \
                 $name [llength $pins] $early [llength $thp_gate_balance::sinks()] $free]
+            if {$early - $free > 0.1} {
+                # a round before this one timed its new delay buffers as of no length: they came
+                # out 0.04 ns slower each once routed, and the engine's registers 0.4 ns late (round
+                # 3 of run T6); now that their wires are extracted, the surplus comes off
+                set removed 0
+                while {$early - $free > $step / 2 || $step == 0.0} {
+                    set later $early
+                    if {![thp_gate_balance::unbuffer $gate]} break
+                    incr removed
+                    set early [thp_gate_balance::mean $pins]
+                    set step [expr {$later - $early}]
+                }
+                puts [format "gate balance: %s, %d delay buffers removed, registers now at %.3f ns" $name $removed $early]
+                continue
+            }
             if {$free - $early < $threshold} continue
             lassign [$gate getLocation] x y
             set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-            set step 0.0
             for {set i 0} {$i < $most} {incr i} {
                 while {[$block findInst "gate_delay_buf_$added"] ne "NULL" || [$block findNet "gate_delay_net_$added"] ne "NULL"} {
                     incr added
