@@ -99,6 +99,10 @@ eco_report "before setup repair, functional mode"
 # the margin covers what the ECO's timer reads above sign-off's, up to 0.07 ns on the lane (run L9)
 log_cmd repair_timing -setup -setup_margin 0.15
 source $::env(THP_ROOT)/flow/useful_skew.tcl
+# registers that start misses and can give time at their input are clocked earlier
+# (flow/early_clock.tcl), and those that end misses later (flow/useful_skew.tcl)
+source $::env(THP_ROOT)/flow/early_clock.tcl
+thp_early_clock
 thp_useful_skew
 log_cmd repair_timing -setup -setup_margin 0.15
 if {[llength $test_ports] > 0} { unset_case_analysis $test_ports }

@@ -1,0 +1,96 @@
+# Registers that start setup misses and have time to spare at their own input are clocked
+# earlier, from a node of their clock tree nearer the root, through a buffer of their own.
+# The top's engine decodes issue_op and issue_slot in the sequencer, at x = 1.3 to 1.5 mm, for
+# operand selects up to 2.8 mm away across the strip; after three ECO rounds issue_op[3] still
+# started 44 misses, worst -1.69 ns, with 4.0 ns to spare at its own D pin (round 3 of run T6,
+# nominal extraction). The chosen node is the highest buffer output, never above a clock gate,
+# whose arrival leaves the register's new clock at most the advance that its input can give
+# (its D slack less 0.5 ns, at most 2.0 ns) and no more than its miss needs (the miss plus
+# 0.3 ns). A register that a round before clocked early keeps its buffer, and the buffer's input
+# moves further up. Registers on port paths keep their clocks (see flow/useful_skew.tcl). The hold
+# repair that follows mends the paths that the earlier clock shortens.
+
+namespace eval thp_early_clock {
+    # the driving instance of a net, or "" for a port or none
+    proc driver {net} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+        }
+        return ""
+    }
+
+    # a pin's latest arrival; the pattern escapes brackets as the database's names do
+    proc arrival {pattern} {
+        set pin [get_pins -quiet $pattern]
+        if {$pin eq ""} { return "" }
+        set time [get_property $pin arrival_max_rise]
+        if {$time eq "" || abs($time) > 1e6} { return "" }
+        return $time
+    }
+}
+
+proc thp_early_clock {{guard 0.3} {keep 0.5} {most 2.0} {cell sg13g2_buf_8} {delay 0.15}} {
+    set block [ord::get_db_block]
+    set starts [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+        set start [get_property $path startpoint]
+        set name [get_full_name $start]
+        if {[string first / $name] < 0} continue
+        set slack [get_property $path slack]
+        if {![dict exists $starts $name] || [dict get $starts $name] > $slack} { dict set starts $name $slack }
+    }
+    set moved 0
+    dict for {name slack} $starts {
+        set register [file dirname $name]
+        set inst [$block findInst [string map {[ \\[ ] \\]} $register]]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+        set clock [$inst findITerm CLK]
+        set data [$inst findITerm D]
+        if {$clock eq "NULL" || $data eq "NULL" || [$clock getNet] eq "NULL"} continue
+        if {[thp_on_port_path $register]} continue
+        set spare [get_property [get_pins [string map {[ \\[ ] \\]} $register]/D] slack_max]
+        if {$spare eq ""} continue
+        set advance [expr {min(-$slack + $guard, $spare - $keep, $most)}]
+        if {$advance < 0.1} continue
+        set now [thp_early_clock::arrival [string map {[ \\[ ] \\]} $register]/CLK]
+        if {$now eq ""} continue
+
+        # a register that an earlier round already clocked early keeps its buffer, whose input
+        # moves further up
+        set buffer [thp_early_clock::driver [$clock getNet]]
+        if {$buffer ne "" && ![string match *early_clock_buf* [$buffer getName]]} { set buffer "" }
+        set net [expr {$buffer eq "" ? [$clock getNet] : [[$buffer findITerm A] getNet]}]
+
+        # up the tree through buffers, never above a clock gate or an inverter
+        set chosen ""
+        while 1 {
+            set up [thp_early_clock::driver $net]
+            if {$up eq "" || ![regexp {^sg13g2_buf_} [[$up getMaster] getName]]} break
+            set net [[$up findITerm A] getNet]
+            set there [thp_early_clock::arrival [$up getName]/A]
+            if {$there eq "" || $now - $there - $delay > $advance} break
+            set chosen $net
+            set gain [expr {$now - $there - $delay}]
+        }
+        if {$chosen eq "" || $gain < 0.1} continue
+
+        if {$buffer eq ""} {
+            lassign [$inst getLocation] x y
+            insert_buffer -buffer_cell $cell -load_pins [list $register/CLK] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name early_clock_buf -net_name early_clock_net
+            set buffer [thp_early_clock::driver [$clock getNet]]
+            if {$buffer eq "" || ![string match *early_clock_buf* [$buffer getName]]} {
+                puts "early clock: no buffer on $register"
+                continue
+            }
+        }
+        set input [$buffer findITerm A]
+        $input disconnect
+        $input connect $chosen
+        incr moved
+        puts [format "early clock: %s, miss %.3f ns, D slack %.3f ns, clock from %s, about %.2f ns earlier" \
+            $register $slack $spare [$chosen getName] $gain]
+    }
+    puts "early clock: $moved registers"
+}
