@@ -70,6 +70,11 @@ thp_sram_pin_buffers
 source $::env(THP_ROOT)/flow/gate_balance.tcl
 thp_gate_balance
 
+# registers on port paths clocked well after the clock's mean come towards it
+# (flow/early_clock.tcl)
+source $::env(THP_ROOT)/flow/early_clock.tcl
+thp_port_clocks
+
 # a scan register may be sized up here: synthesis keeps the scan flops out only because scan
 # comes in after the floorplan, and the engine's issue_slot, a sdfrbpq_1, drove 0.53 pF at a
 # 3.3 ns slew that no other move could mend (run T6)
@@ -101,12 +106,15 @@ log_cmd repair_timing -setup -setup_margin 0.15
 source $::env(THP_ROOT)/flow/useful_skew.tcl
 # registers that start misses and can give time at their input are clocked earlier
 # (flow/early_clock.tcl), and those that end misses later (flow/useful_skew.tcl)
-source $::env(THP_ROOT)/flow/early_clock.tcl
 thp_early_clock
 thp_useful_skew
 log_cmd repair_timing -setup -setup_margin 0.15
+# a second pass: once the first register's misses are mended, the next ones show
+thp_early_clock
 if {[llength $test_ports] > 0} { unset_case_analysis $test_ports }
 log_cmd repair_timing -hold -hold_margin 0.05
+source $::env(THP_ROOT)/flow/removal.tcl
+thp_removal_repair
 detailed_placement
 check_placement -verbose
 
