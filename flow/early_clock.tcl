@@ -11,6 +11,13 @@
 # repair that follows mends the paths that the earlier clock shortens.
 
 namespace eval thp_early_clock {
+    proc output {inst} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} { return $iterm }
+        }
+        return ""
+    }
+
     # the driving instance of a net, or "" for a port or none
     proc driver {net} {
         foreach iterm [$net getITerms] {
@@ -130,11 +137,21 @@ proc thp_port_clocks {{limit 0.35} {keep 0.5} {cell sg13g2_buf_8} {delay 0.15}} 
         }
         if {$count == 0} continue
         set mean [expr {$sum / $count}]
+        # the scan ports aside: scan_en reaches every register's scan enable, and sign-off
+        # counts the functional mode's port paths, with scan_en and test_mode held at 0
+        set inputs {}
+        foreach port [all_inputs -no_clocks] {
+            if {![string match scan_* [get_full_name $port]] && [get_full_name $port] ne "test_mode"} { lappend inputs $port }
+        }
+        set outputs {}
+        foreach port [all_outputs] {
+            if {![string match scan_* [get_full_name $port]]} { lappend outputs $port }
+        }
         set registers {}
-        foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
+        foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
             lappend registers [file dirname [get_full_name $pin]]
         }
-        foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+        foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
             lappend registers [file dirname [get_full_name $pin]]
         }
         foreach register [lsort -unique $registers] {
@@ -158,4 +175,36 @@ proc thp_port_clocks {{limit 0.35} {keep 0.5} {cell sg13g2_buf_8} {delay 0.15}} 
         }
     }
     puts "port clock: $moved registers"
+}
+
+# Buffers left driving nothing: a register clocked from a higher node leaves its old leaf buffer,
+# and any useful-skew chain on its clock pin, without a load, and the detailed router stops on a
+# pin that no guide reaches (DRT-0222, round 6 of run T6). Such buffers go, until none is left.
+proc thp_remove_dangling {} {
+    set block [ord::get_db_block]
+    set removed 0
+    while 1 {
+        set found {}
+        foreach inst [$block getInsts] {
+            if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} continue
+            set out [thp_early_clock::output $inst]
+            if {$out eq ""} continue
+            set net [$out getNet]
+            if {$net eq "NULL"} { lappend found [list $inst ""]; continue }
+            if {[llength [$net getBTerms]] > 0} continue
+            set loads 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} { incr loads }
+            }
+            if {$loads == 0} { lappend found [list $inst $net] }
+        }
+        if {[llength $found] == 0} break
+        foreach item $found {
+            lassign $item inst net
+            odb::dbInst_destroy $inst
+            if {$net ne ""} { odb::dbNet_destroy $net }
+            incr removed
+        }
+    }
+    puts "dangling buffers removed: $removed"
 }

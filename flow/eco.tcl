@@ -131,6 +131,7 @@ unset_dont_use $delay_cells
 log_cmd repair_timing -hold -hold_margin 0.05
 source $::env(THP_ROOT)/flow/removal.tcl
 thp_removal_repair
+thp_remove_dangling
 detailed_placement
 check_placement -verbose
 
