@@ -38,7 +38,7 @@ namespace eval thp_early_clock {
     # clocks a register earlier by at most ADVANCE ns, from the highest buffer output of its
     # tree that stays within it (never above a clock gate or an inverter), through a buffer of
     # its own; returns the gain, or 0 where no node fits
-    proc advance {register advance {cell sg13g2_buf_8} {delay 0.15}} {
+    proc advance {register advance {cell sg13g2_buf_8} {delay 0.15} {reach 400}} {
         set block [ord::get_db_block]
         set inst [$block findInst [string map {[ \\[ ] \\]} $register]]
         set clock [$inst findITerm CLK]
@@ -51,12 +51,20 @@ namespace eval thp_early_clock {
         if {$buffer ne "" && ![string match *early_clock_buf* [$buffer getName]]} { set buffer "" }
         set net [expr {$buffer eq "" ? [$clock getNet] : [[$buffer findITerm A] getNet]}]
 
+        # the node's own driver is a buffer within REACH um of the register: round 6 of run T6
+        # hung issue_op[3]'s buffer on the engine's clock gate output, whose sg13g2_slgcp_1 then
+        # drove the extra wire and clocked all 4,044 engine registers 0.1 to 0.3 ns later
+        lassign [$inst getLocation] rx ry
         set chosen ""
         set gain 0
         while 1 {
             set up [driver $net]
             if {$up eq "" || ![regexp {^sg13g2_buf_} [[$up getMaster] getName]]} break
             set net [[$up findITerm A] getNet]
+            set source [driver $net]
+            if {$source eq "" || ![regexp {^sg13g2_buf_} [[$source getMaster] getName]]} break
+            lassign [$source getLocation] sx sy
+            if {abs($sx - $rx) + abs($sy - $ry) > $reach * [$block getDbUnitsPerMicron]} break
             set there [arrival [$up getName]/A]
             if {$there eq "" || $now - $there - $delay > $advance} break
             set chosen $net
@@ -113,68 +121,6 @@ proc thp_early_clock {{guard 0.3} {keep 0.5} {most 2.0} {cell sg13g2_buf_8} {del
             $register $slack $spare [$thp_early_clock::last getName] $gain]
     }
     puts "early clock: $moved registers"
-}
-
-# Registers on port paths whose clock comes more than LIMIT ns after the clock's mean arrival
-# are clocked earlier, towards the mean, as far as their input allows. Sign-off holds such
-# registers within 0.5 ns of the mean; after the gate balance u_distributor/bitload_address[3],
-# an input register placed 1 mm from its neighbours, stood 0.514 ns after it (round 4 of run T6).
-proc thp_port_clocks {{limit 0.35} {keep 0.5} {cell sg13g2_buf_8} {delay 0.15}} {
-    set block [ord::get_db_block]
-    set moved 0
-    foreach clock [all_clocks] {
-        if {[$clock is_generated] || [$clock is_virtual]} continue
-        set sum 0.0
-        set count 0
-        foreach pin [all_registers -clock $clock -clock_pins] {
-            set name [get_full_name $pin]
-            set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $name]]]
-            if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
-            set time [get_property $pin arrival_max_rise]
-            if {$time eq "" || abs($time) > 1e6} continue
-            set sum [expr {$sum + $time}]
-            incr count
-        }
-        if {$count == 0} continue
-        set mean [expr {$sum / $count}]
-        # the scan ports aside: scan_en reaches every register's scan enable, and sign-off
-        # counts the functional mode's port paths, with scan_en and test_mode held at 0
-        set inputs {}
-        foreach port [all_inputs -no_clocks] {
-            if {![string match scan_* [get_full_name $port]] && [get_full_name $port] ne "test_mode"} { lappend inputs $port }
-        }
-        set outputs {}
-        foreach port [all_outputs] {
-            if {![string match scan_* [get_full_name $port]]} { lappend outputs $port }
-        }
-        set registers {}
-        foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
-            lappend registers [file dirname [get_full_name $pin]]
-        }
-        foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
-            lappend registers [file dirname [get_full_name $pin]]
-        }
-        foreach register [lsort -unique $registers] {
-            set inst [$block findInst [string map {[ \\[ ] \\]} $register]]
-            if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
-            if {[$inst findITerm CLK] eq "NULL" || [$inst findITerm D] eq "NULL"} continue
-            set clock_pin [get_pins [string map {[ \\[ ] \\]} $register]/CLK]
-            if {[lsearch -exact [get_full_name [get_property $clock_pin clocks]] [get_full_name $clock]] < 0} continue
-            set now [get_property $clock_pin arrival_max_rise]
-            if {$now eq "" || $now - $mean <= $limit} continue
-            set spare [get_property [get_pins [string map {[ \\[ ] \\]} $register]/D] slack_max]
-            if {$spare eq ""} continue
-            # the tree's nodes come in steps of 0.2 to 0.6 ns, so the register may end up to
-            # 0.3 ns before the mean
-            set advance [expr {min($now - $mean + 0.3, $spare - $keep)}]
-            if {$advance < 0.1} continue
-            set gain [thp_early_clock::advance $register $advance $cell $delay]
-            puts [format "port clock: %s at %.3f ns, mean %.3f ns, D slack %.3f ns, %.2f ns earlier" \
-                $register $now $mean $spare $gain]
-            if {$gain > 0} { incr moved }
-        }
-    }
-    puts "port clock: $moved registers"
 }
 
 # Buffers left driving nothing: a register clocked from a higher node leaves its old leaf buffer,

@@ -71,11 +71,7 @@ source $::env(THP_ROOT)/flow/gate_balance.tcl
 thp_gate_balance
 sta::delays_invalid
 
-# registers on port paths clocked well after the clock's mean come towards it
-# (flow/early_clock.tcl)
 source $::env(THP_ROOT)/flow/early_clock.tcl
-thp_port_clocks
-sta::delays_invalid
 
 # a scan register may be sized up here: synthesis keeps the scan flops out only because scan
 # comes in after the floorplan, and the engine's issue_slot, a sdfrbpq_1, drove 0.53 pF at a
