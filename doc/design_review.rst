@@ -224,3 +224,22 @@ top-level testbench, named by their test argument.
      - The step is written with explicit signed operands and bit selects.
      - equal to the model on all 49,152 normalized mantissas; bench digest
        unchanged
+   * - R25
+     - The top's tree builder hung the engine's clock gate on the macro tree,
+       ahead of the 22 delay buffers that meet the lanes' insertion delay, so
+       the engine's 4,044 registers were clocked 0.91 ns before the top's
+       other registers at the slow corner, and 234 of 286 port registers
+       stood more than 0.5 ns from the clock's mean (port skew 1.24 ns).
+     - serious
+     - The ECO puts the tree's delay buffer in front of a clock gate whose
+       registers run early (flow/gate_balance.tcl), and clocks late port
+       registers from a higher node (flow/early_clock.tcl).
+     - run T7: port skew passes from round 3 on, but for one register in
+       round 4 (0.514 ns)
+   * - R26
+     - The floorplan's halo around the top's update FIFO SRAM left a cell row
+       2.18 um under it, whose NWell stood 1.57 um from the SRAM's along its
+       whole width (NW.b1 asks 1.8 um).
+     - serious
+     - The ECO blocks such rows beside each SRAM (flow/sram_rows.tcl).
+     - run T7: DRC clean from round 4 on

@@ -213,20 +213,43 @@ extracts the routed wires, reads them at each corner with the capacitance
 scaled as sign-off scales it (1.12 at the slow corner, 0.88 at the fast one),
 and then makes its changes in this order:
 
-1. Buffer trees of more than 64 loads and over five levels are rebuilt,
+1. Rows beside the top-level SRAMs are blocked: the SRAMs' NWell runs along
+   their lower edge, and a cell row 2.18 um under one put the two NWells 1.57
+   um apart, where NW.b1 asks 1.8 um.
+2. Buffer trees of more than 64 loads and over five levels are rebuilt,
    balanced by place. The placement's fanout repair chains its buffers, each
    driving seven loads and the next buffer, which put the engine's context
    select 14 buffers deep.
-2. SRAM pins that miss their slew or capacitance limit get a buffer beside
+3. SRAM pins that miss their slew or capacitance limit get a buffer beside
    them. Wires that cross an SRAM cannot be buffered along their length.
-3. Slew and capacitance are repaired, then setup in the functional mode.
-4. Registers still short of setup are clocked later through buffers on their
-   own clock pin, where the paths that they start keep 0.5 ns over the delay.
-5. Hold is repaired in both modes, with scan_en and test_mode free.
+4. Clock gates whose registers the tree builder left early get the tree's own
+   delay buffer in front of them, and lose such buffers that a round before
+   added in surplus. The top's tree builder hung the engine's gate ahead of
+   the 22 delay buffers that meet the lanes' insertion delay, which left the
+   engine's 4,044 registers 0.91 ns early and the port registers 0.6 ns after
+   the clock's mean.
+5. Port registers clocked more than 0.35 ns after the clock's mean are
+   clocked from a higher node of their tree, so that they stay within the
+   0.5 ns that sign-off allows them.
+6. Slew and capacitance are repaired, slews to 40% of the Liberty limit
+   (1.0 ns at the slow corner), with buffers of size 4 and up and no delay
+   cell as a buffer. Then setup in the functional mode, after delay cells
+   on setup misses that hold no longer needs have become buffers.
+7. Registers that start setup misses and have time to spare at their input
+   are clocked from a higher node of their tree; registers still short of
+   setup at their input are clocked later through buffers on their own
+   clock pin, where the paths that they start keep 0.5 ns over the delay.
+   The engine's sequencer sits 1.3 to 1.5 mm along the strip from the
+   operand selects that it drives.
+8. Hold is repaired in both modes, with scan_en and test_mode free, and
+   removal at asynchronous pins by a delay cell where recovery has 1 ns.
 
 Only the nets whose pins changed are routed again. The wires that a round
 adds are timed as of no length until the next round extracts them, so the
-lane and the top each take three or more rounds.
+lane and the top each take several rounds: the lane eleven, the top six.
+The timer is made to time afresh after each of the ECO's own changes to the
+netlist, since its incremental update read -7.9 ns where a full one read
+-1.35 ns on the top's fifth round.
 
 Latency budget
 --------------
