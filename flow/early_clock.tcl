@@ -2,7 +2,7 @@
 # earlier, from a node of their clock tree nearer the root, through a buffer of their own.
 # The top's engine decodes issue_op and issue_slot in the sequencer, at x = 1.3 to 1.5 mm, for
 # operand selects up to 2.8 mm away across the strip; after three ECO rounds issue_op[3] still
-# started 44 misses, worst -1.69 ns, with 4.0 ns to spare at its own D pin (round 3 of run T6,
+# started 44 misses, worst -1.69 ns, with 4.0 ns to spare at its own D pin (round 3 of run T7,
 # nominal extraction). The chosen node is the highest buffer output, never above a clock gate,
 # whose arrival leaves the register's new clock at most the advance that its input can give
 # (its D slack less 0.5 ns, at most 2.0 ns) and no more than its miss needs (the miss plus
@@ -51,7 +51,7 @@ namespace eval thp_early_clock {
         if {$buffer ne "" && ![string match *early_clock_buf* [$buffer getName]]} { set buffer "" }
         set net [expr {$buffer eq "" ? [$clock getNet] : [[$buffer findITerm A] getNet]}]
 
-        # the node's own driver is a buffer within REACH um of the register: round 6 of run T6
+        # the node's own driver is a buffer within REACH um of the register: round 6 of run T7
         # hung issue_op[3]'s buffer on the engine's clock gate output, whose sg13g2_slgcp_1 then
         # drove the extra wire and clocked all 4,044 engine registers 0.1 to 0.3 ns later
         lassign [$inst getLocation] rx ry
@@ -125,7 +125,7 @@ proc thp_early_clock {{guard 0.3} {keep 0.5} {most 2.0} {cell sg13g2_buf_8} {del
 
 # Buffers left driving nothing: a register clocked from a higher node leaves its old leaf buffer,
 # and any useful-skew chain on its clock pin, without a load, and the detailed router stops on a
-# pin that no guide reaches (DRT-0222, round 6 of run T6). Such buffers go, until none is left.
+# pin that no guide reaches (DRT-0222, round 6 of run T7). Such buffers go, until none is left.
 proc thp_remove_dangling {} {
     set block [ord::get_db_block]
     set removed 0

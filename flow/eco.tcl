@@ -80,7 +80,7 @@ unset_dont_use [get_lib_cells sg13g2_sdfrbpq_2]
 
 # the nets that the resizer adds are timed as wires of no length until the next extraction, so
 # it took its weakest buffers for them: a sg13g2_buf_1 of round 2 drove a 3.2 mm net to all four
-# lanes at a 4.7 ns slew, another one a reset tree's root at 2.8 ns (run T6). Here it takes
+# lanes at a 4.7 ns slew, another one a reset tree's root at 2.8 ns (run T7). Here it takes
 # sg13g2_buf_4 and up
 set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
 
@@ -90,12 +90,16 @@ set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
 # wires' slew. Nets that the resizer adds count as wires of no length until the next extraction.
 # Slews are held to 40% of the Liberty limit (1.0 ns at the slow corner, about a tenth of the
 # period): at 20% the top's engine kept a 2.1 ns slew on a buf_1 that carried issue_op[6]
-# across 2.6 mm of the strip, 1.9 ns of its path's -3.0 ns (round 2 of run T6). No delay cell
-# serves as a buffer here: with the small buffers barred, round 5 of run T6 took
+# across 2.6 mm of the strip, 1.9 ns of its path's -3.0 ns (round 2 of run T7). No delay cell
+# serves as a buffer here: with the small buffers barred, round 5 of run T7 took
 # 23 sg13g2_dlygate4sd3_1 for fanout and wire repair, up to 1.5 ns each
 set delay_cells [get_lib_cells sg13g2_dlygate*]
 set_dont_use $delay_cells
 log_cmd repair_design -slew_margin 60 -cap_margin 25
+# drivers of wide nets that the repair could not buffer are sized up (flow/slew_drivers.tcl)
+source $::env(THP_ROOT)/flow/slew_drivers.tcl
+thp_slew_drivers
+sta::delays_invalid
 
 # setup in the functional mode, where scan_en and test_mode are held at 0: the flow's
 # constraints leave them free, and their paths at the functional period are no real paths
@@ -107,7 +111,7 @@ if {[llength $test_ports] > 0} { set_case_analysis 0 $test_ports }
 source $::env(THP_ROOT)/flow/unhold.tcl
 thp_unhold
 # the timer's incremental update read -7.9 ns after such a change where a full one read -1.35 ns
-# (round 5 of run T6): after each of this script's own changes it times afresh
+# (round 5 of run T7): after each of this script's own changes it times afresh
 sta::delays_invalid
 eco_report "before setup repair, functional mode"
 # the margin covers what the ECO's timer reads above sign-off's, up to 0.07 ns on the lane (run L9)

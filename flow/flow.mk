@@ -125,7 +125,7 @@ ECO_ROUNDS_lane = 11
 ECO_ROUNDS_top = 5
 
 ECO_SCRIPTS = $(addprefix $(THP_ROOT)/flow/,eco_extract.tcl eco.tcl sram_pins.tcl fanout_trees.tcl \
-  useful_skew.tcl gate_balance.tcl sram_rows.tcl early_clock.tcl removal.tcl unhold.tcl)
+  useful_skew.tcl gate_balance.tcl sram_rows.tcl early_clock.tcl removal.tcl unhold.tcl slew_drivers.tcl)
 
 # eco_stamp RESULTS PREFIX: the content stamp of a level's ECO, from its routed database's stamp,
 # the ECO's scripts and its number of rounds

@@ -119,7 +119,7 @@ proc thp_gate_balance {{cell sg13g2_buf_16} {threshold 0.25} {most 20}} {
             if {$early - $free > 0.1} {
                 # a round before this one timed its new delay buffers as of no length: they came
                 # out 0.04 ns slower each once routed, and the engine's registers 0.4 ns late (round
-                # 3 of run T6); now that their wires are extracted, the surplus comes off
+                # 3 of run T7); now that their wires are extracted, the surplus comes off
                 set removed 0
                 while {$early - $free > $step / 2 || $step == 0.0} {
                     set later $early

@@ -1,5 +1,5 @@
 # Removal checks that the hold repair leaves short. The resizer's hold repair mends hold at data
-# pins; after round 4 of the top (run T6) sign-off read removal -0.001 ns at the fast corner on
+# pins; after round 4 of the top (run T7) sign-off read removal -0.001 ns at the fast corner on
 # u_reg_bank/swap_refused's RESET_B, at the end of the core reset's tree. A delay cell goes in
 # front of each asynchronous pin whose removal slack is under MARGIN, where its recovery slack
 # has SPARE ns for it.

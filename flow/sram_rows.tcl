@@ -2,7 +2,7 @@
 # edge, 0.225 um outside the abstract, and a standard cell's NWell reaches 0.39 um above its
 # row; in the row just below the update FIFO's SRAM, 2.18 um under it, the two stood 1.57 um
 # apart along the SRAM's whole width, where NW.b1 asks 1.8 um between NWells of different nets
-# (DRC on round 2 of run T6). A placement blockage keeps every cell, fill included, out of
+# (DRC on round 2 of run T7). A placement blockage keeps every cell, fill included, out of
 # such a row beside each SRAM, from 2 um before its edge to 2 um past it.
 
 proc thp_sram_row_blockages {{reach 2.5} {margin 2.0}} {

@@ -1,6 +1,6 @@
 # Delay cells on setup misses that hold no longer needs. The ECO
 # times the nets that it adds as wires of no length, so an earlier clock reads earlier there than
-# it comes out once routed, and the hold repair after it over-delays: round 5 of the top (run T6)
+# it comes out once routed, and the hold repair after it over-delays: round 5 of the top (run T7)
 # put a 1.54 ns sg13g2_dlygate4sd3_1 on issue_op[3]'s operand net, whose paths then kept 1.63 ns
 # of hold slack and a -1.40 ns setup miss. With its small buffers barred, the ECO's repair of
 # fanout, slew and wire length had also taken delay cells for buffers (23 of them in round 5, up
@@ -47,7 +47,7 @@ proc thp_unhold {{margin 0.1}} {
         if {$hold eq "" || $hold < $delay + $margin} continue
         puts [format "unhold: %s (%s), %.3f ns, hold slack %.3f ns, now %s" $inst_name [[$inst getMaster] getName] $delay $hold $buffer]
         # sized in place: a removal left the extracted net of its driver without its new
-        # loads, and the timer read -7.9 ns where the paths came to -1.2 ns (round 5 of run T6)
+        # loads, and the timer read -7.9 ns where the paths came to -1.2 ns (round 5 of run T7)
         replace_cell [get_cells $pattern] $buffer
         incr resized
     }

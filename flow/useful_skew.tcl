@@ -39,7 +39,7 @@ proc thp_useful_skew {} {
     if {$buffers > 5} continue
 
     # a register on a port path keeps its clock: sign-off holds those within 0.5 ns of the
-    # clock's mean arrival, and a useful-skew chain put one 0.5 ns after its neighbours (run T6)
+    # clock's mean arrival, and a chain of five buffers here adds up to 0.6 ns
     if {[thp_on_port_path [file dirname $name]]} continue
 
     # the paths from the register must keep what the later clock takes from them
