@@ -232,10 +232,10 @@ top-level testbench, named by their test argument.
        stood more than 0.5 ns from the clock's mean (port skew 1.24 ns).
      - serious
      - The ECO puts the tree's delay buffer in front of a clock gate whose
-       registers run early (flow/gate_balance.tcl), and clocks late port
-       registers from a higher node (flow/early_clock.tcl).
-     - run T7: port skew passes from round 3 on, but for one register in
-       round 4 (0.514 ns)
+       registers run early, and takes off such buffers in surplus
+       (flow/gate_balance.tcl).
+     - run T7: port skew passes after rounds 3 and 5; one register, placed
+       1 mm from its neighbours, stays 0.014 ns over after rounds 4 and 6
    * - R26
      - The floorplan's halo around the top's update FIFO SRAM left a cell row
        2.18 um under it, whose NWell stood 1.57 um from the SRAM's along its

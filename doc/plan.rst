@@ -228,21 +228,21 @@ and then makes its changes in this order:
    the 22 delay buffers that meet the lanes' insertion delay, which left the
    engine's 4,044 registers 0.91 ns early and the port registers 0.6 ns after
    the clock's mean.
-5. Port registers clocked more than 0.35 ns after the clock's mean are
-   clocked from a higher node of their tree, so that they stay within the
-   0.5 ns that sign-off allows them.
-6. Slew and capacitance are repaired, slews to 40% of the Liberty limit
+5. Slew and capacitance are repaired, slews to 40% of the Liberty limit
    (1.0 ns at the slow corner), with buffers of size 4 and up and no delay
-   cell as a buffer. Then setup in the functional mode, after delay cells
-   on setup misses that hold no longer needs have become buffers.
-7. Registers that start setup misses and have time to spare at their input
-   are clocked from a higher node of their tree; registers still short of
-   setup at their input are clocked later through buffers on their own
-   clock pin, where the paths that they start keep 0.5 ns over the delay.
-   The engine's sequencer sits 1.3 to 1.5 mm along the strip from the
-   operand selects that it drives.
-8. Hold is repaired in both modes, with scan_en and test_mode free, and
+   cell as a buffer; drivers of eight or more loads still over 1.0 ns are
+   sized up, since the repair cannot buffer some nets. Then setup in the
+   functional mode, after delay cells on setup misses that hold no longer
+   needs have become buffers.
+6. Registers that start setup misses and have time to spare at their input
+   are clocked from a higher node of their tree whose own driver is a buffer
+   within 400 um; registers still short of setup at their input are clocked
+   later through buffers on their own clock pin, where the paths that they
+   start keep 0.5 ns over the delay. The engine's sequencer sits 1.3 to 1.5
+   mm along the strip from the operand selects that it drives.
+7. Hold is repaired in both modes, with scan_en and test_mode free, and
    removal at asynchronous pins by a delay cell where recovery has 1 ns.
+   Buffers left without a load go.
 
 Only the nets whose pins changed are routed again. The wires that a round
 adds are timed as of no length until the next round extracts them, so the

@@ -118,11 +118,12 @@ TOP_ECO = $(FLOW_BUILD)/thp_top/results/ihp-sg13g2/thp_top/eco
 
 # rounds of the ECO: a round's repairs see the wires that it adds as of no length. The lane
 # kept 93 slew misses after one round (run L7) and 42 setup misses after two (run L9), and its
-# database of record took eleven (run L9). The top's database of record took five, the first
-# in 80 minutes and the others in 32 to 44 each on 12 threads (runs T6 and T7). In both, the
-# script grew between rounds; a clean build runs the final script in every round
+# database of record took eleven (run L9). The top's database of record took six, the first
+# in 80 minutes and the others in 32 to 44 each on 12 threads (runs T6 and T7; a first try of
+# the sixth was discarded). In both, the script grew between rounds; a clean build runs the
+# final script in every round
 ECO_ROUNDS_lane = 11
-ECO_ROUNDS_top = 5
+ECO_ROUNDS_top = 6
 
 ECO_SCRIPTS = $(addprefix $(THP_ROOT)/flow/,eco_extract.tcl eco.tcl sram_pins.tcl fanout_trees.tcl \
   useful_skew.tcl gate_balance.tcl sram_rows.tcl early_clock.tcl removal.tcl unhold.tcl slew_drivers.tcl)

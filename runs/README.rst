@@ -36,7 +36,6 @@ T6    thp_top on the new RTL, one    5aa855d  -6.46     -678.1   -0.088    0    
       ECO round, whole signoff
 L9    thp_lane, ECO rounds 1 to 11   81aa2df  +0.090    0.00     +0.054    0         0         512,247    lane_l9.rst
       from L8's route, SIGNOFF PASS
-T7    thp_top, ECO rounds 2 to 6     e24cc25  -1.988    -70.8    -0.055    0         0         not read   top_t7.rst
-      from T6's route, round 5 of
-      record, SIGNOFF OPEN
+T7    thp_top, ECO rounds 2 to 6     3207219  -0.684    -8.63    -0.056    0         0         not read   top_t7.rst
+      from T6's route, SIGNOFF OPEN
 ===== ============================== ======== ========= ======== ========= ========= ========= ========== ================

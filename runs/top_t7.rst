@@ -1,5 +1,5 @@
-T7: top ECO rounds 2 to 6 from T6's routed database; round 5 of record
-========================================================================
+T7: top ECO rounds 2 to 6 from T6's routed database
+=====================================================
 
 The routed top of run T6 (its first ECO round) took five more ECO rounds,
 each with the commands of the ECO recipe in ``flow/flow.mk`` (``eco_extract.tcl``,
@@ -25,12 +25,17 @@ Round Script (commit)                Changes made                               
       40% (9c4ae53)
 5     early clock (f489d32)          issue_op[3] 1.94 ns and issue_op[14] 0.43 ns   -5.784 before,
                                      earlier; 85 registers delayed                  -0.181 after
-6     port registers towards the     26 port registers up to 1.02 ns earlier;       -5.707 before,
+6a    port registers towards the     26 port registers up to 1.02 ns earlier;       -5.707 before,
       mean, second early-clock       issue_op[3] hung on the engine's clock gate    -0.126 after
       pass, removal repair, delay    output; 59 dangling buffers removed; 74
       cells on setup misses made     hold buffers. Discarded (see below)
       buffers, full re-timing
       (0df8a09, e70c205)
+6b    no port-clock pull, early      from round 5 again: 2 gate delay buffers       -5.707 before,
+      clock from nearby buffer-      removed; the multiplier's inv_1 made an        -0.173 after
+      driven nodes only, wide-net    inv_8; no register clocked early; 68
+      drivers sized up (e24cc25,     registers delayed; 54 hold buffers
+      3207219)
 ===== ============================== ============================================== ==================
 
 The ECO's timer reads the new nets of its own round as wires of no length,
@@ -57,9 +62,12 @@ Round Setup, func, slow     Hold                      Electrical               O
       endpoints             fast on one reset pin                              port skew 0.514 ns
 5     -1.988 ns, 107        -0.055 ns fast on 215     65 slew, 2 capacitance   24 pass; drc, lvs,
       endpoints             (update FIFO to engine)                            levels, clocks pass
-6     -1.702 ns, 137        -0.736 ns slow on 328,    65 slew, 1 capacitance,  stopped after timing
+6a    -1.702 ns, 137        -0.736 ns slow on 328,    65 slew, 1 capacitance,  stopped after timing
       endpoints             -0.251 ns fast; output    fanout 13 and 12 on two
                             hold -0.193 ns            tree buffers (at most 8)
+6b    -0.684 ns, 26         -0.056 ns fast on 2       1 capacitance (311 fF    run of record (below);
+      endpoints             (update FIFO to the       of 300)                  port skew 0.514 ns
+                            engine's scan inputs)
 ===== ===================== ========================= ======================== =======================
 
 What each round found:
@@ -82,48 +90,53 @@ What each round found:
 - The engine's sequencer (issue_op, issue_slot) sits 1.3 to 1.5 mm along the
   strip from the operand selects that it drives, and its registers have 3 to
   8 ns to spare at their inputs. ``flow/early_clock.tcl`` clocks them from a
-  higher node of their tree (round 5); port registers come towards the
-  clock's mean the same way (round 6).
+  higher node of their tree (round 5); round 6a pulled port registers
+  towards the clock's mean the same way, which was taken out again.
 
-Round 6 was discarded and round 5 is the database of record (``ECO_ROUNDS_top
-= 5``). Its port-clock step took every register on a functional port path
-that stood 0.35 ns after the clock's mean, 26 of them, up to 1.02 ns earlier,
-and its early clock hung issue_op[3]'s buffer on the engine's clock gate
-output: the gate's sg13g2_slgcp_1 then drove that wire too, and the engine's
-registers came 0.1 to 0.3 ns later at the fast corner (GCLK 1.36 ns after
-round 5, 1.54 ns after round 6, scratch STA at the fast corner). Sign-off read
-hold -0.736 ns at the slow corner on 328 endpoints, and two tree buffers over
-the fanout limit. The port-clock step is taken out of the script (round 5's
-port skew passes without it), and the early clock now takes only a node whose
-own driver is a buffer within 400 um of the register; that script was not run.
+The first try of round 6 (6a) was discarded. Its port-clock step took every
+register on a functional port path that stood 0.35 ns after the clock's
+mean, 26 of them, up to 1.02 ns earlier, and its early clock hung
+issue_op[3]'s buffer on the engine's clock gate output: the gate's
+sg13g2_slgcp_1 then drove that wire too, and the engine's registers came 0.1
+to 0.3 ns later at the fast corner (GCLK 1.36 ns after round 5, 1.54 ns
+after round 6a, scratch STA at the fast corner). Sign-off read hold -0.736
+ns at the slow corner on 328 endpoints, and two tree buffers over the fanout
+limit. The port-clock step was taken out of the script (round 5's port skew
+passes without it), the early clock now takes only a node whose own driver
+is a buffer within 400 um of the register, and drivers of wide nets whose
+slew exceeds 1.0 ns are sized up after the slew repair. Round 6b ran that
+script from round 5's database and is the database of record
+(``ECO_ROUNDS_top = 6``); a whole run on round 5 had ended SIGNOFF OPEN with
+28 checks passing (setup -1.988 ns on 107 endpoints, hold -0.055 ns on 215).
 
-The whole ``signoff run signoff/thp_top.toml --record`` on round 5's database
-(commit e24cc25) is the top's run of record. It ends SIGNOFF OPEN: 28 checks
-pass, among them drc (the kit's main rules), lvs, levels, clocks (port skew
-0.376 ns of 0.5, clock-pin slew 56 ps of 150), ir, rtl, gatesim, routing,
-antenna, coverage and mutants (27 of 30, 18 of 20); two are open, with their
-rows in ``signoff/pending``:
+The whole ``signoff run signoff/thp_top.toml --record`` on round 6b's database
+(commit 3207219) is the top's run of record. It ends SIGNOFF OPEN: 27 checks
+pass, among them drc (the kit's main rules), lvs, levels, ir, rtl, gatesim,
+routing, antenna, coverage and mutants (27 of 30, 18 of 20); three are open,
+with their rows in ``signoff/pending``:
 
 ::
 
-  slack       setup/func/slow: -1.988 ns, issue_op[3] to g_mac[1].u_mac/b_re_1[1];
-              107 of 11872 endpoints, -70.8 ns in all
-              hold/func/fast and hold/shift/fast: -0.055 ns, u_update_fifo/out_data[66]
-              to u_retri/g_beat[5].value[2]; 215 endpoints
-  electrical  slew/slow (both modes): 65 pins over, one net of g_mac[0] (_07712_,
-              an sg13g2_inv_1 driving 64 loads) at 2.67 ns of 2.51
-              capacitance/slow: issue_slot Q 688 fF of 600, fanout30208 322 fF of 300
+  slack       setup/func/slow: -0.684 ns, issue_op[3] to g_mac[1].u_mac/b_re_1[1];
+              26 of 11872 endpoints, -8.63 ns in all
+              hold/func/fast and hold/shift/fast: -0.056 ns, u_update_fifo/input_data[11]
+              to an engine register's scan input; 2 endpoints
+  electrical  capacitance/slow (both modes): wire28568/X at 311 fF of 300
+  clocks      port_skew/func/slow/clk_core: 0.514 ns of 0.5,
+              u_distributor/bitload_address[3] at 5.376 ns, mean 4.862 ns
+
+The port skew came back because the round took two delay buffers off the
+engine's clock gate, which lowered the clock's mean by 0.13 ns; the one
+register over is the input register that round 4 already found, placed 1 mm
+from its neighbours.
 
 The project's checks on this database: scan shift of the top (20 chains,
 14,911 flops), four-state simulation of the final netlists, TM2.bR (0 on the
 top's GDS), compare_ref (identical digests, latency 36) and the IR share
-(VDD 0.68%, VSS 0.69% of 3%) pass; flat timing fails on the top's slack
-(setup -2.173 ns at the slow corner, hold -0.129 ns at the fast corner).
+(VDD 0.68%, VSS 0.69% of 3%) pass; flat timing fails on the top's slack (setup -0.867 ns
+at the slow corner, hold -0.130 ns at the fast corner).
 
-Next steps: size up the slew net's driver before the repair (a step that
-sizes drivers of eight or more loads whose slew exceeds 1.0 ns took that
-inv_1 to an inv_8 in a scratch session on this database; it is not in the
-script), and take the operand selects' last 2 ns, which come from the
-sequencer's distance to them: issue_op[3] was clocked 1.94 ns earlier in
-round 5 and its own input still kept 2.39 ns, so a further early clock from
-a buffer-driven node near it is the first thing to try.
+Next steps: clock bitload_address[3] from a nearby higher node (the
+port-clock pull of round 6a limited to the registers over 0.45 ns and to
+nodes within 400 um), and take the operand selects' last 0.7 ns, which come
+from the sequencer's distance to them.

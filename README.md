@@ -10,7 +10,7 @@ runs at 105.984 MHz on IHP SG13G2, with four hardened lane partitions (three
 re-triangularization engine, the register port and two more SRAMs. The same
 RTL is synthesized on sky130hd as a reference.
 
-![thp_top after its ECO rounds (run T7, round 5 of record): the strip of the top's own logic and its two SRAMs above the four lanes](runs/thp_top_route.png)
+![thp_top after its ECO rounds (run T7, round 6 of record): the strip of the top's own logic and its two SRAMs above the four lanes](runs/thp_top_route.png)
 
 ![thp_lane after its ECO rounds (run L9): the three SRAMs stacked on the west, the pin channel between the lower two, and the logic band to the north](runs/thp_lane_route.png)
 
@@ -18,12 +18,12 @@ RTL is synthesized on sky130hd as a reference.
 
 Figures name the run (see `runs/README.rst`) and the commit that gave them.
 The lane is signed off: its whole `signoff` run ends SIGNOFF PASS (run L9,
-28 checks). The top is not: its whole run of record (run T7, round 5 of its
-ECO, commit e24cc25) ends SIGNOFF OPEN, with 28 checks passing, DRC and LVS
-among them, and slack and electrical open, their misses in
+28 checks). The top is not: its whole run of record (run T7, round 6 of its
+ECO, commit 3207219) ends SIGNOFF OPEN, with 27 checks passing, DRC and LVS
+among them, and slack, electrical and clocks open, their misses in
 `signoff/pending`. The figures of this README come from the runs and commits
 named in each row; the project's checks ran on the final netlists of runs L9
-and T7, from the tree of commit e24cc25.
+and T7, from the tree of commit 3207219.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -33,16 +33,16 @@ and T7, from the tree of commit e24cc25.
 | DRC and LVS, lane | clean | DRC clean (the kit's 862 rules), LVS clean | L9, 81aa2df |
 | Static IR drop, lane | 1.0% | passes in signoff (ir) | L9, 81aa2df |
 | Core clock, top, placed | within 5% of the period (-0.47 ns) | -0.078 ns after the tree's repair | T6, 8d83d74 |
-| Core clock, top, routed | 9.435 ns, slow corner with OCV | signoff: setup -1.988 ns on 107 of 11872 endpoints (functional, slow), hold -0.055 ns on 215 (fast), after five ECO rounds | T7, e24cc25 |
-| Electrical, top | Liberty limits | signoff: 65 slew pins on one net (2.67 ns of 2.51) and 2 capacitance pins (688 fF of 600) at the slow corner | T7, e24cc25 |
-| Clocks, top | clock slew 150 ps (typical), port skew 0.5 ns | 56 ps, 0.376 ns | T7, e24cc25 |
-| DRC and LVS, top | clean | DRC clean (the kit's main rules; its extra rules not run, as signoff allows over 10,000 cells), LVS clean; the lanes and SRAMs as black boxes, each lane signed off | T7, e24cc25 |
-| Static IR drop, top | 2.0%, fed at the ring only | passes in signoff (ir) | T7, e24cc25 |
-| RTL against netlist (rtl) | every register and output | passes (225 of 17555 compare points by 20,000 random cycles, not proof) | T7, e24cc25 |
+| Core clock, top, routed | 9.435 ns, slow corner with OCV | signoff: setup -0.684 ns on 26 of 11872 endpoints (functional, slow), hold -0.056 ns on 2 (fast), after six ECO rounds | T7, 3207219 |
+| Electrical, top | Liberty limits | signoff: one capacitance pin, 311 fF of 300, at the slow corner; no slew or fanout miss | T7, 3207219 |
+| Clocks, top | clock slew 150 ps (typical), port skew 0.5 ns | 56 ps; port skew 0.514 ns on 1 of 286 port registers (slow corner) | T7, 3207219 |
+| DRC and LVS, top | clean | DRC clean (the kit's main rules; its extra rules not run, as signoff allows over 10,000 cells), LVS clean; the lanes and SRAMs as black boxes, each lane signed off | T7, 3207219 |
+| Static IR drop, top | 2.0%, fed at the ring only | passes in signoff (ir) | T7, 3207219 |
+| RTL against netlist (rtl) | every register and output | passes | T7, 3207219 |
 | Latency, tone in to tone out | at most 46 cycles, fixed | 36 for every tone of every bench run | bench, 96d2579 |
 | Tones per symbol | at least 800 | 802 (lane interval 11 cycles), 800 served | bench, 96d2579 |
 | Update, 64 tones | at most 100 cycles a tone | 90.8 | bench, 96d2579 |
-| Mutants, top | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | T7, e24cc25 |
+| Mutants, top | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | T7, 3207219 |
 | Mutants, lane | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 with the lane bench (25 and 15 with the top's bench alone) | L9, 81aa2df |
 | Coverage | 90% of lines and branches | lane 97.7% and 95.2% by the design's bench; top passes | L9 and T7 |
 | Lane cells | about 18,000 | 29,389 logic cells at 3 MACs (34,582 at 4) | synthesis, 713a8d7 |
@@ -51,10 +51,10 @@ and T7, from the tree of commit e24cc25.
 | Outline | 2:1 landscape, four partitions in one row | 4368.48 x 2184.42 um (2.000) | T6, 8d83d74 |
 | Top's global route | no overflow | 0 on Metal2 to TopMetal2 | T6, 8d83d74 |
 | IR share | 3% per rail | VDD 0.06% lane + 0.62% top = 0.68%, VSS 0.69% (checks/ir_share.py) | L9 and T7 |
-| TopMetal2 spacing (TM2.bR) | none | 0 on the top's GDS (checks/tm2_spacing.py) | T7, e24cc25 |
+| TopMetal2 spacing (TM2.bR) | none | 0 on the top's GDS (checks/tm2_spacing.py) | T7, 3207219 |
 | Scan shift | every chain | lane: 4 chains of 592 flops; top: 20 chains, 14,911 flops with the lanes (checks/scan_shift.py, final netlists) | L9 and T7 |
 | Four-state simulation | no unknown control output after reset | 0 of 11,768 samples, on the RTL and on the final netlists | L9 and T7 |
-| Flat timing | both modes, slow and fast | fails with the top: setup -2.173 ns (functional, slow), hold -0.129 ns (fast, both modes); every driver annotated (checks/flat_timing.py) | L9 and T7 |
+| Flat timing | both modes, slow and fast | fails with the top: setup -0.867 ns (functional, slow), hold -0.130 ns (fast, both modes); every driver annotated (checks/flat_timing.py) | L9 and T7 |
 | sky130 against IHP | identical outputs, same latency, at most 46 cycles | identical output digests on the RTL, the sky130 reference and the IHP final netlists, latency 36 (checks/compare_ref.py) | L9, T7 and ref |
 | sky130 reference | synthesized, bench passes | 123,100 cells, bench passes | ref, 96d2579 |
 
@@ -67,7 +67,7 @@ runs), coverage and mutants of both levels at their bars, the constraints for
 both modes, the sign-off configurations, the sky130 reference, the project's
 own checks (each seen to fail on a bad input), CI, and both IHP levels routed
 to GDS with whole `signoff` runs. The lane is signed off (SIGNOFF PASS); the
-top passes 28 checks, DRC, LVS, clocks and IR drop among them.
+top passes 27 checks, DRC, LVS and IR drop among them.
 
 RTL changes made in this round, each called for by a run, and none left
 before freeze:
@@ -77,32 +77,39 @@ before freeze:
 - The reciprocal square root's Newton step is written with explicit signed
   operands; the rtl check now passes at the top (T6, T7).
 
-No RTL change is made for the top's remaining setup misses: their 2 ns are
-the sequencer's distance to the operand selects, which steps on the routed
+No RTL change is made for the top's remaining setup misses: their 0.7 ns
+are the sequencer's distance to the operand selects, which steps on the routed
 database (an earlier clock for the sequencer's registers from a nearby node,
 or placing those registers by their loads) can still take. If they cannot,
 the RTL change would be a copy of issue_op and issue_slot for each MAC,
 placed by its loads; it is not made.
 
 Open, with the reason:
-- The top's timing (run T7, round 5 of its ECO): setup -1.988 ns on 107
+- The top's timing (run T7, round 6 of its ECO): setup -0.684 ns on 26
   endpoints at the slow corner, the engine's operand selects driven from its
   sequencer, which sits 1.3 to 1.5 mm along the strip from them
-  (issue_op[3], issue_slot); hold -0.055 ns on 215 endpoints at the fast
-  corner, from the update FIFO into the engine. Flat timing of the top with
-  its lanes reads the same (setup -2.173 ns, hold -0.129 ns).
-- The top's electrical limits: 65 slew pins on one net of the engine's first
-  multiplier, an sg13g2_inv_1 driving 64 loads at 2.67 ns against 2.51 ns,
-  which the ECO's repair could not buffer (RSZ-0075), and 2 capacitance pins
-  (issue_slot's Q at 688 fF of 600).
-- The top's sixth ECO round was discarded: it clocked 26 port registers up
-  to 1 ns earlier and hung an early-clock buffer on the engine's clock gate
-  output, and sign-off read hold -0.74 ns on 328 endpoints and two tree
-  buffers over the fanout limit (runs/top_t7.rst). The script now leaves
-  port registers' clocks alone and takes early-clock nodes only from nearby
-  buffers; that script has not been run.
+  (issue_op[3]); hold -0.056 ns on 2 endpoints at the fast corner, from the
+  update FIFO into the engine's scan inputs. Flat timing of the top with its
+  lanes reads setup -0.867 ns and hold -0.130 ns.
+- The top's electrical limits: one capacitance pin, a repair buffer at 311
+  fF of 300.
+- The top's port skew: 0.514 ns against 0.5 ns on one of 286 port
+  registers, u_distributor/bitload_address[3], an input register placed 1 mm
+  from its neighbours, after the last round took two delay buffers off the
+  engine's clock gate and lowered the clock's mean.
+- The top's first try of its sixth ECO round was discarded: it clocked 26
+  port registers up to 1 ns earlier and hung an early-clock buffer on the
+  engine's clock gate output, and sign-off read hold -0.74 ns on 328
+  endpoints and two tree buffers over the fanout limit (runs/top_t7.rst).
+  The round of record ran from round 5 again with the port-clock pull taken
+  out and early-clock nodes only from nearby buffers.
+- The top's stages up to routing (run T6) were built on the lane's views of
+  run L7, and its ECO rounds on the signed-off lane's (run L9); the merged
+  GDS holds the signed-off lane. A `make` in that build folder therefore
+  finds the top's floorplan inputs changed and asks for `RESTART=1`; a clean
+  build makes every stage on the final lane.
 - Both levels' databases of record took several ECO rounds (lane eleven, top
-  five), and the ECO script grew between them (runs/lane_l9.rst,
+  six), and the ECO script grew between them (runs/lane_l9.rst,
   runs/top_t7.rst). A clean `make` runs the final script in each round;
   that build was not made here.
 - The lane's extra bench counts for the mutants check outside a release
