@@ -77,12 +77,12 @@ before freeze:
 - The reciprocal square root's Newton step is written with explicit signed
   operands; the rtl check now passes at the top (T6, T7).
 
-No RTL change is made for the top's remaining setup misses: their 0.7 ns
-are the sequencer's distance to the operand selects, which steps on the routed
-database (an earlier clock for the sequencer's registers from a nearby node,
-or placing those registers by their loads) can still take. If they cannot,
-the RTL change would be a copy of issue_op and issue_slot for each MAC,
-placed by its loads; it is not made.
+No RTL change is made for the top's remaining setup misses: they start at
+the sequencer's issue_op[3], 1.3 to 1.5 mm along the strip from the operand
+selects that it drives, and steps on the routed database (an earlier clock
+for that register from a nearby node, or placing it by its loads) may still
+take their 0.7 ns. If they cannot, the RTL change would be a copy of
+issue_op and issue_slot for each MAC, placed by its loads; it is not made.
 
 Open, with the reason:
 - The top's timing (run T7, round 6 of its ECO): setup -0.684 ns on 26
