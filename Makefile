@@ -16,6 +16,17 @@ include $(THP_ROOT)/checks/checks.mk
 bench:
 	$(SIGNOFF) run signoff/thp_top.toml --only lock,design,bench,mutants
 
+# function checks with coverage for CI, the lane tested in place and by its own bench
+# each run has its own folder, so that it never empties a run of record in build/signoff
+FUNCTION_CHECKS = lock,design,bench,mutants,coverage
+
+.PHONY: bench-top bench-lane
+bench-top:
+	$(SIGNOFF) run signoff/thp_top.toml --only $(FUNCTION_CHECKS) --out build/signoff/thp_top.bench
+
+bench-lane:
+	$(SIGNOFF) run signoff/thp_lane.toml --only $(FUNCTION_CHECKS) --out build/signoff/thp_lane.bench
+
 .PHONY: bench-ref
 bench-ref:
 	$(SIGNOFF) run signoff/thp_ref_sky130.toml --only lock,design,bench
@@ -60,13 +71,43 @@ early-ref:
 .PHONY: ci-checks
 ci-checks: lane-ci check-floorplan-fails
 
-# every level from the RTL to GDS, then the whole sign-off of each; the lane goes
-# first, because the top's check 'levels' reads the lane's own run
-.PHONY: signoff
-signoff: lane-abstract top-eco ref
-	status=0; \
-	$(SIGNOFF) run signoff/thp_lane.toml || status=1; \
-	$(SIGNOFF) run signoff/thp_top.toml || status=1; \
-	$(SIGNOFF) run signoff/thp_ref_sky130.toml --only lock,design,bench,size || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
-	exit $$status
+# every level from the RTL to GDS, then the whole sign-off of each and the project's checks.
+# The lane's flow, the top's synthesis, the sky130 reference and the model run side by side;
+# the top is placed from the lane's views after its tree while the lane is routed. The lane's
+# sign-off goes first, because the top's check 'levels' reads the lane's own run. Start and
+# end times of each step go to build/stage_times.log.
+SIGNOFF_STATUS = $(THP_ROOT)/build/signoff_status
+SIGNOFF_STEPS = signoff-lane signoff-top signoff-ref signoff-model signoff-checks
+
+.PHONY: signoff signoff-lane signoff-top signoff-ref signoff-checks signoff-model
+signoff:
+	@rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
+	@$(call stage_time,signoff,start)
+	-$(MAKE) --no-print-directory -j8 -k signoff-lane signoff-top signoff-ref signoff-model top-synth
+	-$(MAKE) --no-print-directory signoff-checks
+	@$(call stage_time,signoff,end)
+	@status=0; for step in $(SIGNOFF_STEPS); do \
+	  if [ -e $(SIGNOFF_STATUS)/$$step ]; then cat $(SIGNOFF_STATUS)/$$step; else echo "$$step not run"; status=1; fi; \
+	  grep -q " 0$$" $(SIGNOFF_STATUS)/$$step 2>/dev/null || status=1; \
+	done; exit $$status
+
+# status NAME COMMAND: runs the command and records its exit status
+status = $(call stage_time,$(1),start); status=0; $(2) || status=$$?; \
+  echo "$(1) $$status" > $(SIGNOFF_STATUS)/$(1); $(call stage_time,$(1),end)
+
+signoff-lane: lane-abstract
+	@$(call status,signoff-lane,$(SIGNOFF) run signoff/thp_lane.toml)
+
+signoff-top: top-eco signoff-lane
+	@$(call status,signoff-top,$(SIGNOFF) run signoff/thp_top.toml)
+
+signoff-ref: ref
+	@$(call status,signoff-ref,$(SIGNOFF) run signoff/thp_ref_sky130.toml --only lock$(comma)design$(comma)bench$(comma)size)
+
+signoff-model:
+	@$(call status,signoff-model,$(MAKE) --no-print-directory model-test)
+
+signoff-checks:
+	@$(call status,signoff-checks,$(MAKE) --no-print-directory checks)
+
+comma := ,

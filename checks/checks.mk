@@ -5,7 +5,7 @@ SIGNED_LANE = $(THP_ROOT)/build/signoff/thp_lane/layout/final.v
 
 # the project's own checks, after the signoff runs
 CHECKS = check-four-state check-four-state-netlist check-compare-ref check-scan-shift check-scan-shift-top \
-  check-flat-timing check-tm2-spacing check-ir-share
+  check-flat-timing check-tm2-spacing check-ir-share lane-check-routed top-check-routed
 
 # each check on a bad input, where it must fail for the reason named
 CHECKS_FAIL = check-four-state-fails check-compare-ref-fails check-scan-shift-fails check-flat-timing-fails \

@@ -11,6 +11,10 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
+# the cells' views of the flow's platform, which the flow and sign-off read: the kit's own
+# copy is a later revision whose pin capacitance ranges read 0.18 ns more setup and 0.06 ns
+# more hold on the same paths of run T7
+CELLS = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2" / "lib"
 SIGNOFF = ROOT / "build" / "signoff"
 FLOW = ROOT / "build" / "flow"
 LANES = ["u_lane0", "u_lane1", "u_lane2", "u_lane3"]
@@ -124,7 +128,7 @@ def run(command, log, timeout):
 
 def libraries(corner):
     sram = CORNERS[corner]
-    return [existing(KIT / "sg13g2_stdcell" / "lib" / f"sg13g2_stdcell_{corner}.lib"),
+    return [existing(CELLS / f"sg13g2_stdcell_{corner}.lib"),
             *[existing(KIT / "sg13g2_sram" / "lib" / f"{name}_{sram}.lib") for name in SRAMS]]
 
 

@@ -241,5 +241,6 @@ top-level testbench, named by their test argument.
        2.18 um under it, whose NWell stood 1.57 um from the SRAM's along its
        whole width (NW.b1 asks 1.8 um).
      - serious
-     - The ECO blocks such rows beside each SRAM (flow/sram_rows.tcl).
+     - The floorplan blocks 2.5 um under each top-level SRAM (flow/floorplan.py);
+       the ECO did so in run T7.
      - run T7: DRC clean from round 4 on

@@ -1,14 +1,7 @@
-# Registers that start setup misses and have time to spare at their own input are clocked
-# earlier, from a node of their clock tree nearer the root, through a buffer of their own.
-# The top's engine decodes issue_op and issue_slot in the sequencer, at x = 1.3 to 1.5 mm, for
-# operand selects up to 2.8 mm away across the strip; after three ECO rounds issue_op[3] still
-# started 44 misses, worst -1.69 ns, with 4.0 ns to spare at its own D pin (round 3 of run T7,
-# nominal extraction). The chosen node is the highest buffer output, never above a clock gate,
-# whose arrival leaves the register's new clock at most the advance that its input can give
-# (its D slack less 0.5 ns, at most 2.0 ns) and no more than its miss needs (the miss plus
-# 0.3 ns). A register that a round before clocked early keeps its buffer, and the buffer's input
-# moves further up. Registers on port paths keep their clocks (see flow/useful_skew.tcl). The hold
-# repair that follows mends the paths that the earlier clock shortens.
+# A register clocked earlier, from a node of its own clock tree nearer the root, through a
+# buffer of its own (flow/port_clock.tcl). The node's driver must be a buffer near the register:
+# hung on the engine's clock gate output, such a buffer clocked all 4,044 engine registers 0.1 to
+# 0.3 ns later (run T7).
 
 namespace eval thp_early_clock {
     proc output {inst} {
@@ -89,38 +82,6 @@ namespace eval thp_early_clock {
         variable last $chosen
         return $gain
     }
-}
-
-proc thp_early_clock {{guard 0.3} {keep 0.5} {most 2.0} {cell sg13g2_buf_8} {delay 0.15}} {
-    set block [ord::get_db_block]
-    set starts [dict create]
-    foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
-        set start [get_property $path startpoint]
-        set name [get_full_name $start]
-        if {[string first / $name] < 0} continue
-        set slack [get_property $path slack]
-        if {![dict exists $starts $name] || [dict get $starts $name] > $slack} { dict set starts $name $slack }
-    }
-    set moved 0
-    dict for {name slack} $starts {
-        set register [file dirname $name]
-        set inst [$block findInst [string map {[ \\[ ] \\]} $register]]
-        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
-        set clock [$inst findITerm CLK]
-        set data [$inst findITerm D]
-        if {$clock eq "NULL" || $data eq "NULL" || [$clock getNet] eq "NULL"} continue
-        if {[thp_on_port_path $register]} continue
-        set spare [get_property [get_pins [string map {[ \\[ ] \\]} $register]/D] slack_max]
-        if {$spare eq ""} continue
-        set advance [expr {min(-$slack + $guard, $spare - $keep, $most)}]
-        if {$advance < 0.1} continue
-        set gain [thp_early_clock::advance $register $advance $cell $delay]
-        if {$gain == 0} continue
-        incr moved
-        puts [format "early clock: %s, miss %.3f ns, D slack %.3f ns, clock from %s, about %.2f ns earlier" \
-            $register $slack $spare [$thp_early_clock::last getName] $gain]
-    }
-    puts "early clock: $moved registers"
 }
 
 # Buffers left driving nothing: a register clocked from a higher node leaves its old leaf buffer,

@@ -55,83 +55,38 @@ set pins_before [net_pins]
 
 remove_fillers
 
-# the rows beside the top-level SRAMs that NW.b1 forbids (flow/sram_rows.tcl); the detailed
-# placement below moves their cells out
-source $::env(THP_ROOT)/flow/sram_rows.tcl
-thp_sram_row_blockages
+# the nets that the resizer adds are timed as wires of no length until the next extraction, so
+# it would take its weakest buffers for them: a sg13g2_buf_1 drove a 3.2 mm net to all four
+# lanes at a 4.7 ns slew (run T7). Here it takes sg13g2_buf_4 and up, and no delay cell
+# serves as a wire or fanout buffer
+set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
+set delay_cells [get_lib_cells sg13g2_dlygate*]
+set_dont_use $delay_cells
 
-source $::env(THP_ROOT)/flow/fanout_trees.tcl
-thp_fanout_trees
+# the same margins as the flow's repairs, so that the ECO mends what routing added and leaves
+# alone what the flow has already judged
+log_cmd repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+source $::env(THP_ROOT)/flow/slew_drivers.tcl
+thp_slew_drivers
 source $::env(THP_ROOT)/flow/sram_pins.tcl
 thp_sram_pin_buffers
 
-# clock gates that the tree builder left early get the tree's delay buffer in front of them
-# (flow/gate_balance.tcl); the paths that this lengthens are repaired below
-source $::env(THP_ROOT)/flow/gate_balance.tcl
-thp_gate_balance
+# the timer's incremental update read -7.9 ns after such changes where a full one read -1.35 ns
+# (run T7), so it times afresh after each of this script's own changes
 sta::delays_invalid
 
-source $::env(THP_ROOT)/flow/early_clock.tcl
-
-# a scan register may be sized up here: synthesis keeps the scan flops out only because scan
-# comes in after the floorplan, and the engine's issue_slot, a sdfrbpq_1, drove 0.53 pF at a
-# 3.3 ns slew that no other move could mend (run T6)
-unset_dont_use [get_lib_cells sg13g2_sdfrbpq_2]
-
-# the nets that the resizer adds are timed as wires of no length until the next extraction, so
-# it took its weakest buffers for them: a sg13g2_buf_1 of round 2 drove a 3.2 mm net to all four
-# lanes at a 4.7 ns slew, another one a reset tree's root at 2.8 ns (run T7). Here it takes
-# sg13g2_buf_4 and up
-set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
-
-# every repair on the extracted parasitics, and no incremental global route around them: on
-# the routed lane (run L7) an estimate from the global routes stopped with GRT-0228, the
-# resizer inside an incremental route with GRT-0703, and placement estimates hid the routed
-# wires' slew. Nets that the resizer adds count as wires of no length until the next extraction.
-# Slews are held to 40% of the Liberty limit (1.0 ns at the slow corner, about a tenth of the
-# period): at 20% the top's engine kept a 2.1 ns slew on a buf_1 that carried issue_op[6]
-# across 2.6 mm of the strip, 1.9 ns of its path's -3.0 ns (round 2 of run T7). No delay cell
-# serves as a buffer here: with the small buffers barred, round 5 of run T7 took
-# 23 sg13g2_dlygate4sd3_1 for fanout and wire repair, up to 1.5 ns each
-set delay_cells [get_lib_cells sg13g2_dlygate*]
-set_dont_use $delay_cells
-log_cmd repair_design -slew_margin 60 -cap_margin 25
-# drivers of wide nets that the repair could not buffer are sized up (flow/slew_drivers.tcl)
-source $::env(THP_ROOT)/flow/slew_drivers.tcl
-thp_slew_drivers
-sta::delays_invalid
-
-# setup in the functional mode, where scan_en and test_mode are held at 0: the flow's
-# constraints leave them free, and their paths at the functional period are no real paths
-# (the top's scan_en read -0.83 ns at global routing, run T6). Hold sees both modes
+# setup in the functional mode, where scan_en and test_mode are held at 0; hold sees both modes
 set test_ports [get_ports -quiet {scan_en test_mode}]
 if {[llength $test_ports] > 0} { set_case_analysis 0 $test_ports }
-# delay cells that setup misses run through and hold no longer needs become buffers
-# (flow/unhold.tcl)
-source $::env(THP_ROOT)/flow/unhold.tcl
-thp_unhold
-# the timer's incremental update read -7.9 ns after such a change where a full one read -1.35 ns
-# (round 5 of run T7): after each of this script's own changes it times afresh
-sta::delays_invalid
 eco_report "before setup repair, functional mode"
 # the margin covers what the ECO's timer reads above sign-off's, up to 0.07 ns on the lane (run L9)
 log_cmd repair_timing -setup -setup_margin 0.15
-source $::env(THP_ROOT)/flow/useful_skew.tcl
-# registers that start misses and can give time at their input are clocked earlier
-# (flow/early_clock.tcl), and those that end misses later (flow/useful_skew.tcl)
-thp_early_clock
-sta::delays_invalid
-thp_useful_skew
-log_cmd repair_timing -setup -setup_margin 0.15
-# a second pass: once the first register's misses are mended, the next ones show
-thp_early_clock
-sta::delays_invalid
 if {[llength $test_ports] > 0} { unset_case_analysis $test_ports }
+
 unset_dont_use $delay_cells
 log_cmd repair_timing -hold -hold_margin 0.05
 source $::env(THP_ROOT)/flow/removal.tcl
 thp_removal_repair
-thp_remove_dangling
 detailed_placement
 check_placement -verbose
 

@@ -25,7 +25,8 @@ STAGE_INPUTS_synth = $(THP_ROOT)/flow/common.mk
 STAGE_INPUTS_floorplan = $(addprefix $(THP_ROOT)/flow/,floorplan.py macro_place.tcl scan_replace.tcl \
   make_tracks.tcl fastroute.tcl)
 STAGE_INPUTS_place = $(THP_ROOT)/flow/scan_stitch.tcl $(THP_ROOT)/flow/post_global_place.tcl
-STAGE_INPUTS_cts = $(THP_ROOT)/flow/post_cts.tcl $(THP_ROOT)/flow/clock_repair.tcl
+STAGE_INPUTS_cts = $(addprefix $(THP_ROOT)/flow/,post_cts.tcl clock_repair.tcl gate_balance.tcl \
+  port_clock.tcl early_clock.tcl fanout_trees.tcl sram_pins.tcl slew_drivers.tcl)
 STAGE_INPUTS_route = $(THP_ROOT)/flow/global_route.tcl
 STAGE_INPUTS_final =
 
@@ -33,8 +34,7 @@ LEVEL_INPUTS_lane_synth = $(THP_LANE_RTL_FILES) $(THP_LANE_SDC)
 LEVEL_INPUTS_lane_floorplan = $(THP_ROOT)/flow/pdn_lane.tcl
 LEVEL_INPUTS_lane_cts = $(THP_LANE_SDC)
 LEVEL_INPUTS_top_synth = $(THP_RTL_FILES) $(THP_TOP_SDC) $(THP_ROOT)/flow/synth_top.tcl
-LEVEL_INPUTS_top_floorplan = $(THP_ROOT)/flow/pdn_top.tcl $(wildcard $(LANE_ECO)/thp_lane.lef \
-  $(LANE_ECO)/thp_lane_*.lib $(LANE_ECO)/6_final.gds)
+LEVEL_INPUTS_top_floorplan = $(THP_ROOT)/flow/pdn_top.tcl $(wildcard $(LANE_RESULTS)/thp_lane.lef)
 LEVEL_INPUTS_top_place = $(THP_ROOT)/flow/post_resize.tcl $(THP_ROOT)/flow/pre_detail_place.tcl
 LEVEL_INPUTS_top_cts = $(THP_TOP_SDC)
 LEVEL_INPUTS_top_route = $(THP_ROOT)/flow/top_global_route.tcl
@@ -50,10 +50,18 @@ cleans_from = $(wordlist $(call stage_index,$(1)),6,$(ORFS_CLEANS))
 LANE_RESULTS = $(FLOW_BUILD)/thp_lane/results/ihp-sg13g2/thp_lane/base
 TOP_RESULTS = $(FLOW_BUILD)/thp_top/results/ihp-sg13g2/thp_top/base
 
-# orfs LEVEL THREADS
+# the top is placed and routed on the lane's views after its tree (lane-abstract-early), while
+# the lane is routed; its ECO and sign-off read the routed lane's views
+ORFS_ARGS_thp_top_stages = THP_LANE_VIEWS=$(LANE_RESULTS)
+
+# orfs LEVEL THREADS; the stages of one level run one after another
 orfs = mkdir -p $(FLOW_BUILD)/$(1) && cd $(FLOW_BUILD)/$(1) && \
-  $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
+  $(MAKE) -j1 --no-print-directory --file=$(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(THP_ROOT)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) NUM_CORES=$(2)
+
+# start and end of each step of a build, in seconds since the epoch
+STAGE_TIMES = $(THP_ROOT)/build/stage_times.log
+stage_time = mkdir -p $(THP_ROOT)/build && echo "$(1) $(2) $$(date +%s)" >> $(STAGE_TIMES)
 
 # stage PREFIX LEVEL THREADS STAGE PREVIOUS
 define stage
@@ -72,8 +80,10 @@ $(1)-$(4): $(1)-$(or $(filter-out x,$(5)),restart)
 	  first=$$$$(echo $(FLOW_STAGES) | tr ' ' '\n' | grep -n -x "$$$$from" | cut -d: -f1); \
 	  $$(call orfs,$(2),$(3)) $$$$(echo $(ORFS_CLEANS) | cut -d' ' -f$$$$first-); \
 	fi
-	$$(call orfs,$(2),$(3)) $(if $(filter synth,$(4)),$(FLOW_BUILD)/$(2)/results/ihp-sg13g2/$(2)/base/1_2_yosys.v,$(word $(call stage_index,$(4)),$(ORFS_STAGES)))
+	@$$(call stage_time,$(1)-$(4),start)
+	$$(call orfs,$(2),$(3)) $(ORFS_ARGS_$(2)_stages) $(if $(filter synth,$(4)),$(FLOW_BUILD)/$(2)/results/ihp-sg13g2/$(2)/base/1_2_yosys.v,$(word $(call stage_index,$(4)),$(ORFS_STAGES)))
 	@$$(call stamps,$(1),$(2)) --action record --stage $(4)
+	@$$(call stage_time,$(1)-$(4),end)
 endef
 
 # records the current inputs of a level's stages up to STAGE as those of its databases, for a
@@ -109,24 +119,24 @@ lane-grt: lane-cts
 	$(call orfs,thp_lane,$(LANE_THREADS)) grt
 
 top-grt: top-cts
-	$(call orfs,thp_top,$(TOP_THREADS)) grt
+	$(call orfs,thp_top,$(TOP_THREADS)) $(ORFS_ARGS_thp_top_stages) grt
+
+# the top's floorplan needs the lane's outline and pins, its ECO the routed lane's views
+top-floorplan: lane-abstract-early
+top-eco: lane-abstract
 
 # ECO on a routed level, in a flow variant of its own so that the routed database stays
 # the restart point, then the flow's own fill, final report and GDS on the result
 LANE_ECO = $(FLOW_BUILD)/thp_lane/results/ihp-sg13g2/thp_lane/eco
 TOP_ECO = $(FLOW_BUILD)/thp_top/results/ihp-sg13g2/thp_top/eco
 
-# rounds of the ECO: a round's repairs see the wires that it adds as of no length. The lane
-# kept 93 slew misses after one round (run L7) and 42 setup misses after two (run L9), and its
-# database of record took eleven (run L9). The top's database of record took six, the first
-# in 80 minutes and the others in 32 to 44 each on 12 threads (runs T6 and T7; a first try of
-# the sixth was discarded). In both, the script grew between rounds; a clean build runs the
-# final script in every round
-ECO_ROUNDS_lane = 11
-ECO_ROUNDS_top = 6
+# rounds of the ECO, the same script in each: a round's repairs see the wires that it adds as
+# of no length until the next round extracts them
+ECO_ROUNDS_lane = 2
+ECO_ROUNDS_top = 2
 
-ECO_SCRIPTS = $(addprefix $(THP_ROOT)/flow/,eco_extract.tcl eco.tcl sram_pins.tcl fanout_trees.tcl \
-  useful_skew.tcl gate_balance.tcl sram_rows.tcl early_clock.tcl removal.tcl unhold.tcl slew_drivers.tcl)
+ECO_SCRIPTS = $(addprefix $(THP_ROOT)/flow/,eco_extract.tcl eco.tcl sram_pins.tcl slew_drivers.tcl \
+  removal.tcl global_route.tcl)
 
 # eco_stamp RESULTS PREFIX: the content stamp of a level's ECO, from its routed database's stamp,
 # the ECO's scripts and its number of rounds
@@ -141,6 +151,7 @@ $(1)-eco: $(1)-route
 	if [ -e $$$$results/eco/6_final.gds ] && [ "$$$$(cat $$$$results/eco/.stamp_eco 2>/dev/null)" = "$$$$stamp" ]; then \
 	  echo "$(1)-eco: up to date"; exit 0; \
 	fi; \
+	$$(call stage_time,$(1)-eco,start); \
 	rm -rf $$$$results/eco && mkdir -p $$$$results/eco && \
 	input=../base/5_route; \
 	for round in $$$$(seq 1 $(ECO_ROUNDS_$(1))); do \
@@ -155,7 +166,8 @@ $(1)-eco: $(1)-route
 	    run RUN_SCRIPT=$(THP_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$$$round || exit 1; \
 	done; \
 	$$(call orfs,$(2),$(3)) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
-	echo $$$$stamp > $$$$results/eco/.stamp_eco
+	echo $$$$stamp > $$$$results/eco/.stamp_eco && \
+	$$(call stage_time,$(1)-eco,end)
 
 # records the current ECO scripts as those of the level's ECO database, where a change of a
 # script does not reach this level
@@ -167,23 +179,37 @@ endef
 $(eval $(call eco,lane,thp_lane,$(LANE_THREADS)))
 $(eval $(call eco,top,thp_top,$(TOP_ECO_THREADS)))
 
-# timing views of the lane after its ECO, each corner in a session of its own, so that the
-# fast view does not take the slow corner's clock-to-output
+# timing views of the lane after its ECO (flow/lane_views.tcl), each corner in a session of its
+# own, so that the fast view does not take the slow corner's clock-to-output
 .PHONY: lane-abstract
 lane-abstract: lane-eco
 	$(MAKE) --no-print-directory -f $(THP_ROOT)/flow/flow.mk lane-abstract-only
 
 .PHONY: lane-abstract-only
 lane-abstract-only:
-	$(call orfs,thp_lane,$(LANE_THREADS)) FLOW_VARIANT=eco do-generate_abstract CORNERS=slow
-	$(call orfs,thp_lane,$(LANE_THREADS)) FLOW_VARIANT=eco do-generate_abstract CORNERS=fast
-	$(call orfs,thp_lane,$(LANE_THREADS)) FLOW_VARIANT=eco do-generate_abstract CORNERS=typ
+	@$(call stage_time,lane-abstract,start)
+	for corner in slow fast typ; do \
+	  $(call orfs,thp_lane,$(LANE_THREADS)) FLOW_VARIANT=eco CORNERS=$$corner \
+	    run RUN_SCRIPT=$(THP_ROOT)/flow/lane_views.tcl RUN_LOG_NAME_STEM=lane_views_$$corner || exit 1; \
+	done
 	$(PYTHON) $(THP_ROOT)/flow/lane_lef_obs.py $(LANE_ECO)/thp_lane.lef
+	@$(call stage_time,lane-abstract,end)
 
-# views of the placed lane, so that the top can be placed before the lane is routed
-lane-abstract-placed: lane-place
-	$(call orfs,thp_lane,$(LANE_THREADS)) do-generate_abstract CORNERS=slow ABSTRACT_SOURCE=3_place
-	$(call orfs,thp_lane,$(LANE_THREADS)) do-generate_abstract CORNERS=fast ABSTRACT_SOURCE=3_place
+# views of the lane after its tree, in the base variant, for the top's stages up to routing;
+# remade only when the lane's tree changed
+.PHONY: lane-abstract-early
+lane-abstract-early: lane-cts
+	@if [ -e $(LANE_RESULTS)/thp_lane.lef ] && [ -e $(LANE_RESULTS)/thp_lane_typ.lib ] && \
+	   cmp -s $(LANE_RESULTS)/.stamp_cts $(LANE_RESULTS)/.stamp_abstract; then \
+	  echo "lane-abstract-early: up to date"; exit 0; \
+	fi; \
+	$(call stage_time,lane-abstract-early,start); \
+	for corner in slow fast typ; do \
+	  $(call orfs,thp_lane,$(LANE_THREADS)) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=4_cts || exit 1; \
+	done; \
+	$(PYTHON) $(THP_ROOT)/flow/lane_lef_obs.py $(LANE_RESULTS)/thp_lane.lef && \
+	cp $(LANE_RESULTS)/.stamp_cts $(LANE_RESULTS)/.stamp_abstract && \
+	$(call stage_time,lane-abstract-early,end)
 
 # lane outline from the synthesized cell area
 .PHONY: lane-outline
@@ -197,12 +223,15 @@ check_floorplan = $(call orfs,$(1),1) vars >/dev/null && \
   $(OPENROAD_EXE) -exit -no_init -no_splash -python $(THP_ROOT)/flow/check_floorplan.py \
   --odb $(2) --vars $(FLOW_BUILD)/$(1)/objects/ihp-sg13g2/$(1)/base/vars.sh
 
-.PHONY: lane-check top-check lane-check-routed
+.PHONY: lane-check top-check lane-check-routed top-check-routed
 lane-check:
 	$(call check_floorplan,thp_lane,$(LANE_RESULTS)/3_place.odb)
 
 lane-check-routed:
 	$(call check_floorplan,thp_lane,$(LANE_ECO)/6_final.odb) --routed
+
+top-check-routed:
+	$(call check_floorplan,thp_top,$(TOP_ECO)/6_final.odb) --routed
 
 top-check:
 	$(call check_floorplan,thp_top,$(TOP_RESULTS)/3_place.odb)

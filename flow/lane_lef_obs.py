@@ -8,6 +8,7 @@ import sys
 # shapes to their own extent, which moved by 2.88 um between ECO rounds (run L8) and so broke
 # the match between the top's layout and the lane's final views
 BOX = (0.335, 6.93, 1048.945, 1697.22)
+LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 
 
 def main():
@@ -28,9 +29,10 @@ def main():
         x1, y1, x2, y2 = map(float, rect)
         if x1 < BOX[0] or y1 < BOX[1] or x2 > BOX[2] or y2 > BOX[3]:
             sys.exit(f"lane_lef_obs: obstruction {rect} reaches past {BOX}")
-    held = "RECT  %.3f %.2f %.3f %.2f ;" % BOX
-    section = re.sub(r"RECT\s+\S+\s+\S+\s+\S+\s+\S+\s*;", held, section)
-    open(args.lef, "w").write(text[:start] + section + text[end:])
+    # every layer up to the lane's top routing layer, so that the abstract of the placed lane,
+    # which has no signal wires yet, is the same as the routed lane's
+    held = "".join(f"\n    LAYER {layer} ;\n     RECT  %.3f %.2f %.3f %.2f ;" % BOX for layer in LAYERS)
+    open(args.lef, "w").write(text[:start] + "\n  OBS" + held + text[end:])
     print(f"lane_lef_obs: {len(rects)} obstructions held at {BOX}")
 
 

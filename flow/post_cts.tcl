@@ -8,9 +8,58 @@ source $::env(THP_ROOT)/flow/clock_repair.tcl
 thp_clock_repair
 estimate_parasitics -placement
 
-# slew and capacitance first: cells that were moved after the placement's repair (the top's
-# cells moved off the lanes before legalization, run T5) still drive long wires
+# the timer does not see every delay that an edit by odb changes (the top's ECO read -7.9 ns
+# where a full update read -1.35 ns, run T7), so delays are computed afresh after each script
+sta::delays_invalid
+
+# clock gates that the tree builder hung ahead of the register tree's delay buffers
+source $::env(THP_ROOT)/flow/gate_balance.tcl
+thp_gate_balance
+estimate_parasitics -placement
+sta::delays_invalid
+
+# port registers onto the branch of the port budgets' reference (top only)
+if {[env_var_exists_and_non_empty THP_PORT_CLOCK]} {
+  source $::env(THP_ROOT)/flow/port_clock.tcl
+  thp_port_clock
+  estimate_parasitics -placement
+  sta::delays_invalid
+}
+
+# No delay cell serves as a wire or fanout buffer: once hold no longer needs one that a
+# setup path runs through, nothing takes it out again, and the top's ECO found 23 of them
+# at up to 1.5 ns each (run T7). They come back for the hold repair. Scan flops may be sized:
+# synthesis keeps them out only because scan comes in after the floorplan, and the engine's
+# operand select unit_op[3], a sg13g2_sdfrbpq_1, drove 0.46 pF at a 2.8 ns slew (run T8).
+set delay_cells [get_lib_cells sg13g2_dlygate*]
+set_dont_use $delay_cells
+unset_dont_use [get_lib_cells {sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2}]
+
+# fanout trees rebuilt by place, and a buffer at each SRAM pin far from its driver, ahead of the
+# slew and capacitance repair, which then sizes the drivers of the new trees too
+source $::env(THP_ROOT)/flow/fanout_trees.tcl
+thp_fanout_trees
+source $::env(THP_ROOT)/flow/sram_pins.tcl
+thp_sram_pin_buffers [thp_sram_pin_far 60]
+estimate_parasitics -placement
+sta::delays_invalid
+
+# slew and capacitance: cells that were moved after the placement's repair (the top's cells
+# moved off the lanes before legalization, run T5) still drive long wires
 repair_design_helper
-repair_timing_helper
+source $::env(THP_ROOT)/flow/slew_drivers.tcl
+thp_slew_drivers
+thp_sram_pin_buffers
+estimate_parasitics -placement
+sta::delays_invalid
+
+# setup in the functional mode, where scan_en and test_mode are held at 0; hold sees both modes
+set test_ports [get_ports -quiet {scan_en test_mode}]
+if {[llength $test_ports] > 0} { set_case_analysis 0 $test_ports }
+repair_timing_helper -setup
+if {[llength $test_ports] > 0} { unset_case_analysis $test_ports }
+
+unset_dont_use $delay_cells
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose

@@ -2,17 +2,22 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# the clock port and the first clock gate above a flop, or "" for a flop behind no gate
 proc ::scan_clock_root { iterm } {
+  set gate ""
   set net [$iterm getNet]
   for { set depth 0 } { $depth < 64 && $net != "NULL" } { incr depth } {
     foreach bterm [$net getBTerms] {
       if { [$bterm getIoType] == "INPUT" } {
-        return [$bterm getName]
+        return [list [$bterm getName] $gate]
       }
     }
     set driver [$net getFirstOutput]
     if { $driver == "NULL" } {
       return ""
+    }
+    if { $gate == "" && [string match "*lgcp*" [[[$driver getInst] getMaster] getName]] } {
+      set gate [[$driver getInst] getName]
     }
     set next "NULL"
     foreach pin {CLK A} {
@@ -80,6 +85,7 @@ proc ::scan_buffer_at { name bterm } {
 
 # flops by clock domain
 set domains {}
+set gate_of [dict create]
 foreach inst [$block getInsts] {
   set data [$inst findITerm SCD]
   set clock [$inst findITerm CLK]
@@ -90,7 +96,9 @@ foreach inst [$block getInsts] {
   if { $root == "" } {
     utl::error FLW 911 "no clock port found for scan flop [$inst getName]"
   }
-  dict lappend domains $root $inst
+  lassign $root port gate
+  dict lappend domains $port $inst
+  dict set gate_of $inst $gate
 }
 
 # serpentine order in bands of ten rows, cut into equal chains
@@ -101,16 +109,34 @@ foreach entry $::env(THP_SCAN_CHAINS) {
   if { ![dict exists $domains $clock] } {
     utl::error FLW 912 "no scan flops on clock $clock"
   }
-  set keyed {}
+  # each clock gate's flops in a run of their own, so that a shift hop stays between flops
+  # clocked alike; the engine's gated flops next to the update fifo's free ones missed hold
+  # by 0.06 ns across the strip (run T7). Gates follow their flops' mean x position
+  set gated [dict create]
   foreach inst [dict get $domains $clock] {
-    lassign [$inst getLocation] x y
-    set row [expr { $y / $band }]
-    set along [expr { $row % 2 ? -$x : $x }]
-    lappend keyed [list $row $along [$inst getName] $inst]
+    dict lappend gated [dict get $gate_of $inst] $inst
+  }
+  set groups {}
+  dict for {gate flops} $gated {
+    set sum 0
+    foreach inst $flops {
+      incr sum [lindex [$inst getLocation] 0]
+    }
+    lappend groups [list [expr { $sum / [llength $flops] }] $gate $flops]
   }
   set ordered {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
-    lappend ordered [lindex $item 3]
+  foreach group [lsort -integer -index 0 [lsort -index 1 $groups]] {
+    set keyed {}
+    foreach inst [lindex $group 2] {
+      lassign [$inst getLocation] x y
+      set row [expr { $y / $band }]
+      set along [expr { $row % 2 ? -$x : $x }]
+      lappend keyed [list $row $along [$inst getName] $inst]
+    }
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
+      lappend ordered [lindex $item 3]
+    }
+    utl::info FLW 916 "scan on $clock behind [expr {[lindex $group 1] eq {} ? {no gate} : [lindex $group 1]}]: [llength [lindex $group 2]] flops"
   }
   dict unset domains $clock
 

@@ -20,11 +20,12 @@ proc thp_sram_pin_violators {} {
   return [lsort -unique $pins]
 }
 
-proc thp_sram_pin_buffers {} {
+proc thp_sram_pin_buffers {{pins ""}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_buf_4]
+  if {$pins eq ""} { set pins [thp_sram_pin_violators] }
   set nets {}
-  foreach pin [thp_sram_pin_violators] {
+  foreach pin $pins {
     set inst [$block findInst [file dirname $pin]]
     set iterm [$inst findITerm [file tail $pin]]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
@@ -160,4 +161,33 @@ proc thp_fanout_split_span {points span} {
   set half [expr {[llength $sorted] / 2}]
   return [concat [thp_fanout_split_span [lrange $sorted 0 [expr {$half - 1}]] $span] \
                  [thp_fanout_split_span [lrange $sorted $half end] $span]]
+}
+
+# SRAM inputs whose driver stands more than REACH um away. Placement parasitics showed no miss
+# at the lane's SRAMs after the tree, where the global routes then read address slews of up to
+# 2.13 ns against 0.38 ns (run L10): the routes climb over the SRAMs. Such pins get their
+# buffer in the tree's stage already.
+proc thp_sram_pin_far {reach} {
+  set block [ord::get_db_block]
+  set limit [expr {$reach * [$block getDbUnitsPerMicron]}]
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {![string match "RM_IHPSG13_*" [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      if {[$net getSigType] ne "SIGNAL"} continue
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { set driver $other }
+      }
+      if {$driver eq ""} continue
+      lassign [$driver getAvgXY] ok dx dy
+      lassign [$iterm getAvgXY] ok x y
+      if {abs($x - $dx) + abs($y - $dy) > $limit} {
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $pins
 }

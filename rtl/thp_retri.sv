@@ -202,6 +202,10 @@ module thp_retri
     mac_op_t    mac_op [2];
     logic       step_start;
     logic       pack;
+    mac_op_t    unit_op [2];
+    logic       unit_slot [2];
+    logic [1:0] unit_step [2];
+    logic       unit_step_start [2];
     logic [1:0] pending;
     logic [9:0] tone [2];
     logic [9:0] set_tone [2];
@@ -224,7 +228,11 @@ module thp_retri
         .issue_step_start (step_start),
         .issue_load_start (load_start),
         .issue_load_last  (load_last),
-        .issue_pack       (pack)
+        .issue_pack       (pack),
+        .unit_op          (unit_op),
+        .unit_slot        (unit_slot),
+        .unit_step        (unit_step),
+        .unit_step_start  (unit_step_start)
     );
 
     thp_retri_datapath u_datapath (
@@ -237,6 +245,10 @@ module thp_retri
         .step_start      (step_start),
         .load_start      (load_start),
         .pack            (pack),
+        .unit_op         (unit_op),
+        .unit_slot       (unit_slot),
+        .unit_step       (unit_step),
+        .unit_step_start (unit_step_start),
         .matrix_in       (buffer),
         .order_in        (sorted_order),
         .column_shift_in (column_shift),

@@ -12,6 +12,12 @@ module thp_retri_datapath
     input  logic         load_start,
     input  logic         pack,
 
+    // each MAC unit's own copy of mac_op[unit], slot, step and step_start, which steers its operands
+    input  mac_op_t      unit_op [2],
+    input  logic         unit_slot [2],
+    input  logic [1:0]   unit_step [2],
+    input  logic         unit_step_start [2],
+
     input  logic [383:0] matrix_in,
     input  logic [7:0]   order_in,
     input  logic [15:0]  column_shift_in,
@@ -163,40 +169,60 @@ module thp_retri_datapath
         logic [5:0]         ratio_shift;
         logic [3:0]         vector_index;
         logic [4:0]         lower_shift;
+        logic [3:0]         unit_sigma;
+        logic [3:0]         unit_tau;
+        logic [1:0]         unit_row_exponent;
+
+        // the measure of the active column and the row exponent as above, from the unit's own copies
+        always_comb begin
+            unit_sigma = unit_step_start[unit] ? next_sigma[unit_slot[unit]] : sigma[unit_slot[unit]];
+            unit_tau = unit_step_start[unit] ? next_tau[unit_slot[unit]] : tau[unit_slot[unit]];
+            if (fits[unit_slot[unit]][0]) begin
+                unit_row_exponent = 2'd0;
+            end else if (fits[unit_slot[unit]][1]) begin
+                unit_row_exponent = 2'd1;
+            end else if (fits[unit_slot[unit]][2]) begin
+                unit_row_exponent = 2'd2;
+            end else begin
+                unit_row_exponent = 2'd3;
+            end
+        end
 
         always_comb begin
-            row = {mac_op[unit].row[1], 1'(unit)};
-            column = mac_op[unit].column;
-            k = step;
-            element_re[unit] = matrix_re[slot][row][column];
-            element_im[unit] = matrix_im[slot][row][column];
-            element_shift = (mac_op[unit].opcode == OP_PIVOT || mac_op[unit].opcode == OP_PHASE) ? tau_now : sigma_now;
+            row = {unit_op[unit].row[1], 1'(unit)};
+            column = unit_op[unit].column;
+            k = unit_step[unit];
+            element_re[unit] = matrix_re[unit_slot[unit]][row][column];
+            element_im[unit] = matrix_im[unit_slot[unit]][row][column];
+            element_shift = (unit_op[unit].opcode == OP_PIVOT || unit_op[unit].opcode == OP_PHASE)
+                          ? unit_tau : unit_sigma;
             shifted_re = element_re[unit] <<< element_shift;
             shifted_im = element_im[unit] <<< element_shift;
 
             // the next matrix, by line for the norms and in sorted order for the load
-            line = (mac_op[unit].opcode == OP_LOAD) ? order_in[2 * column +: 2] : column;
+            line = (unit_op[unit].opcode == OP_LOAD) ? order_in[2 * column +: 2] : column;
             input_re[unit] = matrix_in[24 * (4 * line + row) +: 12];
             input_im[unit] = matrix_in[24 * (4 * line + row) + 12 +: 12];
             input_shift = column_shift_in[4 * line +: 4] + 4'd2;
             loaded_re = 16'(input_re[unit]) <<< input_shift;
             loaded_im = 16'(input_im[unit]) <<< input_shift;
 
-            ratio_shift = 6'd10 + 6'(pivot_exponent[slot]) - 6'(rsqrt_exponent[slot]) + 6'(tau_now) - 6'(sigma_now);
-            lower_shift = 5'd18 - 5'(sigma_now) - 5'(norm_exponent[slot]);
+            ratio_shift = 6'd10 + 6'(pivot_exponent[unit_slot[unit]]) - 6'(rsqrt_exponent[unit_slot[unit]])
+                          + 6'(unit_tau) - 6'(unit_sigma);
+            lower_shift = 5'd18 - 5'(unit_sigma) - 5'(norm_exponent[unit_slot[unit]]);
             vector_index = vector_slot(k, row);
 
-            issue[unit] = (mac_op[unit].opcode != OP_IDLE);
-            tag[unit].context_id = slot;
-            tag[unit].opcode = mac_op[unit].opcode;
+            issue[unit] = (unit_op[unit].opcode != OP_IDLE);
+            tag[unit].context_id = unit_slot[unit];
+            tag[unit].opcode = unit_op[unit].opcode;
             tag[unit].step = k;
             tag[unit].row = row;
             tag[unit].column = column;
-            tag[unit].last = mac_op[unit].last;
+            tag[unit].last = unit_op[unit].last;
 
             a_re[unit] = 16'sd0;
             a_im[unit] = 16'sd0;
-            b_re[unit] = 14'(rsqrt_mantissa[slot]);
+            b_re[unit] = 14'(rsqrt_mantissa[unit_slot[unit]]);
             b_im[unit] = 14'sd0;
             conj_b[unit] = 1'b0;
             conj_result[unit] = 1'b0;
@@ -205,7 +231,7 @@ module thp_retri_datapath
             shift[unit] = 5'd0;
             width[unit] = WIDTH_16;
             preload[unit] = 1'b0;
-            case (mac_op[unit].opcode)
+            case (unit_op[unit].opcode)
                 OP_PIVOT, OP_NORM: begin
                     a_re[unit] = shifted_re;
                     a_im[unit] = shifted_im;
@@ -218,27 +244,27 @@ module thp_retri_datapath
                 OP_PHASE: begin
                     a_re[unit] = shifted_re;
                     a_im[unit] = shifted_im;
-                    shift[unit] = 5'd15 - 5'(rsqrt_exponent[slot]);
+                    shift[unit] = 5'd15 - 5'(rsqrt_exponent[unit_slot[unit]]);
                 end
                 OP_ROOT: begin
-                    a_re[unit] = 16'(rsqrt_normalized[slot]);
+                    a_re[unit] = 16'(rsqrt_normalized[unit_slot[unit]]);
                     shift[unit] = 5'd13;
                 end
                 OP_RATIO: begin
-                    a_re[unit] = root[slot];
+                    a_re[unit] = root[unit_slot[unit]];
                     shift[unit] = ratio_shift[4:0];
                     width[unit] = WIDTH_18;
                 end
                 OP_FACTOR: begin
-                    a_re[unit] = phase_re[slot];
-                    a_im[unit] = phase_im[slot];
+                    a_re[unit] = phase_re[unit_slot[unit]];
+                    a_im[unit] = phase_im[unit_slot[unit]];
                     shift[unit] = 5'd14;
                     width[unit] = WIDTH_14;
                 end
                 OP_UNIT: begin
                     a_re[unit] = shifted_re;
                     a_im[unit] = shifted_im;
-                    shift[unit] = 5'd15 - 5'(rsqrt_exponent[slot]);
+                    shift[unit] = 5'd15 - 5'(rsqrt_exponent[unit_slot[unit]]);
                 end
                 OP_VECTOR: begin
                     a_re[unit] = element_re[unit];
@@ -247,41 +273,41 @@ module thp_retri_datapath
                     width[unit] = WIDTH_12;
                 end
                 OP_VECTOR_PHASE: begin
-                    a_re[unit] = phase_re[slot];
-                    a_im[unit] = phase_im[slot];
+                    a_re[unit] = phase_re[unit_slot[unit]];
+                    a_im[unit] = phase_im[unit_slot[unit]];
                     shift[unit] = 5'd17;
                     width[unit] = WIDTH_12;
                 end
                 OP_TRIAL, OP_FEEDBACK: begin
                     a_re[unit] = element_re[unit];
                     a_im[unit] = element_im[unit];
-                    b_re[unit] = factor_re[slot];
-                    b_im[unit] = factor_im[slot];
+                    b_re[unit] = factor_re[unit_slot[unit]];
+                    b_im[unit] = factor_im[unit_slot[unit]];
                     conj_b[unit] = 1'b1;
                     conj_result[unit] = 1'b1;
                     negate[unit] = (k != 2'd3);
-                    if (mac_op[unit].opcode == OP_TRIAL) begin
+                    if (unit_op[unit].opcode == OP_TRIAL) begin
                         round[unit] = 1'b0;
                         shift[unit] = lower_shift;
                         width[unit] = WIDTH_17;
                     end else begin
-                        shift[unit] = lower_shift + 5'd1 + 5'(row_exponent);
+                        shift[unit] = lower_shift + 5'd1 + 5'(unit_row_exponent);
                         width[unit] = WIDTH_12;
                     end
                 end
                 OP_DOT: begin
                     a_re[unit] = element_re[unit];
                     a_im[unit] = element_im[unit];
-                    b_re[unit] = 14'(vector_re[slot][vector_index]);
-                    b_im[unit] = 14'(vector_im[slot][vector_index]);
+                    b_re[unit] = 14'(vector_re[unit_slot[unit]][vector_index]);
+                    b_im[unit] = 14'(vector_im[unit_slot[unit]][vector_index]);
                     conj_b[unit] = 1'b1;
                     shift[unit] = 5'd10;
                 end
                 OP_UPDATE: begin
-                    a_re[unit] = dot_re[slot][column];
-                    a_im[unit] = dot_im[slot][column];
-                    b_re[unit] = 14'(vector_re[slot][vector_index]);
-                    b_im[unit] = 14'(vector_im[slot][vector_index]);
+                    a_re[unit] = dot_re[unit_slot[unit]][column];
+                    a_im[unit] = dot_im[unit_slot[unit]][column];
+                    b_re[unit] = 14'(vector_re[unit_slot[unit]][vector_index]);
+                    b_im[unit] = 14'(vector_im[unit_slot[unit]][vector_index]);
                     negate[unit] = 1'b1;
                     round[unit] = 1'b0;
                     shift[unit] = 5'd10;
@@ -342,8 +368,8 @@ module thp_retri_datapath
             .conj_b        (conj_b[unit]),
             .conj_result   (conj_result[unit]),
             .negate        (negate[unit]),
-            .first         (mac_op[unit].first),
-            .pair          (mac_op[unit].pair),
+            .first         (unit_op[unit].first),
+            .pair          (unit_op[unit].pair),
             .round         (round[unit]),
             .shift         (shift[unit]),
             .width         (width[unit]),

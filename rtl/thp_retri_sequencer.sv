@@ -18,7 +18,14 @@ module thp_retri_sequencer
     output logic       issue_step_start,
     output logic       issue_load_start,
     output logic       issue_load_last,
-    output logic       issue_pack
+    output logic       issue_pack,
+
+    // a copy for each MAC unit of what steers its operand selection, equal to issue_op[unit],
+    // issue_slot, issue_step and issue_step_start in every cycle
+    output mac_op_t    unit_op [2],
+    output logic       unit_slot [2],
+    output logic [1:0] unit_step [2],
+    output logic       unit_step_start [2]
 );
 
     logic       slot;
@@ -281,7 +288,9 @@ module thp_retri_sequencer
         end
     end
 
-    // the decoded program is registered before it reaches the operand multiplexers
+    // the decoded program is registered before it reaches the operand multiplexers;
+    // keep: synthesis must not merge these registers with the units' equal copies below
+    (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             issue_slot <= 1'b0;
@@ -301,6 +310,27 @@ module thp_retri_sequencer
             issue_load_start <= load_start;
             issue_load_last <= load_last;
             issue_pack <= pack;
+        end
+    end
+
+    // each MAC unit has its own copy of the registers that steer its operand multiplexers, so that
+    // each copy is placed by the unit it drives; keep: synthesis must not merge the equal copies
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int unit = 0; unit < 2; unit++) begin
+                unit_op[unit] <= '0;
+                unit_slot[unit] <= 1'b0;
+                unit_step[unit] <= 2'd0;
+                unit_step_start[unit] <= 1'b0;
+            end
+        end else begin
+            for (int unit = 0; unit < 2; unit++) begin
+                unit_op[unit] <= mac_op[unit];
+                unit_slot[unit] <= slot;
+                unit_step[unit] <= step;
+                unit_step_start[unit] <= step_start;
+            end
         end
     end
 

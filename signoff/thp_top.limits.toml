@@ -76,3 +76,7 @@ min = 800
 [[goal]]
 figure = "bench_max_update_cycles_per_tone"
 max = 100
+
+[[goal]]
+figure = "die_area_um2"
+max = 9543000

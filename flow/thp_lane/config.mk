@@ -23,7 +23,13 @@ export CORNERS         = slow fast
 export SYNTH_HDL_FRONTEND    = slang
 export SYNTH_HIERARCHICAL    = 1
 export ABC_AREA              = 1
-export ABC_CLOCK_PERIOD_IN_PS = 9435
+# ABC maps for area wherever a path meets its delay target, so at the full period the complex
+# multipliers' product stage came out at about 8.5 ns of logic and the lane closed only through
+# useful skew (run L9). At 6.0 ns the stage has 0.23 ns to spare after the tree (run L10), with
+# 30,553 synthesized cells. Registering the product's two halves apart and summing them in the next
+# stage, the other way to rebalance it, left that sum as a 5 ns ripple chain behind the MAC's
+# output port, where no target reaches it, and the next stage 0.38 ns short (run L10)
+export ABC_CLOCK_PERIOD_IN_PS = 6000
 # scan flops come in after floorplan, so synthesis must not use them for enables
 export DONT_USE_CELLS += sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1
 
@@ -54,11 +60,17 @@ export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(THP_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.05
-# run L5 ended 0.08 ns short of setup on three endpoints, and routed wires left
-# SRAM address pins at 1.38 ns against their 0.60 ns limit: repair leaves margin
-export SETUP_SLACK_MARGIN     = 0.1
-export SLEW_MARGIN            = 20
-export CAP_MARGIN             = 20
+# repair leaves margin for what the routed wires add: sign-off scales the extracted
+# capacitance by 1.12 at the slow corner, at margins of 20% the routed lane kept 39 slew and
+# 35 capacitance misses (run L9, ECO round 2), and at 30% the global routes, with their
+# detours and antenna diodes, read slews of up to 4.15 ns against 2.51 ns (run L10)
+export SETUP_SLACK_MARGIN     = 0.2
+# no rebuffering in setup repair: it strung 506 sg13g2_buf_1 in chains of up to 35 on side
+# loads of the lane's accumulators, which then became the critical paths, 1.33 ns short after
+# the tree where the repair had reported -0.06 ns (run L10)
+export SETUP_MOVE_SEQUENCE    = unbuffer,sizedown,sizeup,swap,clone,split
+export SLEW_MARGIN            = 50
+export CAP_MARGIN             = 40
 
 # routing
 # Metal4 is the only signal layer that crosses the SRAMs upright, between their supply pins, so the
@@ -67,10 +79,10 @@ export MIN_ROUTING_LAYER    = Metal2
 export MAX_ROUTING_LAYER    = TopMetal1
 export PRE_GLOBAL_ROUTE_TCL = $(THP_ROOT)/flow/global_route.tcl
 # run L6 ended global routing with seven single-track overflows in the side channel, where
-# the SRAM read buses turn north, and the detailed router cleared them. The flow's repair
-# after global routing moved a buffer 363 um and its incremental route, which takes no such
-# option, then stopped on congestion (run L8), so timing is repaired after the tree and by
-# the ECO on the routed lane instead
+# the SRAM read buses turn north, and the detailed router cleared them. The flow's repair on
+# the global routes legalizes its buffers and routes them again incrementally, which takes no
+# such option: it stopped on congestion after 103 buffers (run L10) and after a buffer had
+# moved 363 um (run L8). The repairs after the tree leave margin for the routes instead
 export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 1
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

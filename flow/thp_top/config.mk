@@ -69,26 +69,34 @@ export THP_SCAN_CHAINS     = clk_core:3 clk_reg:1
 export THP_SCAN_FIRST_PORT = 16
 
 # placement
-export PLACE_DENSITY         = 0.55
+# the engine's region (flow/floorplan.py) needs the density above its share of the strip
+export PLACE_DENSITY         = 0.62
 export POST_GLOBAL_PLACE_TCL = $(THP_ROOT)/flow/post_global_place.tcl
 export POST_RESIZE_TCL       = $(THP_ROOT)/flow/post_resize.tcl
 # global placement left a few of the merge's cells over the lanes, 1.6 mm below the strip (run
 # T5), where the legalizer found no site; they are moved to the strip edge first
 export PRE_DETAIL_PLACE_TCL  = $(THP_ROOT)/flow/pre_detail_place.tcl
 # repair leaves margin for the routed wires, as in the lane
-export SLEW_MARGIN           = 20
-export CAP_MARGIN            = 20
+export SLEW_MARGIN           = 50
+export CAP_MARGIN            = 40
 
 # clock tree
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(THP_ROOT)/flow/post_cts.tcl
+export THP_PORT_CLOCK         = 1
+export SETUP_SLACK_MARGIN     = 0.2
+# no rebuffering in setup repair: it strung 506 sg13g2_buf_1 in chains of up to 35 on side
+# loads of the lane's accumulators, which then became the critical paths, 1.33 ns short after
+# the tree where the repair had reported -0.06 ns (run L10)
+export SETUP_MOVE_SEQUENCE    = unbuffer,sizedown,sizeup,swap,clone,split
 export HOLD_SLACK_MARGIN      = 0.05
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(THP_ROOT)/flow/top_global_route.tcl
 # the flow's setup repair after global routing ran for an hour on 529 endpoints without
-# converging (WNS -0.93 to -0.56 ns, run T5); timing is repaired after the tree and by the ECO
+# converging (WNS -0.93 to -0.56 ns, run T5), and its incremental route stops on any overflow
+# (run L10); timing is repaired after the tree with margin, and by the ECO
 export SKIP_INCREMENTAL_REPAIR = 1
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

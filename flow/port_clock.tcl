@@ -1,0 +1,85 @@
+# Registers on port paths, clocked within a guard of the mean arrival that the port budgets
+# count from. Sign-off allows 0.5 ns; u_distributor/bitload_address[3], placed 1 mm from its
+# neighbours, ended 0.51 ns after the mean (run T7). A late register is clocked from a higher
+# node of its own tree (flow/early_clock.tcl), an early one through buffers on its clock pin.
+
+source $::env(THP_ROOT)/flow/early_clock.tcl
+
+# a register's clock arrival at the slow corner, midway between early and late, as the mean
+# of the port budgets counts it (/opt/signoff/sdc.tcl, which the constraints source)
+proc thp_port_arrival {pattern clock} {
+  set pin [get_pins -quiet $pattern]
+  if {$pin eq ""} { return "" }
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times $clock slow]} { return "" }
+  return [dict get $times $clock slow]
+}
+
+proc thp_port_registers {} {
+  set skip [get_ports -quiet {clk_* rst_* scan_en test_mode scan_in* scan_out*}]
+  set registers {}
+  foreach port [all_inputs] {
+    if {[lsearch -exact $skip $port] >= 0} continue
+    foreach end [get_fanout -from $port -endpoints_only -flat] {
+      set name [get_full_name $end]
+      if {[file tail $name] eq "D"} { lappend registers [file dirname $name] }
+    }
+  }
+  foreach port [all_outputs] {
+    if {[lsearch -exact $skip $port] >= 0} continue
+    foreach start [get_fanin -to $port -startpoints_only -flat] {
+      set name [get_full_name $start]
+      if {[file tail $name] eq "CLK"} { lappend registers [file dirname $name] }
+    }
+  }
+  return [lsort -unique $registers]
+}
+
+proc thp_port_clock {{guard 0.3} {cell sg13g2_buf_4} {most 6}} {
+  set block [ord::get_db_block]
+  set late 0
+  set early 0
+  foreach clock [all_clocks] {
+    if {[$clock is_generated] || [$clock is_virtual]} continue
+    set mean [mean_clock_arrival [get_name $clock] slow]
+    set registers {}
+    foreach register [thp_port_registers] {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $register]/CLK]
+      if {$pin eq ""} continue
+      set clocked 0
+      foreach other [get_property $pin clocks] {
+        if {[get_name $other] eq [get_name $clock]} { set clocked 1 }
+      }
+      if {!$clocked} continue
+      lappend registers $register
+    }
+    puts [format "port clock: %s, %d port registers, mean arrival %.3f ns" [get_name $clock] [llength $registers] $mean]
+
+    foreach register $registers {
+      set pattern [string map {[ \\[ ] \\]} $register]
+      set now [thp_port_arrival $pattern/CLK [get_name $clock]]
+      if {$now eq ""} continue
+      if {$now - $mean > $guard} {
+        set gain [thp_early_clock::advance $register [expr {$now - $mean}] sg13g2_buf_8 0.15 600]
+        sta::delays_invalid
+        set after [thp_port_arrival $pattern/CLK [get_name $clock]]
+        puts [format "port clock: %s at %.3f ns, clocked from a higher node, now %.3f ns" $register $now $after]
+        incr late
+      } elseif {$mean - $now > $guard} {
+        lassign [[$block findInst $pattern] getLocation] x y
+        set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        for {set count 0} {$count < $most && $mean - $now > $guard / 2} {incr count} {
+          insert_buffer -buffer_cell $cell -load_pins [list $register/CLK] -location $location \
+            -buffer_name port_clock_buf -net_name port_clock_net
+          sta::delays_invalid
+          set now [thp_port_arrival $pattern/CLK [get_name $clock]]
+        }
+        puts [format "port clock: %s, %d buffers on its clock pin, now %.3f ns" $register $count $now]
+        incr early
+      }
+    }
+  }
+  puts "port clock: $late late and $early early registers moved"
+  thp_remove_dangling
+}
