@@ -2,7 +2,7 @@ Design review
 =============
 
 The architecture was reviewed before design work by working concrete cases
-through it. Findings R1 to R15 come from that review, and R16 to R19 were found
+through it. Findings R1 to R15 come from that review, and R16 on were found
 in later work. Each row gives the failing case, its severity, the fix or the
 reason for none, and the test or check that covers it. Model tests are in
 ``model/test_model.py`` and ``model/test_retri.py``. Bench runs are runs of the
@@ -244,3 +244,72 @@ top-level testbench, named by their test argument.
      - The floorplan blocks 2.5 um under each top-level SRAM (flow/floorplan.py);
        the ECO did so in run T7.
      - run T7: DRC clean from round 4 on
+   * - R27
+     - The lane's complex multipliers held about 8.5 ns of logic in their
+       product stage, and the lane closed only through useful skew after
+       routing. ABC maps for area wherever a path meets its delay target, and
+       the target was the full period.
+     - serious
+     - Synthesis maps the lane at a 6.0 ns target, as the top already did.
+       Moving the product's final sum into the next stage was tried and
+       dropped: behind the MAC's output port no target reaches that sum, and
+       it came out as a 5 ns ripple chain.
+     - run L10: setup +0.22 ns after the tree's repair, 0 endpoints short
+   * - R28
+     - The flow's setup repair strung 506 sg13g2_buf_1 in chains of up to 35
+       on side loads of the lane's accumulators, which then became the
+       critical paths: -1.33 ns after the tree where the repair had reported
+       -0.06 ns.
+     - serious
+     - The setup repair runs without its rebuffering move
+       (SETUP_MOVE_SEQUENCE in both levels' configurations).
+     - run L10: no rebuffer cell after the tree, setup +0.22 ns
+   * - R29
+     - The engine's sequencer drove both MAC units' operand selects from one
+       set of registers, 1.3 to 1.5 mm along the strip from the selects;
+       setup missed by 0.68 ns after six ECO rounds.
+     - serious
+     - Each MAC unit has its own registered copy of issue_op, issue_slot,
+       issue_step and issue_step_start, kept apart in synthesis. A placement
+       region for the engine was tried and dropped (doc/plan.rst).
+     - bench: same output digests and latency 36; an induction proof in
+       yosys (sat -tempinduct on the sequencer, not kept here) that each copy
+       equals its original in every cycle from reset; run T8
+   * - R30
+     - The flat timing check read the kit's cell Liberty (revision 0.1.4, with
+       pin capacitance ranges) while the flow and sign-off read the flow's
+       copy (0.1.3), so it read setup 0.18 ns and hold 0.06 ns worse than
+       sign-off on the same top paths, and 147 false misses in the lanes.
+     - moderate
+     - checks/flat_timing.py reads the flow's cell Liberty.
+     - sessions on the T7 and L9 netlists: flat setup equals sign-off's
+       -0.684 ns with the flow's cells
+   * - R31
+     - The lane's timing views read the nominal extraction, while sign-off
+       scales capacitance by 1.12 at the slow corner and 0.88 at the fast;
+       the slow view's clock-to-output read 33 to 128 ps short at the lanes'
+       outputs, and its clock tree path 0.19 ns short.
+     - moderate
+     - Each view is written from the final extraction at its corner's scale
+       (flow/lane_views.tcl), one corner per session.
+     - the L9 views rewritten so: max_clock_tree_path 3.725 to 3.915 ns (slow)
+   * - R32
+     - At a release only the design's own bench counts for mutants. The
+       lane's design bench was the top's testbench with the lane in place, by
+       which 5 lane mutants survive: each is unreachable from the top with
+       legal inputs or invisible at its outputs (a clock gate's test enable,
+       the reset synchronizer's first stage, a saturation that the engine's
+       vectors never reach, a repeated copy of the same row).
+     - moderate
+     - The lane's design bench is its own testbench (tb/thp_lane_tb.sv); the
+       top's testbench covers the lane in place at the top.
+     - signoff mutants on the lane: 28 of 30, 19 of 20 control
+   * - R33
+     - Scan chains were cut by place across clock-gate domains, so a shift hop
+       ran from a free flop of the update FIFO into a gated flop of the engine
+       across the strip, and missed hold by 0.06 ns after routing.
+     - minor
+     - Each chain takes the flops of one clock gate after another, each
+       gate's flops in their own serpentine (flow/scan_stitch.tcl), and hold
+       is repaired after the tree with scan_en free.
+     - check_floorplan and the scan shift check on the final netlists

@@ -94,6 +94,20 @@ east-west buses, and global routing overflowed there (run T3). Both SRAMs
 therefore sit at the ends of the strip, and the engine has its middle to
 itself.
 
+The engine is not held to a placement region. Left free, it spreads over
+3.3 mm of the strip, from the reciprocal square root at x = 0.63 mm to the
+datapath's registers at 3.9 mm (run T8), and its operand selects cross up to
+1.5 mm. Its cells take 0.53 mm2 after global placement, so a region at the
+placer's density must offer at least 0.53 / 0.55 = 0.96 mm2, which is 2.4 mm
+of the 404 um strip. A 2.3 mm region at a density of 0.55 made global
+placement diverge (GPL-0307), and a 2.5 mm region at 0.62 ended it at a
+weighted routing congestion of 5.1 with 24% timing-driven inflation and three
+times the wire length, after which the resizer found 7,402 slew misses and
+setup read -30 ns (run T8). The engine's 0.53 mm2 cannot be packed into 1 mm
+of a 0.4 mm strip, so the operand selects are kept short by structure
+instead: each MAC unit has its own copy of the decoded program
+(``rtl/thp_retri_sequencer.sv``), placed by the loads it drives.
+
 Power grid
 ----------
 

@@ -115,3 +115,49 @@ proc thp_remove_dangling {} {
     }
     puts "dangling buffers removed: $removed"
 }
+
+# registers on a path from or to a port keep their clocks, which the port budgets count from
+proc thp_on_port_path {register} {
+  foreach start [get_fanin -to [get_pins $register/D] -startpoints_only -flat] {
+    if {[string first / [get_full_name $start]] < 0} { return 1 }
+  }
+  foreach end [get_fanout -from [get_pins $register/Q] -endpoints_only -flat] {
+    if {[string first / [get_full_name $end]] < 0} { return 1 }
+  }
+  return 0
+}
+
+# Registers that start setup misses and have time to spare at their own input are clocked
+# earlier: at most the advance that the input gives (its D slack less KEEP ns, at most MOST ns)
+# and no more than the miss needs (the miss plus GUARD ns).
+proc thp_early_clock {{guard 0.3} {keep 0.5} {most 2.0} {cell sg13g2_buf_8} {delay 0.15}} {
+    set block [ord::get_db_block]
+    set starts [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+        set start [get_property $path startpoint]
+        set name [get_full_name $start]
+        if {[string first / $name] < 0} continue
+        set slack [get_property $path slack]
+        if {![dict exists $starts $name] || [dict get $starts $name] > $slack} { dict set starts $name $slack }
+    }
+    set moved 0
+    dict for {name slack} $starts {
+        set register [file dirname $name]
+        set inst [$block findInst [string map {[ \\[ ] \\]} $register]]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+        set clock [$inst findITerm CLK]
+        set data [$inst findITerm D]
+        if {$clock eq "NULL" || $data eq "NULL" || [$clock getNet] eq "NULL"} continue
+        if {[thp_on_port_path $register]} continue
+        set spare [get_property [get_pins [string map {[ \\[ ] \\]} $register]/D] slack_max]
+        if {$spare eq ""} continue
+        set advance [expr {min(-$slack + $guard, $spare - $keep, $most)}]
+        if {$advance < 0.1} continue
+        set gain [thp_early_clock::advance $register $advance $cell $delay]
+        if {$gain == 0} continue
+        incr moved
+        puts [format "early clock: %s, miss %.3f ns, D slack %.3f ns, clock from %s, about %.2f ns earlier" \
+            $register $slack $spare [$thp_early_clock::last getName] $gain]
+    }
+    puts "early clock: $moved registers"
+}

@@ -17,9 +17,6 @@ ROW_HEIGHT = 3.78
 GRID = 0.005
 
 HALO = 20.0
-ENGINE_SPAN = 2500.0
-ENGINE_FIFO_OVERLAP = 200.0
-ENGINE_MODULES = ["u_retri/u_datapath/*", "u_retri/u_sequencer/*"]
 SRAM_ROW_REACH = 2.5
 # global routing overflowed a few tracks at the mouth of a 60 um channel
 PIN_CHANNEL = 68.0
@@ -179,22 +176,6 @@ class Plan:
             return
         self.lines.append(f"create_blockage -region {{{box.tcl()}}}")
 
-    def region(self, name, box, patterns):
-        """An inclusive placement region for the instances whose names match the patterns."""
-        dbu = self.block.getDbUnitsPerMicron()
-        self.lines.append(f"set region [odb::dbRegion_create [ord::get_db_block] {name}]")
-        self.lines.append("$region setRegionType INCLUSIVE")
-        self.lines.append(f"odb::dbBox_create $region {round(box.x1 * dbu)} {round(box.y1 * dbu)} "
-                          f"{round(box.x2 * dbu)} {round(box.y2 * dbu)}")
-        self.lines.append(f"set group [odb::dbGroup_create $region {name}]")
-        self.lines.append("set members 0")
-        self.lines.append("foreach inst [[ord::get_db_block] getInsts] {")
-        self.lines.append("  foreach pattern {" + " ".join(patterns) + "} {")
-        self.lines.append("    if {[string match $pattern [$inst getName]]} { $group addInst $inst; incr members; break }")
-        self.lines.append("  }")
-        self.lines.append("}")
-        self.lines.append(f"puts \"region {name}: $members instances in {box.tcl()}\"")
-
     def pins(self, names, edge, low, high, layer):
         if not names:
             return
@@ -316,14 +297,6 @@ def plan_top(block):
     # its whole width (run T7). No cell, fill included, goes within 2.5 um below an SRAM.
     for box in (bitload_box, fifo_box):
         plan.blockage(Box(box.x1 - 2.0, box.y1 - SRAM_ROW_REACH, box.x2 + 2.0, box.y1))
-
-    # The engine's datapath and sequencer are held to one stretch of the strip next to the update
-    # fifo: left free, they spread over 3.3 mm, and the operand selects crossed up to 1.5 mm
-    # of it (run T8). The stretch holds the 0.53 mm2 of cells at the placement's density of 0.62;
-    # at 2.3 mm with a density of 0.55 global placement diverged (GPL-0307, run T8).
-    engine_x2 = snap(fifo_box.x1 + ENGINE_FIFO_OVERLAP, SITE_WIDTH)
-    engine = Box(engine_x2 - ENGINE_SPAN, strip_bottom, engine_x2, plan.core.y2)
-    plan.region("engine", engine, ENGINE_MODULES)
 
     # tone input west, output east, the rest north between the two srams
     plan.pins(group_ports(block, TOP_WEST), "west", strip_bottom + 10.0, plan.core.y2 - 10.0,

@@ -5,15 +5,24 @@
 
 source $::env(THP_ROOT)/flow/early_clock.tcl
 
-# a register's clock arrival at the slow corner, midway between early and late, as the mean
-# of the port budgets counts it (/opt/signoff/sdc.tcl, which the constraints source)
-proc thp_port_arrival {pattern clock} {
-  set pin [get_pins -quiet $pattern]
-  if {$pin eq ""} { return "" }
-  sta::worst_slack_cmd max
-  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  if {![dict exists $times $clock slow]} { return "" }
-  return [dict get $times $clock slow]
+# the late clock arrival of a register's clock pin, and its mean over every register of a clock;
+# macros are left out, as in the mean that the port budgets count from
+proc thp_port_arrival {pattern} {
+  return [thp_early_clock::arrival $pattern]
+}
+
+proc thp_port_mean {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {$master eq "thp_lane" || [string match RM_IHPSG13_* $master]} continue
+    set time [get_property $pin arrival_max_rise]
+    if {$time eq "" || abs($time) > 1e6} continue
+    set sum [expr {$sum + $time}]
+    incr count
+  }
+  return [expr {$count ? $sum / $count : ""}]
 }
 
 proc thp_port_registers {} {
@@ -42,7 +51,8 @@ proc thp_port_clock {{guard 0.3} {cell sg13g2_buf_4} {most 6}} {
   set early 0
   foreach clock [all_clocks] {
     if {[$clock is_generated] || [$clock is_virtual]} continue
-    set mean [mean_clock_arrival [get_name $clock] slow]
+    set mean [thp_port_mean $clock]
+    if {$mean eq ""} continue
     set registers {}
     foreach register [thp_port_registers] {
       set pin [get_pins -quiet [string map {[ \\[ ] \\]} $register]/CLK]
@@ -58,12 +68,12 @@ proc thp_port_clock {{guard 0.3} {cell sg13g2_buf_4} {most 6}} {
 
     foreach register $registers {
       set pattern [string map {[ \\[ ] \\]} $register]
-      set now [thp_port_arrival $pattern/CLK [get_name $clock]]
+      set now [thp_port_arrival $pattern/CLK]
       if {$now eq ""} continue
       if {$now - $mean > $guard} {
         set gain [thp_early_clock::advance $register [expr {$now - $mean}] sg13g2_buf_8 0.15 600]
         sta::delays_invalid
-        set after [thp_port_arrival $pattern/CLK [get_name $clock]]
+        set after [thp_port_arrival $pattern/CLK]
         puts [format "port clock: %s at %.3f ns, clocked from a higher node, now %.3f ns" $register $now $after]
         incr late
       } elseif {$mean - $now > $guard} {
@@ -73,7 +83,7 @@ proc thp_port_clock {{guard 0.3} {cell sg13g2_buf_4} {most 6}} {
           insert_buffer -buffer_cell $cell -load_pins [list $register/CLK] -location $location \
             -buffer_name port_clock_buf -net_name port_clock_net
           sta::delays_invalid
-          set now [thp_port_arrival $pattern/CLK [get_name $clock]]
+          set now [thp_port_arrival $pattern/CLK]
         }
         puts [format "port clock: %s, %d buffers on its clock pin, now %.3f ns" $register $count $now]
         incr early

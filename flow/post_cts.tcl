@@ -19,6 +19,7 @@ estimate_parasitics -placement
 sta::delays_invalid
 
 # port registers onto the branch of the port budgets' reference (top only)
+source $::env(THP_ROOT)/flow/early_clock.tcl
 if {[env_var_exists_and_non_empty THP_PORT_CLOCK]} {
   source $::env(THP_ROOT)/flow/port_clock.tcl
   thp_port_clock
@@ -57,6 +58,16 @@ sta::delays_invalid
 set test_ports [get_ports -quiet {scan_en test_mode}]
 if {[llength $test_ports] > 0} { set_case_analysis 0 $test_ports }
 repair_timing_helper -setup
+
+# Registers that start the misses left are clocked from a higher node of their tree (top only).
+# The engine's decoded program has several nanoseconds to spare at its inputs, while its
+# operand selects cross the strip (run T8).
+if {[env_var_exists_and_non_empty THP_EARLY_CLOCK]} {
+  thp_early_clock
+  estimate_parasitics -placement
+  sta::delays_invalid
+  repair_timing_helper -setup
+}
 if {[llength $test_ports] > 0} { unset_case_analysis $test_ports }
 
 unset_dont_use $delay_cells

@@ -67,23 +67,6 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n asserts asynchronously and is released through the lane's two-stage reset synchronizer"
 
-# the lane on its own ports: coefficient handshake, post-swap copy and reset release
-[[extra_bench]]
-top = "thp_lane_tb"
-files = [
-    "rtl/thp_pkg.sv",
-    "rtl/thp_lane.sv",
-    "rtl/thp_lane_feedback.sv",
-    "rtl/thp_lane_mac.sv",
-    "rtl/thp_lane_reflect.sv",
-    "rtl/thp_lane_store.sv",
-    "rtl/thp_reset_sync.sv",
-    "rtl/ihp/thp_clock_gate.sv",
-    "rtl/ihp/thp_sram_1024x64.sv",
-    "tb/thp_lane_tb.sv",
-]
-plusargs = ["+test=write", "+test=copy", "+test=reset"]
-
 # the first feedback row reduces each sample modulo 2M with M at most 512, so only the ten low
 # bits of each 12-bit sample reach the result, and synthesis drops the two top bits
 [[allow]]

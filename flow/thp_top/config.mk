@@ -69,8 +69,7 @@ export THP_SCAN_CHAINS     = clk_core:3 clk_reg:1
 export THP_SCAN_FIRST_PORT = 16
 
 # placement
-# the engine's region (flow/floorplan.py) needs the density above its share of the strip
-export PLACE_DENSITY         = 0.62
+export PLACE_DENSITY         = 0.55
 export POST_GLOBAL_PLACE_TCL = $(THP_ROOT)/flow/post_global_place.tcl
 export POST_RESIZE_TCL       = $(THP_ROOT)/flow/post_resize.tcl
 # global placement left a few of the merge's cells over the lanes, 1.6 mm below the strip (run
@@ -86,6 +85,7 @@ export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(THP_ROOT)/flow/post_cts.tcl
 export THP_PORT_CLOCK         = 1
+export THP_EARLY_CLOCK        = 1
 export SETUP_SLACK_MARGIN     = 0.2
 # no rebuffering in setup repair: it strung 506 sg13g2_buf_1 in chains of up to 35 on side
 # loads of the lane's accumulators, which then became the critical paths, 1.33 ns short after
@@ -95,6 +95,9 @@ export HOLD_SLACK_MARGIN      = 0.05
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(THP_ROOT)/flow/top_global_route.tcl
+# the global router left 338 gcells over by one or two tracks on the strip's east-west buses
+# after 95 iterations and would stop there (run T8); the detailed router clears such overflow
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 # the flow's setup repair after global routing ran for an hour on 529 endpoints without
 # converging (WNS -0.93 to -0.56 ns, run T5), and its incremental route stops on any overflow
 # (run L10); timing is repaired after the tree with margin, and by the ECO

@@ -1,0 +1,65 @@
+T8: the top through the flow's own stages on the lane's early views
+====================================================================
+
+The top was built again from synthesis with the engine's per-MAC operand
+selects (each MAC unit has its own registered copy of the decoded program) and
+the flow of this round: rows under the SRAMs blocked in the floorplan, scan
+chains ordered within each clock gate's flops, and the tree stage's gate
+balance, port-register clocking, early clocks for registers that start
+misses, fanout trees, SRAM pin buffers and repairs at 50% slew and 40%
+capacitance margins. The lane came in as the views of run L10 after its
+tree (``make lane-abstract-early``). Like L10 it is a development run, with
+stages started by hand while the scripts changed.
+
+Synthesis
+---------
+
+``signoff run signoff/thp_top.toml --only lock,design,size`` reads 39,045
+logic cells (buffers and ties aside) against the bar of 42,000, and 42,053
+synthesized cells in all; run T7 had 37,696 and 40,560. The copies add 28
+flops and 393 cells of multiplexers, since each unit now selects the context
+values that both units read.
+
+Engine region
+-------------
+
+Left free, the engine's cells spread over 3.3 mm of the strip. Two inclusive
+regions were tried for its datapath and sequencer and dropped:
+
+- 2.3 mm at a placement density of 0.55: global placement diverged
+  (``GPL-0307 RePlAce divergence detected``).
+- 2.5 mm at 0.62: placement ended at a weighted routing congestion of 5.1
+  (1.2 without the region), 24% timing-driven inflation and three times the
+  wire length, and the resizer then found 7,402 slew and 2,298 capacitance
+  misses, with setup at -30 ns.
+
+The engine's 0.53 mm2 of cells cannot be packed into 1 mm of the 0.4 mm
+strip, so the structure keeps the selects short instead (doc/plan.rst).
+
+Clock tree
+----------
+
+The gate balance moved into the tree stage: the engine's gate got 9 of the
+tree's delay buffers, which took its 4,062 registers from 4.604 to 5.560 ns
+against 5.541 ns for the 1,067 registers behind no gate, and the update
+FIFO's gate got 3 (5.204 to 5.523 ns). The port-register step found the 282
+port registers of clk_core within 0.3 ns of their mean but 3.
+
+Timing after the tree
+---------------------
+
+The tree stage's setup repair stopped at -1.71 ns (``RSZ-0062``), and its
+early-clock step moved one register by 0.5 ns. Timed on the database that the
+stage wrote, with the placement's estimate, setup reads -3.07 ns; the misses
+start at the units' own copies of the decoded program
+(``u_retri/u_sequencer/unit_op[14]``, 104 endpoints, and ``unit_op[3]``, 39)
+and run through the operand multiplexers, whose cells drive up to 50 fF at
+0.6 to 0.9 ns of slew each, to the MAC units' operand registers.
+
+Global routing
+--------------
+
+Without ``-allow_congestion`` global routing went through 95 extra iterations
+and still left 338 gcells over by one or two tracks on the strip's east-west
+buses (merge, lane outputs, engine datapath), and was stopped. It runs with
+``-allow_congestion`` now, as the lane's does.

@@ -128,21 +128,27 @@ read_slang, Verilator, Icarus Verilog, KLayout and Python 3 with pytest.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the CI checks: model tests, bench and mutants, lane through global placement, early sign-off of every level |
+| `bash .ci/run` | the CI checks: model tests, the top's and the lane's bench with mutants and coverage, the lane through global placement, early sign-off of every level |
 | `make bench` | `signoff run signoff/thp_top.toml --only lock,design,bench,mutants` |
+| `make bench-top`, `make bench-lane` | bench, mutants and coverage of one level, in a folder of their own |
 | `make model-test` | the reference model's tests |
 | `make cases` | regenerates `tests/cases` from the model |
 | `make lane-place`, `make lane-route`, `make lane-eco` | the lane's flow up to a stage, one database per stage; the ECO works on the routed lane in a flow variant of its own |
-| `make lane-abstract` | the lane's LEF and its Liberty views, one corner per session |
-| `make top-place`, `make top-route`, `make top-eco` | the same for the top, after the lane's views |
+| `make lane-abstract-early` | the lane's LEF and Liberty views after its tree, from which the top is placed and routed |
+| `make lane-abstract` | the routed lane's LEF and Liberty views, one corner per session, at sign-off's extraction scale |
+| `make top-place`, `make top-route`, `make top-eco` | the same for the top |
 | `make ref` | the sky130 reference synthesis |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff` and the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff` on each level and the project's own checks; independent steps run side by side, and `build/stage_times.log` records each step's start and end |
+| `make checks`, `make checks-fail` | the project's own checks on the final netlists and databases, and each check on a bad input |
 
 A stage restarts only when the content of its inputs changes (a hash per
 stage in the build folder). Where the inputs of a built stage changed, the
 flow stops and asks for `RESTART=1`, or for `make LEVEL-accept STAGE=...`
 when the change does not reach that level (`make LEVEL-eco-accept` for the
-ECO's scripts). Thread counts are pinned (lane 6, top 8, top ECO 12), because
-placement and routing depend on them.
+ECO's scripts). Note that the top's floorplan depends on the lane's stages, so
+a top target can restart the lane; run the two levels from one `make`. Thread
+counts are pinned (lane 6, top 8, top ECO 12), because placement and routing
+depend on them. The ECO runs the same script (`flow/eco.tcl`) in each of its
+two rounds at each level.
 
 The test command is `bash .ci/run`.
