@@ -74,8 +74,9 @@ ci-checks: lane-ci check-floorplan-fails
 # every level from the RTL to GDS, then the whole sign-off of each and the project's checks.
 # The lane's flow, the top's synthesis, the sky130 reference and the model run side by side;
 # the top is placed from the lane's views after its tree while the lane is routed. The lane's
-# sign-off goes first, because the top's check 'levels' reads the lane's own run. Start and
-# end times of each step go to build/stage_times.log.
+# sign-off goes first, because the top's check 'levels' reads the lane's own run. Each level's
+# run records its figures in runs/signoff.csv, to be committed with the build's results. Start
+# and end times of each step go to build/stage_times.log.
 SIGNOFF_STATUS = $(THP_ROOT)/build/signoff_status
 SIGNOFF_STEPS = signoff-lane signoff-top signoff-ref signoff-model signoff-checks
 
@@ -96,10 +97,10 @@ status = $(call stage_time,$(1),start); status=0; $(2) || status=$$?; \
   echo "$(1) $$status" > $(SIGNOFF_STATUS)/$(1); $(call stage_time,$(1),end)
 
 signoff-lane: lane-abstract
-	@$(call status,signoff-lane,$(SIGNOFF) run signoff/thp_lane.toml)
+	@$(call status,signoff-lane,$(SIGNOFF) run signoff/thp_lane.toml --record)
 
 signoff-top: top-eco signoff-lane
-	@$(call status,signoff-top,$(SIGNOFF) run signoff/thp_top.toml)
+	@$(call status,signoff-top,$(SIGNOFF) run signoff/thp_top.toml --record)
 
 signoff-ref: ref
 	@$(call status,signoff-ref,$(SIGNOFF) run signoff/thp_ref_sky130.toml --only lock$(comma)design$(comma)bench$(comma)size)

@@ -112,7 +112,10 @@ if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env
 log_cmd detailed_route {*}$route_args
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 3} {
-    repair_antennas
+    # the ECO's global route may leave a few gcells over, which the detailed router clears; without
+    # this option the antenna repair's reroute marks the guides congested, and the detailed router
+    # then stops with DRT-0352 (run L10)
+    repair_antennas -allow_congestion
     detailed_route {*}$route_args
     incr antenna_rounds
 }

@@ -4,10 +4,11 @@ import argparse
 import re
 import sys
 
-# the extent of the routed lane of run L7, the widest so far; the writer bloats each layer's
-# shapes to their own extent, which moved by 2.88 um between ECO rounds (run L8) and so broke
-# the match between the top's layout and the lane's final views
-BOX = (0.335, 6.93, 1048.945, 1697.22)
+# the extent of the routed lanes of runs L7 and L10 (whose wires reached 2.795 um from the
+# south edge), the widest so far; the writer bloats each layer's shapes to their own extent,
+# which moved by 2.88 um between ECO rounds (run L8) and so broke the match between the top's
+# layout and the lane's final views
+BOX = (0.335, 2.795, 1048.945, 1697.22)
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 
 
@@ -31,7 +32,7 @@ def main():
             sys.exit(f"lane_lef_obs: obstruction {rect} reaches past {BOX}")
     # every layer up to the lane's top routing layer, so that the abstract of the placed lane,
     # which has no signal wires yet, is the same as the routed lane's
-    held = "".join(f"\n    LAYER {layer} ;\n     RECT  %.3f %.2f %.3f %.2f ;" % BOX for layer in LAYERS)
+    held = "".join(f"\n    LAYER {layer} ;\n     RECT  %.3f %.3f %.3f %.2f ;" % BOX for layer in LAYERS)
     open(args.lef, "w").write(text[:start] + "\n  OBS" + held + text[end:])
     print(f"lane_lef_obs: {len(rects)} obstructions held at {BOX}")
 

@@ -1,5 +1,12 @@
 source $::env(THP_ROOT)/flow/global_route.tcl
 
+# The strip's east-west buses ended 193 tracks over at the lane's reductions (run T8), and the
+# flow's incremental route after global routing stops on any overflow, so the top keeps more of
+# each layer's capacity
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.1
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.05
+
 # the lane's abstract carries no antenna areas, so the checker can't see the gates behind
 # its inputs or the drivers behind its outputs; a diode sits beside each lane input pin
 # and beside each top gate that a lane output drives
@@ -39,3 +46,10 @@ puts "lane diodes: $::diodes"
 detailed_placement
 check_placement -verbose
 global_connect
+
+# The tree's upper nets carry a non-default rule, and with a few gcells still over the global
+# router took the rules off one net at a time, each time after another 30 iterations, for over
+# 40 minutes (run T8). They come off every net here, so that routing ends after one pass.
+foreach net [$::diode_block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+}

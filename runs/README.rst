@@ -5,7 +5,8 @@ Each row is one run of a level that decided something. Slack is the flow's
 own figure at the slow corner with the 5% derate and 0.3 ns setup
 uncertainty, with propagated clocks after the tree; from run L8 on it is the
 whole sign-off run's figure in the functional mode instead, since the flow's
-own report times the scan ports free. Overflow is the global router's total. Area is the standard-cell area in um2, SRAMs aside. A figure
+own report times the scan ports free. Runs L10 and T8 give the ECO's timer on
+the scaled extraction (L10) and the global routes' estimate (T8). Overflow is the global router's total. Area is the standard-cell area in um2, SRAMs aside. A figure
 that was not produced by the run reads "not run".
 
 ===== ============================== ======== ========= ======== ========= ========= ========= ========== ================
@@ -38,4 +39,10 @@ L9    thp_lane, ECO rounds 1 to 11   81aa2df  +0.090    0.00     +0.054    0    
       from L8's route, SIGNOFF PASS
 T7    thp_top, ECO rounds 2 to 6     3207219  -0.684    -8.63    -0.056    0         0         not read   top_t7.rst
       from T6's route, SIGNOFF OPEN
+L10   thp_lane, new flow, routed     789dd09  -1.089    -23.55   -0.590    0         1         not read   lane_l10.rst
+      before its ECO (development)
+L10   thp_lane, after the fixed ECO  789dd09  -0.105    -0.105   +0.045    0         0         512,138    lane_l10.rst
+      (two rounds), signoff FAIL
+T8    thp_top, new flow, global      789dd09  -2.80     -354.98  73 paths  0         not run   not read   top_t8.rst
+      route (development)
 ===== ============================== ======== ========= ======== ========= ========= ========= ========== ================

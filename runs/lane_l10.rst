@@ -72,10 +72,49 @@ global routes                     -1.06      not read   98 slew, 38 capacitance,
 routed, before the ECO            -1.089     -0.590     219 slew (up to 5.04 ns), 56
                                                         capacitance, 8 fanout
 ECO round 1, after its repairs    +0.001     +0.051     (read in round 2)
+ECO round 2, before its repairs   -0.178     -0.061     74 slew, 36 capacitance, 6 fanout
+                                                        at the repair's margins
+ECO round 2, after its repairs    +0.027     +0.053     (read by sign-off)
 ================================= ========== ========== ====================================
+
+Round 1 repaired 219 slew and 56 capacitance misses with 44 buffers and 174
+resized cells, then setup on 37 endpoints and hold with 173 delay cells, and
+routed 2,262 nets again in 17 minutes; the antenna repair then put 122 diodes
+on 52 nets. Its first try stopped there with ``DRT-0352 Input route guides
+are congested``: the ECO's global route had left 49 tracks over, and the
+antenna repair's reroute marked its guides congested. ``repair_antennas
+-allow_congestion`` cleared that, and the round took 35 minutes. Round 2
+routed 353 nets again and took 14 minutes, fill, report and GDS 1.3 more.
 
 The routed lane's slew misses sit on nets of u_store and u_feedback driven by
 the placement's sg13g2_buf_1 repeaters, whose routed wires the placement's
 estimate read at under a third of their slew even with a 50% margin. The
 pre-ECO database therefore does not meet the target of no slew, capacitance
 or fanout miss; the estimate's wire model is the cause left to fix.
+
+Sign-off
+--------
+
+``signoff run signoff/thp_lane.toml --out build/signoff/thp_lane_l10`` on the
+database after the two rounds ends SIGNOFF FAIL: 28 checks pass, among them
+drc, lvs, electrical (no slew, capacitance or fanout miss at any corner),
+clocks, antenna, ir, gatesim, rtl, equiv, coverage and mutants. Two fail:
+
+- slack: setup -0.105 ns at the slow corner in the functional mode on one
+  endpoint, ``u_reflect/u_mac_c/cross_re[0]`` to ``product_im[24]``, the
+  product stage; hold +0.045 ns (shift, fast) and +0.254 ns (functional,
+  fast). The ECO's own timer had read +0.027 ns there, short of its 0.15 ns
+  margin: sizing alone took no more from that stage.
+- record: the figures differ from those recorded for run L9. The lane's bench
+  is now its own testbench, which measures none of the six bench figures and
+  gives the power analysis other activity (49.5 mW against 38.2 mW), and the
+  setup slack and wire length (2.08 mm against 2.03 mm) changed with the
+  build.
+
+``make lane-check-routed`` on the final database: utilization 57.8% of the
+placeable core (target 56% within 2 points), shared pin channel 68 um, every
+chain complete. Die area 1,780,859 um2 against the goal of 1,781,000.
+
+Not done in this run: the lane's views of this database were written
+(``make lane-abstract-only``), but no top was built on them, and the project's
+checks on the lane's final netlist were not run.

@@ -59,7 +59,15 @@ and run through the operand multiplexers, whose cells drive up to 50 fF at
 Global routing
 --------------
 
-Without ``-allow_congestion`` global routing went through 95 extra iterations
-and still left 338 gcells over by one or two tracks on the strip's east-west
-buses (merge, lane outputs, engine datapath), and was stopped. It runs with
-``-allow_congestion`` now, as the lane's does.
+At the lane's layer reductions (0.5 on Metal2, 0.3 on Metal3, 0.15 above)
+global routing went through 95 extra iterations and still left 338 gcells
+over by one or two tracks on the strip's east-west buses (merge, lane
+outputs, engine datapath). With ``-allow_congestion`` it took the tree's
+non-default rules off one net at a time, each after another 30 iterations,
+for over 40 minutes, and then ended 193 tracks over; the flow's incremental
+route after it stops on any overflow (``GRT-0116``). The top now takes the
+rules off every net before routing and keeps more capacity (0.3 on Metal2,
+0.1 on Metal3, 0.05 above), and global routing then ended in 4 minutes with
+no overflow, setup -2.80 ns (TNS -355 ns, 480 endpoints) and hold 73
+endpoints short at the global routes' estimate, and no slew or capacitance
+miss.

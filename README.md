@@ -16,104 +16,102 @@ RTL is synthesized on sky130hd as a reference.
 
 ## Targets and results
 
-Figures name the run (see `runs/README.rst`) and the commit that gave them.
-The lane is signed off: its whole `signoff` run ends SIGNOFF PASS (run L9,
-28 checks). The top is not: its whole run of record (run T7, round 6 of its
-ECO, commit 3207219) ends SIGNOFF OPEN, with 27 checks passing, DRC and LVS
-among them, and slack, electrical and clocks open, their misses in
-`signoff/pending`. The figures of this README come from the runs and commits
-named in each row; the project's checks ran on the final netlists of runs L9
-and T7, from the tree of commit 3207219.
+The design is not signed off. The databases of record are still those of
+runs L9 (lane, whole `signoff` run SIGNOFF PASS) and T7 (top, SIGNOFF OPEN),
+made at commit 3207219 by ECO rounds whose scripts changed from round to
+round, so no committed script rebuilds them. This round moved each of their
+fixes into the flow stage where its cause lies and cut the ECO to one script
+run twice a level; the flow of this commit has not yet been run clean from an
+empty build folder (`make signoff`), which is the next work. Runs L10 (lane)
+and T8 (top) are development runs of the new flow, and their figures below
+are figures before the ECO (runs/lane_l10.rst, runs/top_t8.rst). Figures
+name the run (see `runs/README.rst`) and the commit that gave them.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, lane | 9.435 ns, slow corner with OCV | signoff: setup +0.090 ns and hold +0.054 ns, in both modes at every corner | L9, 81aa2df |
-| Electrical, lane | Liberty limits | signoff: no slew, capacitance or fanout miss at any corner | L9, 81aa2df |
+| Core clock, lane, signed off | 9.435 ns, slow corner with OCV | signoff: setup +0.090 ns and hold +0.054 ns, in both modes at every corner, after eleven ECO rounds | L9, 81aa2df |
+| Core clock, lane, after the tree | no ECO needed | +0.219 ns setup, +0.050 ns hold (the tree stage's own repair, placement estimate) | L10, this round |
+| Core clock, lane, routed before its ECO | within about 0.15 ns | -1.089 ns setup, -0.590 ns hold, 219 slew, 56 capacitance and 8 fanout misses (extraction scaled as sign-off scales it) | L10, this round |
+| Core clock, lane, after the fixed ECO's two rounds | 9.435 ns, slow corner with OCV | signoff: setup -0.105 ns on 1 of 10,283 endpoints (the product stage of u_mac_c), hold +0.045 ns; 28 checks pass, DRC, LVS, electrical and clocks among them | L10, this round |
+| Electrical, lane | Liberty limits | signoff: no slew, capacitance or fanout miss at any corner | L9, 81aa2df; L10 too |
 | Clocks, lane | clock slew 150 ps (typical), port skew 0.5 ns | 81 ps, 0.37 ns (SRAMs clocked ahead of their registers) | L8, 8d83d74 |
 | DRC and LVS, lane | clean | DRC clean (the kit's 862 rules), LVS clean | L9, 81aa2df |
 | Static IR drop, lane | 1.0% | passes in signoff (ir) | L9, 81aa2df |
-| Core clock, top, placed | within 5% of the period (-0.47 ns) | -0.078 ns after the tree's repair | T6, 8d83d74 |
 | Core clock, top, routed | 9.435 ns, slow corner with OCV | signoff: setup -0.684 ns on 26 of 11872 endpoints (functional, slow), hold -0.056 ns on 2 (fast), after six ECO rounds | T7, 3207219 |
+| Core clock, top, after the tree | no ECO needed | -1.71 ns by the tree stage's repair, -3.07 ns timed on the database it wrote; the misses start at the MAC units' own copies of the decoded program | T8, this round |
 | Electrical, top | Liberty limits | signoff: one capacitance pin, 311 fF of 300, at the slow corner; no slew or fanout miss | T7, 3207219 |
 | Clocks, top | clock slew 150 ps (typical), port skew 0.5 ns | 56 ps; port skew 0.514 ns on 1 of 286 port registers (slow corner) | T7, 3207219 |
 | DRC and LVS, top | clean | DRC clean (the kit's main rules; its extra rules not run, as signoff allows over 10,000 cells), LVS clean; the lanes and SRAMs as black boxes, each lane signed off | T7, 3207219 |
 | Static IR drop, top | 2.0%, fed at the ring only | passes in signoff (ir) | T7, 3207219 |
 | RTL against netlist (rtl) | every register and output | passes | T7, 3207219 |
-| Latency, tone in to tone out | at most 46 cycles, fixed | 36 for every tone of every bench run | bench, 96d2579 |
-| Tones per symbol | at least 800 | 802 (lane interval 11 cycles), 800 served | bench, 96d2579 |
-| Update, 64 tones | at most 100 cycles a tone | 90.8 | bench, 96d2579 |
-| Mutants, top | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | T7, 3207219 |
-| Mutants, lane | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 with the lane bench (25 and 15 with the top's bench alone) | L9, 81aa2df |
-| Coverage | 90% of lines and branches | lane 97.7% and 95.2% by the design's bench; top passes | L9 and T7 |
-| Lane cells | about 18,000 | 29,389 logic cells at 3 MACs (34,582 at 4) | synthesis, 713a8d7 |
-| Partition utilization | 56% within 2 points | 57.7% on the routed lane of L7 (flow/check_floorplan.py); not measured on L9 | L7, 458cd25 |
-| Channels between partitions | at most 40 um | 30.24 um | T6, 8d83d74 |
-| Outline | 2:1 landscape, four partitions in one row | 4368.48 x 2184.42 um (2.000) | T6, 8d83d74 |
-| Top's global route | no overflow | 0 on Metal2 to TopMetal2 | T6, 8d83d74 |
+| Latency, tone in to tone out | at most 46 cycles, fixed | 36 for every tone of every bench run | bench, 789dd09 |
+| Tones per symbol | at least 800 | 802 (lane interval 11 cycles), 800 served | bench, 789dd09 |
+| Update, 64 tones | at most 100 cycles a tone | 90.8 | bench, 789dd09 |
+| Mutants, top | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | bench-top, 789dd09 |
+| Mutants, lane | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 by the lane's own testbench, its design bench since this round, so that they count at a release | bench-lane, 789dd09 |
+| Coverage | 90% of lines and branches | top 99.3% and 98.6%; lane 97.7% and 95.2% | CI, 789dd09 |
+| Top cells | at most 1.5 x 28,000 | 39,045 logic cells (buffers and ties aside), 42,053 in all | synthesis, 789dd09 |
+| Lane cells | about 18,000 | 30,553 synthesized cells at 3 MACs | L10, this round |
+| Partition utilization | 56% within 2 points | 57.8% on the lane after its ECO (`make lane-check-routed`, now part of `make signoff`) | L10, this round |
+| Channels between partitions | at most 40 um | 30.24 um | T7, 3207219 |
+| Outline | 2:1 landscape, four partitions in one row; die area goals | 4368.48 x 2184.42 um (2.000); lane 1,780,859 um2 of 1,781,000 (L9), top 9,542,595 um2 of 9,543,000 (T7) | L9 and T7 |
 | IR share | 3% per rail | VDD 0.06% lane + 0.62% top = 0.68%, VSS 0.69% (checks/ir_share.py) | L9 and T7 |
 | TopMetal2 spacing (TM2.bR) | none | 0 on the top's GDS (checks/tm2_spacing.py) | T7, 3207219 |
 | Scan shift | every chain | lane: 4 chains of 592 flops; top: 20 chains, 14,911 flops with the lanes (checks/scan_shift.py, final netlists) | L9 and T7 |
 | Four-state simulation | no unknown control output after reset | 0 of 11,768 samples, on the RTL and on the final netlists | L9 and T7 |
-| Flat timing | both modes, slow and fast | fails with the top: setup -0.867 ns (functional, slow), hold -0.130 ns (fast, both modes); every driver annotated (checks/flat_timing.py) | L9 and T7 |
+| Flat timing | both modes, slow and fast | fails with the top: setup -0.684 ns (functional, slow), hold -0.068 ns (fast, both modes), now that the check reads the flow's cell Liberty as sign-off does (it had read -0.867 and -0.130 with the kit's later revision); every driver annotated (checks/flat_timing.py) | L9 and T7, this round |
 | sky130 against IHP | identical outputs, same latency, at most 46 cycles | identical output digests on the RTL, the sky130 reference and the IHP final netlists, latency 36 (checks/compare_ref.py) | L9, T7 and ref |
-| sky130 reference | synthesized, bench passes | 123,100 cells, bench passes | ref, 96d2579 |
+| sky130 reference | synthesized, bench passes | 124,230 cells, bench passes (`--only lock,design,bench,size`) | ref, 789dd09 |
 
 ## What is closed and what is open
 
 Closed: the specification, the reference model with its tests, the RTL at 3
-MACs per lane (frozen: the two changes that the last runs called for are in,
-see below), the top-level testbench (7 runs) and the lane-level testbench (3
-runs), coverage and mutants of both levels at their bars, the constraints for
-both modes, the sign-off configurations, the sky130 reference, the project's
-own checks (each seen to fail on a bad input), CI, and both IHP levels routed
-to GDS with whole `signoff` runs. The lane is signed off (SIGNOFF PASS); the
-top passes 27 checks, DRC, LVS and IR drop among them.
+MACs per lane, the top-level testbench (7 runs) and the lane-level testbench
+(3 runs), coverage and mutants of both levels at their bars (the lane's at a
+release too), the constraints for both modes, the sign-off configurations,
+the sky130 reference, the project's own checks (each seen to fail on a bad
+input), and CI (11 steps, passed in a fresh clone at commit 789dd09).
 
-RTL changes made in this round, each called for by a run, and none left
-before freeze:
-- The engine's clock gate also opens while the core reset is asserted. The
-  lane's gate-level runs (L7) started with a random STATUS.COEF_SATURATED in 5
-  of 7 runs; gatesim now passes at both levels.
-- The reciprocal square root's Newton step is written with explicit signed
-  operands; the rtl check now passes at the top (T6, T7).
-
-No RTL change is made for the top's remaining setup misses: they start at
-the sequencer's issue_op[3], 1.3 to 1.5 mm along the strip from the operand
-selects that it drives, and steps on the routed database (an earlier clock
-for that register from a nearby node, or placing it by its loads) may still
-take their 0.7 ns. If they cannot, the RTL change would be a copy of
-issue_op and issue_slot for each MAC, placed by its loads; it is not made.
+Changes of this round, each in the stage where its cause lay:
+- RTL: each of the engine's two MAC units has its own registered copy of the
+  decoded program (issue_op, issue_slot, issue_step, issue_step_start), kept
+  apart in synthesis, so that each copy is placed by its unit.
+- Synthesis: the lane is mapped at a 6.0 ns target, which takes its product
+  stage from about 8.5 ns of logic to 0.22 ns of slack after the tree.
+- Floorplan: no cell within 2.5 um below the top's SRAMs (NW.b1).
+- Placement: scan chains take one clock gate's flops after another.
+- Clock tree: clock gates balanced against the free registers, port
+  registers held to their mean, fanout trees rebuilt by place and SRAM pins
+  buffered ahead of the slew repair, scan flops sizable, no delay cells as
+  wire buffers and no rebuffer chains in setup repair, repairs at 50% slew and
+  40% capacitance margins; the top also clocks registers that start misses
+  from higher tree nodes.
+- ECO: one script (`flow/eco.tcl`) in two rounds a level; the scripts that
+  undid an earlier stage's choice are gone.
+- Views: the lane's views read the final extraction at each corner's
+  scale, one corner per session; views after the lane's tree let the top
+  start while the lane routes.
+- `make signoff` runs the levels side by side and records each step's times
+  and status; the flat timing check reads the flow's cell Liberty.
 
 Open, with the reason:
-- The top's timing (run T7, round 6 of its ECO): setup -0.684 ns on 26
-  endpoints at the slow corner, the engine's operand selects driven from its
-  sequencer, which sits 1.3 to 1.5 mm along the strip from them
-  (issue_op[3]); hold -0.056 ns on 2 endpoints at the fast corner, from the
-  update FIFO into the engine's scan inputs. Flat timing of the top with its
-  lanes reads setup -0.867 ns and hold -0.130 ns.
-- The top's electrical limits: one capacitance pin, a repair buffer at 311
-  fF of 300.
-- The top's port skew: 0.514 ns against 0.5 ns on one of 286 port
-  registers, u_distributor/bitload_address[3], an input register placed 1 mm
-  from its neighbours, after the last round took two delay buffers off the
-  engine's clock gate and lowered the clock's mean.
-- The top's first try of its sixth ECO round was discarded: it clocked 26
-  port registers up to 1 ns earlier and hung an early-clock buffer on the
-  engine's clock gate output, and sign-off read hold -0.74 ns on 328
-  endpoints and two tree buffers over the fanout limit (runs/top_t7.rst).
-  The round of record ran from round 5 again with the port-clock pull taken
-  out and early-clock nodes only from nearby buffers.
-- The top's stages up to routing (run T6) were built on the lane's views of
-  run L7, and its ECO rounds on the signed-off lane's (run L9); the merged
-  GDS holds the signed-off lane. A `make` in that build folder therefore
-  finds the top's floorplan inputs changed and asks for `RESTART=1`; a clean
-  build makes every stage on the final lane.
-- Both levels' databases of record took several ECO rounds (lane eleven, top
-  six), and the ECO script grew between them (runs/lane_l9.rst,
-  runs/top_t7.rst). A clean `make` runs the final script in each round;
-  that build was not made here.
-- The lane's extra bench counts for the mutants check outside a release
-  only; by the top's bench alone the lane has 25 of 30.
+- Neither level is signed off by the flow of this commit, and the clean
+  `make signoff` has not been run. The lane and top of record (L9, T7) stand.
+- The lane's routed database before its ECO (run L10) misses setup by 1.09 ns
+  and hold by 0.59 ns, with 219 slew misses: the placement's estimate read
+  the routed slews of the placement's own repeaters at under a third, even
+  with 50% margin. The wire model of the estimate is the cause left to fix.
+  After the ECO's two rounds sign-off reads setup -0.105 ns on one product
+  stage endpoint, and every other check but record passes (runs/lane_l10.rst).
+- The top after its tree (run T8) misses setup by 1.7 to 3.1 ns, on paths
+  from the MAC units' copies of the decoded program through the operand
+  multiplexers, whose cells stay small on long wires; its global routing
+  needs more capacity than the lane's reductions give (run T8).
+- A placement region for the engine was tried and dropped: its 0.53 mm2
+  cannot be packed into 1 mm of the 0.4 mm strip (doc/plan.rst).
+- The port clock step of the top's tree found 3 of 282 port registers off
+  their mean; port skew is judged only by a sign-off run, which was not made
+  on T8.
 - The kit's extra DRC rules were not run on the top (signoff's
   `extra_rules = false`, allowed for a design of over 10,000 cells); they
   had run 78 minutes without ending on run T5.
