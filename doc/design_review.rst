@@ -245,16 +245,18 @@ top-level testbench, named by their test argument.
        the ECO did so in run T7.
      - run T7: DRC clean from round 4 on
    * - R27
-     - The lane's complex multipliers held about 8.5 ns of logic in their
-       product stage, and the lane closed only through useful skew after
-       routing. ABC maps for area wherever a path meets its delay target, and
-       the target was the full period.
+     - The lane's complex multipliers hold about 8.5 ns of logic in their
+       product stage, and run L9's lane closed only through useful skew after
+       routing.
      - serious
-     - Synthesis maps the lane at a 6.0 ns target, as the top already did.
-       Moving the product's final sum into the next stage was tried and
-       dropped: behind the MAC's output port no target reaches that sum, and
-       it came out as a 5 ns ripple chain.
-     - run L10: setup +0.22 ns after the tree's repair, 0 endpoints short
+     - Open. Moving the product's final sum into the next stage was tried and
+       dropped: behind the MAC's output port it came out as a 5 ns ripple
+       chain, and the next stage fell 0.38 ns short. A tighter ABC target
+       changes nothing, since the flow's area script gave the same netlist
+       at 9.435, 6.0 and 4.5 ns. With scan flops free to size and no rebuffer
+       chains, the stage has 0.22 ns after the tree, and -0.105 ns at sign-off
+       after the ECO's two rounds.
+     - run L10
    * - R28
      - The flow's setup repair strung 506 sg13g2_buf_1 in chains of up to 35
        on side loads of the lane's accumulators, which then became the

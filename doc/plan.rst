@@ -219,51 +219,42 @@ because the fastest launch is a fast-corner clock-to-output of 0.12 ns into at
 least one repeater. Flat timing across both levels confirms the budgets on
 the final layout.
 
-Timing closure after routing
-----------------------------
+Timing closure
+--------------
 
-Each level is closed by an ECO on its routed database, in rounds. A round
-extracts the routed wires, reads them at each corner with the capacitance
-scaled as sign-off scales it (1.12 at the slow corner, 0.88 at the fast one),
-and then makes its changes in this order:
+Each level is closed in the flow's own stages, and an ECO on the routed
+database mends only what routing added. The stages take these steps:
 
-1. Rows beside the top-level SRAMs are blocked: the SRAMs' NWell runs along
-   their lower edge, and a cell row 2.18 um under one put the two NWells 1.57
-   um apart, where NW.b1 asks 1.8 um.
-2. Buffer trees of more than 64 loads and over five levels are rebuilt,
-   balanced by place. The placement's fanout repair chains its buffers, each
-   driving seven loads and the next buffer, which put the engine's context
-   select 14 buffers deep.
-3. SRAM pins that miss their slew or capacitance limit get a buffer beside
-   them. Wires that cross an SRAM cannot be buffered along their length.
-4. Clock gates whose registers the tree builder left early get the tree's own
-   delay buffer in front of them, and lose such buffers that a round before
-   added in surplus. The top's tree builder hung the engine's gate ahead of
-   the 22 delay buffers that meet the lanes' insertion delay, which left the
-   engine's 4,044 registers 0.91 ns early and the port registers 0.6 ns after
-   the clock's mean.
-5. Slew and capacitance are repaired, slews to 40% of the Liberty limit
-   (1.0 ns at the slow corner), with buffers of size 4 and up and no delay
-   cell as a buffer; drivers of eight or more loads still over 1.0 ns are
-   sized up, since the repair cannot buffer some nets. Then setup in the
-   functional mode, after delay cells on setup misses that hold no longer
-   needs have become buffers.
-6. Registers that start setup misses and have time to spare at their input
-   are clocked from a higher node of their tree whose own driver is a buffer
-   within 400 um; registers still short of setup at their input are clocked
-   later through buffers on their own clock pin, where the paths that they
-   start keep 0.5 ns over the delay. The engine's sequencer sits 1.3 to 1.5
-   mm along the strip from the operand selects that it drives.
-7. Hold is repaired in both modes, with scan_en and test_mode free, and
-   removal at asynchronous pins by a delay cell where recovery has 1 ns.
-   Buffers left without a load go.
+1. The floorplan blocks the cell rows within 2.5 um below each top-level
+   SRAM, where the SRAM's NWell and a cell's would stand 1.57 um apart (NW.b1
+   asks 1.8 um).
+2. Scan chains are stitched after global placement, each clock gate's flops
+   in a serpentine of their own, so that a shift hop stays between flops
+   clocked alike.
+3. After the tree, SRAM clock pins lose the tree's delay buffers, clock gates
+   get the tree's delay buffer until their registers meet the free
+   registers' mean, port registers more than 0.3 ns off the mean are clocked
+   from a higher node or through buffers (top), and far registers get a
+   buffer of their own.
+4. Fanout trees of more than 64 loads and over five levels are rebuilt by
+   place, and SRAM inputs more than 60 um from their driver get a buffer at
+   the pin. Slew and capacitance are then repaired with 50% and 40% margins,
+   with no delay cell as a buffer and scan flops free to size.
+5. Setup is repaired in the functional mode without the rebuffering move,
+   which strung chains of 35 buffers on side loads; at the top, registers that
+   start misses and have time at their input are then clocked from a higher
+   node. Hold is repaired in both modes.
 
-Only the nets whose pins changed are routed again. The wires that a round
-adds are timed as of no length until the next round extracts them, so the
-lane and the top each take several rounds: the lane eleven, the top six.
-The timer is made to time afresh after each of the ECO's own changes to the
-netlist, since its incremental update read -7.9 ns where a full one read
--1.35 ns on the top's fifth round.
+Global routing takes no repair of its own: the flow's incremental route after
+it stops on any overflow. The ECO (``flow/eco.tcl``) runs twice a level. A
+round reads the routed wires at each corner with the capacitance scaled as
+sign-off scales it (1.12 slow, 0.88 fast), repairs slew and capacitance at the
+flow's margins with buffers of size 4 and up, then setup with a 0.15 ns margin
+and hold with 0.05 ns, routes again only the nets whose pins changed, and
+repairs antennas. The wires that a round adds are timed as of no length until
+the next round extracts them. The timer times afresh after each of the
+scripts' own changes, since its incremental update read -7.9 ns where a full
+one read -1.35 ns on the top (run T7).
 
 Latency budget
 --------------

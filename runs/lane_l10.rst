@@ -2,8 +2,7 @@ L10: the lane through the flow's own stages, then one ECO script in two rounds
 ==============================================================================
 
 The lane was built again from synthesis to GDS with the flow of commit
-db5cb4a and the changes that followed it in this run: the product stage
-mapped for delay, the tree stage's repairs (gate balance, fanout trees, SRAM
+db5cb4a and the changes that followed it in this run: the tree stage's repairs (gate balance, fanout trees, SRAM
 pin buffers, scan flops sizable, no delay cells as wire buffers), repair
 margins of 50% for slew and 40% for capacitance, and the ECO of
 ``flow/eco.tcl`` in two rounds. It is a development run: the stages were
@@ -22,12 +21,15 @@ stage and closed only through useful skew. Two fixes were tried:
   consumer's stage. After the tree the product stage had 0.27 to 0.70 ns to
   spare, but the consumers' stage fell to -0.38 ns: behind the MAC's output
   port the sum came out as a 38-gate ripple chain of 5 ns, because ABC maps
-  for area wherever a path meets its target, and a module's output port is
-  timed at the target. The RTL change was taken back.
-- Synthesis at a 6.0 ns target (``ABC_CLOCK_PERIOD_IN_PS``), as the top
-  already had. The product stage then had 0.23 ns to spare after the tree's
-  repair (``final | ... 0.228 | ... 0`` in 4_1_cts.log), with 30,553
-  synthesized cells against 30,472 for the split form.
+  for area. The RTL change was taken back.
+- Synthesis at a tighter ABC target. The flow's area script gave the same
+  netlist, byte for byte, at 9435 and 6000 ps for the lane (and at 9435, 6000
+  and 4500 ps for the top), so the target stays at the period.
+
+With the original RTL and the tree stage of this round the product stage has
+0.23 ns to spare after the tree's repair (``final | ... 0.228 | ... 0`` in
+4_1_cts.log), with 30,553 synthesized cells. The stage is not rebalanced, and
+it holds the lane's one miss at sign-off (below).
 
 Setup repair chains
 -------------------

@@ -71,3 +71,18 @@ rules off every net before routing and keeps more capacity (0.3 on Metal2,
 no overflow, setup -2.80 ns (TNS -355 ns, 480 endpoints) and hold 73
 endpoints short at the global routes' estimate, and no slew or capacitance
 miss.
+
+Detailed routing
+----------------
+
+With the reductions of 0.3, 0.1 and 0.05 the global routes fit, but detailed
+routing converged slowly: 55,029 violations after the first pass, 4,707 after
+the fourth and 2,308 after the seventh, about 85 minutes in on 8 threads, when
+the run was left behind at the end of the session (run T7's detailed route
+took 43 minutes). The reductions give the detailed router too little room on
+the strip, and the placement's congestion is the cause to take up: the tree
+stage's buffers at 50% and 40% margins, 161 SRAM pin buffers (160 for pins far from their driver, 1 for a pin short of its limit) and the engine's
+copies add cells where T7 had none.
+
+Not reached in this run: the routed database, its extraction, the ECO and any
+sign-off run. The top of record stays run T7.

@@ -23,13 +23,9 @@ export CORNERS         = slow fast
 export SYNTH_HDL_FRONTEND    = slang
 export SYNTH_HIERARCHICAL    = 1
 export ABC_AREA              = 1
-# ABC maps for area wherever a path meets its delay target, so at the full period the complex
-# multipliers' product stage came out at about 8.5 ns of logic and the lane closed only through
-# useful skew (run L9). At 6.0 ns the stage has 0.23 ns to spare after the tree (run L10), with
-# 30,553 synthesized cells. Registering the product's two halves apart and summing them in the next
-# stage, the other way to rebalance it, left that sum as a 5 ns ripple chain behind the MAC's
-# output port, where no target reaches it, and the next stage 0.38 ns short (run L10)
-export ABC_CLOCK_PERIOD_IN_PS = 6000
+# the flow's area script for ABC gave the same netlist at targets of 9435 and 6000 ps, for
+# the lane and for the top (run L10), so the target is the period
+export ABC_CLOCK_PERIOD_IN_PS = 9435
 # scan flops come in after floorplan, so synthesis must not use them for enables
 export DONT_USE_CELLS += sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1
 

@@ -23,9 +23,9 @@ export SYNTH_BLACKBOXES       = thp_lane
 export SYNTH_CANONICALIZE_TCL = $(THP_ROOT)/flow/synth_top.tcl
 export ABC_AREA               = 1
 export SYNTH_ARGS             = -booth
-# each kept module is mapped with its ports at time zero, so the engine's pre-adds came out as
-# ripple chains at the full period; a tighter target maps the module-internal paths for delay
-export ABC_CLOCK_PERIOD_IN_PS = 6000
+# the flow's area script for ABC gave the same netlist at targets of 9435, 6000 and 4500 ps
+# (run T8), so the target is the period
+export ABC_CLOCK_PERIOD_IN_PS = 9435
 # scan flops come in after floorplan, so synthesis must not use them for enables
 export DONT_USE_CELLS += sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1
 

@@ -76,8 +76,6 @@ Changes of this round, each in the stage where its cause lay:
 - RTL: each of the engine's two MAC units has its own registered copy of the
   decoded program (issue_op, issue_slot, issue_step, issue_step_start), kept
   apart in synthesis, so that each copy is placed by its unit.
-- Synthesis: the lane is mapped at a 6.0 ns target, which takes its product
-  stage from about 8.5 ns of logic to 0.22 ns of slack after the tree.
 - Floorplan: no cell within 2.5 um below the top's SRAMs (NW.b1).
 - Placement: scan chains take one clock gate's flops after another.
 - Clock tree: clock gates balanced against the free registers, port
@@ -107,6 +105,9 @@ Open, with the reason:
   from the MAC units' copies of the decoded program through the operand
   multiplexers, whose cells stay small on long wires; its global routing
   needs more capacity than the lane's reductions give (run T8).
+- The lane's product stage is not rebalanced: it still holds about 8.5 ns of
+  logic. Splitting its final sum into the next stage made that stage 0.38 ns
+  short, and a tighter ABC target gives the same netlist (run L10).
 - A placement region for the engine was tried and dropped: its 0.53 mm2
   cannot be packed into 1 mm of the 0.4 mm strip (doc/plan.rst).
 - The port clock step of the top's tree found 3 of 282 port registers off
