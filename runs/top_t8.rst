@@ -79,10 +79,14 @@ With the reductions of 0.3, 0.1 and 0.05 the global routes fit, but detailed
 routing converged slowly: 55,029 violations after the first pass, 4,707 after
 the fourth and 2,308 after the seventh, about 85 minutes in on 8 threads, when
 the run was left behind at the end of the session (run T7's detailed route
-took 43 minutes). The reductions give the detailed router too little room on
-the strip, and the placement's congestion is the cause to take up: the tree
-stage's buffers at 50% and 40% margins, 161 SRAM pin buffers (160 for pins far from their driver, 1 for a pin short of its limit) and the engine's
-copies add cells where T7 had none.
+took 43 minutes). The reductions that let global routing fit give the
+detailed router too little room on the strip. After the tree T8 has 55,350
+cells of 878,000 um2 (8,918 buffers, 486 delay cells), against 57,373 of
+909,000 um2 in T7 after its six ECO rounds; T6's count before its ECO was not
+kept, so whether the new stage's cells crowd the strip is not known. Why the
+same strip that T6 routed globally with no overflow at 0.5, 0.3 and 0.15 now
+needs more capacity was not found in this run; the placement of the engine's
+copies and of the SRAM pin buffers is where to look.
 
 Not reached in this run: the routed database, its extraction, the ECO and any
 sign-off run. The top of record stays run T7.
