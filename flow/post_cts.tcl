@@ -36,12 +36,15 @@ set delay_cells [get_lib_cells sg13g2_dlygate*]
 set_dont_use $delay_cells
 unset_dont_use [get_lib_cells {sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2}]
 
-# fanout trees rebuilt by place, and a buffer at each SRAM pin far from its driver, ahead of the
-# slew and capacitance repair, which then sizes the drivers of the new trees too
+# fanout trees rebuilt by place, and a buffer at each SRAM pin more than THP_SRAM_PIN_REACH um
+# from its driver (lane), ahead of the slew and capacitance repair, which then sizes the drivers
+# of the new trees too
 source $::env(THP_ROOT)/flow/fanout_trees.tcl
 thp_fanout_trees
 source $::env(THP_ROOT)/flow/sram_pins.tcl
-thp_sram_pin_buffers [thp_sram_pin_far 60]
+if {[env_var_exists_and_non_empty THP_SRAM_PIN_REACH]} {
+  thp_sram_pin_buffers [thp_sram_pin_far $::env(THP_SRAM_PIN_REACH)]
+}
 estimate_parasitics -placement
 sta::delays_invalid
 

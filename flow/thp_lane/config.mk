@@ -55,6 +55,9 @@ export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(THP_ROOT)/flow/post_cts.tcl
+# the SRAM address wires climb over the SRAMs from the logic band, which the placement's estimate
+# does not see (run L10)
+export THP_SRAM_PIN_REACH     = 60
 export HOLD_SLACK_MARGIN      = 0.05
 # repair leaves margin for what the routed wires add: sign-off scales the extracted
 # capacitance by 1.12 at the slow corner, at margins of 20% the routed lane kept 39 slew and
