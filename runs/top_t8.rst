@@ -94,8 +94,9 @@ reductions with the non-default rules off, still ended 155 tracks over
 (Metal5 72, Metal4 34, Metal3 28), in 147 gcells: 49 at x = 0.50 to 0.75 mm
 east of the bit-load SRAM, 43 at the east end by the merge and the output
 pins, 29 at x = 3.00 to 3.25 mm by the update FIFO's SRAM, and 17 at the west
-end. The SRAM pin buffers took 38 of the 193 tracks; the flanks of the two
-SRAMs and the strip's ends are where the congestion lies. The top's
+end. Without the buffers, and with the rules off from the start, the overflow
+fell from 193 to 155 tracks; the flanks of the two SRAMs and the strip's ends
+are where the congestion lies. The top's
 reductions are left at 0.3, 0.1 and 0.05.
 
 Not reached in this run: the routed database, its extraction, the ECO and any

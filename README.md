@@ -103,8 +103,11 @@ Open, with the reason:
   stage endpoint, and every other check but record passes (runs/lane_l10.rst).
 - The top after its tree (run T8) misses setup by 1.7 to 3.1 ns, on paths
   from the MAC units' copies of the decoded program through the operand
-  multiplexers, whose cells stay small on long wires; its global routing
-  needs more capacity than the lane's reductions give (run T8).
+  multiplexers, whose cells stay small on long wires. Its global routing
+  needs more capacity than the lane's reductions give, with the congestion at
+  the flanks of its two SRAMs and at the strip's ends, and its detailed
+  routing did not converge within the session at the reductions that let the
+  global routes fit (run T8).
 - The lane's product stage is not rebalanced: it still holds about 8.5 ns of
   logic. Splitting its final sum into the next stage made that stage 0.38 ns
   short, and a tighter ABC target gives the same netlist (run L10).
