@@ -312,6 +312,23 @@ top-level testbench, named by their test argument.
        across the strip, and missed hold by 0.06 ns after routing.
      - minor
      - Each chain takes the flops of one clock gate after another, each
-       gate's flops in their own serpentine (flow/scan_stitch.tcl), and hold
-       is repaired after the tree with scan_en free.
+       gate's flops in nearest-neighbour order (flow/scan_stitch.tcl), and
+       hold is repaired after the tree with scan_en free. The serpentine
+       order that came first doubled the top's scan wire (run T9).
      - check_floorplan and the scan shift check on the final netlists
+   * - R34
+     - The engine's MAC operand registers missed setup by 0.99 ns after the
+       top's tree (run T9): from the units' copies of the program, 3.7 ns
+       went to decoding the opcode, choosing sigma or tau and fanning the
+       shift amount out to the shifter, before 5.4 ns of shifter and operand
+       multiplexers.
+     - major
+     - Each unit's element select (one-hot), operand sources (one-hot) and
+       element shift are registered a cycle ahead from the program that its
+       copies load, the shift from the values that sigma, tau and their next
+       values load at the same edge (rtl/thp_retri_datapath.sv). The schedule
+       and the outputs are unchanged.
+     - bench digests and FIGURE lines unchanged (latency 36, 90.797 cycles a
+       tone); a scratch comparison of the old and new operands on every cycle
+       of the seven bench runs; worst operand path on the synthesized netlist
+       4.245 to 3.674 ns

@@ -75,10 +75,11 @@ Object                         Placement
 ============================== ================================================
 u_lane0 to u_lane3             one row along the south edge, all R0, 30.24 um
                                channels that carry only supply
-bit-load table (1024x32 SRAM)  north-west, beside the tone input pins
+bit-load table (1024x32 SRAM)  north-west, 240 um from the west edge, beside
+                               the tone input pins
 update FIFO (256x64 SRAM)      north-east, 400 um from the east edge, with the
                                update pins west of it
-distributor                    west end of the strip
+distributor                    west end of the strip, 220 um wide
 merge                          east end of the strip, beside the output pins
 register port, engine          middle of the strip
 ============================== ================================================
@@ -93,6 +94,19 @@ the north edge, the strip below it left about 270 um for the engine's
 east-west buses, and global routing overflowed there (run T3). Both SRAMs
 therefore sit at the ends of the strip, and the engine has its middle to
 itself.
+
+The strip's ends draw the logic that serves the pins. With the bit-load
+table 120 um from the west edge, the distributor stood at 77% density after
+placement and 87% after the tree, while the strip averaged 55%, and the merge,
+the update FIFO's output and the engine's beat registers stood at 64 to 68%
+at the east end. The tree stage then moved 2,600 cells there by more than
+20 um, and global routing overflowed at both ends (run T8). The bit-load table
+therefore sits 240 um from the west edge, and each end of the strip (west of
+the bit-load table's halo, east of the update FIFO's) carries a placement
+density limit of 85% that global placement reads. The legalizer takes any
+placement blockage as a full one, so the limits are removed before detailed
+placement (``flow/pre_detail_place.tcl``). In run T9 the ends stood at 61 to
+63% and 36 to 54% after global placement.
 
 The engine is not held to a placement region. Left free, it spreads over
 3.3 mm of the strip, from the reciprocal square root at x = 0.63 mm to the
@@ -157,8 +171,12 @@ clk_reg      20 ns (func), 40 ns     register front end and its scan chain
 ============ ======================= =============================================
 
 The trees are built by the flow's tree builder with clusters of at most 8
-sinks and a buffer distance of 100 um, because the library limits every net,
-clock nets too, to a fanout of 8. Clock gates (``sg13g2_slgcp_1``) gate each
+sinks, because the library limits every net, clock nets too, to a fanout of
+8. The lane's tree has a repeater every 200 um. The top's tree uses
+sg13g2_buf_8 at a repeater every 200 um: the builder otherwise takes the
+strongest buffer, and its 1,668 sg13g2_buf_16 took 9% of the strip's cell
+area, while sg13g2_buf_8 gives the same tree at 44% of that area and clocks
+its latest register 0.16 ns earlier (run T9). Clock gates (``sg13g2_slgcp_1``) gate each
 lane's datapath, the engine and the FIFO's data registers. Their test enable
 is ``test_mode`` or ``scan_en``, so the clock passes in test mode.
 

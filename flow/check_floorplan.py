@@ -122,7 +122,8 @@ def check_utilization(report, block, level, routed):
         if inst.getMaster().isBlock():
             blocked.append(box_of(block, inst.getBBox()).clip(core))
     for blockage in block.getBlockages():
-        if not blockage.isSoft():
+        # a density limit leaves its area placeable
+        if not blockage.isSoft() and blockage.getMaxDensity() == 0:
             blocked.append(box_of(block, blockage.getBBox()).clip(core))
     placeable = core.area() - floorplan.union_area(blocked)
     if placeable <= 0:

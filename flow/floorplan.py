@@ -27,6 +27,8 @@ LANE_MARGIN_Y = 2 * 3.78
 TOP_MARGIN_X = 84 * 0.48
 TOP_MARGIN_Y = 11 * 3.78
 STRIP_HEIGHT = 400.0
+WEST_END = 240.0
+END_DENSITY = 85
 TARGET_UTILIZATION = 0.56
 # clock tree, scan and timing repair added 15 to 20% of cell area on this kit
 GROWTH = 1.18
@@ -167,9 +169,12 @@ class Plan:
                           f"-orientation {orient} -status FIRM")
         return Box(x, y, x + width, y + height)
 
-    def blockage(self, box, soft=False):
+    def blockage(self, box, soft=False, max_density=None):
         box = box.clip(self.core)
         if box.empty():
+            return
+        if max_density is not None:
+            self.lines.append(f"create_blockage -region {{{box.tcl()}}} -max_density {max_density}")
             return
         if soft:
             self.lines.append(f"create_blockage -region {{{box.tcl()}}} -soft")
@@ -274,10 +279,12 @@ def plan_top(block):
     for left, right in zip(edges[0::2], edges[1::2]):
         plan.blockage(Box(left, plan.core.y1, right, strip_bottom))
 
-    # bit-load table at the west end beside the tone input, pins facing the tone bus
+    # bit-load table at the west end beside the tone input, pins facing the tone bus. With 120 um
+    # west of it the distributor's cells stood at 87% after the tree and global routing overflowed
+    # there (run T8), so the distributor gets 220 um
     bitload = find_macros(block, BITLOAD_SRAM, count=1)[0]
     width, height = master_size(block, bitload)
-    bitload_x = snap(plan.core.x1 + 120.0, SITE_WIDTH)
+    bitload_x = snap(plan.core.x1 + WEST_END, SITE_WIDTH)
     bitload_box = plan.place_macro(bitload, bitload_x, plan.core.y2 - height, "R0")
     plan.blockage(Box(bitload_box.x1 - HALO, bitload_box.y1, bitload_box.x1, bitload_box.y2))
     plan.blockage(Box(bitload_box.x2, bitload_box.y1, bitload_box.x2 + HALO, bitload_box.y2))
@@ -291,6 +298,15 @@ def plan_top(block):
     fifo_box = plan.place_macro(fifo, fifo_x, plan.core.y2 - height, "R0")
     plan.blockage(Box(fifo_box.x1 - HALO, fifo_box.y1, fifo_box.x1, fifo_box.y2))
     plan.blockage(Box(fifo_box.x2, fifo_box.y1, fifo_box.x2 + HALO, fifo_box.y2))
+
+    # The strip's ends draw the distributor, the merge and the engine's beat registers towards the
+    # tone pins, and timing-driven placement left them at 64 to 77% while the strip averaged 55%.
+    # The tree stage then displaced 2,600 cells there by more than 20 um and global routing
+    # overflowed at both ends (run T8). Each end is held to a lower density.
+    plan.blockage(Box(plan.core.x1, strip_bottom, bitload_box.x1 - HALO, plan.core.y2),
+                  max_density=END_DENSITY)
+    plan.blockage(Box(fifo_box.x2 + HALO, strip_bottom, plan.core.x2, plan.core.y2),
+                  max_density=END_DENSITY)
 
     # The SRAMs' NWell runs 0.225 um below their abstract, and a cell's NWell 0.39 um above its
     # row, so the row under each SRAM broke NW.b1 (1.8 um between NWells of different nets) along

@@ -19,3 +19,14 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cells moved from over the lanes: $moved"
+
+# the strip ends' density limits guide global placement only; the legalizer takes any
+# placement blockage as a full one and found no site for 5,097 cells there (run T9)
+set released 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+    incr released
+  }
+}
+puts "density limits released: $released"

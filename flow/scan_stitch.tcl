@@ -101,17 +101,66 @@ foreach inst [$block getInsts] {
   dict set gate_of $inst $gate
 }
 
-# serpentine order in bands of ten rows, cut into equal chains
-set band [expr { 10 * 3780 }]
+# flops of one clock gate in nearest-neighbour order from (x, y), searched by bins of BIN
+proc ::scan_nearest_order { flops x y } {
+  set bin 40000
+  set bins [dict create]
+  set index 0
+  foreach inst $flops {
+    lassign [$inst getLocation] fx fy
+    set position($index) [list $fx $fy $inst]
+    dict lappend bins "[expr { $fx / $bin }],[expr { $fy / $bin }]" $index
+    incr index
+  }
+  set left $index
+  set ordered {}
+  while { $left > 0 } {
+    set best -1
+    set best_distance 0
+    set column [expr { $x / $bin }]
+    set row [expr { $y / $bin }]
+    for { set ring 0 } { $best < 0 || ($ring - 1) * $bin <= $best_distance } { incr ring } {
+      for { set i [expr { $column - $ring }] } { $i <= $column + $ring } { incr i } {
+        for { set j [expr { $row - $ring }] } { $j <= $row + $ring } { incr j } {
+          if { max(abs($i - $column), abs($j - $row)) != $ring || ![dict exists $bins "$i,$j"] } {
+            continue
+          }
+          foreach candidate [dict get $bins "$i,$j"] {
+            lassign $position($candidate) fx fy
+            set distance [expr { abs($fx - $x) + abs($fy - $y) }]
+            if { $best < 0 || $distance < $best_distance || ($distance == $best_distance && $candidate < $best) } {
+              set best $candidate
+              set best_distance $distance
+            }
+          }
+        }
+      }
+    }
+    lassign $position($best) x y inst
+    set key "[expr { $x / $bin }],[expr { $y / $bin }]"
+    set rest [lsearch -all -inline -not -exact [dict get $bins $key] $best]
+    if { $rest eq {} } {
+      dict unset bins $key
+    } else {
+      dict set bins $key $rest
+    }
+    lappend ordered $inst
+    incr left -1
+  }
+  return $ordered
+}
+
+# each clock gate's flops in a run of their own, nearest neighbour first, cut into equal chains
 set port [expr { $::env(THP_SCAN_FIRST_PORT) }]
 foreach entry $::env(THP_SCAN_CHAINS) {
   lassign [split $entry :] clock chain_count
   if { ![dict exists $domains $clock] } {
     utl::error FLW 912 "no scan flops on clock $clock"
   }
-  # each clock gate's flops in a run of their own, so that a shift hop stays between flops
-  # clocked alike; the engine's gated flops next to the update fifo's free ones missed hold
-  # by 0.06 ns across the strip (run T7). Gates follow their flops' mean x position
+  # a shift hop stays between flops clocked alike, since the engine's gated flops next to the
+  # update fifo's free ones missed hold by 0.06 ns across the strip (run T7). Gates follow their
+  # flops' mean x position, and each gate's run starts at the flop nearest the last one. Bands
+  # of rows in serpentine order doubled the top's scan wire (run T9)
   set gated [dict create]
   foreach inst [dict get $domains $clock] {
     dict lappend gated [dict get $gate_of $inst] $inst
@@ -125,17 +174,12 @@ foreach entry $::env(THP_SCAN_CHAINS) {
     lappend groups [list [expr { $sum / [llength $flops] }] $gate $flops]
   }
   set ordered {}
+  set x 0
+  set y 0
   foreach group [lsort -integer -index 0 [lsort -index 1 $groups]] {
-    set keyed {}
-    foreach inst [lindex $group 2] {
-      lassign [$inst getLocation] x y
-      set row [expr { $y / $band }]
-      set along [expr { $row % 2 ? -$x : $x }]
-      lappend keyed [list $row $along [$inst getName] $inst]
-    }
-    foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
-      lappend ordered [lindex $item 3]
-    }
+    set run [scan_nearest_order [lindex $group 2] $x $y]
+    lassign [[lindex $run end] getLocation] x y
+    lappend ordered {*}$run
     utl::info FLW 916 "scan on $clock behind [expr {[lindex $group 1] eq {} ? {no gate} : [lindex $group 1]}]: [llength [lindex $group 2]] flops"
   }
   dict unset domains $clock

@@ -206,6 +206,9 @@ module thp_retri
     logic       unit_slot [2];
     logic [1:0] unit_step [2];
     logic       unit_step_start [2];
+    mac_op_t    program_op [2];
+    logic       program_slot;
+    logic       program_step_start;
     logic [1:0] pending;
     logic [9:0] tone [2];
     logic [9:0] set_tone [2];
@@ -232,7 +235,10 @@ module thp_retri
         .unit_op          (unit_op),
         .unit_slot        (unit_slot),
         .unit_step        (unit_step),
-        .unit_step_start  (unit_step_start)
+        .unit_step_start  (unit_step_start),
+        .program_op         (program_op),
+        .program_slot       (program_slot),
+        .program_step_start (program_step_start)
     );
 
     thp_retri_datapath u_datapath (
@@ -249,6 +255,9 @@ module thp_retri
         .unit_slot       (unit_slot),
         .unit_step       (unit_step),
         .unit_step_start (unit_step_start),
+        .program_op         (program_op),
+        .program_slot       (program_slot),
+        .program_step_start (program_step_start),
         .matrix_in       (buffer),
         .order_in        (sorted_order),
         .column_shift_in (column_shift),

@@ -18,6 +18,11 @@ module thp_retri_datapath
     input  logic [1:0]   unit_step [2],
     input  logic         unit_step_start [2],
 
+    // what those copies load at the next edge
+    input  mac_op_t      program_op [2],
+    input  logic         program_slot,
+    input  logic         program_step_start,
+
     input  logic [383:0] matrix_in,
     input  logic [7:0]   order_in,
     input  logic [15:0]  column_shift_in,
@@ -72,6 +77,59 @@ module thp_retri_datapath
         logic signed [16:0] rounded;
         rounded = (17'(value) + 17'sd8) >>> 4;
         return (rounded > 17'sd2047) ? 14'sd2047 : 14'(rounded);
+    endfunction
+
+    // operand sources of each opcode, one-hot; a_im takes zero where a_re takes the root terms
+    typedef struct packed {
+        logic shifted;
+        logic element;
+        logic phase;
+        logic normalized;
+        logic root;
+        logic dot;
+        logic input_element;
+        logic loaded;
+    } a_source_t;
+
+    typedef struct packed {
+        logic mantissa;
+        logic high;
+        logic factor;
+        logic vector;
+        logic input_element;
+        logic one;
+    } b_source_t;
+
+    function automatic a_source_t a_source_of(input opcode_t opcode);
+        a_source_t source;
+        source = '0;
+        case (opcode)
+            OP_PIVOT, OP_NORM, OP_PHASE, OP_UNIT:     source.shifted = 1'b1;
+            OP_VECTOR, OP_TRIAL, OP_FEEDBACK, OP_DOT: source.element = 1'b1;
+            OP_FACTOR, OP_VECTOR_PHASE:               source.phase = 1'b1;
+            OP_ROOT:                                  source.normalized = 1'b1;
+            OP_RATIO:                                 source.root = 1'b1;
+            OP_UPDATE:                                source.dot = 1'b1;
+            OP_SORT:                                  source.input_element = 1'b1;
+            OP_LOAD:                                  source.loaded = 1'b1;
+            default: begin
+            end
+        endcase
+        return source;
+    endfunction
+
+    function automatic b_source_t b_source_of(input opcode_t opcode);
+        b_source_t source;
+        source = '0;
+        case (opcode)
+            OP_PIVOT, OP_NORM:     source.high = 1'b1;
+            OP_TRIAL, OP_FEEDBACK: source.factor = 1'b1;
+            OP_DOT, OP_UPDATE:     source.vector = 1'b1;
+            OP_SORT:               source.input_element = 1'b1;
+            OP_LOAD:               source.one = 1'b1;
+            default:               source.mantissa = 1'b1;
+        endcase
+        return source;
     endfunction
 
     // context state
@@ -154,12 +212,16 @@ module thp_retri_datapath
     logic signed [15:0] element_im [2];
     logic signed [11:0] input_re [2];
     logic signed [11:0] input_im [2];
+    logic [3:0]         element_shift_ahead [2];
 
     for (genvar unit = 0; unit < 2; unit++) begin : g_operand
         logic [1:0]         row;
         logic [1:0]         column;
         logic [1:0]         k;
         logic [1:0]         line;
+        logic [15:0]        element_select;
+        a_source_t          a_source;
+        b_source_t          b_source;
         logic [3:0]         element_shift;
         logic signed [15:0] shifted_re;
         logic signed [15:0] shifted_im;
@@ -188,19 +250,48 @@ module thp_retri_datapath
             end
         end
 
+        // operand selects decoded from the program a cycle ahead, loaded with the unit's copies
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                element_select <= 16'd1;
+                a_source <= a_source_of(OP_IDLE);
+                b_source <= b_source_of(OP_IDLE);
+            end else begin
+                element_select <= 16'd1 << {program_slot, program_op[unit].row[1], program_op[unit].column};
+                a_source <= a_source_of(program_op[unit].opcode);
+                b_source <= b_source_of(program_op[unit].opcode);
+            end
+        end
+
+        // no reset, as for sigma and tau: only the opcodes that shift the element read it
+        always_ff @(posedge clk) begin
+            element_shift <= element_shift_ahead[unit];
+        end
+
+        // element of the unit's row half, by context, row and column
+        always_comb begin
+            element_re[unit] = 16'sd0;
+            element_im[unit] = 16'sd0;
+            for (int c = 0; c < 2; c++) begin
+                for (int half = 0; half < 2; half++) begin
+                    for (int index = 0; index < 4; index++) begin
+                        automatic logic [15:0] mask = {16{element_select[8 * c + 4 * half + index]}};
+                        element_re[unit] |= matrix_re[c][2 * half + unit][index] & mask;
+                        element_im[unit] |= matrix_im[c][2 * half + unit][index] & mask;
+                    end
+                end
+            end
+        end
+
         always_comb begin
             row = {unit_op[unit].row[1], 1'(unit)};
             column = unit_op[unit].column;
             k = unit_step[unit];
-            element_re[unit] = matrix_re[unit_slot[unit]][row][column];
-            element_im[unit] = matrix_im[unit_slot[unit]][row][column];
-            element_shift = (unit_op[unit].opcode == OP_PIVOT || unit_op[unit].opcode == OP_PHASE)
-                          ? unit_tau : unit_sigma;
             shifted_re = element_re[unit] <<< element_shift;
             shifted_im = element_im[unit] <<< element_shift;
 
             // the next matrix, by line for the norms and in sorted order for the load
-            line = (unit_op[unit].opcode == OP_LOAD) ? order_in[2 * column +: 2] : column;
+            line = a_source.loaded ? order_in[2 * column +: 2] : column;
             input_re[unit] = matrix_in[24 * (4 * line + row) +: 12];
             input_im[unit] = matrix_in[24 * (4 * line + row) + 12 +: 12];
             input_shift = column_shift_in[4 * line +: 4] + 4'd2;
@@ -220,10 +311,31 @@ module thp_retri_datapath
             tag[unit].column = column;
             tag[unit].last = unit_op[unit].last;
 
-            a_re[unit] = 16'sd0;
-            a_im[unit] = 16'sd0;
-            b_re[unit] = 14'(rsqrt_mantissa[unit_slot[unit]]);
-            b_im[unit] = 14'sd0;
+            a_re[unit] = ({16{a_source.shifted}} & shifted_re)
+                       | ({16{a_source.element}} & element_re[unit])
+                       | ({16{a_source.phase}} & phase_re[unit_slot[unit]])
+                       | ({16{a_source.normalized}} & 16'(rsqrt_normalized[unit_slot[unit]]))
+                       | ({16{a_source.root}} & root[unit_slot[unit]])
+                       | ({16{a_source.dot}} & dot_re[unit_slot[unit]][column])
+                       | ({16{a_source.input_element}} & 16'(input_re[unit]))
+                       | ({16{a_source.loaded}} & loaded_re);
+            a_im[unit] = ({16{a_source.shifted}} & shifted_im)
+                       | ({16{a_source.element}} & element_im[unit])
+                       | ({16{a_source.phase}} & phase_im[unit_slot[unit]])
+                       | ({16{a_source.dot}} & dot_im[unit_slot[unit]][column])
+                       | ({16{a_source.input_element}} & 16'(input_im[unit]))
+                       | ({16{a_source.loaded}} & loaded_im);
+            b_re[unit] = ({14{b_source.mantissa}} & 14'(rsqrt_mantissa[unit_slot[unit]]))
+                       | ({14{b_source.high}} & high_part(shifted_re))
+                       | ({14{b_source.factor}} & factor_re[unit_slot[unit]])
+                       | ({14{b_source.vector}} & 14'(vector_re[unit_slot[unit]][vector_index]))
+                       | ({14{b_source.input_element}} & 14'(input_re[unit]))
+                       | 14'(b_source.one);
+            b_im[unit] = ({14{b_source.high}} & high_part(shifted_im))
+                       | ({14{b_source.factor}} & factor_im[unit_slot[unit]])
+                       | ({14{b_source.vector}} & 14'(vector_im[unit_slot[unit]][vector_index]))
+                       | ({14{b_source.input_element}} & 14'(input_im[unit]));
+
             conj_b[unit] = 1'b0;
             conj_result[unit] = 1'b0;
             negate[unit] = 1'b0;
@@ -233,56 +345,32 @@ module thp_retri_datapath
             preload[unit] = 1'b0;
             case (unit_op[unit].opcode)
                 OP_PIVOT, OP_NORM: begin
-                    a_re[unit] = shifted_re;
-                    a_im[unit] = shifted_im;
-                    b_re[unit] = high_part(shifted_re);
-                    b_im[unit] = high_part(shifted_im);
                     conj_b[unit] = 1'b1;
                     round[unit] = 1'b0;
                     width[unit] = WIDTH_RAW;
                 end
                 OP_PHASE: begin
-                    a_re[unit] = shifted_re;
-                    a_im[unit] = shifted_im;
                     shift[unit] = 5'd15 - 5'(rsqrt_exponent[unit_slot[unit]]);
                 end
                 OP_ROOT: begin
-                    a_re[unit] = 16'(rsqrt_normalized[unit_slot[unit]]);
                     shift[unit] = 5'd13;
                 end
                 OP_RATIO: begin
-                    a_re[unit] = root[unit_slot[unit]];
                     shift[unit] = ratio_shift[4:0];
                     width[unit] = WIDTH_18;
                 end
                 OP_FACTOR: begin
-                    a_re[unit] = phase_re[unit_slot[unit]];
-                    a_im[unit] = phase_im[unit_slot[unit]];
                     shift[unit] = 5'd14;
                     width[unit] = WIDTH_14;
                 end
                 OP_UNIT: begin
-                    a_re[unit] = shifted_re;
-                    a_im[unit] = shifted_im;
                     shift[unit] = 5'd15 - 5'(rsqrt_exponent[unit_slot[unit]]);
                 end
-                OP_VECTOR: begin
-                    a_re[unit] = element_re[unit];
-                    a_im[unit] = element_im[unit];
-                    shift[unit] = 5'd17;
-                    width[unit] = WIDTH_12;
-                end
-                OP_VECTOR_PHASE: begin
-                    a_re[unit] = phase_re[unit_slot[unit]];
-                    a_im[unit] = phase_im[unit_slot[unit]];
+                OP_VECTOR, OP_VECTOR_PHASE: begin
                     shift[unit] = 5'd17;
                     width[unit] = WIDTH_12;
                 end
                 OP_TRIAL, OP_FEEDBACK: begin
-                    a_re[unit] = element_re[unit];
-                    a_im[unit] = element_im[unit];
-                    b_re[unit] = factor_re[unit_slot[unit]];
-                    b_im[unit] = factor_im[unit_slot[unit]];
                     conj_b[unit] = 1'b1;
                     conj_result[unit] = 1'b1;
                     negate[unit] = (k != 2'd3);
@@ -296,36 +384,21 @@ module thp_retri_datapath
                     end
                 end
                 OP_DOT: begin
-                    a_re[unit] = element_re[unit];
-                    a_im[unit] = element_im[unit];
-                    b_re[unit] = 14'(vector_re[unit_slot[unit]][vector_index]);
-                    b_im[unit] = 14'(vector_im[unit_slot[unit]][vector_index]);
                     conj_b[unit] = 1'b1;
                     shift[unit] = 5'd10;
                 end
                 OP_UPDATE: begin
-                    a_re[unit] = dot_re[unit_slot[unit]][column];
-                    a_im[unit] = dot_im[unit_slot[unit]][column];
-                    b_re[unit] = 14'(vector_re[unit_slot[unit]][vector_index]);
-                    b_im[unit] = 14'(vector_im[unit_slot[unit]][vector_index]);
                     negate[unit] = 1'b1;
                     round[unit] = 1'b0;
                     shift[unit] = 5'd10;
                     preload[unit] = 1'b1;
                 end
                 OP_SORT: begin
-                    a_re[unit] = 16'(input_re[unit]);
-                    a_im[unit] = 16'(input_im[unit]);
-                    b_re[unit] = 14'(input_re[unit]);
-                    b_im[unit] = 14'(input_im[unit]);
                     conj_b[unit] = 1'b1;
                     round[unit] = 1'b0;
                     width[unit] = WIDTH_RAW;
                 end
                 OP_LOAD: begin
-                    a_re[unit] = loaded_re;
-                    a_im[unit] = loaded_im;
-                    b_re[unit] = 14'sd1;
                     round[unit] = 1'b0;
                 end
                 default: begin
@@ -700,11 +773,39 @@ module thp_retri_datapath
         end
     end
 
+    // column measure of each context as its registers load it at this edge; sigma_after and
+    // tau_after repeat the step start update below
+    logic [3:0] sigma_count [2];
+    logic [3:0] tau_count [2];
+    logic [3:0] sigma_after [2];
+    logic [3:0] tau_after [2];
+
+    always_comb begin
+        for (int c = 0; c < 2; c++) begin
+            sigma_count[c] = leading_zeros(next_flags[c] | written_flags[c]);
+            tau_count[c] = leading_zeros(pivot_written[c] ? pivot_flags[c] : next_pivot_flags[c]);
+            sigma_after[c] = (step_start && slot == 1'(c)) ? sigma_now : sigma[c];
+            tau_after[c] = (step_start && slot == 1'(c)) ? tau_now : tau[c];
+        end
+    end
+
+    // each unit's element shift for the next cycle, as unit_sigma or unit_tau will read it then
+    always_comb begin
+        for (int unit = 0; unit < 2; unit++) begin
+            automatic logic by_tau = (program_op[unit].opcode == OP_PIVOT || program_op[unit].opcode == OP_PHASE);
+            if (program_step_start) begin
+                element_shift_ahead[unit] = by_tau ? tau_count[program_slot] : sigma_count[program_slot];
+            end else begin
+                element_shift_ahead[unit] = by_tau ? tau_after[program_slot] : sigma_after[program_slot];
+            end
+        end
+    end
+
     // a context starts a step only in its own slot, when none of its results arrive
     always_ff @(posedge clk) begin
         for (int c = 0; c < 2; c++) begin
-            next_sigma[c] <= leading_zeros(next_flags[c] | written_flags[c]);
-            next_tau[c] <= leading_zeros(pivot_written[c] ? pivot_flags[c] : next_pivot_flags[c]);
+            next_sigma[c] <= sigma_count[c];
+            next_tau[c] <= tau_count[c];
             if ((load_start || step_start) && slot == 1'(c)) begin
                 next_flags[c] <= 15'd0;
                 next_nonzero[c] <= 1'b0;

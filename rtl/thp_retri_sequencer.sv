@@ -25,7 +25,13 @@ module thp_retri_sequencer
     output mac_op_t    unit_op [2],
     output logic       unit_slot [2],
     output logic [1:0] unit_step [2],
-    output logic       unit_step_start [2]
+    output logic       unit_step_start [2],
+
+    // the program of the next cycle, as the registers above load it, for the operand selects
+    // that the datapath decodes a cycle ahead
+    output mac_op_t    program_op [2],
+    output logic       program_slot,
+    output logic       program_step_start
 );
 
     logic       slot;
@@ -287,6 +293,10 @@ module thp_retri_sequencer
             sort_issue = 1'b1;
         end
     end
+
+    assign program_op = mac_op;
+    assign program_slot = slot;
+    assign program_step_start = step_start;
 
     // the decoded program is registered before it reaches the operand multiplexers;
     // keep: synthesis must not merge these registers with the units' equal copies below

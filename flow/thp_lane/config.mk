@@ -52,7 +52,9 @@ export POST_GLOBAL_PLACE_TCL = $(THP_ROOT)/flow/post_global_place.tcl
 
 # clock tree
 export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
+# a repeater every 100 um gave the gated tree 12 levels below its gate, and the 5% derates on
+# the branches apart from the common node cost the product stage 0.24 ns of skew (run L10)
+export CTS_BUF_DISTANCE       = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(THP_ROOT)/flow/post_cts.tcl
 # the SRAM address wires climb over the SRAMs from the logic band, which the placement's estimate

@@ -81,7 +81,13 @@ export CAP_MARGIN            = 40
 
 # clock tree
 export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
+# The tree builder takes the strongest buffer it may, and the top's tree of 1,668 sg13g2_buf_16
+# took 76,000 um2, 9% of the strip's cells, a fifth of them around the engine's matrix registers
+# where detailed routing stalled (run T9). With sg13g2_buf_8 at a repeater every 200 um the same
+# tree takes 33,000 um2 and its latest register is clocked 0.16 ns earlier (scratch tree runs on
+# T9's placement).
+export CTS_BUF_LIST           = sg13g2_buf_8
+export CTS_BUF_DISTANCE       = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(THP_ROOT)/flow/post_cts.tcl
 export THP_PORT_CLOCK         = 1
