@@ -47,6 +47,12 @@ proc thp_clock_driver {net} {
 }
 
 # whether everything that a buffer's output reaches through buffers is an SRAM clock pin
+# a dummy load that the tree builder hung on a branch to balance it drives nothing
+proc thp_clock_is_dummy {inst} {
+  set out [thp_clock_output $inst]
+  return [expr {$out ne "" && [$out getNet] eq "NULL"}]
+}
+
 proc thp_clock_only_srams {inst} {
   set out [thp_clock_output $inst]
   if {$out eq "" || [$out getNet] eq "NULL"} { return 0 }
@@ -56,6 +62,9 @@ proc thp_clock_only_srams {inst} {
     if {$iterm eq $out} continue
     set sink [$iterm getInst]
     if {[thp_clock_is_sram $sink]} continue
+    # a dummy load beside two SRAMs kept 17 delay buffers in front of them, which clocked
+    # them 0.29 ns after their capture registers (run L11)
+    if {[thp_clock_is_dummy $sink]} continue
     if {[thp_clock_is_buffer $sink] && [thp_clock_only_srams $sink]} continue
     return 0
   }

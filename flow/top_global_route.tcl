@@ -1,11 +1,12 @@
 source $::env(THP_ROOT)/flow/global_route.tcl
 
-# The strip's east-west buses ended 193 tracks over at the lane's reductions (run T8), and the
-# flow's incremental route after global routing stops on any overflow, so the top keeps more of
-# each layer's capacity
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.1
-set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.05
+# At the lane's reductions the strip ended 28 tracks over (run T11), all but four of them in the
+# 64 um band under the bit-load table, where the tone bus passes the SRAM's pins on its way east,
+# and at 0.4, 0.2 and 0.1 one upright track stayed over at the table's east flank. At 0.3, 0.1
+# and 0.05 detailed routing stalled at 800 violations (run T9).
+set_global_routing_layer_adjustment Metal2 0.35
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.1
 
 # the lane's abstract carries no antenna areas, so the checker can't see the gates behind
 # its inputs or the drivers behind its outputs; a diode sits beside each lane input pin
