@@ -105,6 +105,9 @@ puts "ECO nets to route again: $rerouted"
 # new guides for every net: the resizer stopped with GRT-0703 inside an incremental global
 # route on the routed lane (run L7), so the global route is made afresh after the changes
 source $::env(THP_ROOT)/flow/global_route.tcl
+if {[env_var_exists_and_non_empty THP_ROUTE_LAYERS]} {
+    source $::env(THP_ROUTE_LAYERS)
+}
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1]

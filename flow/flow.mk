@@ -37,7 +37,7 @@ LEVEL_INPUTS_top_synth = $(THP_RTL_FILES) $(THP_TOP_SDC) $(THP_ROOT)/flow/synth_
 LEVEL_INPUTS_top_floorplan = $(THP_ROOT)/flow/pdn_top.tcl $(wildcard $(LANE_RESULTS)/thp_lane.lef)
 LEVEL_INPUTS_top_place = $(THP_ROOT)/flow/post_resize.tcl $(THP_ROOT)/flow/pre_detail_place.tcl
 LEVEL_INPUTS_top_cts = $(THP_TOP_SDC)
-LEVEL_INPUTS_top_route = $(THP_ROOT)/flow/top_global_route.tcl
+LEVEL_INPUTS_top_route = $(THP_ROOT)/flow/top_global_route.tcl $(THP_ROOT)/flow/top_layers.tcl
 
 # stamps PREFIX LEVEL
 stamps = $(PYTHON) $(THP_ROOT)/flow/stamps.py --work $(FLOW_BUILD)/$(2) \
@@ -136,7 +136,7 @@ ECO_ROUNDS_lane = 2
 ECO_ROUNDS_top = 2
 
 ECO_SCRIPTS = $(addprefix $(THP_ROOT)/flow/,eco_extract.tcl eco.tcl sram_pins.tcl slew_drivers.tcl \
-  removal.tcl global_route.tcl)
+  removal.tcl global_route.tcl top_layers.tcl)
 
 # eco_stamp RESULTS PREFIX: the content stamp of a level's ECO, from its routed database's stamp,
 # the ECO's scripts and its number of rounds

@@ -101,6 +101,7 @@ export HOLD_SLACK_MARGIN      = 0.05
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(THP_ROOT)/flow/top_global_route.tcl
+export THP_ROUTE_LAYERS     = $(THP_ROOT)/flow/top_layers.tcl
 # the global router left 338 gcells over by one or two tracks on the strip's east-west buses
 # after 95 iterations and would stop there (run T8); the detailed router clears such overflow
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
