@@ -91,13 +91,12 @@ module thp_retri_datapath
         logic loaded;
     } a_source_t;
 
+    // the sort and load operands of b come from the a-side decode, which has the same bits
     typedef struct packed {
         logic mantissa;
         logic high;
         logic factor;
         logic vector;
-        logic input_element;
-        logic one;
     } b_source_t;
 
     function automatic a_source_t a_source_of(input opcode_t opcode);
@@ -122,12 +121,12 @@ module thp_retri_datapath
         b_source_t source;
         source = '0;
         case (opcode)
-            OP_PIVOT, OP_NORM:     source.high = 1'b1;
-            OP_TRIAL, OP_FEEDBACK: source.factor = 1'b1;
-            OP_DOT, OP_UPDATE:     source.vector = 1'b1;
-            OP_SORT:               source.input_element = 1'b1;
-            OP_LOAD:               source.one = 1'b1;
-            default:               source.mantissa = 1'b1;
+            OP_PIVOT, OP_NORM:      source.high = 1'b1;
+            OP_TRIAL, OP_FEEDBACK:  source.factor = 1'b1;
+            OP_DOT, OP_UPDATE:      source.vector = 1'b1;
+            OP_SORT, OP_LOAD: begin
+            end
+            default:                source.mantissa = 1'b1;
         endcase
         return source;
     endfunction
@@ -329,12 +328,12 @@ module thp_retri_datapath
                        | ({14{b_source.high}} & high_part(shifted_re))
                        | ({14{b_source.factor}} & factor_re[unit_slot[unit]])
                        | ({14{b_source.vector}} & 14'(vector_re[unit_slot[unit]][vector_index]))
-                       | ({14{b_source.input_element}} & 14'(input_re[unit]))
-                       | 14'(b_source.one);
+                       | ({14{a_source.input_element}} & 14'(input_re[unit]))
+                       | 14'(a_source.loaded);
             b_im[unit] = ({14{b_source.high}} & high_part(shifted_im))
                        | ({14{b_source.factor}} & factor_im[unit_slot[unit]])
                        | ({14{b_source.vector}} & 14'(vector_im[unit_slot[unit]][vector_index]))
-                       | ({14{b_source.input_element}} & 14'(input_im[unit]));
+                       | ({14{a_source.input_element}} & 14'(input_im[unit]));
 
             conj_b[unit] = 1'b0;
             conj_result[unit] = 1'b0;

@@ -87,3 +87,9 @@ any (buf_16), 200 um         1,386        63,504     5.60 ns
 ============================ ============ ========== ===================
 
 The top's tree now takes sg13g2_buf_8 at a repeater every 200 um.
+
+Run T10, the same with global placement judging congestion by the global
+router (``-routability_use_grt``), stopped in global placement on a floating
+point exception (signal 8 in ``dpl::Opendp::pointOffMacro``, under the
+timing-driven step's repair), and the option was dropped. T9's detailed route
+was stopped after pass 9 (797 violations) for run T11.
