@@ -6,7 +6,11 @@ own figure at the slow corner with the 5% derate and 0.3 ns setup
 uncertainty, with propagated clocks after the tree; from run L8 on it is the
 whole sign-off run's figure in the functional mode instead, since the flow's
 own report times the scan ports free. Runs L10 and T8 give the ECO's timer on
-the scaled extraction (L10) and the global routes' estimate (T8). Overflow is the global router's total. Area is the standard-cell area in um2, SRAMs aside. A figure
+the scaled extraction (L10) and the global routes' estimate (T8), and run T9
+a scratch timing of its tree stage's database in the functional mode. A
+commit marked + had changes in the working tree that the next commit holds
+(runs T9 and T10: the floorplan of 212b735 on the RTL and scripts of
+b87dbc4). Overflow is the global router's total. Area is the standard-cell area in um2, SRAMs aside. A figure
 that was not produced by the run reads "not run".
 
 ===== ============================== ======== ========= ======== ========= ========= ========= ========== ================
@@ -45,4 +49,16 @@ L10   thp_lane, after the fixed ECO  789dd09  -0.105    -0.105   +0.045    0    
       (two rounds), signoff FAIL
 T8    thp_top, new flow, global      789dd09  -2.80     -354.98  73 paths  0         not run   not read   top_t8.rst
       route (development)
+T9    thp_top, ends held to lower    b87dbc4+ -0.99     -21.9    not run   0         797 after not read   top_t9.rst
+      density, detailed route                                                          pass 9,
+      stopped (development)                                                            stopped
+T10   thp_top, global placement      b87dbc4+ not run   not run  not run   not run   not run   not read   top_t9.rst
+      judged by the global router,
+      crashed (signal 8)
+L11   thp_lane, tree repeaters every 212b735  -0.067    -0.133   +0.071    0         0         516,340    lane_l11.rst
+      200 um, two ECO rounds,
+      signoff FAIL
+T11   thp_top, engine selects        4e8a939  -2.064    -31.18   -0.003    0         0         846,820    top_t11.rst
+      registered ahead, two ECO                                  (output)
+      rounds, signoff FAIL
 ===== ============================== ======== ========= ======== ========= ========= ========= ========== ================

@@ -10,21 +10,18 @@ runs at 105.984 MHz on IHP SG13G2, with four hardened lane partitions (three
 re-triangularization engine, the register port and two more SRAMs. The same
 RTL is synthesized on sky130hd as a reference.
 
-![thp_top after its ECO rounds (run T7, round 6 of record): the strip of the top's own logic and its two SRAMs above the four lanes](runs/thp_top_route.png)
+![thp_top after the ECO's two rounds (run T11): the strip of the top's own logic with the bit-load table and the update FIFO's SRAM above the four lanes](runs/thp_top_route.png)
 
 ![thp_lane after its ECO rounds (run L9): the three SRAMs stacked on the west, the pin channel between the lower two, and the logic band to the north](runs/thp_lane_route.png)
 
 ## Targets and results
 
-The design is not signed off. The databases of record are still those of
-runs L9 (lane, whole `signoff` run SIGNOFF PASS) and T7 (top, SIGNOFF OPEN),
-made at commit 3207219 by ECO rounds whose scripts changed from round to
-round, so no committed script rebuilds them. This round moved each of their
-fixes into the flow stage where its cause lies and cut the ECO to one script
-run twice a level; the flow of this commit has not yet been run clean from an
-empty build folder (`make signoff`), which is the next work. Runs L10 (lane)
-and T8 (top) are development runs of the new flow, and their figures below
-are figures before the ECO (runs/lane_l10.rst, runs/top_t8.rst). Figures
+The design is not signed off. The flow of this commit has not been run clean
+from an empty build folder (`make signoff`). Its stages were run by level in
+development runs: the top as run T11 (routed with no violation, two ECO
+rounds, whole `signoff` run FAIL with setup -2.06 ns), the lane as runs L11
+and L12. The databases of record from earlier flows stay L9 (lane, SIGNOFF
+PASS) and T7 (top, SIGNOFF OPEN), which no committed script rebuilds. Figures
 name the run (see `runs/README.rst`) and the commit that gave them.
 
 | Target | Limit | Measured | Run, commit |
@@ -37,20 +34,23 @@ name the run (see `runs/README.rst`) and the commit that gave them.
 | Clocks, lane | clock slew 150 ps (typical), port skew 0.5 ns | 81 ps, 0.37 ns (SRAMs clocked ahead of their registers) | L8, 8d83d74 |
 | DRC and LVS, lane | clean | DRC clean (the kit's 862 rules), LVS clean | L9, 81aa2df |
 | Static IR drop, lane | 1.0% | passes in signoff (ir) | L9, 81aa2df |
-| Core clock, top, routed | 9.435 ns, slow corner with OCV | signoff: setup -0.684 ns on 26 of 11872 endpoints (functional, slow), hold -0.056 ns on 2 (fast), after six ECO rounds | T7, 3207219 |
-| Core clock, top, after the tree | no ECO needed | -1.71 ns by the tree stage's repair, -3.07 ns timed on the database it wrote; the misses start at the MAC units' own copies of the decoded program | T8, this round |
-| Electrical, top | Liberty limits | signoff: one capacitance pin, 311 fF of 300, at the slow corner; no slew or fanout miss | T7, 3207219 |
-| Clocks, top | clock slew 150 ps (typical), port skew 0.5 ns | 56 ps; port skew 0.514 ns on 1 of 286 port registers (slow corner) | T7, 3207219 |
-| DRC and LVS, top | clean | DRC clean (the kit's main rules; its extra rules not run, as signoff allows over 10,000 cells), LVS clean; the lanes and SRAMs as black boxes, each lane signed off | T7, 3207219 |
-| Static IR drop, top | 2.0%, fed at the ring only | passes in signoff (ir) | T7, 3207219 |
-| RTL against netlist (rtl) | every register and output | passes | T7, 3207219 |
+| Core clock, top, after the fixed ECO's two rounds | 9.435 ns, slow corner with OCV | signoff: setup -2.064 ns on 71 of 12,037 endpoints, the engine MACs' multiplier stage (`a_im_1` to `term_common`); hold met at every corner, output hold -0.003 ns on `scan_out[15]` (slow) | T11, 4e8a939 |
+| Core clock, top, six ECO rounds of changing scripts | 9.435 ns | signoff: setup -0.684 ns on 26 endpoints, hold -0.056 ns on 2 | T7, 3207219 |
+| Core clock, top, after the tree | no ECO needed | -0.88 ns on 13 endpoints, TNS -3.8 ns (functional mode, placement estimate; T8 -3.07 ns and T9 -0.99 ns, TNS -21.9 ns); the misses moved from the operand selects to the MACs' multiplier stage | T11, 4e8a939 |
+| Core clock, top, routed before its ECO | within about 0.15 ns | -3.08 ns setup, -0.56 ns hold, 483 slew, 175 capacitance and 9 fanout misses (the ECO's timer, extraction scaled as sign-off scales it) | T11, 4e8a939 |
+| Electrical, top | Liberty limits | signoff: no slew, capacitance or fanout miss at any corner | T11, 4e8a939 |
+| Clocks, top | clock slew 150 ps (typical), port skew 0.5 ns | 94 ps; port skew 0.439 ns (slow), 0 of 288 port registers over | T11, 4e8a939 |
+| DRC and LVS, top | clean | DRC clean (the kit's main rules; its extra rules not run, as signoff allows over 10,000 cells), LVS clean; the lanes and SRAMs as black boxes | T11, 4e8a939 |
+| Antenna, top | none | fails on one net: `upd_data[41]` at the ECO's hold cell, ratio 582 of 200 | T11, 4e8a939 |
+| Static IR drop, top | 2.0%, fed at the ring only | VSS 0.81%, VDD 0.79% | T11, 4e8a939 |
+| RTL against netlist (rtl) | every register and output | fails on T11: synthesis merged two of each unit's new operand-source registers into equal ones, so 164 operand registers read other registers than the RTL's; the RTL now holds no such duplicate (6bc5bd4, bench unchanged), not yet checked on a layout | T11, 4e8a939 |
 | Latency, tone in to tone out | at most 46 cycles, fixed | 36 for every tone of every bench run | bench, 789dd09 |
 | Tones per symbol | at least 800 | 802 (lane interval 11 cycles), 800 served | bench, 789dd09 |
 | Update, 64 tones | at most 100 cycles a tone | 90.8 | bench, 789dd09 |
 | Mutants, top | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | bench-top, 789dd09 |
 | Mutants, lane | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 by the lane's own testbench, its design bench since this round, so that they count at a release | bench-lane, 789dd09 |
 | Coverage | 90% of lines and branches | top 99.3% and 98.6%; lane 97.7% and 95.2% | CI, 789dd09 |
-| Top cells | at most 1.5 x 28,000 | 39,045 logic cells (buffers and ties aside), 42,053 in all | synthesis, 789dd09 |
+| Top cells | at most 1.5 x 28,000 | 38,457 logic cells (buffers and ties aside) | T11, 4e8a939 |
 | Lane cells | about 18,000 | 30,553 synthesized cells at 3 MACs | L10, this round |
 | Partition utilization | 56% within 2 points | 57.8% on the lane after its ECO (`make lane-check-routed`, now part of `make signoff`) | L10, this round |
 | Channels between partitions | at most 40 um | 30.24 um | T7, 3207219 |
@@ -70,55 +70,54 @@ MACs per lane, the top-level testbench (7 runs) and the lane-level testbench
 (3 runs), coverage and mutants of both levels at their bars (the lane's at a
 release too), the constraints for both modes, the sign-off configurations,
 the sky130 reference, the project's own checks (each seen to fail on a bad
-input), and CI (11 steps, passed in a fresh clone at commit fb7bb43, in about 6 minutes).
+input), and CI (11 steps, passed in a fresh clone at commit 4e8a939).
 
-Changes of this round, each in the stage where its cause lay:
-- RTL: each of the engine's two MAC units has its own registered copy of the
-  decoded program (issue_op, issue_slot, issue_step, issue_step_start), kept
-  apart in synthesis, so that each copy is placed by its unit.
-- Floorplan: no cell within 2.5 um below the top's SRAMs (NW.b1).
-- Placement: scan chains take one clock gate's flops after another.
-- Clock tree: clock gates balanced against the free registers, port
-  registers held to their mean, fanout trees rebuilt by place and SRAM pins
-  buffered ahead of the slew repair, scan flops sizable, no delay cells as
-  wire buffers and no rebuffer chains in setup repair, repairs at 50% slew and
-  40% capacitance margins; the top also clocks registers that start misses
-  from higher tree nodes.
-- ECO: one script (`flow/eco.tcl`) in two rounds a level; the scripts that
-  undid an earlier stage's choice are gone.
-- Views: the lane's views read the final extraction at each corner's
-  scale, one corner per session; views after the lane's tree let the top
-  start while the lane routes.
-- `make signoff` runs the levels side by side and records each step's times
-  and status; the flat timing check reads the flow's cell Liberty.
+Changes of this round, each where its cause lay:
+- RTL: each MAC unit's element select, operand sources and element shift are
+  registered a cycle ahead from the program that its copies load, which took
+  the operand selects from -0.99 ns after the tree (T9) out of the misses
+  (T11); bench digests unchanged (doc/design_review.rst, R34).
+- Floorplan: the bit-load table sits 240 um from the west edge, and the
+  strip's ends carry a density limit for global placement (T9).
+- Scan chains run in nearest-neighbour order within each clock gate's flops
+  (mean hop 35 um, against 52 um in serpentine bands).
+- Clock tree: the top's tree takes sg13g2_buf_8 at a repeater every 200 um
+  (33,000 um2 against 76,000 um2), the lane's a repeater every 200 um; SRAM
+  delay buffers come off past the tree builder's dummy loads (L11).
+- Routing: the top routes globally at 0.35, 0.2 and 0.1 with no overflow in
+  under two minutes, and detailed routing ends clean in 29 minutes (T11);
+  its ECO routes with the same reductions. The lane keeps 10% on Metal4 and
+  up.
+
+Step times of T11 at 8 threads: synthesis 42 s, floorplan 17 s, placement
+5.4 min, tree 4.1 min, global route 4.3 min, detailed route 29 min, ECO
+rounds 33 and 25 min, final 3 min. The lane's detailed route took 37 to 43
+minutes at 6 threads. `make signoff` has not been timed end to end.
 
 Open, with the reason:
 - Neither level is signed off by the flow of this commit, and the clean
-  `make signoff` has not been run. The lane and top of record (L9, T7) stand.
-- The lane's routed database before its ECO (run L10) misses setup by 1.09 ns
-  and hold by 0.59 ns, with 219 slew misses: the placement's estimate read
-  the routed slews of the placement's own repeaters at under a third, even
-  with 50% margin. The wire model of the estimate is the cause left to fix.
-  After the ECO's two rounds sign-off reads setup -0.105 ns on one product
-  stage endpoint, and every other check but record passes (runs/lane_l10.rst).
-- The top after its tree (run T8) misses setup by 1.7 to 3.1 ns, on paths
-  from the MAC units' copies of the decoded program through the operand
-  multiplexers, whose cells stay small on long wires. Its global routing
-  needs more capacity than the lane's reductions give, with the congestion at
-  the flanks of its two SRAMs and at the strip's ends, and its detailed
-  routing did not converge within the session at the reductions that let the
-  global routes fit (run T8).
-- The lane's product stage is not rebalanced: it still holds about 8.5 ns of
-  logic. Splitting its final sum into the next stage made that stage 0.38 ns
-  short, and a tighter ABC target gives the same netlist (run L10).
-- A placement region for the engine was tried and dropped: its 0.53 mm2
-  cannot be packed into 1 mm of the 0.4 mm strip (doc/plan.rst).
-- The port clock step of the top's tree found 3 of 282 port registers off
-  their mean; port skew is judged only by a sign-off run, which was not made
-  on T8.
+  `make signoff` has not been run.
+- Top setup: -2.06 ns on the engine MACs' multiplier stage. Each MAC unit
+  (106,000 um2) spreads over 0.9 to 1.2 mm of the strip, and the stage that
+  has 2.2 ns to spare on the synthesized netlist crosses wires that need
+  repeaters. Regions that held each unit's cells failed in global placement
+  (divergence at 500 um, an over-full strip at 700 um), and the flow's repair
+  after global routing left -1.63 ns (runs/top_t11.rst).
+- Both levels' routed databases before the ECO miss by far more than the
+  placement estimate reads: extraction gives 1.22 times the estimate's wire
+  capacitance on the top (1.32 on nets over 100 fF) before sign-off's scale
+  of 1.12. The top's ECO left -1.60 ns by its own timer and sign-off read
+  -2.06 ns.
+- Top antenna: the ECO's hold repair put a delay cell on an input port's own
+  net, which the flow's antenna check passes and sign-off does not.
+- Top RTL comparison: fixed in the RTL at 6bc5bd4, not yet checked on a
+  layout. The `macros` failure of T11's run comes from a lane LEF of an
+  earlier obstruction script that the development run placed with, which the
+  flow does not use.
+- Flat timing has not been run on T11.
+- The lane: see the rows of runs L11 and L12 above.
 - The kit's extra DRC rules were not run on the top (signoff's
-  `extra_rules = false`, allowed for a design of over 10,000 cells); they
-  had run 78 minutes without ending on run T5.
+  `extra_rules = false`, allowed for a design of over 10,000 cells).
 
 ## Tools
 
