@@ -84,7 +84,21 @@ log_cmd repair_timing -setup -setup_margin 0.15
 if {[llength $test_ports] > 0} { unset_case_analysis $test_ports }
 
 unset_dont_use $delay_cells
+# hold repair keeps off the nets that input ports drive: a delay cell there sits away from the
+# pin, and the flow's antenna check passes such a net while sign-off counts the port's wire
+# against the cell's gate (upd_data[41] at ratio 582, run T11)
+set port_nets {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend port_nets $net
+    }
+}
 log_cmd repair_timing -hold -hold_margin 0.05
+foreach net $port_nets {
+    $net setDoNotTouch 0
+}
 source $::env(THP_ROOT)/flow/removal.tcl
 thp_removal_repair
 detailed_placement

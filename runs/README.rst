@@ -61,4 +61,7 @@ L11   thp_lane, tree repeaters every 212b735  -0.067    -0.133   +0.071    0    
 T11   thp_top, engine selects        4e8a939  -2.064    -31.18   -0.003    0         0         846,820    top_t11.rst
       registered ahead, two ECO                                  (output)
       rounds, signoff FAIL
+L12   thp_lane, SRAM delay buffers   4e8a939  -0.170    -0.546   +0.057    0         0         509,110    lane_l12.rst
+      off past dummy loads, two ECO
+      rounds, signoff FAIL
 ===== ============================== ======== ========= ======== ========= ========= ========= ========== ================

@@ -27,9 +27,9 @@ name the run (see `runs/README.rst`) and the commit that gave them.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, lane, signed off | 9.435 ns, slow corner with OCV | signoff: setup +0.090 ns and hold +0.054 ns, in both modes at every corner, after eleven ECO rounds | L9, 81aa2df |
-| Core clock, lane, after the tree | no ECO needed | +0.219 ns setup, +0.050 ns hold (the tree stage's own repair, placement estimate) | L10, this round |
-| Core clock, lane, routed before its ECO | within about 0.15 ns | -1.089 ns setup, -0.590 ns hold, 219 slew, 56 capacitance and 8 fanout misses (extraction scaled as sign-off scales it) | L10, this round |
-| Core clock, lane, after the fixed ECO's two rounds | 9.435 ns, slow corner with OCV | signoff: setup -0.105 ns on 1 of 10,283 endpoints (the product stage of u_mac_c), hold +0.045 ns; 28 checks pass, DRC, LVS, electrical and clocks among them | L10, this round |
+| Core clock, lane, after the tree | no ECO needed | +0.012 ns setup (the tree stage's own repair, placement estimate) | L11, 212b735 |
+| Core clock, lane, routed before its ECO | within about 0.15 ns | -0.997 ns setup, -0.101 ns hold (the ECO's timer, extraction scaled as sign-off scales it); L10 -1.089 and -0.590 ns | L12, 4e8a939 |
+| Core clock, lane, after the fixed ECO's two rounds | 9.435 ns, slow corner with OCV | signoff: setup -0.170 ns on 8 of 4,968 endpoints (the update into `u_mac_c/vector`, from the `tone_at[16]` select), hold met; every other check but record passes, DRC, LVS, antenna, electrical and clocks among them. L11: -0.067 ns on SRAM reads; L10: -0.105 ns on the product stage | L12, 4e8a939 |
 | Electrical, lane | Liberty limits | signoff: no slew, capacitance or fanout miss at any corner | L9, 81aa2df; L10 too |
 | Clocks, lane | clock slew 150 ps (typical), port skew 0.5 ns | 81 ps, 0.37 ns (SRAMs clocked ahead of their registers) | L8, 8d83d74 |
 | DRC and LVS, lane | clean | DRC clean (the kit's 862 rules), LVS clean | L9, 81aa2df |
@@ -115,7 +115,10 @@ Open, with the reason:
   earlier obstruction script that the development run placed with, which the
   flow does not use.
 - Flat timing has not been run on T11.
-- The lane: see the rows of runs L11 and L12 above.
+- Lane setup: -0.170 ns on 8 endpoints after the ECO (run L12), where the
+  ECO's own timer read +0.164 ns. The select from `tone_at[16]` runs
+  through an sg13g2_nor2_2 at 119 fF and sg13g2_buf_1 fan-out buffers that
+  no repair sized. The product stage and the SRAM reads met.
 - The kit's extra DRC rules were not run on the top (signoff's
   `extra_rules = false`, allowed for a design of over 10,000 cells).
 
