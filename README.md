@@ -70,7 +70,7 @@ MACs per lane, the top-level testbench (7 runs) and the lane-level testbench
 (3 runs), coverage and mutants of both levels at their bars (the lane's at a
 release too), the constraints for both modes, the sign-off configurations,
 the sky130 reference, the project's own checks (each seen to fail on a bad
-input), and CI (11 steps, passed in a fresh clone at commit 4e8a939).
+input), and CI (11 steps, passed in a fresh clone at commit 4bc5f4d, in about 8 minutes).
 
 Changes of this round, each where its cause lay:
 - RTL: each MAC unit's element select, operand sources and element shift are
