@@ -332,3 +332,22 @@ top-level testbench, named by their test argument.
        tone); a scratch comparison of the old and new operands on every cycle
        of the seven bench runs; worst operand path on the synthesized netlist
        4.245 to 3.674 ns
+   * - R35
+     - The engine's MAC product stage missed setup by 2.06 ns at sign-off on
+       run T11, on 71 endpoints. Its worst path (``a_im_1`` to
+       ``term_common``) spent 2.8 ns of its 10.3 ns in the 17-bit
+       pre-addition ahead of the multiplier, which R20 had moved there from
+       the operand stage; the operand and accumulation stages read 0.0 to
+       0.3 ns of slack on the same run, so neither can take the pre-addition
+       back.
+     - major
+     - The complex product is formed from its four real products
+       (rtl/thp_retri_cmac.sv): re = rr - ii and im = ri + ir, with a
+       conjugated b and a negation applied as complemented terms and ones in
+       the carry of the accumulation's carry-save sum, which keeps its
+       number of terms. The paired unit takes its partner's four products and
+       conjugation flag. Same results bit for bit: all products are exact
+       and the 34-bit sums agree modulo 2^34.
+     - bench digests and FIGURE lines unchanged (latency 36, 90.797 cycles a
+       tone); top synthesis 40,846 cells and 842,776 um2, against 41,367 and
+       835,022 um2 with the three-product form

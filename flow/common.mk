@@ -6,6 +6,10 @@ export THP_STDCELL_SLOW = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export THP_STDCELL_FAST = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 export THP_STDCELL_TYP  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
+# wire parasitics of the flow's estimates, scaled for each corner by THP_WIRE_CAP_SCALE in the
+# level's config.mk (flow/set_rc.tcl)
+export LAYER_PARASITICS_FILE = $(THP_ROOT)/flow/set_rc.tcl
+
 THP_RTL_FILES = $(sort $(wildcard $(THP_ROOT)/rtl/*.sv)) $(sort $(wildcard $(THP_ROOT)/rtl/ihp/*.sv))
 
 # the lane's own sources, so that a change in the top's logic does not restart the lane

@@ -79,8 +79,11 @@ sta::delays_invalid
 set test_ports [get_ports -quiet {scan_en test_mode}]
 if {[llength $test_ports] > 0} { set_case_analysis 0 $test_ports }
 eco_report "before setup repair, functional mode"
-# the margin covers what the ECO's timer reads above sign-off's, up to 0.07 ns on the lane (run L9)
-log_cmd repair_timing -setup -setup_margin 0.15
+# The margin covers what the ECO's timer reads above sign-off's. Nets that a round adds or parts
+# are timed as wires of no length until the next extraction, and the nets it routes again come
+# back with detours and antenna diodes: after its last round L12's ECO read +0.164 ns where the
+# same database read -0.096 ns on its own extraction and -0.170 ns at sign-off.
+log_cmd repair_timing -setup -setup_margin 0.25
 if {[llength $test_ports] > 0} { unset_case_analysis $test_ports }
 
 unset_dont_use $delay_cells

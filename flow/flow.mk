@@ -23,7 +23,7 @@ PYTHON ?= python3
 # when the content of its inputs or of an earlier stage's changes
 STAGE_INPUTS_synth = $(THP_ROOT)/flow/common.mk
 STAGE_INPUTS_floorplan = $(addprefix $(THP_ROOT)/flow/,floorplan.py macro_place.tcl scan_replace.tcl \
-  make_tracks.tcl fastroute.tcl)
+  make_tracks.tcl fastroute.tcl set_rc.tcl)
 STAGE_INPUTS_place = $(THP_ROOT)/flow/scan_stitch.tcl $(THP_ROOT)/flow/post_global_place.tcl
 STAGE_INPUTS_cts = $(addprefix $(THP_ROOT)/flow/,post_cts.tcl clock_repair.tcl gate_balance.tcl \
   port_clock.tcl early_clock.tcl fanout_trees.tcl sram_pins.tcl slew_drivers.tcl)
@@ -136,7 +136,7 @@ ECO_ROUNDS_lane = 2
 ECO_ROUNDS_top = 2
 
 ECO_SCRIPTS = $(addprefix $(THP_ROOT)/flow/,eco_extract.tcl eco.tcl sram_pins.tcl slew_drivers.tcl \
-  removal.tcl global_route.tcl top_layers.tcl)
+  removal.tcl global_route.tcl top_layers.tcl set_rc.tcl)
 
 # eco_stamp RESULTS PREFIX: the content stamp of a level's ECO, from its routed database's stamp,
 # the ECO's scripts and its number of rounds
@@ -270,3 +270,31 @@ lane-picture:
 
 top-picture:
 	THP_PICTURE_RESOLUTION=3 $(call picture,thp_top,$(or $(STAGE),3_place))
+
+# timing and electrical figures of each level's databases before its ECO (flow/stage_figures.tcl):
+# placed, after the tree and routed, in both modes at the slow and fast corners, each in a
+# session of its own; the routed database is read with the ECO's first extraction
+FIGURE_STAGES = 3_place 4_cts 5_route
+FIGURE_MODES = func shift
+FIGURE_CORNERS = slow fast
+FIGURES = $(THP_ROOT)/build/figures
+
+# figures LEVEL SDC_PREFIX
+define figures
+.PHONY: $(1)-figures
+$(1)-figures:
+	@mkdir -p $(FIGURES)/$(2) && rm -f $(FIGURES)/$(2)/*.failed $(FIGURES)/$(2)/*.txt
+	@for stage in $(FIGURE_STAGES); do for mode in $(FIGURE_MODES); do for corner in $(FIGURE_CORNERS); do \
+	  sdc=$(THP_ROOT)/constraints/$(2).sdc; [ $$$$mode = func ] || sdc=$(THP_ROOT)/constraints/$(2)_$$$$mode.sdc; \
+	  spef=; [ $$$$stage = 5_route ] && spef=$(FLOW_BUILD)/$(2)/results/ihp-sg13g2/$(2)/eco/5_route_eco1.spef; \
+	  ( $(call orfs,$(2),1) CORNERS=$$$$corner THP_FIG_DB=$$$$stage.odb THP_FIG_SDC=$$$$sdc THP_FIG_MODE=$$$$mode \
+	    THP_FIG_SPEF=$$$$spef THP_FIG_OUT=$(FIGURES)/$(2)/$$$${stage}_$$$${mode}_$$$$corner.txt \
+	    run RUN_SCRIPT=$(THP_ROOT)/flow/stage_figures.tcl RUN_LOG_NAME_STEM=figures_$$$${stage}_$$$${mode}_$$$$corner \
+	    > $(FIGURES)/$(2)/$$$${stage}_$$$${mode}_$$$$corner.log 2>&1 || echo FAILED > $(FIGURES)/$(2)/$$$${stage}_$$$${mode}_$$$$corner.failed ) & \
+	done; done; wait; done; \
+	if ls $(FIGURES)/$(2)/*.failed > /dev/null 2>&1; then echo "$(1)-figures: runs failed:"; ls $(FIGURES)/$(2)/*.failed; exit 1; fi
+	$(PYTHON) $(THP_ROOT)/flow/stage_figures.py $(FIGURES)/$(2)
+endef
+
+$(eval $(call figures,lane,thp_lane))
+$(eval $(call figures,top,thp_top))

@@ -71,6 +71,19 @@ if {[env_var_exists_and_non_empty THP_EARLY_CLOCK]} {
   sta::delays_invalid
   repair_timing_helper -setup
 }
+
+# Setup repair with rebuffering, where THP_SETUP_REBUFFER is set (top). Gates that come in one
+# size only (sg13g2_nand3_1, sg13g2_nand4_1, sg13g2_nor3_2) drove 38 to 210 fF in the engine's
+# reciprocal square root, and the moves above left it at -1.96 ns after the tree (run T12); only
+# a buffer parts such a load, and this pass took it to -0.84 ns. Buffers of drive 4 and up only,
+# so that no chain of sg13g2_buf_1 forms as in run L10.
+if {[env_var_exists_and_non_empty THP_SETUP_REBUFFER]} {
+  set weak_buffers [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
+  set_dont_use $weak_buffers
+  log_cmd repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
+    -sequence unbuffer,sizeup,swap,buffer,clone,split -repair_tns 100 -verbose
+  unset_dont_use $weak_buffers
+}
 if {[llength $test_ports] > 0} { unset_case_analysis $test_ports }
 
 unset_dont_use $delay_cells

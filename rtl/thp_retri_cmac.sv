@@ -26,13 +26,17 @@ module thp_retri_cmac
     input  logic signed [15:0] minuend_im,
 
     input  logic               partner_valid,
-    input  logic signed [30:0] partner_common,
-    input  logic signed [30:0] partner_left,
-    input  logic signed [30:0] partner_right,
+    input  logic               partner_conj,
+    input  logic signed [29:0] partner_rr,
+    input  logic signed [29:0] partner_ii,
+    input  logic signed [29:0] partner_ri,
+    input  logic signed [29:0] partner_ir,
     output logic               term_valid,
-    output logic signed [30:0] term_common,
-    output logic signed [30:0] term_left,
-    output logic signed [30:0] term_right,
+    output logic               term_conj,
+    output logic signed [29:0] term_rr,
+    output logic signed [29:0] term_ii,
+    output logic signed [29:0] term_ri,
+    output logic signed [29:0] term_ir,
 
     output logic               result_valid,
     output mac_tag_t           result_tag,
@@ -60,8 +64,6 @@ module thp_retri_cmac
     logic signed [15:0] minuend_re_1;
     logic signed [15:0] minuend_im_1;
 
-    // b has |b| below 2^13.5 whenever it is complex, so the sums fit 15 bits;
-    // the left product enters the sum negated
     always_ff @(posedge clk) begin
         tag_1 <= tag_in;
         a_re_1 <= a_re;
@@ -81,14 +83,24 @@ module thp_retri_cmac
         minuend_im_1 <= minuend_im;
     end
 
-    // stage 2: products
+    // stage 2: the four real products of the complex product. The real part is rr - ii and the
+    // imaginary part ri + ir; a conjugated b negates ii and ri, and a negation negates a whole
+    // part. Each product that enters its sum negated is complemented in stage 3 and its one
+    // counted in the carry. The three-product form saved a multiplier but put a 17-bit
+    // pre-addition ahead of each product, 2.8 ns of the stage's 10.3 ns at sign-off (run T11).
     logic               valid_2;
     mac_tag_t           tag_2;
-    logic signed [30:0] product_common;
-    logic signed [30:0] product_left;
-    logic signed [30:0] product_right;
-    logic               negate_re_2;
-    logic               negate_im_2;
+    logic signed [29:0] product_rr;
+    logic signed [29:0] product_ii;
+    logic signed [29:0] product_ri;
+    logic signed [29:0] product_ir;
+    logic               invert_rr_2;
+    logic               invert_ii_2;
+    logic               invert_ri_2;
+    logic               invert_ir_2;
+    logic [1:0]         carry_re_2;
+    logic [1:0]         carry_im_2;
+    logic               conj_b_2;
     logic               first_2;
     logic               pair_2;
     logic signed [33:0] start_value;
@@ -98,24 +110,19 @@ module thp_retri_cmac
     logic signed [15:0] minuend_re_2;
     logic signed [15:0] minuend_im_2;
 
-    // pre-additions of the three-product form
-    logic signed [16:0] a_sum;
-    logic signed [14:0] b_left;
-    logic signed [14:0] b_right;
-
-    always_comb begin
-        a_sum = 17'(a_re_1) + 17'(a_im_1);
-        b_left = conj_b_1 ? 15'(b_re_1) + 15'(b_im_1) : 15'(b_re_1) - 15'(b_im_1);
-        b_right = conj_b_1 ? 15'(b_re_1) - 15'(b_im_1) : 15'(b_re_1) + 15'(b_im_1);
-    end
-
     always_ff @(posedge clk) begin
         tag_2 <= tag_1;
-        product_common <= b_re_1 * a_sum;
-        product_left <= a_re_1 * b_left;
-        product_right <= a_im_1 * b_right;
-        negate_re_2 <= negate_re_1;
-        negate_im_2 <= negate_im_1;
+        product_rr <= a_re_1 * b_re_1;
+        product_ii <= a_im_1 * b_im_1;
+        product_ri <= a_re_1 * b_im_1;
+        product_ir <= a_im_1 * b_re_1;
+        invert_rr_2 <= negate_re_1;
+        invert_ii_2 <= !(negate_re_1 ^ conj_b_1);
+        invert_ri_2 <= negate_im_1 ^ conj_b_1;
+        invert_ir_2 <= negate_im_1;
+        carry_re_2 <= 2'(negate_re_1) + 2'(!(negate_re_1 ^ conj_b_1));
+        carry_im_2 <= 2'(negate_im_1 ^ conj_b_1) + 2'(negate_im_1);
+        conj_b_2 <= conj_b_1;
         first_2 <= first_1;
         pair_2 <= pair_1;
         start_value <= round_1 ? (34'sd1 <<< (shift_1 - 5'd1)) : 34'sd0;
@@ -133,14 +140,16 @@ module thp_retri_cmac
     logic signed [33:0] base_im;
     logic signed [33:0] previous_re;
     logic signed [33:0] previous_im;
-    logic signed [33:0] common_re;
-    logic signed [33:0] common_im;
-    logic signed [33:0] right;
-    logic signed [33:0] left;
-    logic signed [33:0] partner_common_term;
-    logic signed [33:0] partner_right_term;
-    logic signed [33:0] partner_left_term;
-    logic signed [33:0] carry;
+    logic signed [33:0] term_rr_value;
+    logic signed [33:0] term_ii_value;
+    logic signed [33:0] term_ri_value;
+    logic signed [33:0] term_ir_value;
+    logic signed [33:0] partner_rr_term;
+    logic signed [33:0] partner_ii_term;
+    logic signed [33:0] partner_ri_term;
+    logic signed [33:0] partner_ir_term;
+    logic signed [33:0] carry_re;
+    logic signed [33:0] carry_im;
 
     always_comb begin
         base_re = (SUMMING && !first_2) ? previous_re : start_value;
@@ -152,27 +161,31 @@ module thp_retri_cmac
             base_im = (34'(minuend_im_2) <<< 10) + 34'sd511;
         end
 
-        // x - y and y - x are both a sum with one complemented term and a carry of one
-        common_re = negate_re_2 ? ~34'(product_common) : 34'(product_common);
-        common_im = negate_im_2 ? ~34'(product_common) : 34'(product_common);
-        right = negate_re_2 ? 34'(product_right) : ~34'(product_right);
-        left = negate_im_2 ? 34'(product_left) : ~34'(product_left);
+        // -x is ~x + 1: a complemented product and a one in the carry
+        term_rr_value = 34'(product_rr) ^ {34{invert_rr_2}};
+        term_ii_value = 34'(product_ii) ^ {34{invert_ii_2}};
+        term_ri_value = 34'(product_ri) ^ {34{invert_ri_2}};
+        term_ir_value = 34'(product_ir) ^ {34{invert_ir_2}};
 
-        // a paired product is never negated
-        partner_common_term = 34'(partner_common) & {34{partner_valid}};
-        partner_right_term = ~34'(partner_right) & {34{partner_valid}};
-        partner_left_term = ~34'(partner_left) & {34{partner_valid}};
-        carry = partner_valid ? 34'sd2 : 34'sd1;
+        // a paired product is never negated, but its b may be conjugated
+        partner_rr_term = 34'(partner_rr) & {34{partner_valid}};
+        partner_ii_term = (34'(partner_ii) ^ {34{!partner_conj}}) & {34{partner_valid}};
+        partner_ri_term = (34'(partner_ri) ^ {34{partner_conj}}) & {34{partner_valid}};
+        partner_ir_term = 34'(partner_ir) & {34{partner_valid}};
+        carry_re = 34'(carry_re_2) + 34'(partner_valid && !partner_conj);
+        carry_im = 34'(carry_im_2) + 34'(partner_valid && partner_conj);
     end
 
     assign term_valid = valid_2 && pair_2;
-    assign term_common = product_common;
-    assign term_left = product_left;
-    assign term_right = product_right;
+    assign term_conj = conj_b_2;
+    assign term_rr = product_rr;
+    assign term_ii = product_ii;
+    assign term_ri = product_ri;
+    assign term_ir = product_ir;
 
     always_ff @(posedge clk) begin
-        acc_re <= base_re + common_re + right + partner_common_term + partner_right_term + carry;
-        acc_im <= base_im + common_im + left + partner_common_term + partner_left_term + carry;
+        acc_re <= base_re + term_rr_value + term_ii_value + partner_rr_term + partner_ii_term + carry_re;
+        acc_im <= base_im + term_ri_value + term_ir_value + partner_ri_term + partner_ir_term + carry_im;
     end
 
     // the same context returns every other cycle, so its running sum is two registers back

@@ -416,9 +416,11 @@ module thp_retri_datapath
 
     // complex multiply-accumulators
     logic               term_valid [2];
-    logic signed [30:0] term_common [2];
-    logic signed [30:0] term_left [2];
-    logic signed [30:0] term_right [2];
+    logic               term_conj [2];
+    logic signed [29:0] term_rr [2];
+    logic signed [29:0] term_ii [2];
+    logic signed [29:0] term_ri [2];
+    logic signed [29:0] term_ir [2];
     logic               result_valid [2];
     mac_tag_t           result_tag [2];
     logic signed [33:0] result_raw [2];
@@ -449,13 +451,17 @@ module thp_retri_datapath
             .minuend_re    (element_re[unit]),
             .minuend_im    (element_im[unit]),
             .partner_valid  (unit == 1 && term_valid[0]),
-            .partner_common (term_common[0]),
-            .partner_left   (term_left[0]),
-            .partner_right  (term_right[0]),
+            .partner_conj   (term_conj[0]),
+            .partner_rr     (term_rr[0]),
+            .partner_ii     (term_ii[0]),
+            .partner_ri     (term_ri[0]),
+            .partner_ir     (term_ir[0]),
             .term_valid     (term_valid[unit]),
-            .term_common    (term_common[unit]),
-            .term_left      (term_left[unit]),
-            .term_right     (term_right[unit]),
+            .term_conj      (term_conj[unit]),
+            .term_rr        (term_rr[unit]),
+            .term_ii        (term_ii[unit]),
+            .term_ri        (term_ri[unit]),
+            .term_ir        (term_ir[unit]),
             .result_valid  (result_valid[unit]),
             .result_tag    (result_tag[unit]),
             .result_raw    (result_raw[unit]),

@@ -30,6 +30,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 9435
 export DONT_USE_CELLS += sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1
 
 # floorplan
+# the flow's wire capacitance for each corner (flow/set_rc.tcl): extraction over the placement
+# estimate on the routed cells (1.20 on run L12), times sign-off's scale at that corner
+export THP_WIRE_CAP_SCALE = slow 1.34 fast 1.06 typ 1.20
+
 # from flow/floorplan.py --outline on the synthesis at LANE_MACS = 3: 431,045 um2 of cells after
 # scan insertion, grown by 18% for the tree and repair, at 56%, and wide enough for a 2:1 top
 export DIE_AREA  = 0 0 1049.28 1697.22

@@ -48,6 +48,10 @@ export TYP_LIB_FILES   = $(THP_STDCELL_TYP) $(wildcard $(THP_LANE_VIEWS)/thp_lan
                          $(foreach sram,$(THP_SRAMS),$(THP_SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
 
 # floorplan
+# the flow's wire capacitance for each corner (flow/set_rc.tcl): extraction over the placement
+# estimate on the routed cells (1.22 on run T11), times sign-off's scale at that corner
+export THP_WIRE_CAP_SCALE = slow 1.37 fast 1.07 typ 1.22
+
 # four lanes of 1049.28 um with 30.24 um channels fill the core width, a strip of 400 um holds
 # the top's own logic above them, and the margins hold the ring on the site and row grid
 export DIE_AREA  = 0 0 4368.48 2184.42
@@ -70,6 +74,11 @@ export THP_SCAN_FIRST_PORT = 16
 
 # placement
 export PLACE_DENSITY         = 0.55
+# Routability-driven placement inflated the engine's cells to a target density of 0.96 and
+# spread each MAC over a millimetre (run T12: -1.96 ns after the tree, 6.08 m of global route
+# with two tracks over). Without it the same netlist placed at -0.61 ns after the tree, on two
+# lane inputs, and routed globally in 5.66 m with no track over (scratch run on T12's floorplan).
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(THP_ROOT)/flow/post_global_place.tcl
 export POST_RESIZE_TCL       = $(THP_ROOT)/flow/post_resize.tcl
 # global placement left a few of the merge's cells over the lanes, 1.6 mm below the strip (run
@@ -97,6 +106,8 @@ export SETUP_SLACK_MARGIN     = 0.2
 # loads of the lane's accumulators, which then became the critical paths, 1.33 ns short after
 # the tree where the repair had reported -0.06 ns (run L10)
 export SETUP_MOVE_SEQUENCE    = unbuffer,sizedown,sizeup,swap,clone,split
+# then one pass with rebuffering by sg13g2_buf_4 and up (flow/post_cts.tcl)
+export THP_SETUP_REBUFFER     = 1
 export HOLD_SLACK_MARGIN      = 0.05
 
 # routing
