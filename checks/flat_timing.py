@@ -132,14 +132,14 @@ def libraries(corner):
             *[existing(KIT / "sg13g2_sram" / "lib" / f"{name}_{sram}.lib") for name in SRAMS]]
 
 
-def final_inputs(lane_spef=None):
+def final_inputs(lane_spef=None, top_run=SIGNOFF / "thp_top", lane_run=SIGNOFF / "thp_lane"):
     needed = {
-        "top": SIGNOFF / "thp_top" / "layout" / "final.v",
-        "lane": SIGNOFF / "thp_lane" / "layout" / "final.v",
+        "top": top_run / "layout" / "final.v",
+        "lane": lane_run / "layout" / "final.v",
     }
     for corner in CORNERS:
-        needed[f"top {corner}"] = SIGNOFF / "thp_top" / "parasitics" / f"{corner}.spef"
-        needed[f"lane {corner}"] = Path(lane_spef) if lane_spef else SIGNOFF / "thp_lane" / "parasitics" / f"{corner}.spef"
+        needed[f"top {corner}"] = top_run / "parasitics" / f"{corner}.spef"
+        needed[f"lane {corner}"] = Path(lane_spef) if lane_spef else lane_run / "parasitics" / f"{corner}.spef"
     missing = [str(path.relative_to(ROOT)) for path in needed.values() if not path.is_file()]
     if missing:
         raise CannotRun(f"the routed levels are not signed off yet, missing {', '.join(missing)}")
@@ -204,6 +204,8 @@ def main():
     parser.add_argument("--func-sdc", help="constraints of the functional mode in place of the project's")
     parser.add_argument("--lane-spef", help="parasitics for the lanes at every corner in place of their own")
     parser.add_argument("--work", default=str(ROOT / "build" / "checks" / "flat_timing"))
+    parser.add_argument("--top-run", default=str(SIGNOFF / "thp_top"), help="sign-off run folder of the top")
+    parser.add_argument("--lane-run", default=str(SIGNOFF / "thp_lane"), help="sign-off run folder of the lane")
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
 
@@ -219,7 +221,7 @@ def main():
             shutil.rmtree(work)
         work.mkdir(parents=True)
         # a dry run keeps the clocks ideal, because the placed top has no clock tree yet
-        inputs = placed_inputs(work, args.timeout) if args.dry_run else final_inputs(args.lane_spef)
+        inputs = placed_inputs(work, args.timeout) if args.dry_run else final_inputs(args.lane_spef, Path(args.top_run), Path(args.lane_run))
 
         # each corner in its own session, as at sign-off, two at a time
         jobs = [(mode, corner) for mode in MODES for corner in CORNERS]

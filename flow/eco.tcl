@@ -52,6 +52,8 @@ proc eco_read_spef {spef} {
 eco_read_spef $::env(RESULTS_DIR)/$::env(THP_ECO_SPEF)
 eco_report before
 set pins_before [net_pins]
+source $::env(THP_ROOT)/flow/eco_new_nets.tcl
+thp_eco_nets_record
 
 remove_fillers
 
@@ -70,6 +72,7 @@ source $::env(THP_ROOT)/flow/slew_drivers.tcl
 thp_slew_drivers
 source $::env(THP_ROOT)/flow/sram_pins.tcl
 thp_sram_pin_buffers
+thp_eco_nets_annotate
 
 # the timer's incremental update read -7.9 ns after such changes where a full one read -1.35 ns
 # (run T7), so it times afresh after each of this script's own changes
@@ -84,6 +87,11 @@ eco_report "before setup repair, functional mode"
 # back with detours and antenna diodes: after its last round L12's ECO read +0.164 ns where the
 # same database read -0.096 ns on its own extraction and -0.170 ns at sign-off.
 log_cmd repair_timing -setup -setup_margin 0.25
+# the nets that the setup repair added get their wire loads, and the repair looks again
+thp_eco_nets_annotate
+eco_report "after setup repair, new nets estimated"
+log_cmd repair_timing -setup -setup_margin 0.25
+thp_eco_nets_annotate
 if {[llength $test_ports] > 0} { unset_case_analysis $test_ports }
 
 unset_dont_use $delay_cells
@@ -106,6 +114,8 @@ source $::env(THP_ROOT)/flow/removal.tcl
 thp_removal_repair
 detailed_placement
 check_placement -verbose
+thp_eco_nets_annotate
+eco_report "after, new nets estimated"
 
 set pins_after [net_pins]
 set rerouted 0

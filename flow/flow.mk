@@ -136,7 +136,7 @@ ECO_ROUNDS_lane = 2
 ECO_ROUNDS_top = 2
 
 ECO_SCRIPTS = $(addprefix $(THP_ROOT)/flow/,eco_extract.tcl eco.tcl sram_pins.tcl slew_drivers.tcl \
-  removal.tcl global_route.tcl top_layers.tcl set_rc.tcl)
+  removal.tcl global_route.tcl top_layers.tcl set_rc.tcl eco_new_nets.tcl)
 
 # eco_stamp RESULTS PREFIX: the content stamp of a level's ECO, from its routed database's stamp,
 # the ECO's scripts and its number of rounds
@@ -298,3 +298,4 @@ endef
 
 $(eval $(call figures,lane,thp_lane))
 $(eval $(call figures,top,thp_top))
+include $(THP_ROOT)/flow/handoff.mk

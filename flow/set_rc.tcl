@@ -58,6 +58,10 @@ foreach thp_rc_scene [sta::scenes] {
     }
     $thp_rc_cmd {*}$thp_rc_args -corner $thp_rc_scene
     incr thp_rc_commands
+    # the signal wire capacitance of each corner, for the ECO's estimate of the nets it adds
+    if {$thp_rc_cmd eq "set_wire_rc" && "-signal" in $thp_rc_args} {
+      set ::thp_signal_wire_cap($thp_rc_scene) [dict get [lsearch -inline -all -not -exact $thp_rc_args -signal] -capacitance]
+    }
   }
   puts "set_rc.tcl: corner $thp_rc_scene, wire capacitance x $thp_rc_factor"
 }
