@@ -122,6 +122,16 @@ of a 0.4 mm strip, so the operand selects are kept short by structure
 instead: each MAC unit has its own copy of the decoded program
 (``rtl/thp_retri_sequencer.sv``), placed by the loads it drives.
 
+Global placement of the top is not routability-driven. Its inflation of the
+engine's congested cells raised the placer's target density to 0.96 and
+spread each MAC unit over up to a millimetre of the strip, between the
+operand registers that the element store pulls east and the accumulators that
+the results' consumers pull west (run T12: -1.96 ns after the tree, 6.08 m of
+global route). Without it the same netlist placed at -0.61 ns after the tree
+and routed globally in 5.66 m with no overflow; the strip's routing resources
+on Metal5 and TopMetal2, which the placer's estimate does not weigh, carry the
+difference.
+
 Power grid
 ----------
 
@@ -246,31 +256,40 @@ database mends only what routing added. The stages take these steps:
 1. The floorplan blocks the cell rows within 2.5 um below each top-level
    SRAM, where the SRAM's NWell and a cell's would stand 1.57 um apart (NW.b1
    asks 1.8 um).
-2. Scan chains are stitched after global placement, each clock gate's flops
-   in a serpentine of their own, so that a shift hop stays between flops
-   clocked alike.
-3. After the tree, SRAM clock pins lose the tree's delay buffers, clock gates
+2. Every stage times wires with the platform's capacitance scaled for each
+   corner (``flow/set_rc.tcl``): the level's ratio of extracted to estimated
+   wire capacitance on a routed database (1.22 top, 1.20 lane) times
+   sign-off's scale at that corner, 1.37 and 1.34 at the slow corner, 1.07
+   and 1.06 at the fast one.
+3. Scan chains are stitched after global placement, each clock gate's flops
+   in nearest-neighbour order of their own, so that a shift hop stays between
+   flops clocked alike.
+4. After the tree, SRAM clock pins lose the tree's delay buffers, clock gates
    get the tree's delay buffer until their registers meet the free
    registers' mean, port registers more than 0.3 ns off the mean are clocked
    from a higher node or through buffers (top), and far registers get a
    buffer of their own.
-4. Fanout trees of more than 64 loads and over five levels are rebuilt by
+5. Fanout trees of more than 64 loads and over five levels are rebuilt by
    place, and SRAM inputs more than 60 um from their driver get a buffer at
    the pin. Slew and capacitance are then repaired with 50% and 40% margins,
    with no delay cell as a buffer and scan flops free to size.
-5. Setup is repaired in the functional mode without the rebuffering move,
+6. Setup is repaired in the functional mode without the rebuffering move,
    which strung chains of 35 buffers on side loads; at the top, registers that
    start misses and have time at their input are then clocked from a higher
-   node. Hold is repaired in both modes.
+   node, and one more pass rebuffers with buffers of size 4 and up, since the
+   gates that come in one size only can be parted from their loads no other
+   way. Hold is repaired in both modes.
 
 Global routing takes no repair of its own: the flow's incremental route after
 it stops on any overflow. The ECO (``flow/eco.tcl``) runs twice a level. A
 round reads the routed wires at each corner with the capacitance scaled as
 sign-off scales it (1.12 slow, 0.88 fast), repairs slew and capacitance at the
-flow's margins with buffers of size 4 and up, then setup with a 0.15 ns margin
-and hold with 0.05 ns, routes again only the nets whose pins changed, and
-repairs antennas. The wires that a round adds are timed as of no length until
-the next round extracts them. The timer times afresh after each of the
+flow's margins with buffers of size 4 and up, then setup with a 0.25 ns margin
+in two passes and hold with 0.05 ns, routes again only the nets whose pins
+changed, and repairs antennas. A net that the round adds has no extraction
+until the next round, so it is given a wire load from its pins' bounding box
+at the slow corner's wire capacitance (``flow/eco_new_nets.tcl``) after each
+of the round's repairs. The timer times afresh after each of the
 scripts' own changes, since its incremental update read -7.9 ns where a full
 one read -1.35 ns on the top (run T7).
 

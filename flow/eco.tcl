@@ -106,7 +106,13 @@ foreach bterm [[ord::get_db_block] getBTerms] {
         lappend port_nets $net
     }
 }
-log_cmd repair_timing -hold -hold_margin 0.05
+# The hold repair keeps the setup margin: it times its own buffers' nets as of no length, and
+# in L13's first round its buffers and their legalization took setup from +0.257 to -0.101 ns
+# once the new nets had wire loads. Its margin of 0.12 ns covers what sign-off reads below the
+# ECO's timer, whose constraints leave the clock port without a driver: T13 missed hold by up to
+# 0.061 ns at sign-off on 20 endpoints after a margin of 0.05 ns (tone_in_data[63] into the
+# distributor's input register, u_lane3's outputs into the merge).
+log_cmd repair_timing -hold -hold_margin 0.12 -setup_margin 0.25
 foreach net $port_nets {
     $net setDoNotTouch 0
 }

@@ -26,8 +26,8 @@ STAGE_INPUTS_floorplan = $(addprefix $(THP_ROOT)/flow/,floorplan.py macro_place.
   make_tracks.tcl fastroute.tcl set_rc.tcl)
 STAGE_INPUTS_place = $(THP_ROOT)/flow/scan_stitch.tcl $(THP_ROOT)/flow/post_global_place.tcl
 STAGE_INPUTS_cts = $(addprefix $(THP_ROOT)/flow/,post_cts.tcl clock_repair.tcl gate_balance.tcl \
-  port_clock.tcl early_clock.tcl fanout_trees.tcl sram_pins.tcl slew_drivers.tcl)
-STAGE_INPUTS_route = $(THP_ROOT)/flow/global_route.tcl
+  port_clock.tcl early_clock.tcl fanout_trees.tcl sram_pins.tcl slew_drivers.tcl clock_fanout.tcl)
+STAGE_INPUTS_route = $(addprefix $(THP_ROOT)/flow/,global_route.tcl grt_repair.tcl lane_global_route.tcl)
 STAGE_INPUTS_final =
 
 LEVEL_INPUTS_lane_synth = $(THP_LANE_RTL_FILES) $(THP_LANE_SDC)
@@ -273,7 +273,8 @@ top-picture:
 
 # timing and electrical figures of each level's databases before its ECO (flow/stage_figures.tcl):
 # placed, after the tree and routed, in both modes at the slow and fast corners, each in a
-# session of its own; the routed database is read with the ECO's first extraction
+# session of its own, with the lane's views that the stages read; the routed database is read
+# with the ECO's first extraction
 FIGURE_STAGES = 3_place 4_cts 5_route
 FIGURE_MODES = func shift
 FIGURE_CORNERS = slow fast
@@ -287,7 +288,7 @@ $(1)-figures:
 	@for stage in $(FIGURE_STAGES); do for mode in $(FIGURE_MODES); do for corner in $(FIGURE_CORNERS); do \
 	  sdc=$(THP_ROOT)/constraints/$(2).sdc; [ $$$$mode = func ] || sdc=$(THP_ROOT)/constraints/$(2)_$$$$mode.sdc; \
 	  spef=; [ $$$$stage = 5_route ] && spef=$(FLOW_BUILD)/$(2)/results/ihp-sg13g2/$(2)/eco/5_route_eco1.spef; \
-	  ( $(call orfs,$(2),1) CORNERS=$$$$corner THP_FIG_DB=$$$$stage.odb THP_FIG_SDC=$$$$sdc THP_FIG_MODE=$$$$mode \
+	  ( $(call orfs,$(2),1) $(ORFS_ARGS_$(2)_stages) CORNERS=$$$$corner THP_FIG_DB=$$$$stage.odb THP_FIG_SDC=$$$$sdc THP_FIG_MODE=$$$$mode \
 	    THP_FIG_SPEF=$$$$spef THP_FIG_OUT=$(FIGURES)/$(2)/$$$${stage}_$$$${mode}_$$$$corner.txt \
 	    run RUN_SCRIPT=$(THP_ROOT)/flow/stage_figures.tcl RUN_LOG_NAME_STEM=figures_$$$${stage}_$$$${mode}_$$$$corner \
 	    > $(FIGURES)/$(2)/$$$${stage}_$$$${mode}_$$$$corner.log 2>&1 || echo FAILED > $(FIGURES)/$(2)/$$$${stage}_$$$${mode}_$$$$corner.failed ) & \

@@ -27,6 +27,12 @@ if {[env_var_exists_and_non_empty THP_PORT_CLOCK]} {
   sta::delays_invalid
 }
 
+# clock buffers over the fanout limit get copies beside their loads (flow/clock_fanout.tcl)
+source $::env(THP_ROOT)/flow/clock_fanout.tcl
+thp_clock_fanout_split
+estimate_parasitics -placement
+sta::delays_invalid
+
 # No delay cell serves as a wire or fanout buffer: once hold no longer needs one that a
 # setup path runs through, nothing takes it out again, and the top's ECO found 23 of them
 # at up to 1.5 ns each (run T7). They come back for the hold repair. Scan flops may be sized:

@@ -48,3 +48,6 @@ global_connect
 foreach net [$::diode_block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
 }
+
+# slew and capacitance repaired on global routes where THP_GRT_REPAIR is set
+source $::env(THP_ROOT)/flow/grt_repair.tcl

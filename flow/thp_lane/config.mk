@@ -82,7 +82,10 @@ export CAP_MARGIN             = 40
 # buses from the shared pin channel also take TopMetal1 between the supply straps
 export MIN_ROUTING_LAYER    = Metal2
 export MAX_ROUTING_LAYER    = TopMetal1
-export PRE_GLOBAL_ROUTE_TCL = $(THP_ROOT)/flow/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(THP_ROOT)/flow/lane_global_route.tcl
+# slew and capacitance repaired on global routes before the flow's own global route
+# (flow/grt_repair.tcl): 136 slew and 38 capacitance misses there on L13's tree database
+export THP_GRT_REPAIR       = 1
 # run L6 ended global routing with seven single-track overflows in the side channel, where
 # the SRAM read buses turn north, and the detailed router cleared them. The flow's repair on
 # the global routes legalizes its buffers and routes them again incrementally, which takes no

@@ -112,6 +112,9 @@ export HOLD_SLACK_MARGIN      = 0.05
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(THP_ROOT)/flow/top_global_route.tcl
+# slew and capacitance repaired on global routes before the flow's own global route
+# (flow/grt_repair.tcl)
+export THP_GRT_REPAIR       = 1
 export THP_ROUTE_LAYERS     = $(THP_ROOT)/flow/top_layers.tcl
 # the global router left 338 gcells over by one or two tracks on the strip's east-west buses
 # after 95 iterations and would stop there (run T8); the detailed router clears such overflow
