@@ -45,6 +45,58 @@ proc thp_port_registers {} {
   return [lsort -unique $registers]
 }
 
+# The buffer or gate at the head of a clock net's branch: up through buffers to the first driver
+# that is not one (a clock gate, an inverter, a port's net has none).
+proc thp_port_branch_root {net} {
+  while 1 {
+    set up [thp_early_clock::driver $net]
+    if {$up eq "" || ![regexp {^sg13g2_buf_} [[$up getMaster] getName]]} { return [list $net $up] }
+    set net [[$up findITerm A] getNet]
+  }
+}
+
+# A late register whose tree offers no higher node within reach (u_update_fifo/upd_ready stayed
+# 0.60 ns after the mean after the tree and missed the port skew by 0.15 ns at sign-off, run T13)
+# takes its clock from the nearest leaf net of the same branch, below the same gate, that reaches
+# registers within half the guard of the mean and has room under the fanout limit of 8.
+proc thp_port_relink {register mean guard} {
+  set block [ord::get_db_block]
+  set inst [$block findInst [string map {[ \[ ] \]} $register]]
+  set clock [$inst findITerm CLK]
+  set own [$clock getNet]
+  set root [thp_port_branch_root $own]
+  lassign [$inst getLocation] rx ry
+  set best ""
+  set best_distance 0
+  foreach net [$block getNets] {
+    if {$net eq $own || [$net getSigType] ne "CLOCK"} continue
+    set loads 0
+    set sample ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      incr loads
+      if {[[$iterm getMTerm] getName] eq "CLK" && $sample eq ""} { set sample $iterm }
+    }
+    if {$sample eq "" || $loads >= 8} continue
+    set sample_inst [$sample getInst]
+    set time [thp_port_arrival "[string map {[ \[ ] \]} [$sample_inst getName]]/CLK"]
+    if {$time eq "" || abs($time - $mean) > $guard / 2} continue
+    if {[thp_port_branch_root $net] ne $root} continue
+    set driver [thp_early_clock::driver $net]
+    if {$driver eq ""} continue
+    lassign [$driver getLocation] dx dy
+    set distance [expr {abs($dx - $rx) + abs($dy - $ry)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { return "" }
+  $clock disconnect
+  $clock connect $best
+  return [list [$best getName] [ord::dbu_to_microns $best_distance]]
+}
+
 proc thp_port_clock {{guard 0.3} {cell sg13g2_buf_4} {most 6}} {
   set block [ord::get_db_block]
   set late 0
@@ -74,7 +126,17 @@ proc thp_port_clock {{guard 0.3} {cell sg13g2_buf_4} {most 6}} {
         set gain [thp_early_clock::advance $register [expr {$now - $mean}] sg13g2_buf_8 0.15 600]
         sta::delays_invalid
         set after [thp_port_arrival $pattern/CLK]
-        puts [format "port clock: %s at %.3f ns, clocked from a higher node, now %.3f ns" $register $now $after]
+        set how "clocked from a higher node"
+        if {$after - $mean > $guard} {
+          set relinked [thp_port_relink $register $mean $guard]
+          if {$relinked ne ""} {
+            estimate_parasitics -placement
+            sta::delays_invalid
+            set after [thp_port_arrival $pattern/CLK]
+            set how [format "clocked from leaf net %s %.0f um away" {*}$relinked]
+          }
+        }
+        puts [format "port clock: %s at %.3f ns, %s, now %.3f ns" $register $now $how $after]
         incr late
       } elseif {$mean - $now > $guard} {
         lassign [[$block findInst $pattern] getLocation] x y
