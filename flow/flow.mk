@@ -183,7 +183,13 @@ $(eval $(call eco,top,thp_top,$(TOP_ECO_THREADS)))
 # own, so that the fast view does not take the slow corner's clock-to-output
 .PHONY: lane-abstract
 lane-abstract: lane-eco
-	$(MAKE) --no-print-directory -f $(THP_ROOT)/flow/flow.mk lane-abstract-only
+	@if [ -e $(LANE_ECO)/thp_lane.lef ] && [ -e $(LANE_ECO)/thp_lane_typ.lib ] && \
+	   cmp -s $(LANE_ECO)/.stamp_eco $(LANE_ECO)/.stamp_views; then \
+	  echo "lane-abstract: up to date"; \
+	else \
+	  $(MAKE) --no-print-directory -f $(THP_ROOT)/flow/flow.mk lane-abstract-only && \
+	  cp $(LANE_ECO)/.stamp_eco $(LANE_ECO)/.stamp_views; \
+	fi
 
 .PHONY: lane-abstract-only
 lane-abstract-only:

@@ -6,8 +6,9 @@ own figure at the slow corner with the 5% derate and 0.3 ns setup
 uncertainty, with propagated clocks after the tree; from run L8 on it is the
 whole sign-off run's figure in the functional mode instead, since the flow's
 own report times the scan ports free. Runs L10 and T8 give the ECO's timer on
-the scaled extraction (L10) and the global routes' estimate (T8), and run T9
-a scratch timing of its tree stage's database in the functional mode. A
+the scaled extraction (L10) and the global routes' estimate (T8), and runs T9
+and T12 a timing of their tree stage's database in the functional mode
+(T12 by ``flow/stage_figures.tcl`` on the scaled estimate). A
 commit marked + had changes in the working tree that the next commit holds
 (runs T9 and T10: the floorplan of 212b735 on the RTL and scripts of
 b87dbc4). Overflow is the global router's total. Area is the standard-cell area in um2, SRAMs aside. A figure
@@ -64,4 +65,14 @@ T11   thp_top, engine selects        4e8a939  -2.064    -31.18   -0.003    0    
 L12   thp_lane, SRAM delay buffers   4e8a939  -0.170    -0.546   +0.057    0         0         509,110    lane_l12.rst
       off past dummy loads, two ECO
       rounds, signoff FAIL
+T12   thp_top, four-product MACs,    9327b62+ -1.958    -57.98   +0.070    45, then  not run   not read   top_t12.rst
+      scaled wire estimates, global                              2
+      route stopped (development)
+L13   thp_lane, scaled wire           336f3ab+ +0.313    0.00     +0.048    0         0         522,564    lane_l13.rst
+      estimates, ECO with loads on
+      its new nets, signoff passes
+      but for record
+T13   thp_top, placed without        336f3ab+ +0.037    0.00     -0.061    0         0         not read   top_t13.rst
+      routability inflation, ECO on
+      L12's lane views, signoff FAIL
 ===== ============================== ======== ========= ======== ========= ========= ========= ========== ================
