@@ -57,9 +57,12 @@ proc thp_port_branch_root {net} {
 
 # A late register whose tree offers no higher node within reach (u_update_fifo/upd_ready stayed
 # 0.60 ns after the mean after the tree and missed the port skew by 0.15 ns at sign-off, run T13)
-# takes its clock from the nearest leaf net of the same branch, below the same gate, that reaches
-# registers within half the guard of the mean and has room under the fanout limit of 8.
-proc thp_port_relink {register mean guard} {
+# takes its clock from the nearest leaf net of the same branch, below the same gate, whose
+# driver lies within REACH um, that reaches registers within half the guard of the mean and has
+# room under the fanout limit of 8. A relink that leaves the register no nearer the mean is
+# undone: from a leaf 1,844 um away u_update_fifo/input_valid went from 6.553 to 6.947 ns (T14's
+# first tree, against a mean of 6.19 ns).
+proc thp_port_relink {register mean guard {reach 400}} {
   set block [ord::get_db_block]
   set inst [$block findInst [string map {[ \[ ] \]} $register]]
   set clock [$inst findITerm CLK]
@@ -86,6 +89,7 @@ proc thp_port_relink {register mean guard} {
     if {$driver eq ""} continue
     lassign [$driver getLocation] dx dy
     set distance [expr {abs($dx - $rx) + abs($dy - $ry)}]
+    if {$distance > $reach * [$block getDbUnitsPerMicron]} continue
     if {$best eq "" || $distance < $best_distance} {
       set best $net
       set best_distance $distance
@@ -128,12 +132,23 @@ proc thp_port_clock {{guard 0.3} {cell sg13g2_buf_4} {most 6}} {
         set after [thp_port_arrival $pattern/CLK]
         set how "clocked from a higher node"
         if {$after - $mean > $guard} {
+          set clock_pin [[$block findInst $pattern] findITerm CLK]
+          set old_net [$clock_pin getNet]
           set relinked [thp_port_relink $register $mean $guard]
           if {$relinked ne ""} {
             estimate_parasitics -placement
             sta::delays_invalid
-            set after [thp_port_arrival $pattern/CLK]
-            set how [format "clocked from leaf net %s %.0f um away" {*}$relinked]
+            set relinked_at [thp_port_arrival $pattern/CLK]
+            if {abs($relinked_at - $mean) < abs($after - $mean)} {
+              set after $relinked_at
+              set how [format "clocked from leaf net %s %.0f um away" {*}$relinked]
+            } else {
+              $clock_pin disconnect
+              $clock_pin connect $old_net
+              estimate_parasitics -placement
+              sta::delays_invalid
+              set how [format "no nearer from leaf net %s (%.3f ns), kept on its own" [lindex $relinked 0] $relinked_at]
+            }
           }
         }
         puts [format "port clock: %s at %.3f ns, %s, now %.3f ns" $register $now $how $after]
