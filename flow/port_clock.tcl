@@ -57,42 +57,50 @@ proc thp_port_branch_root {net} {
 
 # A late register whose tree offers no higher node within reach (u_update_fifo/upd_ready stayed
 # 0.60 ns after the mean after the tree and missed the port skew by 0.15 ns at sign-off, run T13)
-# takes its clock from the nearest leaf net of the same branch, below the same gate, whose
-# driver lies within REACH um, that reaches registers within half the guard of the mean and has
-# room under the fanout limit of 8. A relink that leaves the register no nearer the mean is
-# undone: from a leaf 1,844 um away u_update_fifo/input_valid went from 6.553 to 6.947 ns (T14's
-# first tree, against a mean of 6.19 ns).
-proc thp_port_relink {register mean guard {reach 400}} {
+# takes its clock from the leaf net of the same branch, below the same gate, whose driver lies
+# within REACH um, that has room under the fanout limit of 8, and whose registers are clocked
+# nearest the mean. A relink that leaves the register no nearer the mean is undone: from a leaf
+# 1,844 um away u_update_fifo/input_valid went from 6.553 to 6.947 ns (T14's first tree, against
+# a mean of 6.19 ns).
+proc thp_port_relink {register mean guard {reach 600}} {
   set block [ord::get_db_block]
-  set inst [$block findInst [string map {[ \[ ] \]} $register]]
+  set inst [$block findInst [string map {[ \\[ ] \\]} $register]]
   set clock [$inst findITerm CLK]
   set own [$clock getNet]
   set root [thp_port_branch_root $own]
   lassign [$inst getLocation] rx ry
   set best ""
   set best_distance 0
+  set best_offset 0
   foreach net [$block getNets] {
     if {$net eq $own || [$net getSigType] ne "CLOCK"} continue
+    # a leaf net: every load a flip-flop's clock pin
     set loads 0
     set sample ""
+    set leaf 1
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       incr loads
-      if {[[$iterm getMTerm] getName] eq "CLK" && $sample eq ""} { set sample $iterm }
+      if {[[$iterm getMTerm] getName] ne "CLK" || ![regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]]} {
+        set leaf 0
+        break
+      }
+      if {$sample eq ""} { set sample $iterm }
     }
-    if {$sample eq "" || $loads >= 8} continue
-    set sample_inst [$sample getInst]
-    set time [thp_port_arrival "[string map {[ \[ ] \]} [$sample_inst getName]]/CLK"]
-    if {$time eq "" || abs($time - $mean) > $guard / 2} continue
-    if {[thp_port_branch_root $net] ne $root} continue
+    if {!$leaf || $sample eq "" || $loads >= 8} continue
     set driver [thp_early_clock::driver $net]
     if {$driver eq ""} continue
     lassign [$driver getLocation] dx dy
     set distance [expr {abs($dx - $rx) + abs($dy - $ry)}]
     if {$distance > $reach * [$block getDbUnitsPerMicron]} continue
-    if {$best eq "" || $distance < $best_distance} {
+    # database names carry their brackets escaped already, as the timer's patterns want them
+    set time [thp_port_arrival "[[$sample getInst] getName]/CLK"]
+    if {$time eq ""} continue
+    if {[thp_port_branch_root $net] ne $root} continue
+    if {$best eq "" || abs($time - $mean) < $best_offset} {
       set best $net
       set best_distance $distance
+      set best_offset [expr {abs($time - $mean)}]
     }
   }
   if {$best eq ""} { return "" }
