@@ -57,9 +57,9 @@ proc thp_port_branch_root {net} {
 
 # A late register whose tree offers no higher node within reach (u_update_fifo/upd_ready stayed
 # 0.60 ns after the mean after the tree and missed the port skew by 0.15 ns at sign-off, run T13)
-# takes its clock from the leaf net of the same branch, below the same gate, whose driver lies
-# within REACH um, that has room under the fanout limit of 8, and whose registers are clocked
-# nearest the mean. A relink that leaves the register no nearer the mean is undone: from a leaf
+# takes its clock from the net of the same branch, below the same gate, whose driver lies within
+# REACH um, that has room under the fanout limit of 8, and whose loads are clocked nearest the
+# mean; most leaf nets of the tree already drive 8 registers, so a net higher up serves as well. A relink that leaves the register no nearer the mean is undone: from a leaf
 # 1,844 um away u_update_fifo/input_valid went from 6.553 to 6.947 ns (T14's first tree, against
 # a mean of 6.19 ns).
 proc thp_port_relink {register mean guard {reach 600}} {
@@ -74,27 +74,28 @@ proc thp_port_relink {register mean guard {reach 600}} {
   set best_offset 0
   foreach net [$block getNets] {
     if {$net eq $own || [$net getSigType] ne "CLOCK"} continue
-    # a leaf net: every load a flip-flop's clock pin
+    # any net of the tree with room for one more load, timed at one of its loads' pins; clock
+    # gates and delay cells are no loads to time it by
     set loads 0
     set sample ""
-    set leaf 1
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       incr loads
-      if {[[$iterm getMTerm] getName] ne "CLK" || ![regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]]} {
-        set leaf 0
-        break
+      set load_master [[[$iterm getInst] getMaster] getName]
+      set load_pin [[$iterm getMTerm] getName]
+      if {$sample eq "" && (([regexp {^sg13g2_s?df} $load_master] && $load_pin eq "CLK") ||
+                            ([regexp {^sg13g2_buf_} $load_master] && $load_pin eq "A"))} {
+        set sample $iterm
       }
-      if {$sample eq ""} { set sample $iterm }
     }
-    if {!$leaf || $sample eq "" || $loads >= 8} continue
+    if {$sample eq "" || $loads >= 8} continue
     set driver [thp_early_clock::driver $net]
     if {$driver eq ""} continue
     lassign [$driver getLocation] dx dy
     set distance [expr {abs($dx - $rx) + abs($dy - $ry)}]
     if {$distance > $reach * [$block getDbUnitsPerMicron]} continue
     # database names carry their brackets escaped already, as the timer's patterns want them
-    set time [thp_port_arrival "[[$sample getInst] getName]/CLK"]
+    set time [thp_port_arrival "[[$sample getInst] getName]/[[$sample getMTerm] getName]"]
     if {$time eq ""} continue
     if {[thp_port_branch_root $net] ne $root} continue
     if {$best eq "" || abs($time - $mean) < $best_offset} {
