@@ -86,11 +86,13 @@ eco_report "before setup repair, functional mode"
 # are timed as wires of no length until the next extraction, and the nets it routes again come
 # back with detours and antenna diodes: after its last round L12's ECO read +0.164 ns where the
 # same database read -0.096 ns on its own extraction and -0.170 ns at sign-off.
-log_cmd repair_timing -setup -setup_margin 0.25
+# Buffer removal is left out: its slew estimate for the net that a removal would leave stopped
+# the lane's second round with signal 11 in GlobalRouter::getPinGridPositions (run L14).
+log_cmd repair_timing -setup -setup_margin 0.25 -skip_buffer_removal
 # the nets that the setup repair added get their wire loads, and the repair looks again
 thp_eco_nets_annotate
 eco_report "after setup repair, new nets estimated"
-log_cmd repair_timing -setup -setup_margin 0.25
+log_cmd repair_timing -setup -setup_margin 0.25 -skip_buffer_removal
 thp_eco_nets_annotate
 if {[llength $test_ports] > 0} { unset_case_analysis $test_ports }
 
