@@ -56,3 +56,10 @@ proc thp_eco_nets_annotate {} {
   }
   puts [format "ECO new nets: %d given wire loads, %.3f pF in all" $count $total]
 }
+
+# The router's guides, read back with the routed database, are cleared before the round's first
+# edit: the resizer otherwise estimated through them on a router whose grid was never built, and
+# stopped with signal 11 in GlobalRouter::getPinGridPositions or addDirtyNet (L14's second
+# round, and a setup repair alone on L14's routed database). The round routes globally afresh
+# after its edits.
+grt::clear_route_guides
