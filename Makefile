@@ -39,7 +39,8 @@ cases:
 model-test:
 	$(PYTHON) -m pytest -q model
 
-# sky130 reference synthesis
+# sky130 reference synthesis; the IHP levels' scaled wire parasitics (flow/set_rc.tcl), which
+# the flow's makefiles export, do not apply to it
 REF_HOME = $(THP_ROOT)/build/ref
 REF_RESULTS = $(REF_HOME)/results/sky130hd/thp_ref_sky130/base
 
@@ -47,7 +48,8 @@ REF_RESULTS = $(REF_HOME)/results/sky130hd/thp_ref_sky130/base
 ref:
 	mkdir -p $(REF_HOME)
 	cd $(REF_HOME) && $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
-	  DESIGN_CONFIG=$(THP_ROOT)/flow/thp_ref_sky130/config.mk WORK_HOME=$(REF_HOME) NUM_CORES=4 synth
+	  DESIGN_CONFIG=$(THP_ROOT)/flow/thp_ref_sky130/config.mk WORK_HOME=$(REF_HOME) NUM_CORES=4 \
+	  LAYER_PARASITICS_FILE= synth
 
 .PHONY: ref-size
 ref-size: ref
