@@ -75,4 +75,11 @@ L13   thp_lane, scaled wire           336f3ab+ +0.313    0.00     +0.048    0   
 T13   thp_top, placed without        336f3ab+ +0.037    0.00     -0.061    0         0         not read   top_t13.rst
       routability inflation, ECO on
       L12's lane views, signoff FAIL
+L14   thp_lane, repair on global     8ec7b48  +0.140    0.00     +0.070    0         0         524,708    lane_l14.rst
+      routes, one ECO round, signoff
+      passes but for record
+T14   thp_top, clock fanout split,   8ec7b48  +0.046    0.00     +0.010    0         0         871,075    top_t14.rst
+      port clock relink, repair on
+      global routes, one ECO round,
+      signoff FAIL (2 slew pins)
 ===== ============================== ======== ========= ======== ========= ========= ========= ========== ================

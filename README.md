@@ -23,29 +23,34 @@ to T14 (see `runs/README.rst`). Run L13 passed every check of the lane's
 whole `signoff` run but the record, which only a `--record` run writes; run
 T13 met setup at the top and failed on hold, two clock buffers' fanout, one
 port register's clock and, as an artefact of its split lane views, LVS. T14
-and L14 carry the fixes of those failures: TOP14_SUMMARY Figures name their run
+and L14 carry the fixes of those failures. L14 passes every check of its
+whole `signoff` run but the record; T14 passes setup and hold at every corner
+in both modes, DRC, LVS, clocks and IR, and fails on two slew pins (the
+electrical check, a pending row), on record (its figures moved and it was no
+`--record` run) and on levels (it reads L14's run, which failed on its
+record). Figures name their run
 and commit; a commit marked + had changes in the working tree that the next
 commit holds.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, lane | 9.435 ns, slow corner with OCV | signoff: setup +0.313 ns, hold +0.048 ns, both modes at every corner; every check but record passes (DRC, LVS, antenna, electrical, clocks, IR, equivalence among them) | L13, 336f3ab+ |
-| Core clock, lane, L14 | 9.435 ns | LANE14_RESULT | L14, ea38f4f+ |
+| Core clock, lane, L14 | 9.435 ns, slow corner with OCV | signoff: setup +0.140 ns, hold +0.070 ns; every check but record passes; port skew 0.357 ns, clock slew 67 ps, IR 0.07%, 524,708 um2, 48.76 mW | L14, 8ec7b48 |
 | Core clock, lane, after the tree | no ECO needed | +0.019 ns setup on the flow's scaled estimate (functional, slow) | L13, 336f3ab+ |
 | Core clock, lane, routed before its ECO | within about 0.15 ns | -0.791 ns, 97 slew and 31 capacitance misses (L13); +0.070 ns with the repair on global routes (L14), on the ECO's scaled extraction | L13, L14 |
 | Clocks, lane | clock slew 150 ps (typical), port skew 0.5 ns | 84 ps, 0.324 ns | L13, 336f3ab+ |
 | Static IR drop, lane | 1.0% | 0.06% | L13, 336f3ab+ |
 | Core clock, top | 9.435 ns, slow corner with OCV | signoff: setup +0.037 ns (functional, slow; T11 -2.064 ns); hold -0.061 ns (slow) and -0.053 ns (fast) on 12 and 20 endpoints at the lanes' outputs and `tone_in_data` | T13, 336f3ab+ |
-| Core clock, top, T14 | 9.435 ns | TOP14_RESULT | T14, ea38f4f+ |
+| Core clock, top, T14 | 9.435 ns, slow corner with OCV | signoff: setup +0.046 ns (functional, slow), hold +0.010 ns (fast), both modes at every corner; port skew 0.329 ns; DRC, LVS, RTL comparison, clocks and IR pass; electrical fails on 2 slew pins (below) | T14, 8ec7b48 |
 | Core clock, top, after the tree | no ECO needed | -0.606 ns on 2 endpoints (`u_lane0/coef_data`), every engine path +0.11 ns or better (scaled estimate; T11 -0.88 ns on the MACs) | T13, 336f3ab+ |
 | Core clock, top, routed before its ECO | within about 0.15 ns | -0.315 ns (functional), 249 nets over the slew and capacitance limits; the ECO's first repair then read -0.62 ns | T13, 336f3ab+ |
-| Electrical, top | Liberty limits | FAIL on T13: two clock root buffers drove 16 loads (limit 8); fixed in the tree stage since | T13, 336f3ab+ |
-| Clocks, top | clock slew 150 ps (typical), port skew 0.5 ns | FAIL on T13: port skew 0.646 ns on `u_update_fifo/upd_ready`; fixed in the tree stage since | T13, 336f3ab+ |
-| DRC, top | clean | clean (the kit's main rules) | T13, 336f3ab+ |
-| LVS, top | clean | FAIL on T13 on one item only: the top was streamed with L12's lane GDS and read with L13's | T13, 336f3ab+ |
-| Antenna, top | none | passes | T13, 336f3ab+ |
-| Static IR drop, top | 2.0%, fed at the ring only | passes (ir) | T13, 336f3ab+ |
-| Flat timing | both modes, slow and fast | FAIL on T13 with L13: setup -0.243 ns from `u_retri/coef_word[2]` into `u_lane0/u_store/word_data[22]` through two hold delay cells inside the lane (1.78 ns at the slow corner), which the top passed on the lane's views; hold -0.335 ns on `tone_in_data[63]`, where the flat session counts the lanes' registers into the port budgets' mean | T13 and L13 |
+| Electrical, top | Liberty limits | FAIL on T14: slew 2.862 and 2.574 ns (limit 2.507) at the antenna diodes beside u_lane3's `lane_in_bitload[11]` and `lane_in_data[26]`, nets that one sg13g2_buf_8 drives over 3 mm; T13's two clock root buffers over the fanout limit are fixed | T14, 8ec7b48 |
+| Clocks, top | clock slew 150 ps (typical), port skew 0.5 ns | 125 ps, 0.329 ns (T13: 0.646 ns on `u_update_fifo/upd_ready`) | T14, 8ec7b48 |
+| DRC, top | clean | clean (the kit's main rules) | T14, 8ec7b48 |
+| LVS, top | clean | clean (T13 had failed on one item, its lane GDS from another run) | T14, 8ec7b48 |
+| Antenna, top | none | passes | T13 and T14 |
+| Static IR drop, top | 2.0%, fed at the ring only | 0.80% | T14, 8ec7b48 |
+| Flat timing | both modes, slow and fast | FAIL on T14 with L14: setup -0.157 ns from `u_retri/send_turn` into `u_lane0/u_store/word_data[6]` through two hold delay cells inside the lane, which the top passed on the lane's views (T13 with L13: -0.243 ns); hold -0.298 ns (slow) and -0.100 ns (fast) on `upd_data` into the update FIFO's input register, where the flat session counts the lanes' registers into the port budgets' mean (T13: -0.335 ns) | T14 and L14 |
 | Latency, tone in to tone out | at most 46 cycles, fixed | 36 for every tone of every bench run | bench, 9327b62 |
 | Tones per symbol | at least 800 | 802 (lane interval 11 cycles), 800 served | bench, 9327b62 |
 | Update, 64 tones | at most 100 cycles a tone | 90.797 | bench, 9327b62 |
@@ -69,7 +74,7 @@ MACs per lane with four-product MACs in the engine, the top-level testbench
 (7 runs) and the lane-level testbench (3 runs), coverage and mutants of both
 levels at their bars, the constraints for both modes, the sign-off
 configurations, the sky130 reference, the project's own checks (each seen to
-fail on a bad input), and CI (11 steps, CI_RESULT).
+fail on a bad input), and CI (11 steps, passed in a fresh clone with an empty HOME at commit 8ec7b48, about 9 minutes beside the layout runs).
 
 Changes of this round, each where its cause lay:
 - RTL: the engine's complex multiply-accumulators form the product from its
@@ -97,8 +102,22 @@ Changes of this round, each where its cause lay:
 
 Open, with the reason:
 - Neither level is signed off by a clean `make signoff` of one commit, which
-  has not been run. OPEN_T14
-- Flat timing fails on T13 with L13 (above): the lane's input paths carry two
+  has not been run. The development runs of this round ran stage by stage,
+  some steps outside make after crashes and a make that restarted the lane
+  under a running route (runs/lane_l14.rst, runs/top_t14.rst).
+- Top electrical: two slew pins at lane input diodes (pending row
+  `thp_top:electrical`). The broadcast of the lane inputs from the
+  distributor at the strip's west end to all four lanes needs repeaters along
+  the strip; neither the flow's slew repairs nor the ECO's added them.
+- The ECO's second round did not complete on either level in this round: on
+  the lane it stopped with signal 11 in the global router's callbacks (since
+  mended by clearing the guides), on the top its detailed route of 367 nets
+  made no progress for 15 minutes. Both levels' final databases are their
+  first round's.
+- The routed databases before the ECO still miss: the top by 0.42 ns on one
+  endpoint with 16 slew misses, the lane's hold by 0.04 ns at the fast
+  corner; the aim is none.
+- Flat timing fails on T14 with L14, as on T13 with L13 (above): the lane's input paths carry two
   hold delay cells each, which the lane's views time as the top does not see
   them flat, and the flat session's port budgets count from a mean that takes
   in the lanes' registers, unlike the top's sign-off. Neither cause is fixed.
@@ -106,9 +125,9 @@ Open, with the reason:
   databases, and partition utilization was not measured on them.
 - The kit's extra DRC rules were not run on the top (signoff's
   `extra_rules = false`, allowed for a design of over 10,000 cells).
-- Runs T13 and T14 took their ECO through the ECO recipe's script directly
-  (build/s6/eco_wh.sh is not committed; the recipe is `make top-eco`), T13
-  and T14 on the lane views of an earlier run than the one sign-off read.
+- Runs T13 and T14 ran their ECO rounds outside make with the recipe's
+  commands, on the lane views of an earlier run than the one sign-off read.
+- `make handoff` is written but has not been run.
 
 ## Tools
 
