@@ -267,8 +267,10 @@ database mends only what routing added. The stages take these steps:
 4. After the tree, SRAM clock pins lose the tree's delay buffers, clock gates
    get the tree's delay buffer until their registers meet the free
    registers' mean, port registers more than 0.3 ns off the mean are clocked
-   from a higher node or through buffers (top), and far registers get a
-   buffer of their own.
+   from a higher node or through buffers (top), or, where no higher node is
+   in reach, from the net of their branch clocked nearest the mean, and far
+   registers get a buffer of their own. A clock buffer that drives more than
+   8 loads gets parallel copies (``flow/clock_fanout.tcl``).
 5. Fanout trees of more than 64 loads and over five levels are rebuilt by
    place, and SRAM inputs more than 60 um from their driver get a buffer at
    the pin. Slew and capacitance are then repaired with 50% and 40% margins,
@@ -280,12 +282,16 @@ database mends only what routing added. The stages take these steps:
    gates that come in one size only can be parted from their loads no other
    way. Hold is repaired in both modes.
 
-Global routing takes no repair of its own: the flow's incremental route after
-it stops on any overflow. The ECO (``flow/eco.tcl``) runs twice a level. A
+Before the flow's own global route, the nets are routed once, slew and
+capacitance are repaired on those routes, which give each net its detours and
+layers, and the new buffers are legalized (``flow/grt_repair.tcl``); the
+flow's own repair after global routing stays off, since its incremental route
+stops on any overflow. The ECO (``flow/eco.tcl``) runs twice a level. A
 round reads the routed wires at each corner with the capacitance scaled as
 sign-off scales it (1.12 slow, 0.88 fast), repairs slew and capacitance at the
 flow's margins with buffers of size 4 and up, then setup with a 0.25 ns margin
-in two passes and hold with 0.05 ns, routes again only the nets whose pins
+in two passes and hold with 0.12 ns while keeping the setup margin, routes
+again only the nets whose pins
 changed, and repairs antennas. A net that the round adds has no extraction
 until the next round, so it is given a wire load from its pins' bounding box
 at the slow corner's wire capacitance (``flow/eco_new_nets.tcl``) after each
