@@ -149,6 +149,8 @@ read_slang, Verilator, Icarus Verilog, KLayout and Python 3 with pytest.
 | `make lane-abstract` | the routed lane's LEF and Liberty views, one corner per session, at sign-off's extraction scale |
 | `make top-place`, `make top-route`, `make top-eco` | the same for the top |
 | `make ref` | the sky130 reference synthesis |
+| `make lane-figures`, `make top-figures` | timing and electrical figures of the placed, tree and routed databases before the ECO, in both modes at the slow and fast corners (`build/figures/LEVEL/figures.rst`) |
+| `make handoff` | the hand-off views of both levels and the sky130 reference synthesis, with a manifest (written, not yet run) |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` on each level and the project's own checks; independent steps run side by side, and `build/stage_times.log` records each step's start and end |
 | `make checks`, `make checks-fail` | the project's own checks on the final netlists and databases, and each check on a bad input |
 
