@@ -121,3 +121,21 @@ The routed database before the ECO misses setup by 0.42 ns on one endpoint
 and carries 16 slew, 1 capacitance and 11 fanout misses (the fanout count
 includes the lane diodes, which sign-off leaves out), against the aim of
 none before the ECO; the ECO's first round closed setup and hold.
+
+A second ECO round on the final database
+----------------------------------------
+
+The two slew pins are within reach of the ECO's slew repair: on T14's final
+database with its extraction scaled 1.12, ``repair_design`` at the flow's
+margins found 25 slew misses and buffered 31 nets, after which the timer read
+none. A second round was therefore run on the final database in a flow
+variant of its own (``eco2``, scripts of commit d601353): setup +0.071 ns
+before its repair and +0.083 ns after it (functional mode, ECO timer), 21 slew
+buffers, 36 hold buffers, 527 nets routed again. Its detailed route ended
+clean (5,407, 518, 334, 2, 0 violations), but the antenna repair that follows
+it left 1,713, then 146, then 90 violations, and stood at 90 in its third
+pass after 10 minutes; it was stopped, and T14's database of record stays
+round 1's. T14's own second round had stood at 72 violations at the same
+kind of point. The antenna repair's reroute after an ECO on the top does not
+converge; that is the next thing to mend, ahead of the slew pins.
+

@@ -111,9 +111,11 @@ Open, with the reason:
   the strip; neither the flow's slew repairs nor the ECO's added them.
 - The ECO's second round did not complete on either level in this round: on
   the lane it stopped with signal 11 in the global router's callbacks (since
-  mended by clearing the guides), on the top its detailed route of 367 nets
-  made no progress for 15 minutes. Both levels' final databases are their
-  first round's.
+  mended by clearing the guides), and on the top the detailed route after the
+  ECO's antenna repair stood at 72 and, in a later try on the final database,
+  at 90 violations without progress, after the round's own route had ended
+  clean. Both levels' final databases are their first round's, and the top's
+  two slew pins, which that second round's slew repair buffers, remain.
 - The routed databases before the ECO still miss: the top by 0.42 ns on one
   endpoint with 16 slew misses, the lane's hold by 0.04 ns at the fast
   corner; the aim is none.
