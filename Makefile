@@ -80,13 +80,13 @@ ci-checks: lane-ci check-floorplan-fails
 # run records its figures in runs/signoff.csv, to be committed with the build's results. Start
 # and end times of each step go to build/stage_times.log.
 SIGNOFF_STATUS = $(THP_ROOT)/build/signoff_status
-SIGNOFF_STEPS = signoff-lane signoff-top signoff-ref signoff-model signoff-checks
+SIGNOFF_STEPS = signoff-lane signoff-top signoff-ref signoff-model signoff-figures signoff-checks
 
-.PHONY: signoff signoff-lane signoff-top signoff-ref signoff-checks signoff-model
+.PHONY: signoff signoff-lane signoff-top signoff-ref signoff-checks signoff-model signoff-figures
 signoff:
 	@rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
 	@$(call stage_time,signoff,start)
-	-$(MAKE) --no-print-directory -j8 -k signoff-lane signoff-top signoff-ref signoff-model top-synth
+	-$(MAKE) --no-print-directory -j8 -k signoff-lane signoff-top signoff-ref signoff-model signoff-figures top-synth
 	-$(MAKE) --no-print-directory signoff-checks
 	@$(call stage_time,signoff,end)
 	@status=0; for step in $(SIGNOFF_STEPS); do \
@@ -106,6 +106,10 @@ signoff-top: top-eco signoff-lane
 
 signoff-ref: ref
 	@$(call status,signoff-ref,$(SIGNOFF) run signoff/thp_ref_sky130.toml --only lock$(comma)design$(comma)bench$(comma)size)
+
+# the levels' figures before their ECOs, read once the ECO has extracted the routed database
+signoff-figures: lane-eco top-eco
+	@$(call status,signoff-figures,$(MAKE) --no-print-directory lane-figures top-figures)
 
 signoff-model:
 	@$(call status,signoff-model,$(MAKE) --no-print-directory model-test)

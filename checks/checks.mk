@@ -14,8 +14,9 @@ CHECKS_FAIL = check-four-state-fails check-compare-ref-fails check-scan-shift-fa
 
 .PHONY: checks checks-fail $(CHECKS) $(CHECKS_FAIL) check-flat-timing-dry
 
+# four at a time, each check's output kept together
 checks:
-	@status=0; for target in $(CHECKS); do $(MAKE) --no-print-directory -C $(THP_ROOT) $$target || status=1; done; exit $$status
+	$(MAKE) --no-print-directory -C $(THP_ROOT) -k -j4 --output-sync=target $(CHECKS)
 
 checks-fail:
 	@status=0; for target in $(CHECKS_FAIL); do $(MAKE) --no-print-directory -C $(THP_ROOT) $$target || status=1; done; exit $$status

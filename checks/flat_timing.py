@@ -88,6 +88,31 @@ set ::SIGNOFF_MODE {mode}
 set ::env(SIGNOFF_MODE) {mode}
 set ::clock_tree_built {propagated}
 source {helper}
+# The port budgets count from the mean clock arrival at the registers. The top's sign-off reads the
+# lanes and the SRAMs as blocks, which the helper leaves out of that mean; this session reads the
+# lanes' own registers (whose tree arrives about 1 ns before the engine's gated registers) and the
+# SRAMs as cells, which moved the reference 0.3 ns and the port hold paths with it (T14 with L14:
+# -0.298 ns on upd_data). The same sinks as at the top's sign-off are kept here.
+# The SDC sources the helper again, which defines its procedures anew, so the sinks are narrowed
+# each time that the helper has been sourced.
+proc flat_budget_sinks {{command args}} {{
+    if {{![string match "*{helper}*" $command]}} return
+    if {{[info commands ::clock_arrival::latencies_of_all] ne ""}} {{ rename ::clock_arrival::latencies_of_all {{}} }}
+    rename ::clock_arrival::latencies ::clock_arrival::latencies_of_all
+    proc ::clock_arrival::latencies {{{{skip {{}}}}}} {{
+        set found {{}}
+        dict for {{clock pins}} [::clock_arrival::latencies_of_all [concat $skip {{{srams}}}]] {{
+            dict for {{pin corners}} $pins {{
+                if {{[regexp {{^({lane_pattern})/}} [sta::get_full_name $pin]]}} continue
+                dict set found $clock $pin $corners
+            }}
+        }}
+        puts "FLAT budget sinks [join [lmap clock [dict keys $found] {{list $clock [dict size [dict get $found $clock]]}}] {{, }}]"
+        return $found
+    }}
+}}
+flat_budget_sinks "source {helper}"
+trace add execution source leave flat_budget_sinks
 read_sdc {sdc}
 if {{{propagated}}} {{ set_propagated_clock [all_clocks] }}
 
@@ -169,7 +194,7 @@ def session(mode, corner, inputs, dry, work, timeout):
     script.write_text(SESSION.format(
         libs=" ".join(libraries(corner)), lane=inputs["lane"], top=inputs["top"],
         top_spef="" if dry else inputs[f"top {corner}"], lane_spef="" if dry else inputs[f"lane {corner}"],
-        lanes=" ".join(LANES), mode=mode, propagated=0 if dry else 1, helper=existing("/opt/signoff/sdc.tcl"), sdc=existing(MODES[mode])))
+        lanes=" ".join(LANES), srams=" ".join(SRAMS), lane_pattern="|".join(LANES), mode=mode, propagated=0 if dry else 1, helper=existing("/opt/signoff/sdc.tcl"), sdc=existing(MODES[mode])))
     log = work / f"{name}.log"
     started = time.time()
     run(["sta", "-no_init", "-no_splash", "-exit", "-threads", "1", str(script)], log, timeout)
@@ -191,6 +216,8 @@ def session(mode, corner, inputs, dry, work, timeout):
         if (len(drivers["open"]) + len(drivers["unannotated"]) != int(whole.group(1))
                 or len(drivers["partial"]) != int(partial.group(1))):
             raise CannotRun(f"{name}: the annotation report does not add up, see {log}")
+        if not re.search(r"^FLAT budget sinks clk_\S+ \d+", text, re.M):
+            raise CannotRun(f"{name}: the port budgets' sinks were not narrowed to the top's, see {log}")
     figures["open"] = drivers["open"]
     figures["unannotated"] = len(drivers["unannotated"]) + len(drivers["partial"])
     figures["unplaced"] = len(re.findall(r"^Warning \d+: \S+\.spef line \d+,", text, re.M))

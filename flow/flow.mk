@@ -130,10 +130,11 @@ top-eco: lane-abstract
 LANE_ECO = $(FLOW_BUILD)/thp_lane/results/ihp-sg13g2/thp_lane/eco
 TOP_ECO = $(FLOW_BUILD)/thp_top/results/ihp-sg13g2/thp_top/eco
 
-# rounds of the ECO, the same script in each: a round's repairs see the wires that it adds as
-# of no length until the next round extracts them
-ECO_ROUNDS_lane = 2
-ECO_ROUNDS_top = 2
+# rounds of the ECO, the same script in each. One round closed both levels in runs L14 and T14
+# (lane +0.140 ns setup and +0.070 ns hold, top +0.046 and +0.010 at sign-off), while a second
+# crashed on the lane and, on the top, did not end its antenna repair's detailed route
+ECO_ROUNDS_lane = 1
+ECO_ROUNDS_top = 1
 
 ECO_SCRIPTS = $(addprefix $(THP_ROOT)/flow/,eco_extract.tcl eco.tcl sram_pins.tcl slew_drivers.tcl \
   removal.tcl global_route.tcl top_layers.tcl set_rc.tcl eco_new_nets.tcl)
@@ -201,8 +202,8 @@ lane-abstract-only:
 	$(PYTHON) $(THP_ROOT)/flow/lane_lef_obs.py $(LANE_ECO)/thp_lane.lef
 	@$(call stage_time,lane-abstract,end)
 
-# views of the lane after its tree, in the base variant, for the top's stages up to routing;
-# remade only when the lane's tree changed
+# views of the lane after its tree (flow/lane_views.tcl on 4_cts), in the base variant, for the
+# top's stages up to routing; remade only when the lane's tree changed
 .PHONY: lane-abstract-early
 lane-abstract-early: lane-cts
 	@if [ -e $(LANE_RESULTS)/thp_lane.lef ] && [ -e $(LANE_RESULTS)/thp_lane_typ.lib ] && \
@@ -211,7 +212,8 @@ lane-abstract-early: lane-cts
 	fi; \
 	$(call stage_time,lane-abstract-early,start); \
 	for corner in slow fast typ; do \
-	  $(call orfs,thp_lane,$(LANE_THREADS)) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=4_cts || exit 1; \
+	  $(call orfs,thp_lane,$(LANE_THREADS)) CORNERS=$$corner THP_VIEW_SOURCE=4_cts \
+	    run RUN_SCRIPT=$(THP_ROOT)/flow/lane_views.tcl RUN_LOG_NAME_STEM=lane_views_early_$$corner || exit 1; \
 	done; \
 	$(PYTHON) $(THP_ROOT)/flow/lane_lef_obs.py $(LANE_RESULTS)/thp_lane.lef && \
 	cp $(LANE_RESULTS)/.stamp_cts $(LANE_RESULTS)/.stamp_abstract && \
