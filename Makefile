@@ -44,8 +44,27 @@ model-test:
 REF_HOME = $(THP_ROOT)/build/ref
 REF_RESULTS = $(REF_HOME)/results/sky130hd/thp_ref_sky130/base
 
-.PHONY: ref
-ref:
+REF_CELLS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+REF_SRAMS = $(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_*kbyte_1rw1r_32x*_8_TT_1p8V_25C.lib)
+REF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+# synthesis, then its timing at each corner (flow/ref_timing.tcl: ideal clocks, no wires)
+.PHONY: ref ref-synth ref-timing
+ref: ref-synth
+	$(MAKE) --no-print-directory ref-timing
+
+ref-timing:
+	@test -n "$(REF_SRAMS)" || { echo "ref-timing: no SRAM Liberty under $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib"; exit 1; }
+	mkdir -p $(REF_HOME)/timing
+	for corner in $(REF_CORNERS); do \
+	  THP_ROOT=$(THP_ROOT) THP_REF_CELLS=$(REF_CELLS)/sky130_fd_sc_hd__$$corner.lib THP_REF_SRAMS="$(REF_SRAMS)" \
+	    THP_REF_NETLIST=$(REF_RESULTS)/1_2_yosys.v THP_REF_CORNER=$$corner \
+	    sta -no_init -no_splash -exit -threads 1 $(THP_ROOT)/flow/ref_timing.tcl > $(REF_HOME)/timing/$$corner.txt 2>&1 || exit 1; \
+	  grep -q "^REF min worst" $(REF_HOME)/timing/$$corner.txt || { echo "ref-timing: no slack in $(REF_HOME)/timing/$$corner.txt"; exit 1; }; \
+	  grep "^REF" $(REF_HOME)/timing/$$corner.txt; \
+	done
+
+ref-synth:
 	mkdir -p $(REF_HOME)
 	cd $(REF_HOME) && $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(THP_ROOT)/flow/thp_ref_sky130/config.mk WORK_HOME=$(REF_HOME) NUM_CORES=4 \

@@ -15,6 +15,8 @@ KITS = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
 IHP = KITS / "ihp-sg13g2" / "libs.ref"
 SKY = KITS / "sky130A" / "libs.ref"
 LATENCY_LIMIT = 46
+# exit criterion 3 of the specification: a 64-tone coefficient update in at most 100 cycles a tone
+UPDATE_LIMIT = 100.0
 TARGETS = ["rtl", "sky130", "ihp"]
 
 IHP_SYNTH = {
@@ -187,7 +189,7 @@ def main():
     parser.add_argument("--ref", default=str(REF_SYNTH), help="netlist of the sky130 reference")
     parser.add_argument("--top", default=None, help="netlist of the IHP top")
     parser.add_argument("--lane", default=None, help="netlist of the IHP lane")
-    parser.add_argument("--runs", default="workload", help="comma-separated run names, or all")
+    parser.add_argument("--runs", default="workload,update", help="comma-separated run names, or all")
     parser.add_argument("--work", default=str(ROOT / "build" / "checks" / "compare_ref"))
     parser.add_argument("--invert", metavar="BIT", help="invert this output bit of the IHP top, to see the check fail")
     parser.add_argument("--targets", default=",".join(TARGETS), help="for a look at some alone; the check then fails")
@@ -260,10 +262,11 @@ def main():
             figures = result["figures"]
             print(f"compare_ref: {name} {plusargs}: {'BENCH PASS' if result['passed'] else 'BENCH FAIL'}, "
                   f"digest {figures.get('output_digest', 'none')}, latency {figures.get('latency_cycles', 'none')}, "
-                  f"{result['seconds']:.0f} s")
+                  f"update {figures.get('update_cycles_per_tone', 'none')} cycles a tone, {result['seconds']:.0f} s")
 
     problems = []
     latencies = []
+    updates = []
     if set(targets) != set(TARGETS):
         problems.append(f"only {', '.join(targets)} simulated, so the comparison is incomplete")
     for plusargs in runs:
@@ -284,12 +287,29 @@ def main():
             problems.append(f"{plusargs}: output digests differ ({', '.join(f'{name} {value}' for name, value in digests.items())})")
         if len(set(latency.values())) > 1:
             problems.append(f"{plusargs}: latencies differ ({', '.join(f'{name} {value}' for name, value in latency.items())})")
+        if plusargs == "+test=update":
+            update = {}
+            for name in targets:
+                result = results[(name, plusargs)]
+                if "error" in result:
+                    continue
+                if "update_cycles_per_tone" not in result["figures"]:
+                    problems.append(f"{name} {plusargs} printed no update_cycles_per_tone")
+                    continue
+                update[name] = float(result["figures"]["update_cycles_per_tone"])
+                if update[name] > UPDATE_LIMIT:
+                    problems.append(f"{name}: the update took {update[name]:.3f} cycles a tone, over {UPDATE_LIMIT:.0f}")
+            if len(set(update.values())) > 1:
+                problems.append(f"{plusargs}: update cycles differ ({', '.join(f'{name} {value}' for name, value in update.items())})")
+            updates += list(update.values())
         latencies += [int(value) for value in latency.values()]
         if latency and max(map(int, latency.values())) > LATENCY_LIMIT:
             problems.append(f"{plusargs}: latency {max(map(int, latency.values()))} over {LATENCY_LIMIT} cycles")
 
     seconds = time.time() - started
-    summary = f"{len(runs)} runs, latency {max(latencies) if latencies else 'none'} cycles (limit {LATENCY_LIMIT}), {seconds:.0f} s"
+    update = f"{max(updates):.3f}" if updates else "not run"
+    summary = (f"{len(runs)} runs, latency {max(latencies) if latencies else 'none'} cycles (limit {LATENCY_LIMIT}), "
+               f"update {update} cycles a tone (limit {UPDATE_LIMIT:.0f}), {seconds:.0f} s")
     if problems:
         verdict(False, "; ".join(problems) + f" ({summary})")
     verdict(True, f"identical output digests on the RTL, the sky130 reference and the IHP ({stage}) netlists, {summary}")

@@ -212,7 +212,20 @@ pin channel had no room for leaf buffers).
 The top's tree is balanced against the lanes' clock insertion delay as the
 lanes' timing views give it. Each view is written in a session with one
 corner loaded, because with several corners the fast view takes the slow
-clock-to-output and hides hold misses at the top.
+clock-to-output and hides hold misses at the top (``flow/lane_views.tcl``).
+The views are written from the lane after its tree, for the top's stages up
+to routing, and from the routed lane after its ECO, for the top's ECO and
+sign-off.
+
+The timing model leaves out the 5% derates, and the top derates only the
+views' delay arcs, not their setup and hold checks, so each input's setup
+and hold check is raised by what the derates take from its worst path into
+the lane's registers: 0.09 to 0.49 ns at the slow corner, 0.29 ns at the
+median, on run L14's database. Without that, the top passed
+``u_lane0/coef_data[6]`` at +0.046 ns where flat timing read -0.157 ns (runs
+T14 and L14); with it the top reads -0.247 ns there. The views also give
+each lane input the cells' slew limit (2.5074 ns), which the model leaves
+out, so that the top's repairs keep the long lane-input nets within it.
 
 Lane port budgets
 -----------------
@@ -286,7 +299,9 @@ Before the flow's own global route, the nets are routed once, slew and
 capacitance are repaired on those routes, which give each net its detours and
 layers, and the new buffers are legalized (``flow/grt_repair.tcl``); the
 flow's own repair after global routing stays off, since its incremental route
-stops on any overflow. The ECO (``flow/eco.tcl``) runs twice a level. A
+stops on any overflow. The ECO (``flow/eco.tcl``) runs once a level: one
+round closed both levels in runs L14 and T14, while a second crashed on the
+lane and, on the top, did not end its antenna repair's detailed route. A
 round reads the routed wires at each corner with the capacitance scaled as
 sign-off scales it (1.12 slow, 0.88 fast), repairs slew and capacitance at the
 flow's margins with buffers of size 4 and up, then setup with a 0.25 ns margin
