@@ -124,9 +124,9 @@ matrix, reflection vectors, feedback rows and scalars. Two complex
 multiply-accumulators serve both tones. Unit 0 takes the elements of the even
 rows and unit 1 those of the odd rows, and a sum over rows adds the product of
 unit 0 into the accumulator of unit 1 in the same cycle. A complex product
-(xr + j xi)(yr + j yi) is formed exactly from three real products,
-``yr (xr + xi)``, ``xr (yr - yi)`` and ``xi (yr + yi)``, so it is the same
-integer as the four-product form.
+(xr + j xi)(yr + j yi) is formed exactly from its four real products, the
+real part as ``xr yr - xi yi`` and the imaginary part as ``xr yi + xi yr``,
+with no addition ahead of the multipliers (THP engine design review, R35).
 
 Seen from one tone, the result of an operation can be used two of its own
 cycles later, and a reciprocal square root four of its own cycles after the

@@ -1,23 +1,17 @@
 name,figure,value
-thp_lane,bench_lane_interval_cycles,11
-thp_lane,bench_latency_cycles,36
-thp_lane,bench_output_digest,1.68007e+08
-thp_lane,bench_sustained_from_ns,710710
-thp_lane,bench_sustained_to_ns,940541
-thp_lane,bench_update_cycles_per_tone,90.797
-thp_lane,cell_area_um2,512247
+thp_lane,cell_area_um2,524708
 thp_lane,core_area_um2,1.73916e+06
 thp_lane,die_area_um2,1.78086e+06
 thp_lane,excepted_endpoints,62
 thp_lane,exceptions,6
-thp_lane,hold_slack_ns,0.054186
+thp_lane,hold_slack_ns,0.06991
 thp_lane,max_delays_ns,49.435
 thp_lane,period_ns,9.435
-thp_lane,power_mw,38.1629
-thp_lane,setup_slack_ns,0.089623
+thp_lane,power_mw,48.7555
+thp_lane,setup_slack_ns,0.140409
 thp_lane,synth_cells,30550
 thp_lane,timed_endpoints,10283
-thp_lane,wire_length_um,2.03046e+06
+thp_lane,wire_length_um,2.04498e+06
 thp_top,bench_lane_interval_cycles,11
 thp_top,bench_latency_cycles,36
 thp_top,bench_output_digest,1.68007e+08
