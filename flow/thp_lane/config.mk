@@ -53,6 +53,9 @@ export THP_SCAN_FIRST_PORT = 0
 # placement
 export PLACE_DENSITY         = 0.62
 export POST_GLOBAL_PLACE_TCL = $(THP_ROOT)/flow/post_global_place.tcl
+# one tie cell for up to eight nearby loads (flow/tie_merge.tcl): one for each reset pin left
+# the routed lane at 59.2% utilization against 56% within 2 points (run C1)
+export THP_TIE_MERGE         = 1
 
 # clock tree
 export CTS_CLUSTER_SIZE       = 8

@@ -1,0 +1,87 @@
+# Tie cells shared by up to eight nearby loads, after global placement.
+#
+# Every flop of the kit has a reset pin, and synthesis ties the pin of a flop without a reset
+# high; the floorplan's repair_tie_fanout then gives each such pin a tie cell of its own. On the
+# lane that made 2,505 sg13g2_tiehi and 429 sg13g2_tielo cells, 21,300 um2 or 4.1% of its cell
+# area, and the routed lane stood at 59.2% utilization against 56% within 2 points (run C1).
+# Here the loads of each kind of tie, in placement order (rows of ROW um, alternating in x),
+# are taken GROUP at a time: the first tie of a group drives all its loads from their centre,
+# and the other ties and their nets are removed. Nets that reach a port keep their tie.
+
+proc thp_tie_merge {{group 8} {row 20.0}} {
+    set block [ord::get_db_block]
+    set unit [$block getDbUnitsPerMicron]
+    set row_dbu [expr {int($row * $unit)}]
+    foreach {master_name port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
+        set loads {}
+        set ties 0
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ne $master_name} continue
+            set out [$inst findITerm $port]
+            if {$out eq "NULL"} continue
+            set net [$out getNet]
+            if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+            incr ties
+            foreach iterm [$net getITerms] {
+                if {[$iterm getInst] eq $inst} continue
+                lassign [[$iterm getInst] getLocation] x y
+                lappend loads [list [expr {$y / $row_dbu}] $x $y $iterm $inst]
+            }
+        }
+        if {$ties == 0} continue
+        # rows bottom to top, x alternating, so that consecutive loads stand close
+        set ordered {}
+        foreach band [lsort -integer -unique [lmap load $loads {lindex $load 0}]] {
+            set members [lsearch -all -inline -exact -integer -index 0 $loads $band]
+            set members [lsort -integer -index 1 [expr {$band % 2 ? "-decreasing" : "-increasing"}] $members]
+            lappend ordered {*}$members
+        }
+        set kept 0
+        set keepers {}
+        for {set first 0} {$first < [llength $ordered]} {incr first $group} {
+            set members [lrange $ordered $first [expr {$first + $group - 1}]]
+            # a tie that keeps one group keeps no other
+            set keeper [lindex $members 0 4]
+            foreach load $members {
+                if {![dict exists $keepers [[lindex $load 4] getName]]} {
+                    set keeper [lindex $load 4]
+                    break
+                }
+            }
+            set net [[$keeper findITerm $port] getNet]
+            set sum_x 0
+            set sum_y 0
+            foreach load $members {
+                lassign $load band x y iterm inst
+                incr sum_x $x
+                incr sum_y $y
+                if {[$iterm getNet] ne $net} {
+                    $iterm disconnect
+                    $iterm connect $net
+                }
+            }
+            set count [llength $members]
+            $keeper setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+            $keeper setPlacementStatus PLACED
+            dict set keepers [$keeper getName] 1
+            incr kept
+        }
+        # the other ties of this kind now drive nothing
+        set removed 0
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ne $master_name || [dict exists $keepers [$inst getName]]} continue
+            set out [$inst findITerm $port]
+            set net [$out getNet]
+            if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+            if {[llength [$net getITerms]] > 1} {
+                error "tie_merge: [$inst getName] still drives loads after the merge"
+            }
+            $out disconnect
+            odb::dbNet_destroy $net
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+        puts [format "tie_merge: %s, %d loads on %d ties, now %d ties (%d removed)" \
+            $master_name [llength $loads] $ties $kept $removed]
+    }
+}
