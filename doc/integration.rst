@@ -7,72 +7,89 @@ process. It contains four instances of the hardened lane partition
 carries two engines, each an instance of the same block, and each serves 800
 downstream tones at 48,000 symbols/s. The behaviour at the ports is given in
 the THP engine interface document and the function in the THP engine
-specification.
+specification. Figures below name the run that measured them: run C2 is the
+clean ``make signoff`` of commit 8eacc60, the release 1.0 run, whose figures
+equal those of run C1 (commit 527004e) that it repeated (runs/README.rst).
 
 Views
 -----
 
+``make handoff`` builds the views from the final databases of the levels'
+ECO variants and lists each, with the run and commit that made it, in
+``build/handoff/MANIFEST.txt``. Nothing generated is kept in the repository.
+
 =========== ==============================================================
 View        Contents
 =========== ==============================================================
-GDS         layout of ``thp_top`` with the lanes and the SRAM macros,
-            without metal fill
-LEF         abstract of ``thp_top``: outline, pins and obstructions
-Liberty     timing model of ``thp_top`` at slow_1p08V_125C, typ_1p20V_25C
-            and fast_1p32V_m40C
-Netlist     Verilog gate netlists of ``thp_top`` and ``thp_lane``
-SPEF        parasitics at the slow corner with maximum RC, the typical
-            corner with nominal RC and the fast corner with minimum RC
-SDC         constraints of the functional and scan shift modes
+GDS         layout of ``thp_top`` and of ``thp_lane``, without metal fill;
+            the SRAM macros come from the kit's GDS
+LEF         abstracts of ``thp_top`` and ``thp_lane``: outline, pins and
+            obstructions
+Liberty     timing models of ``thp_top`` and ``thp_lane`` at
+            slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, each written
+            in a session with that corner alone
+Netlist     Verilog netlists of ``thp_top`` and ``thp_lane``, with and
+            without supply pins
+SPEF        parasitics of each level at the slow corner with maximum RC, the
+            typical corner with nominal RC and the fast corner with minimum
+            RC, scaled as sign-off scales the extraction (1.12, 1.0, 0.88)
+SDC         constraints of the functional mode (as the flow wrote them) and
+            of the scan shift mode
 =========== ==============================================================
 
-The views are built by the project's Makefile from a clean checkout. The
-sky130 build of the same RTL is a synthesized reference only and is not
-handed over for integration.
+The timing models leave out the 5% derates of the constraints, so the flow
+raises each input's setup and hold check by what the derates take from its
+worst path inside the block (``flow/lane_views.tcl``), and gives each input
+the cells' slew limit of 2.5074 ns. The chip derates the models' delay arcs
+itself. The sky130 build of the same RTL is a synthesized reference only
+(``make ref``) and is not handed over for integration.
 
-Physical data
--------------
+Outline and orientation
+-----------------------
 
-The block is a 2:1 landscape rectangle. The four lanes sit in one row along
-its south edge, and the top logic in a strip along the north edge.
+The block is a 2:1 landscape rectangle of 4368.48 x 2184.42 um
+(9,542,663 um2), with its origin at the lower left corner. The four lanes
+(1049.28 x 1697.22 um each, placed R0) sit in one row along the south edge
+with 30.24 um between them, and the top's own logic, the bit-load table's
+SRAM and the update FIFO's SRAM sit in a 400 um strip along the north edge.
 
-=========================== ===========================================
-Pins                        Edge
-=========================== ===========================================
-tone input (``tone_in_*``)  west
-precoded output             east
-(``tone_out_*``)
-update stream, register     north
-port, clocks, resets,
-test ports
-=========================== ===========================================
+The block may be placed R0, MX, MY or R180. It is not to be turned by 90
+degrees: its TopMetal2 straps run east-west and its TopMetal1 straps
+north-south, as the kit's preferred directions do, and its side pins are on
+Metal3 and its north pins on Metal4 for the same reason. MY exchanges the
+tone input and output edges, and MX puts the control pins on the south edge.
+Two engines placed side by side as R0 and MY face their tone inputs, or their
+tone outputs, towards each other.
 
-The lanes are routed on Metal1 to TopMetal1 and the top up to TopMetal2, so
-the block uses every routing layer of the process and leaves no tracks for
-chip-level routes over it.
+Pins
+----
 
-Metal fill
-~~~~~~~~~~
+Every signal pin is 0.24 um wide and 0.84 um deep, at the die edge.
 
-The block is delivered without metal fill, which chip integration adds.
-Sign-off of the block runs the DRC deck without the density rules, so the
-density of every layer, including the 25 to 70% of TopMetal2, is met only
-after the chip fill. The lanes have no TopMetal2 of their own. The TopMetal2
-straps of the top cross the lanes in a pattern fixed by the floorplan, so fill
-can be planned around it. TopMetal2 lines wider than 5 um keep 5 um from their
-neighbours where they run side by side for more than 50 um (TM2.bR), in the
-straps and the ring too, and fill placed next to them must keep this spacing.
+=========================================== ====== ======== ============================
+Pins                                        Edge   Layer    Position (um)
+=========================================== ====== ======== ============================
+``tone_in_valid``, ``tone_in_sos``,         west   Metal3   y 1750.56 to 2127.30,
+``tone_in_index[9:0]``,                                     valid lowest, data highest
+``tone_in_data[95:0]`` (108)
+``tone_out_*``, the same order (108)        east   Metal3   y 1750.56 to 2127.30
+``clk_core``, ``clk_reg``, ``rst_core_n``,  north  Metal4   x 735.36 to 854.40
+``rst_reg_n``, ``test_mode``,
+``scan_en``, ``reg_req``, ``reg_we``
+``reg_addr[11:0]``, ``reg_wdata[31:0]``,    north  Metal4   x 871.68 to 2165.28
+``reg_ack``, ``reg_rdata[31:0]``
+``upd_valid``, ``upd_ready``,               north  Metal4   x 2198.40 to 2762.40
+``upd_data[63:0]``
+``scan_in[19:0]``, ``scan_out[19:0]``       north  Metal4   x 2771.04 to 3109.44
+=========================================== ====== ======== ============================
 
-Power
------
+The supplies ``VDD`` and ``VSS`` are pins on the block's ring (below). The
+LEF carries no antenna figures for the block's pins: each input has an
+``sg13g2_antennanp`` diode beside its first gate inside the block, and the
+chip repairs the antenna ratio of its own wires up to the pin.
 
-The block has one supply and one ground at 1.2 V nominal (1.08 V at the slow
-corner and 1.32 V at the fast corner). The top has a ring and straps on
-TopMetal1 and TopMetal2 and is fed only at its ring. The lanes take their
-supply from TopMetal1 straps that the top straps cross. The static IR drop
-inside the block is held to 3% per rail, 1.0% in the lanes and 2.0% in the
-top, counted from the ring. The drop of the chip grid up to the ring comes on
-top of this.
+The block is routed on Metal1 to TopMetal2 and leaves no tracks for chip
+routes over it.
 
 Clocks and resets
 -----------------
@@ -85,52 +102,80 @@ clk_core    tone path, update stream, core   105.984 MHz          25 MHz
 clk_reg     register port front end          50 MHz (20 ns)       25 MHz
 =========== ================================ ==================== ============
 
-clk_core is the 211.968 MHz line sample clock divided by two, and the tone
-ports are timed against it as it arrives at the block. clk_reg is asynchronous
-to clk_core, and the block synchronizes every crossing between them itself.
-The block builds its own clock trees and clock gates.
+The block builds its own clock trees and clock gates. The mean clock arrival
+at its registers, counted from the clock pin (run C2, functional mode):
 
-``rst_core_n`` and ``rst_reg_n`` are active low. They are asserted
-asynchronously and released through two-stage synchronizers inside the block,
-so the chip can drive them from any domain. They need no sequence between
-them. The minimum lengths are 3 clk_core cycles for ``rst_core_n`` and 3
-clk_reg cycles for ``rst_reg_n``. The SRAM contents are undefined after a core
-reset, and the host must reload the engine (THP engine interface, section
-Resets).
+=========== ============== ============== ==============
+Clock       slow           typical        fast
+=========== ============== ============== ==============
+clk_core    5.187 ns       3.253 ns       2.184 ns
+clk_reg     0.459 ns       0.284 ns       0.182 ns
+=========== ============== ============== ==============
+
+The Liberty models give the same insertion delay as the clock pins'
+``min_clock_tree_path`` and ``max_clock_tree_path``. The chip's tree should
+reach the block's clock pin that much before its own registers that talk to
+the block, so that the port budgets below hold as written.
+
+clk_core is the 211.968 MHz line sample clock divided by two, and clk_reg is
+asynchronous to it; the block synchronizes every crossing itself.
+``rst_core_n`` and ``rst_reg_n`` are active low, asserted asynchronously and
+released through two-stage synchronizers inside the block, so the chip can
+drive them from any domain, in any order. Each must stay low for at least 3
+cycles of its clock, with the clock running. The SRAM contents are undefined
+after a core reset, and the host reloads the engine (THP engine interface,
+section Resets).
 
 Port timing
 -----------
 
-Every data and handshake port is registered next to its pin. The budgets below
-are the outside delays, measured from the mean clock arrival at the port
-registers. The block is closed with every input driven by ``sg13g2_buf_4`` and
-every output loaded as listed.
+Every data and handshake port is registered next to its pin. The budgets are
+the outside delays, counted from the mean clock arrival at the block's
+registers of that clock (the table above), so with the chip's launching and
+capturing registers clocked at that arrival, the chip's own path may take the
+maximum and must take at least the minimum. The block is closed with every
+input driven by ``sg13g2_buf_4`` and every output loaded as listed.
 
 =================== ======================================= ========= ============== ===========
 Interface           Ports                                   Clock     Outside delay  Output load
 =================== ======================================= ========= ============== ===========
-tone input          ``tone_in_valid``, ``tone_in_sos``,     clk_core  0 to 3.8 ns
-                    ``tone_in_index``, ``tone_in_data``
-precoded output     ``tone_out_valid``, ``tone_out_sos``,   clk_core  0 to 5.0 ns    20 fF
-                    ``tone_out_index``, ``tone_out_data``
+tone input          ``tone_in_*``                           clk_core  0 to 3.8 ns
+precoded output     ``tone_out_*``                          clk_core  0 to 5.0 ns    20 fF
 update stream       ``upd_valid``, ``upd_data``             clk_core  0 to 4.7 ns
 update stream       ``upd_ready``                           clk_core  0 to 4.7 ns    10 fF
 register port       ``reg_req``, ``reg_we``, ``reg_addr``,  clk_reg   0 to 10.0 ns
                     ``reg_wdata``
 register port       ``reg_ack``, ``reg_rdata``              clk_reg   0 to 10.0 ns   10 fF
+scan (functional)   ``scan_in``, ``scan_out``               as chain  0 to 2.0 ns    10 fF
+every port (shift)                                          25 MHz    0 to 10.0 ns
 =================== ======================================= ========= ============== ===========
 
-The tone input budget assumes the symbol mapper beside the west edge, and the
-output budget the IFFT across the die. The latency from tone input to tone
-output is 36 clk_core cycles, the same for every tone.
+The port registers of each clock lie within 0.392 ns of its mean
+arrival at every corner (run C2; the limit is 0.5 ns). The resets'
+delay to the synchronizers is bounded to one clk_core period and not timed
+against a clock. The latency from tone input to tone output is 36 clk_core
+cycles, the same for every tone.
+
+Limits at the boundary
+~~~~~~~~~~~~~~~~~~~~~~
+
+* Input transition at most 2.5074 ns at every corner (the cells' limit), and
+  a driver no weaker than ``sg13g2_buf_4`` for the budgets above.
+* Output load at most the loads above; a longer chip wire needs a buffer
+  beside the pin.
+* No chip route or fill over the block beyond the fill rules below, and no
+  cell of the chip within the die outline.
 
 Scan
 ----
 
-Every flip-flop is on one of 20 scan chains, with ``scan_in[19:0]`` and
-``scan_out[19:0]``. Each lane has four chains, and the top adds three on
-clk_core and one on clk_reg. A chain stays within one clock domain, so it has
-no lockup latches. Both clocks shift at 25 MHz.
+Every flip-flop is on one of 20 scan chains, 15,059 flops in all, with
+``scan_in[19:0]`` and ``scan_out[19:0]``. Each lane has four chains of
+592 flops (chains 0 to 15, lane by lane), the top three on clk_core
+of 1,838 to 1,839 flops (16 to 18) and one on clk_reg of 72 (19). A
+chain stays within one clock domain, so it has no lockup latches. The
+longest chain sets a full load at 1,839 shift cycles; the scan shift check
+(``checks/scan_shift.py``, run C2) flushed every chain in 1,967.
 
 =============== ================================================================
 Port            Use
@@ -140,7 +185,55 @@ Port            Use
 ``scan_en``     high during shift, also opens the clock gates
 =============== ================================================================
 
-Neither port is registered. In functional operation both are low.
+Neither port is registered. In functional operation both are low. Both clocks
+shift at 25 MHz; the shift mode's constraints are ``thp_top_shift.sdc``.
+
+Power
+-----
+
+The block has one supply and one ground at 1.2 V nominal (1.08 V at the slow
+corner, 1.32 V at the fast corner). Its ring is 10 um wide on TopMetal1
+(west and east sides, north-south) and TopMetal2 (south and north sides,
+east-west):
+
+========== ============= ================================= ==========================
+Net        Layer         Ring line                          Straps
+========== ============= ================================= ==========================
+VDD        TopMetal1     x 10.32 and 4348.16 (left edges)   2.0 um wide, every 60 um
+                                                            from x 90.32
+VSS        TopMetal1     x 25.32 and 4333.16                2.0 um wide, every 60 um
+                                                            from x 60.32
+VDD        TopMetal2     y 11.58 and 2159.48 (lower edges)  4.8 um wide, every 60 um
+                                                            from y 89.18
+VSS        TopMetal2     y 26.58 and 2144.48                4.8 um wide, every 60 um
+                                                            from y 59.18
+========== ============= ================================= ==========================
+
+The block is fed only at its ring: sign-off places the sources every 540 um
+along the TopMetal2 sides (x 100 to 4260) and every 500 um along the
+TopMetal1 sides (y 100 to 2080), on each net's own ring line, and the chip's
+grid should join the ring at those points or more often. The static drop
+inside the block at those points is 0.86% a rail at the workload's power:
+0.80% (9.63 mV) in the top from its ring to the lanes' pins and 0.07% inside
+a lane (run C2, ``checks/ir_share.py``). Of the specification's 3% a rail,
+the chip's grid up to the ring may therefore take 2.14%.
+
+The block's power at the typical corner on the testbench's sustained
+workload is 246.6 mW, of which each lane is 48.76 mW (run C2;
+activity from a zero-delay simulation, so glitch power is left out).
+
+Metal fill and TopMetal2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block is delivered without metal fill. Its sign-off runs the kit's DRC
+deck without the density rules, so the density of every layer, TopMetal2's
+25 to 70% among them, is left to the chip's fill. The TopMetal2 straps above
+are the block's only TopMetal2 besides the ring, so fill can be planned
+around that fixed pattern. TopMetal2 lines wider than 5 um must keep 5 um
+from their neighbours where they run side by side for more than 50 um
+(TM2.bR): in the block only the 10 um ring lines are that wide, and they
+stand 5.0 um apart. Chip fill and chip wires beside the ring keep that
+spacing too.
 
 SRAM macros
 -----------
@@ -153,27 +246,29 @@ Macro                                Count  Use
 ``RM_IHPSG13_1P_256x64_c2_bm_bist``  1      update FIFO
 ==================================== ====== ======================================
 
-The wrappers tie the BIST inputs low and A_DLY high, so the macros have no
-test access from the block ports.
+The wrappers tie the BIST inputs low and A_DLY high (single-port macros have
+no B_DLY), so the macros
+have no test access from the block's ports.
 
 Two engines
 -----------
 
 The two engines are identical and independent. Each has its own tone ports,
-update stream, register port and scan chains (40 chains for both), and nothing
-inside one engine depends on the other. Both return the same ID value
-(0x54485031), so the host tells them apart by its own address decode.
+update stream, register port, resets and scan chains (40 chains for both),
+and nothing inside one engine depends on the other. Both return the same ID
+value (0x54485031), so the host tells them apart by its own address decode.
+They may share clk_core and clk_reg if the chip's tree meets each block's
+insertion delay above.
 
 Open items
 ----------
 
-* The outline and pin positions follow from the first synthesis. The first
-  estimate is about 4.17 x 2.09 mm.
-* The names of the supply pins and the connection of the SRAM array supply.
-* The width and pitch of the TopMetal2 straps over the lanes.
-* The port timing of the scan ports in shift mode, the order of the chains
-  on ``scan_in`` and ``scan_out`` and their lengths.
-* The share of the IR drop allowed to the chip grid up to the ring.
-* Power figures, which come from the workload run of the testbench.
-* Whether the two engines share clocks and resets, and how they are placed.
-* The block is not yet signed off.
+* The lane's utilization is 59.2% against the specification's 56% within
+  2 points (run C2); it does not change the block's outline, pins, timing
+  or power above.
+* The kit's extra DRC rules were not run on the top, and the block carries
+  no metal fill.
+* Power is from a zero-delay simulation's activity, so glitch power is left
+  out.
+* Whether the two engines share clocks and resets, and how they are placed,
+  is the chip's choice.

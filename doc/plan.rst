@@ -13,6 +13,13 @@ or placement and are replaced by routed figures in the run records.
 Sizes
 -----
 
+The specification's plan estimated about 18,000 cells for a lane and 14,000
+for the top's own logic. The frozen RTL synthesizes to 30,550 cells for the
+lane and 40,840 for the top's own logic (the lanes as blocks), the figures
+``size`` reads from the flow's synthesis (run C2): 1.7 and 2.9 times the
+estimates. Without buffers and tie cells they are 28,946 and 37,926, and the
+top's logic is held to at most 1.5 x 28,000 cells (42,000).
+
 The first synthesis of the lane, with the flow's own settings, gave these
 counts (ABC buffers and tie cells aside).
 
@@ -343,3 +350,46 @@ practice) use the free cycles, and the copy ends within one symbol. The
 bit-load table serves 800 tone reads a symbol, and the post-swap copy of its
 1024 words takes two free cycles a word, 2048 of the 1408 free cycles a
 symbol, so it ends within two symbols.
+
+Known risks
+-----------
+
+The specification names three risks. Each was met as follows; the figures
+come from run C2, the clean ``make signoff`` of commit 8eacc60 (run C1 gave
+the same), and an own OpenSTA session on run C1's top where named.
+
+The serial feedback and reflections within the latency bound. Each tone's
+feedback rows and its three reflections run on one lane's three MACs in a
+static schedule of 30 cycles from the lane's input register to its output
+register (Latency budget above); the modulo reduction is a masking of each
+row's result bits by the line's constellation size, with no carry
+(``rtl/thp_lane_feedback.sv``). Every bench run measures 36 cycles from
+``tone_in`` to ``tone_out`` for every tone, against the bound of 46, on the
+RTL, the IHP final netlists and the sky130 reference netlist alike
+(``checks/compare_ref.py``).
+The lane meets the 9.435 ns period at the slow corner with 0.140 ns to spare
+after its ECO.
+
+The SRAM strips and buses at 56% utilization. The three SRAMs of a lane are
+stacked in its lower west part with their pins facing the channels between
+them, and the MACs and the 96-bit tone buses sit in the logic band to the
+north and east of them. The lane routed with no DRC violation and met its
+period, and the lanes stand 30.2 um apart at the top (at most 40 um). The
+routed lane's utilization is 59.2% (``make lane-check-routed``), over the
+bar of 56% within 2 points: the cell area grows from 53.3% of the placeable
+area at placement to 58.2% after the tree, and one tie cell for each
+constant pin took 4.1% of it. Tie cells shared by up to eight loads
+(``flow/tie_merge.tcl``, in the flow after run C1) took the placed lane to
+51.2% in run L15, which was not taken further this round.
+
+The reciprocal square root on the re-triangularization path. The engine's
+reciprocal square root (``rtl/thp_rsqrt.sv``) runs in four register stages,
+normalize, table, Newton product and Newton step, and the engine's schedule
+waits four of its cycles for it (THP engine specification,
+Re-triangularization arithmetic, Engine schedule); a 64-tone update takes
+90.797 cycles a tone of the 100 allowed. At the slow corner after the top's ECO, the worst path through the
+reciprocal square root has +0.99 ns, the engine's worst path +0.23 ns (a MAC
+product term), and the top's worst +0.054 ns, from the engine's
+coefficient-write registers into ``u_lane0``'s coefficient inputs (an own
+OpenSTA session on run C1's netlist and extraction with the top's functional
+constraints).

@@ -66,9 +66,9 @@ L12   thp_lane, SRAM delay buffers   4e8a939  -0.170    -0.546   +0.057    0    
       off past dummy loads, two ECO
       rounds, signoff FAIL
 T12   thp_top, four-product MACs,    9327b62+ -1.958    -57.98   +0.070    45, then  not run   not read   top_t12.rst
-      scaled wire estimates, global                              2
+      scaled wire estimates, global                                        2
       route stopped (development)
-L13   thp_lane, scaled wire           336f3ab+ +0.313    0.00     +0.048    0         0         522,564    lane_l13.rst
+L13   thp_lane, scaled wire          336f3ab+  +0.313    0.00     +0.048    0         0         522,564    lane_l13.rst
       estimates, ECO with loads on
       its new nets, signoff passes
       but for record
@@ -82,4 +82,20 @@ T14   thp_top, clock fanout split,   8ec7b48  +0.046    0.00     +0.010    0    
       port clock relink, repair on
       global routes, one ECO round,
       signoff FAIL (2 slew pins)
+C1    both levels, clean ``make      527004e  +0.140    0.00     +0.070    0         0         524,708    signoff_c1.rst
+      signoff`` from an empty build:
+      thp_lane SIGNOFF PASS
+C1    thp_top in the same run:       527004e  +0.054    0.00     +0.082    0         0         866,278    signoff_c1.rst
+      SIGNOFF FAIL on its stale
+      pending row only
+C2    both levels, clean ``make      8eacc60  +0.140    0.00     +0.070    0         0         524,708    signoff_c2.rst
+      signoff`` repeating C1, the
+      release 1.0 run: thp_lane
+      SIGNOFF PASS, also with
+      ``--release``
+C2    thp_top in the same run:       8eacc60  +0.054    0.00     +0.082    0         0         866,278    signoff_c2.rst
+      SIGNOFF PASS
+L15   thp_lane with shared tie       41071ac  not run   not run  not run   not run   see rec.  453,687    signoff_c1.rst
+      cells, 4 threads, to detailed
+      route (stopped)
 ===== ============================== ======== ========= ======== ========= ========= ========= ========== ================

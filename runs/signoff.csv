@@ -18,18 +18,18 @@ thp_top,bench_output_digest,1.68007e+08
 thp_top,bench_sustained_from_ns,710710
 thp_top,bench_sustained_to_ns,940541
 thp_top,bench_update_cycles_per_tone,90.797
-thp_top,cell_area_um2,908893
+thp_top,cell_area_um2,866278
 thp_top,core_area_um2,8.99546e+06
 thp_top,die_area_um2,9.5426e+06
-thp_top,excepted_endpoints,654
+thp_top,excepted_endpoints,722
 thp_top,exceptions,14
-thp_top,hold_slack_ns,-0.056231
+thp_top,hold_slack_ns,0.082337
 thp_top,latency_spread_cycles,0
 thp_top,max_delays_ns,49.435
 thp_top,period_ns,9.435
-thp_top,power_mw,213.353
-thp_top,setup_slack_ns,-0.683592
-thp_top,synth_cells,40560
-thp_top,timed_endpoints,24836
+thp_top,power_mw,246.623
+thp_top,setup_slack_ns,0.053966
+thp_top,synth_cells,40840
+thp_top,timed_endpoints,25570
 thp_top,tones_per_symbol,802.909
-thp_top,wire_length_um,5.22694e+06
+thp_top,wire_length_um,4.78434e+06
