@@ -84,9 +84,10 @@ Pins                                        Edge   Layer    Position (um)
 =========================================== ====== ======== ============================
 
 The supplies ``VDD`` and ``VSS`` are pins on the block's ring (below). The
-LEF carries no antenna figures for the block's pins: each input has an
-``sg13g2_antennanp`` diode beside its first gate inside the block, and the
-chip repairs the antenna ratio of its own wires up to the pin.
+LEF abstract carries no antenna figures for the block's pins (OpenROAD's
+abstract writes none), so the chip's own antenna check does not see the gates
+behind them; as the block does at its lanes' inputs, the chip should put an
+``sg13g2_antennanp`` diode beside each pin that its wires drive.
 
 The block is routed on Metal1 to TopMetal2 and leaves no tracks for chip
 routes over it.
@@ -202,14 +203,15 @@ Net        Layer         Ring line                          Straps
 VDD        TopMetal1     x 10.32 and 4348.16 (left edges)   2.0 um wide, every 60 um
                                                             from x 90.32
 VSS        TopMetal1     x 25.32 and 4333.16                2.0 um wide, every 60 um
-                                                            from x 60.32
+                                                            from x 60.32, a few more
+                                                            in the strip
 VDD        TopMetal2     y 11.58 and 2159.48 (lower edges)  4.8 um wide, every 60 um
                                                             from y 89.18
 VSS        TopMetal2     y 26.58 and 2144.48                4.8 um wide, every 60 um
                                                             from y 59.18
 ========== ============= ================================= ==========================
 
-The block is fed only at its ring: sign-off places the sources every 540 um
+The block is fed only at its ring: sign-off places the sources about every 540 um
 along the TopMetal2 sides (x 100 to 4260) and every 500 um along the
 TopMetal1 sides (y 100 to 2080), on each net's own ring line, and the chip's
 grid should join the ring at those points or more often. The static drop
