@@ -84,7 +84,7 @@ Closed, each in the clean `make signoff` of runs C1 and C2:
   cells' slew limit on their inputs (`flow/lane_views.tcl`), which made the
   top's view of its lanes agree with flat timing.
 - CI (11 steps) passed in a fresh clone with an empty HOME at commits
-  8eacc60 and 41071ac.
+  8eacc60, 41071ac and 20f3d9c.
 
 Open, with the reason:
 - Lane utilization: 59.2% of the placeable area against 56% within 2 points
