@@ -128,7 +128,7 @@ signoff-ref: ref
 
 # the levels' figures before their ECOs, read once the ECO has extracted the routed database
 signoff-figures: lane-eco top-eco
-	@$(call status,signoff-figures,$(MAKE) --no-print-directory lane-figures top-figures)
+	@$(call status,signoff-figures,$(MAKE) --no-print-directory lane-figures top-figures lane-clocks-routed top-clocks-routed)
 
 signoff-model:
 	@$(call status,signoff-model,$(MAKE) --no-print-directory model-test)

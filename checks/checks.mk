@@ -5,12 +5,12 @@ SIGNED_LANE = $(THP_ROOT)/build/signoff/thp_lane/layout/final.v
 
 # the project's own checks, after the signoff runs
 CHECKS = check-four-state check-four-state-netlist check-compare-ref check-scan-shift check-scan-shift-top \
-  check-flat-timing check-tm2-spacing check-ir-share lane-check-routed top-check-routed
+  check-flat-timing check-tm2-spacing check-strict-antenna check-ir-share lane-check-routed top-check-routed
 
 # each check on a bad input, where it must fail for the reason named
 CHECKS_FAIL = check-four-state-fails check-compare-ref-fails check-scan-shift-fails check-flat-timing-fails \
   check-flat-timing-spef-fails check-lane-lef-obs-fails \
-  check-tm2-spacing-fails check-ir-share-fails
+  check-tm2-spacing-fails check-strict-antenna-fails check-ir-share-fails
 
 .PHONY: checks checks-fail $(CHECKS) $(CHECKS_FAIL) check-flat-timing-dry
 
@@ -97,6 +97,17 @@ check-tm2-spacing-fails:
 	$(KLAYOUT_PYTHON) $(THP_ROOT)/checks/tm2_spacing.py --draw-pair $(CHECKS_BUILD)/tm2_pair.gds --gap 4
 	-$(KLAYOUT_PYTHON) $(THP_ROOT)/checks/tm2_spacing.py --gds $(CHECKS_BUILD)/tm2_pair.gds > $(CHECKS_BUILD)/tm2_pair.log 2>&1
 	@cat $(CHECKS_BUILD)/tm2_pair.log; $(call expect_failure,$(CHECKS_BUILD)/tm2_pair.log,"TM2.bR violations")
+
+# antenna ratios of the top's GDS, the lanes in place, under a strict copy of the kit's deck
+check-strict-antenna:
+	$(KLAYOUT_PYTHON) $(THP_ROOT)/checks/strict_antenna.py
+
+check-strict-antenna-fails:
+	mkdir -p $(CHECKS_BUILD)
+	$(KLAYOUT_PYTHON) $(THP_ROOT)/checks/strict_antenna.py --draw-gate $(CHECKS_BUILD)/antenna_gate.gds --plate 10
+	-$(KLAYOUT_PYTHON) $(THP_ROOT)/checks/strict_antenna.py --gds $(CHECKS_BUILD)/antenna_gate.gds --top antenna_gate \
+	  --work $(CHECKS_BUILD)/strict_antenna_bad > $(CHECKS_BUILD)/strict_antenna_bad.log 2>&1
+	@cat $(CHECKS_BUILD)/strict_antenna_bad.log; $(call expect_failure,$(CHECKS_BUILD)/strict_antenna_bad.log,"over 220")
 
 # shares of the static drop
 check-ir-share:

@@ -307,4 +307,20 @@ endef
 
 $(eval $(call figures,lane,thp_lane))
 $(eval $(call figures,top,thp_top))
+
+# sign-off's clock check (tree, clock slew and port skew at each corner and mode) on each level's
+# routed database before its ECO: the level's configuration with that database in place of the
+# final one, in build/figures
+define routed_clocks
+.PHONY: $(1)-clocks-routed
+$(1)-clocks-routed:
+	@mkdir -p $(FIGURES)
+	sed 's|^odb = "$$$$eco/6_final.odb"$$$$|odb = "$$$$results/5_route.odb"|' $(THP_ROOT)/signoff/$(2).toml > $(FIGURES)/$(2)_routed.toml
+	@grep -q '^odb = "$$$$results/5_route.odb"$$$$' $(FIGURES)/$(2)_routed.toml || \
+	  { echo "$(1)-clocks-routed: signoff/$(2).toml names no final database to replace"; exit 1; }
+	cd $(THP_ROOT) && $(SIGNOFF) run $(FIGURES)/$(2)_routed.toml --only clocks -v --out $(THP_ROOT)/build/signoff/$(2).routed
+endef
+
+$(eval $(call routed_clocks,lane,thp_lane))
+$(eval $(call routed_clocks,top,thp_top))
 include $(THP_ROOT)/flow/handoff.mk
