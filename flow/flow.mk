@@ -323,4 +323,16 @@ endef
 
 $(eval $(call routed_clocks,lane,thp_lane))
 $(eval $(call routed_clocks,top,thp_top))
+
+# the kit's extra DRC rules on the top's final GDS, which its configuration leaves out as a
+# release of over 10,000 cells does: they took 47 minutes on run C2's GDS, so the time-outs
+# are raised (patience 12). Not part of make signoff
+.PHONY: top-drc-extra
+top-drc-extra:
+	@mkdir -p $(FIGURES)
+	sed -e 's|^extra_rules = false$$|extra_rules = true|' -e 's|^patience = .*$$|patience = 12|' \
+	  $(THP_ROOT)/signoff/thp_top.toml > $(FIGURES)/thp_top_drc_extra.toml
+	@grep -q '^extra_rules = true$$' $(FIGURES)/thp_top_drc_extra.toml && grep -q '^patience = 12$$' $(FIGURES)/thp_top_drc_extra.toml || \
+	  { echo "top-drc-extra: signoff/thp_top.toml sets no extra_rules or patience to replace"; exit 1; }
+	cd $(THP_ROOT) && $(SIGNOFF) run $(FIGURES)/thp_top_drc_extra.toml --only drc -v --out $(THP_ROOT)/build/signoff/thp_top.drc_extra
 include $(THP_ROOT)/flow/handoff.mk
