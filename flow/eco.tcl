@@ -88,11 +88,16 @@ eco_report "before setup repair, functional mode"
 # same database read -0.096 ns on its own extraction and -0.170 ns at sign-off.
 # Buffer removal is left out: its slew estimate for the net that a removal would leave stopped
 # the lane's second round with signal 11 in GlobalRouter::getPinGridPositions (run L14).
-log_cmd repair_timing -setup -setup_margin 0.25 -skip_buffer_removal
+# THP_ECO_SETUP_MARGIN (0.25 ns unless the level's configuration sets it) is that margin.
+set setup_margin 0.25
+if {[env_var_exists_and_non_empty THP_ECO_SETUP_MARGIN]} {
+    set setup_margin $::env(THP_ECO_SETUP_MARGIN)
+}
+log_cmd repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 # the nets that the setup repair added get their wire loads, and the repair looks again
 thp_eco_nets_annotate
 eco_report "after setup repair, new nets estimated"
-log_cmd repair_timing -setup -setup_margin 0.25 -skip_buffer_removal
+log_cmd repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 thp_eco_nets_annotate
 if {[llength $test_ports] > 0} { unset_case_analysis $test_ports }
 
@@ -114,7 +119,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 # ECO's timer, whose constraints leave the clock port without a driver: T13 missed hold by up to
 # 0.061 ns at sign-off on 20 endpoints after a margin of 0.05 ns (tone_in_data[63] into the
 # distributor's input register, u_lane3's outputs into the merge).
-log_cmd repair_timing -hold -hold_margin 0.12 -setup_margin 0.25
+log_cmd repair_timing -hold -hold_margin 0.12 -setup_margin $setup_margin
 foreach net $port_nets {
     $net setDoNotTouch 0
 }

@@ -96,4 +96,10 @@ export THP_GRT_REPAIR       = 1
 # moved 363 um (run L8). The repairs after the tree leave margin for the routes instead
 export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# ECO (flow/eco.tcl): the lane's setup repair aims 0.4 ns above zero. At 0.25 ns, run C3's ECO
+# read +0.262 ns after its repair and sign-off read +0.017 ns on the same product-stage path
+# (u_reflect/u_mac_b/cross_re[4] to product_re[25]), 0.245 ns lost to the routes of the nets that
+# the repair had changed; run C1 lost 0.129 ns the same way
+export THP_ECO_SETUP_MARGIN = 0.4
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
