@@ -98,4 +98,9 @@ C2    thp_top in the same run:       8eacc60  +0.054    0.00     +0.082    0    
 L15   thp_lane with shared tie       41071ac  not run   not run  not run   not run   see rec.  453,687    signoff_c1.rst
       cells, 4 threads, to detailed
       route (stopped)
+C3    thp_lane with shared tie       215f6c9  +0.017    0.00      +0.114    0         0         506,450    signoff_c3.rst
+      cells, clean ``make signoff``:
+      SIGNOFF FAIL (7 SRAM pins over
+      their slew limit); run stopped
+      in the top's ECO
 ===== ============================== ======== ========= ======== ========= ========= ========= ========== ================

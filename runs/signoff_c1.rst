@@ -186,7 +186,9 @@ Causes and what follows
   in run L15 (the lane's flow at 4 threads, not the pinned 6, in its own
   work folder) 314 and 54 ties remain, and the utilization is 51.2% placed
   (cell area 453,687 um2) and 56.1% after the tree, against C1's 53.3% and
-  58.2%. L15's detailed route came down to two Metal4 shorts, which stood
-  through its stubborn-tile iterations and the antenna repair's reroute; it
-  was stopped there, to leave the cores to run C2, so the change has not been
-  routed clean. It is not in C2.
+  58.2%. L15's detailed route reached no violation three times (after 50
+  iterations, then after each of two antenna repairs, with 59 and 1 diodes)
+  and was stopped in the reroute after a third repair (4 diodes), to leave
+  the cores to run C2; an earlier reading of its log as stuck at two Metal4
+  shorts took a late iteration for the last. It is not in C2; run C3
+  (``runs/signoff_c3.rst``) routed the change.

@@ -117,3 +117,39 @@ ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 (synthesized netlist, ideal
 clocks, no wires): registers' data inputs -5.513, +1.413 and +3.617 ns; the
 unbuffered resets and the engine's clock-gate enable read -14.94, -5.94 and
 -1.15 ns.
+
+Probes on C2's databases, later
+-------------------------------
+
+Run on 12-26 from 15:25 to 16:27 beside run C3, on C2's build, each with its
+own ``--out``; the make targets came later (commits 7e2d15b and db4132f) and
+generate the same configurations:
+
+- The kit's extra DRC rules on the top's GDS (``make top-drc-extra``: the
+  top's configuration with ``extra_rules = true`` and ``patience = 12``,
+  ``--only drc``): ``PASS drc 3 of 3 items passed, 2836 s``, 862 KLayout
+  rules, no marker; the lanes are black boxes there, passed by the lane's own
+  run (which runs the extra rules), and the SRAMs are the kit's.
+- The strict antenna deck on the top's GDS (``checks/strict_antenna.py``,
+  the kit's antenna deck counting a diode for a metal only where the metals
+  up to it join it): ``strict_antenna: PASS 6 gates over the rule in
+  6_final.gds (thp_top), 20 items, largest 202.3; 0 over 220; 1206 s``.
+  The gates stand in three pairs near (68, 1208), (70, 1665) and
+  (3110, 2126) um, at 202.3, 200.4 and 200.6.
+- Sign-off's clock check on each level's routed database before its ECO
+  (``make lane-clocks-routed`` and ``top-clocks-routed``: the level's
+  configuration with ``base/5_route.odb``, ``--only clocks``): lane port
+  skew 0.365 ns (slow), 0.256 (typical), 0.210 (fast), clock slew 67 ps;
+  top clk_core 0.409, 0.245 and 0.196 ns, clk_reg 0.011 ns, clock slew
+  84 ps. Both within 0.5 ns before the ECO.
+- The fanout misses of the table of figures before the ECO (run C1's record)
+  are the router's antenna diodes: on the routed lane, net ``net14764`` has 3
+  mux loads and 18 ``sg13g2_antennanp`` diodes, ``u_store/net14353`` 8 loads
+  and 11 diodes, ``u_store/net14029`` 8 and 1 (none at the tree stage); on
+  the top, ``net23313`` 8 and 6, ``u_retri/u_datapath/u_rsqrt/net26033``
+  6 and 4, ``net23628`` 8 and 1; the top's fourth, the output of
+  ``u_retri/u_datapath/g_mac[0].u_mac/term_ir[25]`` (9 loads), was not
+  traced. ``flow/stage_figures.tcl`` counts a diode as a load; sign-off
+  counts it as capacitance and not as fanout (its note on run C3's lane),
+  so the six traced are not misses under sign-off's rule. The slew and
+  capacitance misses before the ECO were not traced.
