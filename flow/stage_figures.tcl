@@ -58,16 +58,43 @@ puts $out "FIGURE hold_tns_ns [format %.3f [sta::time_sta_ui [sta::total_negativ
 puts $out "FIGURE hold_violations [sta::endpoint_violation_count min]"
 puts $out "FIGURE max_slew_violations [sta::max_slew_violation_count]"
 puts $out "FIGURE max_capacitance_violations [sta::max_capacitance_violation_count]"
+# the pins over a slew or capacitance limit, by name
+report_check_types -max_slew -max_capacitance -violators > $::env(THP_FIG_OUT).electrical
 # sta::max_fanout_violation_count stops this OpenROAD with signal 11, so the fanout misses are
-# counted from the violator report
+# counted from the violator report. Sign-off counts an antenna diode as capacitance and not as
+# fanout, and the router's antenna repair hangs up to 18 diodes on one net (run C2): a pin
+# counts as a miss here when its loads other than diodes are over the limit, as sign-off reads it
 set fanout_report $::env(THP_FIG_OUT).fanout
 report_check_types -max_fanout -violators > $fanout_report
 set in [open $fanout_report]
+set fanout_listed 0
 set fanout_misses 0
 foreach line [split [read $in] "\n"] {
-  if {[regexp {\(VIOLATED\)} $line]} { incr fanout_misses }
+  if {![regexp {^\s*(\S+)\s+([0-9]+)\s+([0-9]+)\s+.*\(VIOLATED\)} $line -> pin_name limit fanout]} {
+    if {[regexp {\(VIOLATED\)} $line]} {
+      error "stage_figures.tcl: unread line in the fanout report: $line"
+    }
+    continue
+  }
+  incr fanout_listed
+  set pin [get_pins -quiet $pin_name]
+  if {[llength $pin] == 0} {
+    set pin [get_ports -quiet $pin_name]
+  }
+  if {[llength $pin] == 0} {
+    error "stage_figures.tcl: no pin or port $pin_name for the fanout report"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  set loads 0
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    if {[get_property [get_cells -of_objects $load] ref_name] eq "sg13g2_antennanp"} continue
+    incr loads
+  }
+  incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  if {$loads > $limit} { incr fanout_misses }
 }
 close $in
 puts $out "FIGURE max_fanout_violations $fanout_misses"
+puts $out "FIGURE max_fanout_listed_with_diodes $fanout_listed"
 close $out
 puts "stage_figures.tcl: wrote $::env(THP_FIG_OUT)"
