@@ -13,9 +13,9 @@ MODES = ["func", "shift"]
 CORNERS = ["slow", "fast"]
 KEYS = ["setup_wns_ns", "setup_tns_ns", "setup_violations", "hold_wns_ns", "hold_tns_ns",
         "hold_violations", "max_slew_violations", "max_capacitance_violations",
-        "max_fanout_violations"]
+        "max_fanout_violations", "max_fanout_listed_with_diodes"]
 HEADS = ["setup WNS", "setup TNS", "setup ends", "hold WNS", "hold TNS", "hold ends", "slew",
-         "cap", "fanout"]
+         "cap", "fanout", "with diodes"]
 
 
 def read(path):
@@ -59,7 +59,9 @@ def main():
     lines.append("")
     lines.append("Times in ns. Placed databases are timed on the flow's estimate with ideal clocks,")
     lines.append("the others with propagated clocks; routed ones on the extraction that the ECO's")
-    lines.append("first round reads, scaled as sign-off scales it. Sources:")
+    lines.append("first round reads, scaled as sign-off scales it. Fanout counts loads as sign-off")
+    lines.append("does, without antenna diodes; 'with diodes' counts the pins over the limit with them.")
+    lines.append("Sources:")
     lines.append("")
     lines += [f"- {source}" for source in sources]
     text = "\n".join(lines) + "\n"
