@@ -50,6 +50,16 @@ proc eco_read_spef {spef} {
     }
 }
 eco_read_spef $::env(RESULTS_DIR)/$::env(THP_ECO_SPEF)
+# The port budgets' reference is the register nearest the clock's mean arrival, which the
+# constraints choose when they are read. The routed database's constraints were read after the
+# tree, on the placement estimate, and keep that choice: run C4's top ECO timed its inputs from
+# u_retri/u_datapath/g_context[1].g_dot[2].value_re[4], where sign-off, reading the constraints
+# on the final extraction, took g_dot[1], and hold at u_update_fifo/input_data[26] read +0.21 ns
+# against -0.10 ns on the same extraction (sign-off: -0.011 ns). The constraints are read again
+# here, on the extraction, as sign-off reads them.
+set ::clock_tree_built 1
+read_sdc $::env(THP_SDC)
+set_propagated_clock [all_clocks]
 eco_report before
 set pins_before [net_pins]
 source $::env(THP_ROOT)/flow/eco_new_nets.tcl
