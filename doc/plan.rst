@@ -368,19 +368,23 @@ row's result bits by the line's constellation size, with no carry
 RTL, the IHP final netlists and the sky130 reference netlist alike
 (``checks/compare_ref.py``).
 The lane meets the 9.435 ns period at the slow corner with 0.140 ns to spare
-after its ECO.
+after its ECO in release 1.0 (run C2) and 0.204 ns in run C4.
 
 The SRAM strips and buses at 56% utilization. The three SRAMs of a lane are
 stacked in its lower west part with their pins facing the channels between
 them, and the MACs and the 96-bit tone buses sit in the logic band to the
 north and east of them. The lane routed with no DRC violation and met its
-period, and the lanes stand 30.2 um apart at the top (at most 40 um). The
-routed lane's utilization is 59.2% (``make lane-check-routed``), over the
-bar of 56% within 2 points: the cell area grows from 53.3% of the placeable
-area at placement to 58.2% after the tree, and one tie cell for each
-constant pin took 4.1% of it. Tie cells shared by up to eight loads
-(``flow/tie_merge.tcl``, in the flow after run C1) took the placed lane to
-51.2% in run L15, which was not taken further this round.
+period, and the lanes stand 30.2 um apart at the top (at most 40 um). In
+release 1.0 (run C2) the routed lane's utilization is 59.2% (``make
+lane-check-routed``), over the bar of 56% within 2 points: the cell area
+grew from 53.3% of the placeable area at placement to 58.2% after the tree,
+and one tie cell for each constant pin took 4.1% of it. Tie cells shared by
+up to eight nearby loads (``flow/tie_merge.tcl``), the SRAMs' constant pins
+only with pins of the same SRAM in order along its edge, take the lane to
+51.3% placed, 56.2% after the tree and 57.1% after its ECO in clean run C4,
+inside the bar; a first version that grouped SRAM pins by the SRAM's origin
+joined two SRAMs through 1,634 um of wire and failed sign-off's slew limit
+at seven SRAM pins (run C3).
 
 The reciprocal square root on the re-triangularization path. The engine's
 reciprocal square root (``rtl/thp_rsqrt.sv``) runs in four register stages,

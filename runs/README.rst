@@ -98,9 +98,24 @@ C2    thp_top in the same run:       8eacc60  +0.054    0.00     +0.082    0    
 L15   thp_lane with shared tie       41071ac  not run   not run  not run   not run   see rec.  453,687    signoff_c1.rst
       cells, 4 threads, to detailed
       route (stopped)
-C3    thp_lane with shared tie       215f6c9  +0.017    0.00      +0.114    0         0         506,450    signoff_c3.rst
+C3    thp_lane with shared tie       215f6c9  +0.017    0.00     +0.114    0         0         506,450    signoff_c3.rst
       cells, clean ``make signoff``:
       SIGNOFF FAIL (7 SRAM pins over
       their slew limit); run stopped
       in the top's ECO
+C4    thp_lane, ties grouped by      ab4a03d  +0.204    0.00     +0.112    0         0         506,561    signoff_c4.rst
+      SRAM, ECO setup margin 0.4
+      ns, clean ``make signoff``:
+      SIGNOFF PASS, also with
+      ``--release``, utilization
+      57.1%
+C4    thp_top in the same run:       ab4a03d  -0.000013 -1.3e-05 -0.011    0         0         864,333    signoff_c4.rst
+      SIGNOFF FAIL on slack (one
+      setup and one hold endpoint,
+      slow corner)
+T15   thp_top, one more ECO round    5ae1a10  +0.028    0.00     +0.031    0         0         866,164    signoff_c4.rst
+      on C4's routed top with the
+      constraints read again in the
+      ECO (development): passes
+      every check but record
 ===== ============================== ======== ========= ======== ========= ========= ========= ========== ================

@@ -19,109 +19,150 @@ reference.
 **Release 1.0 is commit 8eacc60, built by run C2.** In that run, a clean
 `make signoff` from an empty build folder (2 h 27 min on this 15-core
 machine), both IHP levels end **SIGNOFF PASS** with the installed `signoff`
-command, and `signoff run --release` passes on both. The design is **not
-signed off as a whole**: one of the project's own checks fails, the lane's
-utilization (59.2% against 56% within 2 points, row `lane_utilization` in
-`signoff/pending`), so `make signoff` exits with an error. Every other
-project check passes: flat timing, scan shift through every chain,
-four-state simulation, the sky130 reference against the IHP netlists
-(identical streams, latency 36 cycles, the 64-tone update at 90.797 cycles a
-tone), TM2.bR, the IR share, channels and pin edges. `make handoff` built the
-hand-off views from C2's databases (`runs/signoff_c2.rst`). The commits after
-8eacc60 add the records and documents of C1 and C2, and the shared tie cells
-for the lane's utilization (41071ac), which no clean run has built yet.
+command, and `signoff run --release` passes on both. Release 1.0 is **not
+signed off as a whole**: one of the project's own checks fails there, the
+lane's utilization (59.2% against 56% within 2 points). `make handoff` built
+the hand-off views from C2's databases (`runs/signoff_c2.rst`).
 
-Figures name their run and commit. Runs C1 and C2 are clean `make signoff`
-runs from an empty build folder (`runs/signoff_c1.rst`,
-`runs/signoff_c2.rst`); earlier runs are development runs
+**The latest clean run is C4, of commit ab4a03d** (2 h 41 min,
+`runs/signoff_c4.rst`). It closes the lane: `thp_lane` **SIGNOFF PASS**,
+also with `--release`, at **57.1% utilization** (shared tie cells, grouped by
+SRAM for the SRAMs' constant pins), setup +0.204 ns. The top ends **SIGNOFF
+FAIL** on its slack check alone: setup -0.000013 ns on one endpoint
+(`u_retri/send_turn` into `u_lane0/coef_data[41]`) and hold -0.011 ns on one
+(`upd_data[26]` into `u_update_fifo/input_data[26]`), both at the slow
+corner; flat timing fails with it (setup -0.039 ns on the same path). Every
+other check of both levels and every other project check passes in C4,
+the strict antenna check and the scan, four-state and sky130 comparisons
+among them. So **no clean run has yet signed off the design as a whole**:
+C2 misses the lane's utilization, C4 the top's slack.
+
+The cause of the top's hold miss is found and fixed in 5ae1a10: the ECO
+timed the input ports against the port budgets' reference register that the
+constraints had chosen after the tree, while sign-off chooses it again on
+the final extraction; the ECO now reads the constraints again on its
+extraction. In development run T15, one more round of the ECO with that fix
+on C4's routed top (21 minutes) gave setup +0.028 ns and hold +0.031 ns at
+the top's sign-off, every check passing but record (the development
+configuration's name has no row), and flat timing +0.033 and +0.029 ns.
+No clean run has built
+5ae1a10 yet; that run is the next step.
+
+Figures name their run and commit. Runs C1 to C4 are clean `make signoff`
+runs from an empty build folder (`runs/signoff_c1.rst` to
+`runs/signoff_c4.rst`); earlier runs are development runs
 (`runs/README.rst`).
 
 ## Targets and results
 
-| Target | Limit | Measured | Run, commit |
+Release 1.0 is run C2 of 8eacc60; the latest clean run is C4 of ab4a03d.
+Where C4 reads as C2 the cell repeats the figure.
+
+| Target | Limit | Release 1.0: C2, 8eacc60 | Latest: C4, ab4a03d |
 |---|---|---|---|
-| Sign-off, lane | SIGNOFF PASS | SIGNOFF PASS (29 checks; 30 with `--release`) | C2, 8eacc60 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS (30 checks; 31 with `--release`) | C2, 8eacc60 |
-| Core clock, lane | 9.435 ns at the slow corner, 5% derates, 0.3 ns setup uncertainty | setup +0.140 ns, hold +0.070 ns (fast corner), both modes at every corner | C2, 8eacc60 |
-| Core clock, top | the same; clk_reg 20 ns | setup +0.054 ns, hold +0.082 ns (fast corner), both modes at every corner | C2, 8eacc60 |
-| Flat timing, top with its lanes | both modes, slow and fast corners | setup +0.042 ns, hold +0.068 ns | C1 and C2 |
-| Before the ECO, routed | within about 0.15 ns, no electrical miss | lane +0.070 ns setup, -0.042 ns hold, 6 electrical misses; top +0.056 ns setup, -0.216 ns hold, 6 electrical misses | C1 and C2 |
-| Port skew | 0.5 ns | lane 0.357 ns, top 0.392 ns | C2, 8eacc60 |
-| Clock slew at typical | 150 ps | lane 67 ps, top 78 ps | C2, 8eacc60 |
-| Electrical | Liberty's slew, capacitance, fanout 8 | no pin over at any corner, either level | C2, 8eacc60 |
-| DRC, LVS, antenna | clean | clean on both levels (the kit's main rules; extra rules not run on the top, below) | C2, 8eacc60 |
-| Static IR drop | lane 1%, top 2%, 3% a rail in all | lane 0.07%, top 0.80% from its ring; 0.86% a rail together | C1 and C2 |
-| Power at typical, workload run | figure | lane 48.76 mW, top 246.6 mW with its four lanes | C2, 8eacc60 |
-| Latency, tone in to tone out | at most 46 cycles, the same for every tone | 36 on the RTL, the IHP final netlists and the sky130 netlist | C1 and C2 |
-| Tones per symbol | at least 800 | 802.91 (lane interval 11 cycles) | C2, 8eacc60 |
-| Update of 64 tones | at most 100 cycles a tone | 90.797 | C2, 8eacc60 |
-| Lane utilization | 56% within 2 points | **59.2%** (not met) | C1 and C2 |
-| Channels between lanes | at most 40 um | 30.2 um | C1 and C2 |
-| Outline | 2:1 landscape; lane at most 1,781,000 um2, top at most 9,543,000 um2 | 2.000; lane 1,780,859 um2, top 9,542,595 um2 | C2, 8eacc60 |
-| Top's own cells | at most 1.5 x 28,000 | 37,926 (40,840 with buffers and ties) | C2, 8eacc60 |
-| Mutants | 26 of 30, 14 of 20 control | lane 28 of 30 and 19 of 20, top 27 of 30 and 17 of 20 | C2, 8eacc60 |
-| Coverage | 90% of lines and branches | lane 100% and 98.4%, top 99.2% and 98.5% | C2, 8eacc60 |
-| Scan | every flop on a chain | 20 chains, 15,059 flops, shift through each chain | C1 and C2 |
-| sky130 reference | synthesized, bench passes | 125,670 cells, bench passes; data paths +1.41 ns at tt, -5.51 ns at ss (synthesis, no wires) | C2, 8eacc60 |
+| Sign-off, lane | SIGNOFF PASS | SIGNOFF PASS (29 checks; 30 with `--release`) | SIGNOFF PASS (29 checks; 30 with `--release`) |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS (30 checks; 31 with `--release`) | **SIGNOFF FAIL** on slack (29 checks pass; 30 with `--release`) |
+| Core clock, lane | 9.435 ns at the slow corner, 5% derates, 0.3 ns setup uncertainty | setup +0.140 ns, hold +0.070 ns (fast corner) | setup +0.204 ns, hold +0.112 ns (fast corner) |
+| Core clock, top | the same; clk_reg 20 ns | setup +0.054 ns, hold +0.082 ns (fast corner) | **setup -0.000013 ns, hold -0.011 ns** (both slow corner); fast-corner hold +0.032 ns |
+| Flat timing, top with its lanes | both modes, slow and fast corners | setup +0.042 ns, hold +0.068 ns | **setup -0.039 ns**, hold +0.001 ns |
+| Before the ECO, routed (slow corner; fast for hold) | within about 0.15 ns, no electrical miss | lane +0.070 ns, -0.042 ns; top +0.056 ns, -0.216 ns; misses in C1's record | lane -0.036 ns, -0.077 ns, one net over slew and capacitance; top -0.340 ns, -0.228 ns, 1 capacitance and 2 fanout pins |
+| Port skew | 0.5 ns, also before the ECO | lane 0.357 ns, top 0.392 ns (before the ECO 0.365 and 0.409) | lane 0.327 ns, top 0.455 ns (before the ECO 0.316 and 0.391) |
+| Clock slew at typical | 150 ps | lane 67 ps, top 78 ps | lane 58 ps, top 89 ps |
+| Electrical | Liberty's slew, capacitance, fanout 8 | no pin over at any corner, either level | no pin over at any corner, either level |
+| DRC, LVS, antenna | clean | clean on both levels; the top's extra rules passed in a later run on C2's GDS | clean on both levels (the top with the kit's main rules) |
+| Strict antenna deck, top's GDS | ratio at most 220 (rule 200) | 6 gates over 200, largest 202.3 (later run on C2's GDS) | 12 gates over 200, largest 201.2 |
+| Static IR drop | lane 1%, top 2%, 3% a rail in all | lane 0.07%, top 0.80%; 0.86% a rail together | lane 0.07%, top 0.80%; 0.86% a rail together |
+| Power at typical, workload run | figure | lane 48.76 mW, top 246.6 mW with its four lanes | lane 48.80 mW, top 246.6 mW with its four lanes |
+| Latency, tone in to tone out | at most 46 cycles, the same for every tone | 36 on the RTL, the IHP final netlists and the sky130 netlist | 36 on the same three |
+| Tones per symbol | at least 800 | 802.91 (lane interval 11 cycles) | 802.91 |
+| Update of 64 tones | at most 100 cycles a tone | 90.797 | 90.797 |
+| Lane utilization | 56% within 2 points | **59.2%** (not met) | 57.1% |
+| Channels between lanes | at most 40 um | 30.2 um | 30.2 um |
+| Outline | 2:1 landscape; lane at most 1,781,000 um2, top at most 9,543,000 um2 | 2.000; lane 1,780,859 um2, top 9,542,595 um2 | the same |
+| Top's own cells | at most 1.5 x 28,000 | 37,926 (40,840 with buffers and ties) | the same |
+| Mutants | 26 of 30, 14 of 20 control | lane 28 of 30 and 19 of 20, top 27 of 30 and 17 of 20 | the same |
+| Coverage | 90% of lines and branches | lane 100% and 98.4%, top 99.2% and 98.5% | passes (same RTL and benches; percentages not read) |
+| Scan | every flop on a chain | 20 chains, 15,059 flops, shift through each chain | the same |
+| sky130 reference | synthesized, bench passes | 125,670 cells, bench passes; data paths +1.41 ns at tt, -5.51 ns at ss (synthesis, no wires) | bench and size pass |
 
 ## What is closed and what is open
 
-Closed, each in the clean `make signoff` of runs C1 and C2:
+Closed:
 - The specification, the reference model with its tests, the RTL (3 MACs a
   lane, four-product MACs in the engine), the top-level testbench (7 runs)
   and the lane-level testbench (3 runs), coverage and mutants of both levels
   at their bars, the constraints for both modes and the sign-off
   configurations.
 - Both IHP levels from the RTL to GDS in the flow's own stages with one ECO
-  round each, in 2 h 27 min (C1) on this machine, and `signoff` on both:
-  SIGNOFF PASS on `thp_lane` and `thp_top` in C2 (C1's top failed only on a
-  stale pending row, which C2's commit removed).
-- Flat timing of the top with its four lanes, scan shift through all 20
-  chains, four-state simulation of the RTL and the final netlists, the
-  sky130 reference against the IHP netlists (identical digests, latency 36),
-  TM2.bR, the IR share and the top's channels, outline and pin edges.
+  round each, in 2 h 27 min (C1, C2) to 2 h 41 min (C4) on this machine.
+- The lane, in clean run C4: SIGNOFF PASS, also with `--release`, and every
+  project check on it, its utilization of 57.1% among them. Tie cells are
+  shared by up to eight nearby loads, the SRAMs' constant pins only with
+  pins of the same SRAM (`flow/tie_merge.tcl`); the routed lane went from
+  59.2% (C2) to 57.1%.
+- The top, in clean runs C1 and C2: SIGNOFF PASS, also with `--release` (C2),
+  flat timing, and every project check on it.
+- Scan shift through all 20 chains, four-state simulation of the RTL and the
+  final netlists, the sky130 reference against the IHP netlists (identical
+  digests, latency 36), TM2.bR, the IR share, the strict antenna deck, the
+  top's channels, outline and pin edges, in C4 (and C2, the strict deck on
+  C2's GDS in a later run).
 - The lanes' timing views carry the derates on their input checks and the
-  cells' slew limit on their inputs (`flow/lane_views.tcl`), which made the
-  top's view of its lanes agree with flat timing.
-- CI (11 steps) passed in a fresh clone with an empty HOME at commits
-  8eacc60, 41071ac and 20f3d9c.
+  cells' slew limit on their inputs (`flow/lane_views.tcl`), each corner
+  written in an OpenROAD session of its own.
+- CI (12 steps) passed in a fresh clone with an empty HOME at d2b78f8; the
+  11 steps before the strict antenna check's passed at 8eacc60, 41071ac and
+  20f3d9c.
 
-Open, with the reason:
-- Lane utilization: 59.2% of the placeable area against 56% within 2 points
-  (`make lane-check-routed`, runs C1 and C2), the one project check that
-  fails (row `lane_utilization` in `signoff/pending`). One tie cell for each
-  constant pin took 4.1% of the lane's cell area. Tie cells shared by up to
-  eight nearby loads (`flow/tie_merge.tcl`, commit 41071ac) took the lane to
-  51.2% at placement and 56.1% after its tree in development run L15 (4
-  threads), against C1's 53.3% and 58.2%; L15's detailed route stood at two
-  Metal4 shorts through its stubborn-tile iterations when it was stopped, so
-  the change has not yet been through a clean run.
-- The routed databases before the ECO are not free of misses: hold -0.216 ns
-  at the top and -0.042 ns in the lane, and 6 pins over a slew, capacitance
-  or fanout limit on each level (run C1's stage figures), which the ECO
-  mends.
-- Release 1.0 carries the lane's utilization miss; the next clean run with
-  the shared tie cells is the second attempt at it.
+Open, with the reason (rows of `signoff/pending`):
+- The top's slack in C4: setup -0.000013 ns and hold -0.011 ns, one endpoint
+  each, at the slow corner, and flat timing -0.039 ns on the setup path.
+  The hold miss came from the ECO timing the input ports against the port
+  budgets' reference register chosen after the tree; sign-off chooses it on
+  the final extraction (`runs/signoff_c4.rst`). Commit 5ae1a10 reads the
+  constraints again in the ECO. The setup path runs from the engine's
+  `send_turn` into lane 0's coefficient input across the strip; the ECO's
+  timer read +0.259 ns there after its repair, and the nets that it changed
+  came back from routing longer. Development run T15 closed both with one
+  more round of the ECO with 5ae1a10 (setup +0.028 ns, hold +0.031 ns,
+  flat +0.033 and +0.029 ns); whether the one round of the flow closes them
+  is for the next clean run, the first attempt after C4.
+- The routed databases before the ECO are not free of misses (C4: the
+  lane's setup -0.036 ns and hold -0.077 ns, one net over its slew and
+  capacitance limits; the top's setup -0.340 ns, hold -0.228 ns, one
+  capacitance pin and two slew buffers of the resizer over the fanout
+  limit). The ECO mends them. The fanout misses that the figures of C1 and
+  C2 counted on the routed databases were the router's antenna diodes,
+  which sign-off does not count as fanout.
+- Release 1.0 (C2) carries the lane's utilization miss, and C4, which
+  mends it, the top's slack miss; the design is not signed off as a whole.
 
 ## What was run and what was not
 
-Run: the whole `make signoff` twice from an empty build (C1 at 527004e,
-C2 at 8eacc60), `signoff run --release` on both levels of C2, `make handoff`
-on C2's databases, CI at 8eacc60. An own OpenSTA session on C1's top gave the
-paths through the reciprocal square root (doc/plan.rst, Known risks).
+Run: the whole `make signoff` four times from an empty build (C1 at
+527004e, C2 at 8eacc60, C3 at 215f6c9, stopped after the lane's sign-off had
+failed on seven SRAM pins' slew, and C4 at ab4a03d); `signoff run --release`
+on both levels of C2 and of C4; `make handoff` on C2's databases; on C2's
+databases later, the top's DRC with the kit's extra rules (`make
+top-drc-extra`: passed, 2,836 s), the strict antenna check and sign-off's
+clock check before the ECO; development run T15 (one more ECO round of the
+top on C4's database with 5ae1a10's ECO, then its sign-off and flat timing);
+CI at d2b78f8. An own OpenSTA session on C1's top gave the paths through the
+reciprocal square root (doc/plan.rst, Known risks).
 
 Not run, or left out by the checks:
-- The kit's extra DRC rules on the top (`extra_rules = false`, which signoff
-  allows at over 10,000 cells; they took over 78 minutes without ending in
-  run T5); the lane runs them. Density is not checked: the block is
-  delivered without fill.
+- The kit's extra DRC rules on the top within `make signoff`
+  (`extra_rules = false`, which signoff allows at over 10,000 cells, as a
+  release does); they passed on C2's GDS in 47 minutes (`make
+  top-drc-extra`) and were not run on C4's. The lane runs them. Density is
+  not checked: the block is delivered without fill.
+- `make handoff` was not run on C4, which is no release.
 - Timing of the sky130 reference is a synthesis estimate (ideal clocks, no
   wires); the reference is not placed, and its SRAMs have a typical view
   only, which the constraints derate by 10%.
 - Power rests on a zero-delay simulation's activity (glitch power left out);
   the IHP SRAMs' power comes from their typical view.
-- The layouts were not streamed with metal fill, and the strict antenna deck
-  of the kit was not run on the top's GDS.
+- The layouts were not streamed with metal fill.
 
 ## Tools
 
@@ -146,7 +187,9 @@ Python module and Python 3 with pytest.
 | `make top-place`, `make top-route`, `make top-eco` | the same for the top |
 | `make ref` | the sky130 reference synthesis and its timing at three corners (`build/ref/timing`) |
 | `make lane-figures`, `make top-figures` | timing and electrical figures of the placed, tree and routed databases before the ECO, in both modes at the slow and fast corners (`build/figures/LEVEL/figures.rst`) |
-| `make checks`, `make checks-fail` | the project's own checks on the final netlists and databases, and each check on a bad input |
+| `make lane-clocks-routed`, `make top-clocks-routed` | sign-off's clock check (tree, clock slew, port skew) on the routed database before the ECO (`build/signoff/LEVEL.routed`); part of `make signoff` |
+| `make top-drc-extra` | the kit's extra DRC rules on the top's final GDS (about 47 minutes; not part of `make signoff`) |
+| `make checks`, `make checks-fail` | the project's own checks on the final netlists and databases (the strict antenna deck on the top's GDS among them), and each check on a bad input |
 
 A stage restarts only when the content of its inputs changes (a hash per
 stage in the build folder). Where the inputs of a built stage changed, the
@@ -156,6 +199,6 @@ ECO's scripts). The top's floorplan depends on the lane's stages, so a top
 target can restart the lane; run the two levels from one `make`. Thread
 counts are pinned (lane 6, top 8, top ECO 12), because placement and routing
 depend on them; run C1 repeated run L14's lane figure for figure. The ECO
-runs one round of the same script (`flow/eco.tcl`) at each level.
+runs one round of the same script (`flow/eco.tcl`) at each level, with a setup margin of 0.4 ns in the lane and 0.25 ns in the top.
 
 The test command is `bash .ci/run`.
