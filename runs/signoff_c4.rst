@@ -216,3 +216,10 @@ setup 0.033 ns, worst hold 0.029 ns over 4 sessions``.
 T15 is no clean run: its database came from two ECO rounds whose script
 changed between them. It shows that the changed ECO closes the top's two
 misses; the next clean run of 5ae1a10 decides whether one round of it does.
+
+Picture
+-------
+
+``runs/thp_lane_route.png``: C4's routed lane before its ECO (``make
+lane-picture STAGE=5_route`` on C4's build), its three SRAMs stacked in the
+lower west part and the logic band around them.
