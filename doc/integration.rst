@@ -267,9 +267,16 @@ Open items
 
 * The lane's utilization is 59.2% against the specification's 56% within
   2 points (run C2); it does not change the block's outline, pins, timing
-  or power above.
-* The kit's extra DRC rules were not run on the top, and the block carries
-  no metal fill.
+  or power above. A later clean run (C4, commit ab4a03d) brings it to 57.1%
+  with shared tie cells, but misses the top's slack by 0.011 ns, so the
+  views of release 1.0 stay those of run C2.
+* The kit's extra DRC rules passed on release 1.0's top GDS in a run after
+  C2 (``make top-drc-extra``, 47 minutes); ``make signoff`` runs only the
+  main rules on the top. The block carries no metal fill.
+* Antenna ratios of release 1.0's top GDS under the kit's deck with a diode
+  counted only where the metals up to the one judged join it
+  (``checks/strict_antenna.py``, after C2): 6 gates over the rule of 200,
+  the largest at 202.3.
 * Power is from a zero-delay simulation's activity, so glitch power is left
   out.
 * Whether the two engines share clocks and resets, and how they are placed,

@@ -110,9 +110,9 @@ Closed:
 - The lanes' timing views carry the derates on their input checks and the
   cells' slew limit on their inputs (`flow/lane_views.tcl`), each corner
   written in an OpenROAD session of its own.
-- CI (12 steps) passed in a fresh clone with an empty HOME at d2b78f8; the
-  11 steps before the strict antenna check's passed at 8eacc60, 41071ac and
-  20f3d9c.
+- CI (12 steps) passed in a fresh clone with an empty HOME at d2b78f8 and
+  fe26f45; the 11 steps before the strict antenna check's passed at
+  8eacc60, 41071ac and 20f3d9c.
 
 Open, with the reason (rows of `signoff/pending`):
 - The top's slack in C4: setup -0.000013 ns and hold -0.011 ns, one endpoint
@@ -147,7 +147,7 @@ databases later, the top's DRC with the kit's extra rules (`make
 top-drc-extra`: passed, 2,836 s), the strict antenna check and sign-off's
 clock check before the ECO; development run T15 (one more ECO round of the
 top on C4's database with 5ae1a10's ECO, then its sign-off and flat timing);
-CI at d2b78f8. An own OpenSTA session on C1's top gave the paths through the
+CI at d2b78f8 and fe26f45. An own OpenSTA session on C1's top gave the paths through the
 reciprocal square root (doc/plan.rst, Known risks).
 
 Not run, or left out by the checks:
