@@ -45,8 +45,7 @@ extraction. In development run T15, one more round of the ECO with that fix
 on C4's routed top (21 minutes) gave setup +0.028 ns and hold +0.031 ns at
 the top's sign-off, every check passing but record (the development
 configuration's name has no row), and flat timing +0.033 and +0.029 ns.
-No clean run has built
-5ae1a10 yet; that run is the next step.
+No clean run has built 5ae1a10 yet; that run is the next step.
 
 Figures name their run and commit. Runs C1 to C4 are clean `make signoff`
 runs from an empty build folder (`runs/signoff_c1.rst` to
