@@ -123,4 +123,9 @@ export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_
 # converging (WNS -0.93 to -0.56 ns, run T5), and its incremental route stops on any overflow
 # (run L10); timing is repaired after the tree with margin, and by the ECO
 export SKIP_INCREMENTAL_REPAIR = 1
+# ECO (flow/eco.tcl): the top's setup repair aims 0.4 ns above zero, as the lane's. At 0.25 ns,
+# run C4's ECO read +0.259 ns after its repair and sign-off read -0.000013 ns on the path from
+# u_retri/send_turn into u_lane0/coef_data[41], the margin lost to the routes of the nets that
+# the repair had changed; the lane at 0.4 ns kept +0.204 ns at sign-off in the same run
+export THP_ECO_SETUP_MARGIN = 0.4
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
