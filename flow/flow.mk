@@ -200,6 +200,8 @@ lane-abstract-only:
 	    run RUN_SCRIPT=$(THP_ROOT)/flow/lane_views.tcl RUN_LOG_NAME_STEM=lane_views_$$corner || exit 1; \
 	done
 	$(PYTHON) $(THP_ROOT)/flow/lane_lef_obs.py $(LANE_ECO)/thp_lane.lef
+	$(OPENROAD_EXE) -exit -no_init -no_splash -python $(THP_ROOT)/flow/lane_lef_antenna.py \
+	  --odb $(LANE_ECO)/6_final.odb --lef $(LANE_ECO)/thp_lane.lef
 	@$(call stage_time,lane-abstract,end)
 
 # views of the lane after its tree (flow/lane_views.tcl on 4_cts), in the base variant, for the
@@ -216,6 +218,8 @@ lane-abstract-early: lane-cts
 	    run RUN_SCRIPT=$(THP_ROOT)/flow/lane_views.tcl RUN_LOG_NAME_STEM=lane_views_early_$$corner || exit 1; \
 	done; \
 	$(PYTHON) $(THP_ROOT)/flow/lane_lef_obs.py $(LANE_RESULTS)/thp_lane.lef && \
+	$(OPENROAD_EXE) -exit -no_init -no_splash -python $(THP_ROOT)/flow/lane_lef_antenna.py \
+	  --odb $(LANE_RESULTS)/4_cts.odb --lef $(LANE_RESULTS)/thp_lane.lef && \
 	cp $(LANE_RESULTS)/.stamp_cts $(LANE_RESULTS)/.stamp_abstract && \
 	$(call stage_time,lane-abstract-early,end)
 
