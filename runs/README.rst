@@ -118,4 +118,13 @@ T15   thp_top, one more ECO round    5ae1a10  +0.028    0.00     +0.031    0    
       constraints read again in the
       ECO (development): passes
       every check but record
+C5    thp_lane, constraints read     7574807  +0.174    0.00     +0.115    0         0         506,642    signoff_c5.rst
+      again in the ECO, clean
+      ``make signoff``: SIGNOFF
+      PASS, utilization 57.1%
+C5    thp_top in the same run, ECO   7574807  +0.059    0.00     +0.100    0         0         865,632    signoff_c5.rst
+      setup margin 0.4 ns: slack
+      passes, SIGNOFF FAIL on the
+      stale pending row; strict
+      antenna check fails (298.1)
 ===== ============================== ======== ========= ======== ========= ========= ========= ========== ================
