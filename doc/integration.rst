@@ -7,9 +7,10 @@ process. It contains four instances of the hardened lane partition
 carries two engines, each an instance of the same block, and each serves 800
 downstream tones at 48,000 symbols/s. The behaviour at the ports is given in
 the THP engine interface document and the function in the THP engine
-specification. Figures below name the run that measured them: run C2 is the
-clean ``make signoff`` of commit 8eacc60, the release 1.0 run, whose figures
-equal those of run C1 (commit 527004e) that it repeated (runs/README.rst).
+specification. Figures below name the run that measured them: run C6 is the
+clean ``make signoff`` of commit b434134, the release 1.1 run, whose figures
+equal those of run C5 (commit 7574807) that it repeated (runs/README.rst).
+Release 1.0 was run C2 of commit 8eacc60.
 
 Views
 -----
@@ -104,19 +105,23 @@ clk_reg     register port front end          50 MHz (20 ns)       25 MHz
 =========== ================================ ==================== ============
 
 The block builds its own clock trees and clock gates. The mean clock arrival
-at its registers, counted from the clock pin (run C2, functional mode):
+at its registers, counted from the clock pin (run C6, functional mode):
 
 =========== ============== ============== ==============
 Clock       slow           typical        fast
 =========== ============== ============== ==============
-clk_core    5.187 ns       3.253 ns       2.184 ns
-clk_reg     0.459 ns       0.284 ns       0.182 ns
+clk_core    5.355 ns       3.357 ns       2.253 ns
+clk_reg     0.432 ns       0.269 ns       0.174 ns
 =========== ============== ============== ==============
 
-The Liberty models give the same insertion delay as the clock pins'
-``min_clock_tree_path`` and ``max_clock_tree_path``. The chip's tree should
-reach the block's clock pin that much before its own registers that talk to
-the block, so that the port budgets below hold as written.
+The chip's tree should reach the block's clock pin that much before its own
+registers that talk to the block, so that the port budgets below hold as
+written. The Liberty models, as OpenROAD's timing-model writer made them,
+carry ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on the clock
+pins (run C6's slow view: clk_core 2.299 to 3.059 ns rising and up to 5.999
+ns falling, clk_reg 0.421 to 0.449 ns); how the writer chose the registers
+behind those arcs was not traced, so plan the chip's tree on the table
+above.
 
 clk_core is the 211.968 MHz line sample clock divided by two, and clk_reg is
 asynchronous to it; the block synchronizes every crossing itself.
@@ -151,8 +156,8 @@ scan (functional)   ``scan_in``, ``scan_out``               as chain  0 to 2.0 n
 every port (shift)                                          25 MHz    0 to 10.0 ns
 =================== ======================================= ========= ============== ===========
 
-The port registers of each clock lie within 0.392 ns of its mean
-arrival at every corner (run C2; the limit is 0.5 ns). The resets'
+The port registers of each clock lie within 0.437 ns of its mean
+arrival at every corner (run C6; the limit is 0.5 ns). The resets'
 delay to the synchronizers is bounded to one clk_core period and not timed
 against a clock. The latency from tone input to tone output is 36 clk_core
 cycles, the same for every tone.
@@ -176,7 +181,7 @@ Every flip-flop is on one of 20 scan chains, 15,059 flops in all, with
 of 1,838 to 1,839 flops (16 to 18) and one on clk_reg of 72 (19). A
 chain stays within one clock domain, so it has no lockup latches. The
 longest chain sets a full load at 1,839 shift cycles; the scan shift check
-(``checks/scan_shift.py``, run C2) flushed every chain in 1,967.
+(``checks/scan_shift.py``, run C6) flushed every chain in 1,967.
 
 =============== ================================================================
 Port            Use
@@ -216,12 +221,12 @@ along the TopMetal2 sides (x 100 to 4260) and every 500 um along the
 TopMetal1 sides (y 100 to 2080), on each net's own ring line, and the chip's
 grid should join the ring at those points or more often. The static drop
 inside the block at those points is 0.86% a rail at the workload's power:
-0.80% (9.63 mV) in the top from its ring to the lanes' pins and 0.07% inside
-a lane (run C2, ``checks/ir_share.py``). Of the specification's 3% a rail,
+0.80% (9.64 mV) in the top from its ring to the lanes' pins and 0.07% inside
+a lane (run C6, ``checks/ir_share.py``). Of the specification's 3% a rail,
 the chip's grid up to the ring may therefore take 2.14%.
 
 The block's power at the typical corner on the testbench's sustained
-workload is 246.6 mW, of which each lane is 48.76 mW (run C2;
+workload is 246.7 mW, of which each lane is 48.81 mW (run C6;
 activity from a zero-delay simulation, so glitch power is left out).
 
 Metal fill and TopMetal2
@@ -265,18 +270,21 @@ insertion delay above.
 Open items
 ----------
 
-* The lane's utilization is 59.2% against the specification's 56% within
-  2 points (run C2); it does not change the block's outline, pins, timing
-  or power above. A later clean run (C4, commit ab4a03d) brings it to 57.1%
-  with shared tie cells, but misses the top's slack by 0.011 ns, so the
-  views of release 1.0 stay those of run C2.
-* The kit's extra DRC rules passed on release 1.0's top GDS in a run after
-  C2 (``make top-drc-extra``, 47 minutes); ``make signoff`` runs only the
-  main rules on the top. The block carries no metal fill.
-* Antenna ratios of release 1.0's top GDS under the kit's deck with a diode
+* Antenna ratios of release 1.1's top GDS under the kit's deck with a diode
   counted only where the metals up to the one judged join it
-  (``checks/strict_antenna.py``, after C2): 6 gates over the rule of 200,
-  the largest at 202.3.
+  (``checks/strict_antenna.py``, run C6): 14 gates over the rule of 200,
+  two of them at 298.1, the input of a hold buffer inside ``u_lane2``
+  behind its pin ``coef_data[58]``, where the top's wire leaves the pin on
+  Metal4 and reaches the pin's diode only through Metal5. The kit's deck as
+  shipped, inside sign-off, passes. The lane's abstract in these views
+  carries no antenna areas, so a chip that routes to a lane's pins directly
+  would not see the gates behind them; a later commit (c1c5be9) adds them.
+* The kit's extra DRC rules passed on release 1.0's top GDS (``make
+  top-drc-extra``, 47 minutes) and were not run on release 1.1's;
+  ``make signoff`` runs only the main rules on the top. The block carries
+  no metal fill.
+* Release 1.0 (run C2) missed the lane's utilization (59.2% against 56%
+  within 2 points); release 1.1 meets it (57.1%).
 * Power is from a zero-delay simulation's activity, so glitch power is left
   out.
 * Whether the two engines share clocks and resets, and how they are placed,

@@ -355,8 +355,9 @@ Known risks
 -----------
 
 The specification names three risks. Each was met as follows; the figures
-come from run C2, the clean ``make signoff`` of commit 8eacc60 (run C1 gave
-the same), and an own OpenSTA session on run C1's top where named.
+come from run C6, the clean ``make signoff`` of commit b434134 and the
+release 1.1 run (run C5 gave the same), from run C2, the release 1.0 run,
+where named, and from an own OpenSTA session on run C1's top where named.
 
 The serial feedback and reflections within the latency bound. Each tone's
 feedback rows and its three reflections run on one lane's three MACs in a
@@ -367,8 +368,9 @@ row's result bits by the line's constellation size, with no carry
 ``tone_in`` to ``tone_out`` for every tone, against the bound of 46, on the
 RTL, the IHP final netlists and the sky130 reference netlist alike
 (``checks/compare_ref.py``).
-The lane meets the 9.435 ns period at the slow corner with 0.140 ns to spare
-after its ECO in release 1.0 (run C2) and 0.204 ns in run C4.
+The lane meets the 9.435 ns period at the slow corner with 0.174 ns to spare
+after its ECO in release 1.1 (run C6), 0.140 ns in release 1.0 (run C2) and
+0.204 ns in run C4.
 
 The SRAM strips and buses at 56% utilization. The three SRAMs of a lane are
 stacked in its lower west part with their pins facing the channels between
@@ -382,7 +384,7 @@ and one tie cell for each constant pin took 4.1% of it. Tie cells shared by
 up to eight nearby loads (``flow/tie_merge.tcl``), the SRAMs' constant pins
 only with pins of the same SRAM in order along its edge, take the lane to
 51.3% placed, 56.2% after the tree and 57.1% after its ECO in clean run C4,
-inside the bar; a first version that grouped SRAM pins by the SRAM's origin
+inside the bar, and 57.1% in release 1.1 (run C6); a first version that grouped SRAM pins by the SRAM's origin
 joined two SRAMs through 1,634 um of wire and failed sign-off's slew limit
 at seven SRAM pins (run C3).
 

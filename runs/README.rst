@@ -127,4 +127,13 @@ C5    thp_top in the same run, ECO   7574807  +0.059    0.00     +0.100    0    
       passes, SIGNOFF FAIL on the
       stale pending row; strict
       antenna check fails (298.1)
+C6    both levels, clean ``make      b434134  +0.174    0.00     +0.115    0         0         506,642    signoff_c6.rst
+      signoff`` repeating C5, the
+      release 1.1 run: thp_lane
+      SIGNOFF PASS, also with
+      ``--release``
+C6    thp_top in the same run:       b434134  +0.059    0.00     +0.100    0         0         865,632    signoff_c6.rst
+      SIGNOFF PASS, also with
+      ``--release``; strict antenna
+      check fails (298.1)
 ===== ============================== ======== ========= ======== ========= ========= ========= ========== ================

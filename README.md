@@ -16,73 +16,72 @@ reference.
 
 ## Status
 
-**Release 1.0 is commit 8eacc60, built by run C2.** In that run, a clean
-`make signoff` from an empty build folder (2 h 27 min on this 15-core
-machine), both IHP levels end **SIGNOFF PASS** with the installed `signoff`
-command, and `signoff run --release` passes on both. Release 1.0 is **not
-signed off as a whole**: one of the project's own checks fails there, the
-lane's utilization (59.2% against 56% within 2 points). `make handoff` built
-the hand-off views from C2's databases (`runs/signoff_c2.rst`).
+**Release 1.1 is commit b434134, built by run C6.** In that run, a clean
+`make signoff` from an empty build folder (2 h 59 min beside other runs on
+this 15-core machine; C5 took 2 h 44 min), both IHP levels end **SIGNOFF PASS** with the installed `signoff`
+command, `signoff run --release` passes on both, and flat timing passes
+(setup +0.047 ns, hold +0.100 ns). Every project check passes but one: the
+strict antenna check on the top's GDS reads two gates at ratio 298.1 against
+the project's bar of 220 (the kit's rule is 200), the input of a hold buffer
+inside lane 2 behind `coef_data[58]`. The kit's antenna deck inside
+sign-off passes. So release 1.1 is **not signed off as a whole**; that one
+row stands in `signoff/pending`. `make handoff` built the hand-off views
+from C6's databases (`runs/signoff_c6.rst`).
 
-**The latest clean run is C4, of commit ab4a03d** (2 h 41 min,
-`runs/signoff_c4.rst`). It closes the lane: `thp_lane` **SIGNOFF PASS**,
-also with `--release`, at **57.1% utilization** (shared tie cells, grouped by
-SRAM for the SRAMs' constant pins), setup +0.204 ns. The top ends **SIGNOFF
-FAIL** on its slack check alone: setup -0.000013 ns on one endpoint
-(`u_retri/send_turn` into `u_lane0/coef_data[41]`) and hold -0.011 ns on one
-(`upd_data[26]` into `u_update_fifo/input_data[26]`), both at the slow
-corner; flat timing fails with it (setup -0.039 ns on the same path). Every
-other check of both levels and every other project check passes in C4,
-the strict antenna check and the scan, four-state and sky130 comparisons
-among them. So **no clean run has yet signed off the design as a whole**:
-C2 misses the lane's utilization, C4 the top's slack.
+C6 repeats run C5 (commit 7574807, `runs/signoff_c5.rst`) figure for figure:
+b434134 differs from 7574807 only in removing the pending rows of the top's
+slack and of flat timing, which C5 had closed (sign-off failed C5's top on
+the stale row alone). C5 closed them with the ECO reading the constraints
+again on its extraction (5ae1a10) and a setup margin of 0.4 ns in the top's
+ECO (7574807), against C4's -0.000013 ns setup and -0.011 ns hold.
 
-The cause of the top's hold miss is found and fixed in 5ae1a10: the ECO
-timed the input ports against the port budgets' reference register that the
-constraints had chosen after the tree, while sign-off chooses it again on
-the final extraction; the ECO now reads the constraints again on its
-extraction. In development run T15, one more round of the ECO with that fix
-on C4's routed top (21 minutes) gave setup +0.028 ns and hold +0.031 ns at
-the top's sign-off, every check passing but record (the development
-configuration's name has no row), and flat timing +0.033 and +0.029 ns.
-No clean run has built 5ae1a10 yet; that run is the next step.
+The cause of the antenna miss is found: the top's ECO routed that net again
+with 150 um of Metal4 from the lane's pin and joined the pin's antenna diode
+only through a Metal5 jumper, and the flow's antenna check could not see the
+gate behind the pin, since the lane's abstract carries no antenna values.
+Commit c1c5be9 writes the gate and diffusion areas into the lane's abstract;
+read with it, OpenROAD's check on C5's routed top finds that net and no
+other. No clean run has built c1c5be9 yet; that run is the next step.
 
-Figures name their run and commit. Runs C1 to C4 are clean `make signoff`
+Release 1.0 (commit 8eacc60, run C2) passed sign-off on both levels but
+missed the lane's utilization (59.2%), which release 1.1 meets (57.1%).
+Figures name their run and commit. Runs C1 to C6 are clean `make signoff`
 runs from an empty build folder (`runs/signoff_c1.rst` to
-`runs/signoff_c4.rst`); earlier runs are development runs
+`runs/signoff_c6.rst`); earlier runs are development runs
 (`runs/README.rst`).
 
 ## Targets and results
 
-Release 1.0 is run C2 of 8eacc60; the latest clean run is C4 of ab4a03d.
-Where C4 reads as C2 the cell repeats the figure.
+Release 1.1 is run C6 of b434134, which repeats C5 of 7574807 figure for
+figure; release 1.0 is run C2 of 8eacc60. Where C2 reads as C6 the cell
+repeats the figure.
 
-| Target | Limit | Release 1.0: C2, 8eacc60 | Latest: C4, ab4a03d |
+| Target | Limit | Release 1.1: C6, b434134 | Release 1.0: C2, 8eacc60 |
 |---|---|---|---|
 | Sign-off, lane | SIGNOFF PASS | SIGNOFF PASS (29 checks; 30 with `--release`) | SIGNOFF PASS (29 checks; 30 with `--release`) |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS (30 checks; 31 with `--release`) | **SIGNOFF FAIL** on slack (29 checks pass; 30 with `--release`) |
-| Core clock, lane | 9.435 ns at the slow corner, 5% derates, 0.3 ns setup uncertainty | setup +0.140 ns, hold +0.070 ns (fast corner) | setup +0.204 ns, hold +0.112 ns (fast corner) |
-| Core clock, top | the same; clk_reg 20 ns | setup +0.054 ns, hold +0.082 ns (fast corner) | **setup -0.000013 ns, hold -0.011 ns** (both slow corner); fast-corner hold +0.032 ns |
-| Flat timing, top with its lanes | both modes, slow and fast corners | setup +0.042 ns, hold +0.068 ns | **setup -0.039 ns**, hold +0.001 ns |
-| Before the ECO, routed (slow corner; fast for hold) | within about 0.15 ns, no electrical miss | lane +0.070 ns, -0.042 ns; top +0.056 ns, -0.216 ns; misses in C1's record | lane -0.036 ns, -0.077 ns, one net over slew and capacitance; top -0.340 ns, -0.228 ns, 1 capacitance and 2 fanout pins |
-| Port skew | 0.5 ns, also before the ECO | lane 0.357 ns, top 0.392 ns (before the ECO 0.365 and 0.409) | lane 0.327 ns, top 0.455 ns (before the ECO 0.316 and 0.391) |
-| Clock slew at typical | 150 ps | lane 67 ps, top 78 ps | lane 58 ps, top 89 ps |
-| Electrical | Liberty's slew, capacitance, fanout 8 | no pin over at any corner, either level | no pin over at any corner, either level |
-| DRC, LVS, antenna | clean | clean on both levels; the top's extra rules passed in a later run on C2's GDS | clean on both levels (the top with the kit's main rules) |
-| Strict antenna deck, top's GDS | ratio at most 220 (rule 200) | 6 gates over 200, largest 202.3 (later run on C2's GDS) | 12 gates over 200, largest 201.2 |
-| Static IR drop | lane 1%, top 2%, 3% a rail in all | lane 0.07%, top 0.80%; 0.86% a rail together | lane 0.07%, top 0.80%; 0.86% a rail together |
-| Power at typical, workload run | figure | lane 48.76 mW, top 246.6 mW with its four lanes | lane 48.80 mW, top 246.6 mW with its four lanes |
-| Latency, tone in to tone out | at most 46 cycles, the same for every tone | 36 on the RTL, the IHP final netlists and the sky130 netlist | 36 on the same three |
-| Tones per symbol | at least 800 | 802.91 (lane interval 11 cycles) | 802.91 |
-| Update of 64 tones | at most 100 cycles a tone | 90.797 | 90.797 |
-| Lane utilization | 56% within 2 points | **59.2%** (not met) | 57.1% |
-| Channels between lanes | at most 40 um | 30.2 um | 30.2 um |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS (30 checks; 31 with `--release`) | SIGNOFF PASS (30 checks; 31 with `--release`) |
+| Core clock, lane | 9.435 ns at the slow corner, 5% derates, 0.3 ns setup uncertainty | setup +0.174 ns, hold +0.115 ns (fast corner) | setup +0.140 ns, hold +0.070 ns (fast corner) |
+| Core clock, top | the same; clk_reg 20 ns | setup +0.059 ns, hold +0.100 ns (fast corner) | setup +0.054 ns, hold +0.082 ns (fast corner) |
+| Flat timing, top with its lanes | both modes, slow and fast corners | setup +0.047 ns, hold +0.100 ns | setup +0.042 ns, hold +0.068 ns |
+| Before the ECO, routed (slow corner; fast for hold) | within about 0.15 ns, no electrical miss | lane -0.036 ns, -0.077 ns, one net over slew and capacitance; top -0.340 ns, -0.228 ns, 1 capacitance and 2 fanout pins | lane +0.070 ns, -0.042 ns; top +0.056 ns, -0.216 ns; misses in C1's record |
+| Port skew | 0.5 ns, also before the ECO | lane 0.311 ns, top 0.437 ns (before the ECO 0.316 and 0.391) | lane 0.357 ns, top 0.392 ns (before the ECO 0.365 and 0.409) |
+| Clock slew at typical | 150 ps | lane 59 ps, top 89 ps | lane 67 ps, top 78 ps |
+| Electrical | Liberty's slew, capacitance, fanout 8 | no pin over at any corner, either level | the same |
+| DRC, LVS, antenna | clean | clean on both levels (the top with the kit's main rules) | clean on both levels; the top's extra rules passed in a later run on C2's GDS |
+| Strict antenna deck, top's GDS | ratio at most 220 (rule 200) | **2 gates at 298.1** (not met); 14 over 200 | 6 gates over 200, largest 202.3 (later run on C2's GDS) |
+| Static IR drop | lane 1%, top 2%, 3% a rail in all | lane 0.07%, top 0.80%; 0.86% a rail together | the same |
+| Power at typical, workload run | figure | lane 48.81 mW, top 246.7 mW with its four lanes | lane 48.76 mW, top 246.6 mW with its four lanes |
+| Latency, tone in to tone out | at most 46 cycles, the same for every tone | 36 on the RTL, the IHP final netlists and the sky130 netlist | the same |
+| Tones per symbol | at least 800 | 802.91 (lane interval 11 cycles) | the same |
+| Update of 64 tones | at most 100 cycles a tone | 90.797 | the same |
+| Lane utilization | 56% within 2 points | 57.1% | **59.2%** (not met) |
+| Channels between lanes | at most 40 um | 30.2 um | the same |
 | Outline | 2:1 landscape; lane at most 1,781,000 um2, top at most 9,543,000 um2 | 2.000; lane 1,780,859 um2, top 9,542,595 um2 | the same |
 | Top's own cells | at most 1.5 x 28,000 | 37,926 (40,840 with buffers and ties) | the same |
 | Mutants | 26 of 30, 14 of 20 control | lane 28 of 30 and 19 of 20, top 27 of 30 and 17 of 20 | the same |
-| Coverage | 90% of lines and branches | lane 100% and 98.4%, top 99.2% and 98.5% | passes (same RTL and benches; percentages not read) |
+| Coverage | 90% of lines and branches | lane 100% and 98.4%, top 99.2% and 98.5% | the same |
 | Scan | every flop on a chain | 20 chains, 15,059 flops, shift through each chain | the same |
-| sky130 reference | synthesized, bench passes | 125,670 cells, bench passes; data paths +1.41 ns at tt, -5.51 ns at ss (synthesis, no wires) | bench and size pass |
+| sky130 reference | synthesized, bench passes | 125,670 cells, bench passes; data paths +1.41 ns at tt, -5.51 ns at ss (synthesis, no wires; `make ref` in C6's hand-off) | the same |
 
 ## What is closed and what is open
 
@@ -93,19 +92,20 @@ Closed:
   at their bars, the constraints for both modes and the sign-off
   configurations.
 - Both IHP levels from the RTL to GDS in the flow's own stages with one ECO
-  round each, in 2 h 27 min (C1, C2) to 2 h 41 min (C4) on this machine.
-- The lane, in clean run C4: SIGNOFF PASS, also with `--release`, and every
-  project check on it, its utilization of 57.1% among them. Tie cells are
-  shared by up to eight nearby loads, the SRAMs' constant pins only with
-  pins of the same SRAM (`flow/tie_merge.tcl`); the routed lane went from
-  59.2% (C2) to 57.1%.
-- The top, in clean runs C1 and C2: SIGNOFF PASS, also with `--release` (C2),
-  flat timing, and every project check on it.
+  round each, in 2 h 27 min (C1, C2) to 2 h 59 min (C6, beside other
+  runs) on this machine.
+- Both levels in clean runs C5 and C6: SIGNOFF PASS (C5's top failed only
+  on its stale pending row), also with `--release` (C6), flat timing, the
+  lane's utilization of 57.1%, and every project check but the strict
+  antenna check. Tie cells are shared by up to eight nearby loads, the
+  SRAMs' constant pins only with pins of the same SRAM
+  (`flow/tie_merge.tcl`); the top's ECO aims its setup repair 0.4 ns above
+  zero, as the lane's, and reads the project's constraints again on its
+  extraction, as sign-off does.
 - Scan shift through all 20 chains, four-state simulation of the RTL and the
   final netlists, the sky130 reference against the IHP netlists (identical
-  digests, latency 36), TM2.bR, the IR share, the strict antenna deck, the
-  top's channels, outline and pin edges, in C4 (and C2, the strict deck on
-  C2's GDS in a later run).
+  digests, latency 36), TM2.bR, the IR share, the top's channels, outline
+  and pin edges, in C6.
 - The lanes' timing views carry the derates on their input checks and the
   cells' slew limit on their inputs (`flow/lane_views.tcl`), each corner
   written in an OpenROAD session of its own.
@@ -114,48 +114,45 @@ Closed:
   8eacc60, 41071ac and 20f3d9c.
 
 Open, with the reason (rows of `signoff/pending`):
-- The top's slack in C4: setup -0.000013 ns and hold -0.011 ns, one endpoint
-  each, at the slow corner, and flat timing -0.039 ns on the setup path.
-  The hold miss came from the ECO timing the input ports against the port
-  budgets' reference register chosen after the tree; sign-off chooses it on
-  the final extraction (`runs/signoff_c4.rst`). Commit 5ae1a10 reads the
-  constraints again in the ECO. The setup path runs from the engine's
-  `send_turn` into lane 0's coefficient input across the strip; the ECO's
-  timer read +0.259 ns there after its repair, and the nets that it changed
-  came back from routing longer. Development run T15 closed both with one
-  more round of the ECO with 5ae1a10 (setup +0.028 ns, hold +0.031 ns,
-  flat +0.033 and +0.029 ns); whether the one round of the flow closes them
-  is for the next clean run, the first attempt after C4.
-- The routed databases before the ECO are not free of misses (C4: the
+- The strict antenna check on the top's GDS, in C5 and C6: two gates at
+  ratio 298.1 against the bar of 220, the input of `hold17181` inside
+  `u_lane2`, behind the lane's pin `coef_data[58]`; 14 gates over the rule
+  of 200 in all. The top's ECO routed that net again, with about 150 um of
+  Metal4 from the lane's pin and the pin's antenna diode joined only through
+  a Metal5 jumper; the flow's antenna check could not see the gate, since
+  the lane's abstract gave its pins no antenna areas
+  (`runs/signoff_c5.rst`). Commit c1c5be9 writes them
+  (`flow/lane_lef_antenna.py`); no clean run has built it yet. Attempt 1
+  of 3.
+- The routed databases before the ECO are not free of misses (C6: the
   lane's setup -0.036 ns and hold -0.077 ns, one net over its slew and
   capacitance limits; the top's setup -0.340 ns, hold -0.228 ns, one
   capacitance pin and two slew buffers of the resizer over the fanout
-  limit). The ECO mends them. The fanout misses that the figures of C1 and
-  C2 counted on the routed databases were the router's antenna diodes,
-  which sign-off does not count as fanout.
-- Release 1.0 (C2) carries the lane's utilization miss, and C4, which
-  mends it, the top's slack miss; the design is not signed off as a whole.
+  limit). The ECO mends them.
+- The design is not signed off as a whole: release 1.0 (C2) misses the
+  lane's utilization, release 1.1 (C6) the strict antenna check.
 
 ## What was run and what was not
 
-Run: the whole `make signoff` four times from an empty build (C1 at
-527004e, C2 at 8eacc60, C3 at 215f6c9, stopped after the lane's sign-off had
-failed on seven SRAM pins' slew, and C4 at ab4a03d); `signoff run --release`
-on both levels of C2 and of C4; `make handoff` on C2's databases; on C2's
-databases later, the top's DRC with the kit's extra rules (`make
-top-drc-extra`: passed, 2,836 s), the strict antenna check and sign-off's
-clock check before the ECO; development run T15 (one more ECO round of the
-top on C4's database with 5ae1a10's ECO, then its sign-off and flat timing);
-CI at d2b78f8 and fe26f45. An own OpenSTA session on C1's top gave the paths through the
-reciprocal square root (doc/plan.rst, Known risks).
+Run: the whole `make signoff` six times from an empty build (C1 at 527004e,
+C2 at 8eacc60, C3 at 215f6c9, stopped after the lane's sign-off had failed
+on seven SRAM pins' slew, C4 at ab4a03d, C5 at 7574807 and C6 at b434134);
+`signoff run --release` on both levels of C2, C4 and C6; `make handoff` on
+C2's and C6's databases; on C2's databases later, the top's DRC with the
+kit's extra rules (`make top-drc-extra`: passed, 2,836 s), the strict
+antenna check and sign-off's clock check before the ECO; development run
+T15 (one more ECO round of the top on C4's database); OpenROAD's antenna
+check on C5's routed top with the lane's pins given their antenna areas;
+CI at d2b78f8 and fe26f45. An own OpenSTA session on C1's top gave the
+paths through the reciprocal square root (doc/plan.rst, Known risks).
 
 Not run, or left out by the checks:
 - The kit's extra DRC rules on the top within `make signoff`
   (`extra_rules = false`, which signoff allows at over 10,000 cells, as a
   release does); they passed on C2's GDS in 47 minutes (`make
-  top-drc-extra`) and were not run on C4's. The lane runs them. Density is
+  top-drc-extra`) and were not run on C6's. The lane runs them. Density is
   not checked: the block is delivered without fill.
-- `make handoff` was not run on C4, which is no release.
+- No clean run has built c1c5be9 (the lane's abstract with antenna areas).
 - Timing of the sky130 reference is a synthesis estimate (ideal clocks, no
   wires); the reference is not placed, and its SRAMs have a typical view
   only, which the constraints derate by 10%.
@@ -182,7 +179,7 @@ Python module and Python 3 with pytest.
 | `make model-test` | the reference model's tests |
 | `make cases` | regenerates `tests/cases` from the model |
 | `make lane-place`, `make lane-route`, `make lane-eco` | the lane's flow up to a stage, one database per stage; the ECO works on the routed lane in a flow variant of its own |
-| `make lane-abstract-early`, `make lane-abstract` | the lane's LEF and Liberty views after its tree and after its ECO, one corner per session (`flow/lane_views.tcl`) |
+| `make lane-abstract-early`, `make lane-abstract` | the lane's LEF and Liberty views after its tree and after its ECO, one corner per session (`flow/lane_views.tcl`), the pins' antenna areas from the lane's database (`flow/lane_lef_antenna.py`) |
 | `make top-place`, `make top-route`, `make top-eco` | the same for the top |
 | `make ref` | the sky130 reference synthesis and its timing at three corners (`build/ref/timing`) |
 | `make lane-figures`, `make top-figures` | timing and electrical figures of the placed, tree and routed databases before the ECO, in both modes at the slow and fast corners (`build/figures/LEVEL/figures.rst`) |
@@ -198,6 +195,7 @@ ECO's scripts). The top's floorplan depends on the lane's stages, so a top
 target can restart the lane; run the two levels from one `make`. Thread
 counts are pinned (lane 6, top 8, top ECO 12), because placement and routing
 depend on them; run C1 repeated run L14's lane figure for figure. The ECO
-runs one round of the same script (`flow/eco.tcl`) at each level, with a setup margin of 0.4 ns in the lane and 0.25 ns in the top.
+runs one round of the same script (`flow/eco.tcl`) at each level, with a
+setup margin of 0.4 ns.
 
 The test command is `bash .ci/run`.
