@@ -12,7 +12,7 @@ the re-triangularization engine, the register port, the tone distributor and
 merge, and two more SRAMs. The same RTL is synthesized on sky130hd as a
 reference.
 
-![thp_top as routed in run C1: the strip of the top's own logic with the bit-load table's and the update FIFO's SRAMs above the four lanes](runs/thp_top_route.png)
+![thp_top as routed in run C6, before its ECO (make top-picture STAGE=5_route): the strip of the top's own logic with the bit-load table's and the update FIFO's SRAMs above the four lanes](runs/thp_top_route.png)
 
 ## Status
 
