@@ -109,9 +109,9 @@ Closed:
 - The lanes' timing views carry the derates on their input checks and the
   cells' slew limit on their inputs (`flow/lane_views.tcl`), each corner
   written in an OpenROAD session of its own.
-- CI (12 steps) passed in a fresh clone with an empty HOME at d2b78f8 and
-  fe26f45; the 11 steps before the strict antenna check's passed at
-  8eacc60, 41071ac and 20f3d9c.
+- CI (12 steps) passed in a fresh clone with an empty HOME at d2b78f8,
+  fe26f45 and 7fa937b (release 1.1's records); the 11 steps before the
+  strict antenna check's passed at 8eacc60, 41071ac and 20f3d9c.
 
 Open, with the reason (rows of `signoff/pending`):
 - The strict antenna check on the top's GDS, in C5 and C6: two gates at
@@ -143,7 +143,7 @@ kit's extra rules (`make top-drc-extra`: passed, 2,836 s), the strict
 antenna check and sign-off's clock check before the ECO; development run
 T15 (one more ECO round of the top on C4's database); OpenROAD's antenna
 check on C5's routed top with the lane's pins given their antenna areas;
-CI at d2b78f8 and fe26f45. An own OpenSTA session on C1's top gave the
+CI at d2b78f8, fe26f45 and 7fa937b. An own OpenSTA session on C1's top gave the
 paths through the reciprocal square root (doc/plan.rst, Known risks).
 
 Not run, or left out by the checks:
