@@ -163,8 +163,18 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
 log_cmd detailed_route {*}$route_args
+# Each round's detailed route also moves wires of nets that the ECO did not touch, and can
+# break the rule on them: in run C7's top the third round repaired its one net, and its route
+# left two input ports' nets (upd_data[45] and [56], a port wire of 130 to 240 um into a buf_1)
+# at ratios of 377.5 and 245.1, which sign-off failed. The rounds go on while the check finds a
+# violation, up to six; at most one or two nets were left after the third round in runs C5 to C7.
 set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < 3} {
+set antenna_round_limit 6
+while {[check_antennas]} {
+    if {$antenna_rounds >= $antenna_round_limit} {
+        puts "ECO antenna repair: violations left after $antenna_rounds rounds (see eco_antennas.log)"
+        break
+    }
     # the ECO's global route may leave a few gcells over, which the detailed router clears; without
     # this option the antenna repair's reroute marks the guides congested, and the detailed router
     # then stops with DRT-0352 (run L10)
@@ -172,6 +182,7 @@ while {[check_antennas] && $antenna_rounds < 3} {
     detailed_route {*}$route_args
     incr antenna_rounds
 }
+puts "ECO antenna repair: $antenna_rounds rounds"
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)
