@@ -136,4 +136,14 @@ C6    thp_top in the same run:       b434134  +0.059    0.00     +0.100    0    
       SIGNOFF PASS, also with
       ``--release``; strict antenna
       check fails (298.1)
+C7    thp_lane, the lane's abstract  40df16e  +0.174    0.00     +0.115    0         0         506,642    signoff_c7.rst
+      with antenna areas, clean
+      ``make signoff``: SIGNOFF
+      PASS, as C6
+C7    thp_top in the same run:       40df16e  +0.065    0.00     +0.103    0         0         865,627    signoff_c7.rst
+      SIGNOFF FAIL on antenna alone
+      (two input ports' nets, 377.5
+      and 245.1); strict antenna
+      check fails on the same nets
+      (378.3); lane 2's net cleared
 ===== ============================== ======== ========= ======== ========= ========= ========= ========== ================

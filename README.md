@@ -35,19 +35,27 @@ the stale row alone). C5 closed them with the ECO reading the constraints
 again on its extraction (5ae1a10) and a setup margin of 0.4 ns in the top's
 ECO (7574807), against C4's -0.000013 ns setup and -0.011 ns hold.
 
-The cause of the antenna miss is found: the top's ECO routed that net again
-with 150 um of Metal4 from the lane's pin and joined the pin's antenna diode
-only through a Metal5 jumper, and the flow's antenna check could not see the
-gate behind the pin, since the lane's abstract carries no antenna values.
-Commit c1c5be9 writes the gate and diffusion areas into the lane's abstract;
-read with it, OpenROAD's check on C5's routed top finds that net and no
-other. No clean run has built c1c5be9 yet; that run is the next step.
+The cause of C6's antenna miss was found and fixed: the top's ECO routed
+that net again with 150 um of Metal4 from the lane's pin and joined the
+pin's antenna diode only through a Metal5 jumper, and the flow's antenna
+check could not see the gate behind the pin, since the lane's abstract
+carried no antenna values. Commit c1c5be9 writes the gate and diffusion
+areas into the lane's abstract. Clean run C7 of 40df16e, which holds it
+(`runs/signoff_c7.rst`), no longer shows that net, and passes timing (top
+setup +0.065 ns, hold +0.103 ns; flat +0.055 ns and +0.103 ns), but the
+top's sign-off fails its antenna check on two input ports' nets
+(`upd_data[45]` at ratio 377.5, `upd_data[56]` at 245.1), which the third
+and last round of the ECO's antenna repair had routed again; the strict
+check reads the same two buffers (378.3). Commit 5a1d908 lets the ECO's
+antenna rounds go on up to six while a violation is left. Clean run C8 of
+5a1d908 was started at 04:55 on 2026-12-27; this README does not yet hold
+its result.
 
 Release 1.0 (commit 8eacc60, run C2) passed sign-off on both levels but
 missed the lane's utilization (59.2%), which release 1.1 meets (57.1%).
-Figures name their run and commit. Runs C1 to C6 are clean `make signoff`
+Figures name their run and commit. Runs C1 to C7 are clean `make signoff`
 runs from an empty build folder (`runs/signoff_c1.rst` to
-`runs/signoff_c6.rst`); earlier runs are development runs
+`runs/signoff_c7.rst`); earlier runs are development runs
 (`runs/README.rst`).
 
 ## Targets and results
@@ -114,29 +122,32 @@ Closed:
   strict antenna check's passed at 8eacc60, 41071ac and 20f3d9c.
 
 Open, with the reason (rows of `signoff/pending`):
-- The strict antenna check on the top's GDS, in C5 and C6: two gates at
-  ratio 298.1 against the bar of 220, the input of `hold17181` inside
-  `u_lane2`, behind the lane's pin `coef_data[58]`; 14 gates over the rule
-  of 200 in all. The top's ECO routed that net again, with about 150 um of
-  Metal4 from the lane's pin and the pin's antenna diode joined only through
-  a Metal5 jumper; the flow's antenna check could not see the gate, since
-  the lane's abstract gave its pins no antenna areas
-  (`runs/signoff_c5.rst`). Commit c1c5be9 writes them
-  (`flow/lane_lef_antenna.py`); no clean run has built it yet. Attempt 1
-  of 3.
+- The top's antenna check in sign-off, in clean run C7 of 40df16e: two
+  input ports' nets over the rule of 200, `upd_data[45]` (377.5) and
+  `upd_data[56]` (245.1), port wires of 241 and 134 um into a `buf_1`
+  that the third round of the ECO's antenna repair routed again onto
+  Metal5 and TopMetal1; the loop ended at its limit of three rounds. Fix
+  5a1d908 (up to six rounds); run C8 builds it. Attempt 1 of 3.
+- The strict antenna check on the top's GDS: in C5 and C6, two gates at
+  298.1 inside `u_lane2` behind `coef_data[58]`, which c1c5be9 (the lane's
+  abstract with antenna areas) cleared in C7; in C7, the same two input
+  buffers as above, largest 378.3, against the bar of 220; the other gates
+  over 200 read at most 201.2. Attempt 2 of 3 is 5a1d908, in run C8.
 - The routed databases before the ECO are not free of misses (C6: the
   lane's setup -0.036 ns and hold -0.077 ns, one net over its slew and
   capacitance limits; the top's setup -0.340 ns, hold -0.228 ns, one
   capacitance pin and two slew buffers of the resizer over the fanout
   limit). The ECO mends them.
 - The design is not signed off as a whole: release 1.0 (C2) misses the
-  lane's utilization, release 1.1 (C6) the strict antenna check.
+  lane's utilization, release 1.1 (C6) the strict antenna check, and C7
+  the top's antenna check.
 
 ## What was run and what was not
 
-Run: the whole `make signoff` six times from an empty build (C1 at 527004e,
+Run: the whole `make signoff` seven times from an empty build (C1 at 527004e,
 C2 at 8eacc60, C3 at 215f6c9, stopped after the lane's sign-off had failed
-on seven SRAM pins' slew, C4 at ab4a03d, C5 at 7574807 and C6 at b434134);
+on seven SRAM pins' slew, C4 at ab4a03d, C5 at 7574807, C6 at b434134 and
+C7 at 40df16e);
 `signoff run --release` on both levels of C2, C4 and C6; `make handoff` on
 C2's and C6's databases; on C2's databases later, the top's DRC with the
 kit's extra rules (`make top-drc-extra`: passed, 2,836 s), the strict
@@ -152,7 +163,7 @@ Not run, or left out by the checks:
   release does); they passed on C2's GDS in 47 minutes (`make
   top-drc-extra`) and were not run on C6's. The lane runs them. Density is
   not checked: the block is delivered without fill.
-- No clean run has built c1c5be9 (the lane's abstract with antenna areas).
+- `signoff run --release` and `make handoff` were not run on C7.
 - Timing of the sky130 reference is a synthesis estimate (ideal clocks, no
   wires); the reference is not placed, and its SRAMs have a typical view
   only, which the constraints derate by 10%.
