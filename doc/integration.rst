@@ -10,7 +10,11 @@ the THP engine interface document and the function in the THP engine
 specification. Figures below name the run that measured them: run C6 is the
 clean ``make signoff`` of commit b434134, the release 1.1 run, whose figures
 equal those of run C5 (commit 7574807) that it repeated (runs/README.rst).
-Release 1.0 was run C2 of commit 8eacc60.
+Release 1.0 was run C2 of commit 8eacc60. Release 1.2 is run C8 of commit
+5a1d908, whose final Verilog netlists are those of run C6 byte for byte
+(the top's antenna diodes and wires differ); the figures named C6 below
+were not measured again on C8 apart from sign-off's, which equal C6's but
+for the top's setup slack (+0.065 ns against +0.059 ns).
 
 Views
 -----
@@ -270,17 +274,15 @@ insertion delay above.
 Open items
 ----------
 
-* Antenna ratios of release 1.1's top GDS under the kit's deck with a diode
-  counted only where the metals up to the one judged join it
-  (``checks/strict_antenna.py``, run C6): 14 gates over the rule of 200,
-  two of them at 298.1, the input of a hold buffer inside ``u_lane2``
-  behind its pin ``coef_data[58]``, where the top's wire leaves the pin on
-  Metal4 and reaches the pin's diode only through Metal5. The kit's deck as
-  shipped, inside sign-off, passes. The lane's abstract in these views
-  carries no antenna areas, so a chip that routes to a lane's pins directly
-  would not see the gates behind them; a later commit (c1c5be9) adds them.
+* Antenna ratios of the top's GDS under the kit's deck with a diode counted
+  only where the metals up to the one judged join it
+  (``checks/strict_antenna.py``): release 1.2 (run C8) has 12 gates over
+  the rule of 200, the largest at 201.2, within the bar of 220; release 1.1
+  (run C6) had two at 298.1 inside ``u_lane2`` behind ``coef_data[58]``.
+  Release 1.2's lane abstract gives each pin its antenna area, so a chip
+  that routes to a lane's pins sees the gates behind them.
 * The kit's extra DRC rules passed on release 1.0's top GDS (``make
-  top-drc-extra``, 47 minutes) and were not run on release 1.1's;
+  top-drc-extra``, 47 minutes) and were not run on releases 1.1 and 1.2;
   ``make signoff`` runs only the main rules on the top. The block carries
   no metal fill.
 * Release 1.0 (run C2) missed the lane's utilization (59.2% against 56%

@@ -146,4 +146,11 @@ C7    thp_top in the same run:       40df16e  +0.065    0.00     +0.103    0    
       and 245.1); strict antenna
       check fails on the same nets
       (378.3); lane 2's net cleared
+C8    thp_lane, ECO antenna repair   5a1d908  +0.174    0.00     +0.115    0         0         506,642    signoff_c8.rst
+      up to six rounds, clean
+      ``make signoff``: SIGNOFF
+      PASS, as C6 and C7
+C8    thp_top in the same run:       5a1d908  +0.065    0.00     +0.103    0         0         865,654    signoff_c8.rst
+      SIGNOFF PASS, antenna clean
+      after five ECO rounds
 ===== ============================== ======== ========= ======== ========= ========= ========= ========== ================

@@ -12,84 +12,80 @@ the re-triangularization engine, the register port, the tone distributor and
 merge, and two more SRAMs. The same RTL is synthesized on sky130hd as a
 reference.
 
-![thp_top as routed in run C6, before its ECO (make top-picture STAGE=5_route): the strip of the top's own logic with the bit-load table's and the update FIFO's SRAMs above the four lanes](runs/thp_top_route.png)
+![thp_top as routed in run C6, before its ECO (C8's routed top before its ECO reads the same figures) (make top-picture STAGE=5_route): the strip of the top's own logic with the bit-load table's and the update FIFO's SRAMs above the four lanes](runs/thp_top_route.png)
 
 ## Status
 
-**Release 1.1 is commit b434134, built by run C6.** In that run, a clean
-`make signoff` from an empty build folder (2 h 59 min beside other runs on
-this 15-core machine; C5 took 2 h 44 min), both IHP levels end **SIGNOFF PASS** with the installed `signoff`
-command, `signoff run --release` passes on both, and flat timing passes
-(setup +0.047 ns, hold +0.100 ns). Every project check passes but one: the
-strict antenna check on the top's GDS reads two gates at ratio 298.1 against
-the project's bar of 220 (the kit's rule is 200), the input of a hold buffer
-inside lane 2 behind `coef_data[58]`. The kit's antenna deck inside
-sign-off passes. So release 1.1 is **not signed off as a whole**; that one
-row stands in `signoff/pending`. `make handoff` built the hand-off views
-from C6's databases (`runs/signoff_c6.rst`).
+**Release 1.2 is commit 5a1d908, built by run C8, and it is signed off.**
+In C8, a clean `make signoff` from an empty build folder
+(`runs/signoff_c8.rst`), both IHP levels end **SIGNOFF PASS** with the
+installed `signoff` command, `signoff run --release` passes on both (lane 30
+checks, top 31 checks), flat timing passes (setup +0.055 ns, hold
++0.103 ns), and every project check passes, the strict antenna check among
+them (12 gates over the rule of 200, largest 201.2, none over the bar of 220). No row is left in `signoff/pending`. C8 took 2 h 49 min
+to the end of the top's sign-off and 3 h 20 min in all, beside other runs on
+this 15-core machine. `make handoff RUN=C8` built the hand-off views from
+C8's databases (26 views). Commit 5a1d908 still held a pending row for
+the strict antenna check, which sign-off does not read for its own checks,
+and C6's `runs/signoff.csv`; the records of C8 and the file as C8 wrote it
+are committed after it.
 
-C6 repeats run C5 (commit 7574807, `runs/signoff_c5.rst`) figure for figure:
-b434134 differs from 7574807 only in removing the pending rows of the top's
-slack and of flat timing, which C5 had closed (sign-off failed C5's top on
-the stale row alone). C5 closed them with the ECO reading the constraints
-again on its extraction (5ae1a10) and a setup margin of 0.4 ns in the top's
-ECO (7574807), against C4's -0.000013 ns setup and -0.011 ns hold.
+Release 1.1 is commit b434134, built by run C6: both levels SIGNOFF
+PASS, also with `--release`, and every project check but the strict
+antenna check (two gates at ratio 298.1 against the bar of 220, inside lane
+2 behind `coef_data[58]`), so release 1.1 is not signed off as a whole.
 
-The cause of C6's antenna miss was found and fixed: the top's ECO routed
-that net again with 150 um of Metal4 from the lane's pin and joined the
-pin's antenna diode only through a Metal5 jumper, and the flow's antenna
-check could not see the gate behind the pin, since the lane's abstract
-carried no antenna values. Commit c1c5be9 writes the gate and diffusion
-areas into the lane's abstract. Clean run C7 of 40df16e, which holds it
-(`runs/signoff_c7.rst`), no longer shows that net, and passes timing (top
-setup +0.065 ns, hold +0.103 ns; flat +0.055 ns and +0.103 ns), but the
-top's sign-off fails its antenna check on two input ports' nets
-(`upd_data[45]` at ratio 377.5, `upd_data[56]` at 245.1), which the third
-and last round of the ECO's antenna repair had routed again; the strict
-check reads the same two buffers (378.3). Commit 5a1d908 lets the ECO's
-antenna rounds go on up to six while a violation is left. Clean run C8 of
-5a1d908 was started at 04:55 on 2026-12-27; this README does not yet hold
-its result.
+Between C6 and C8: the lane's abstract carried no antenna values, so the
+flow's antenna check could not see the gate behind that lane pin; commit
+c1c5be9 writes the gate and diffusion areas into the abstract. Clean run
+C7 of 40df16e, which holds it (`runs/signoff_c7.rst`), cleared that net but
+failed the top's antenna check on two input ports' nets (`upd_data[45]` at
+377.5, `upd_data[56]` at 245.1), which the third and last round of the
+ECO's antenna repair had routed again. Commit 5a1d908 lets the rounds go on
+up to six while a violation is left; in C8 the fifth round left none. The
+two levels' final Verilog netlists are C6's and C7's byte for byte; the
+antenna diodes and wires differ, and the top's slack moves by a few
+picoseconds (setup +0.065 ns against C6's +0.059 ns).
 
 Release 1.0 (commit 8eacc60, run C2) passed sign-off on both levels but
 missed the lane's utilization (59.2%), which release 1.1 meets (57.1%).
-Figures name their run and commit. Runs C1 to C7 are clean `make signoff`
+Figures name their run and commit. Runs C1 to C8 are clean `make signoff`
 runs from an empty build folder (`runs/signoff_c1.rst` to
-`runs/signoff_c7.rst`); earlier runs are development runs
+`runs/signoff_c8.rst`); earlier runs are development runs
 (`runs/README.rst`).
 
 ## Targets and results
 
-Release 1.1 is run C6 of b434134, which repeats C5 of 7574807 figure for
-figure; release 1.0 is run C2 of 8eacc60. Where C2 reads as C6 the cell
-repeats the figure.
+Release 1.2 is run C8 of 5a1d908; release 1.1 is run C6 of b434134, which
+repeats C5 of 7574807 figure for figure; release 1.0 is run C2 of 8eacc60.
+Where C2 reads as C6 the cell repeats the figure.
 
-| Target | Limit | Release 1.1: C6, b434134 | Release 1.0: C2, 8eacc60 |
-|---|---|---|---|
-| Sign-off, lane | SIGNOFF PASS | SIGNOFF PASS (29 checks; 30 with `--release`) | SIGNOFF PASS (29 checks; 30 with `--release`) |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS (30 checks; 31 with `--release`) | SIGNOFF PASS (30 checks; 31 with `--release`) |
-| Core clock, lane | 9.435 ns at the slow corner, 5% derates, 0.3 ns setup uncertainty | setup +0.174 ns, hold +0.115 ns (fast corner) | setup +0.140 ns, hold +0.070 ns (fast corner) |
-| Core clock, top | the same; clk_reg 20 ns | setup +0.059 ns, hold +0.100 ns (fast corner) | setup +0.054 ns, hold +0.082 ns (fast corner) |
-| Flat timing, top with its lanes | both modes, slow and fast corners | setup +0.047 ns, hold +0.100 ns | setup +0.042 ns, hold +0.068 ns |
-| Before the ECO, routed (slow corner; fast for hold) | within about 0.15 ns, no electrical miss | lane -0.036 ns, -0.077 ns, one net over slew and capacitance; top -0.340 ns, -0.228 ns, 1 capacitance and 2 fanout pins | lane +0.070 ns, -0.042 ns; top +0.056 ns, -0.216 ns; misses in C1's record |
-| Port skew | 0.5 ns, also before the ECO | lane 0.311 ns, top 0.437 ns (before the ECO 0.316 and 0.391) | lane 0.357 ns, top 0.392 ns (before the ECO 0.365 and 0.409) |
-| Clock slew at typical | 150 ps | lane 59 ps, top 89 ps | lane 67 ps, top 78 ps |
-| Electrical | Liberty's slew, capacitance, fanout 8 | no pin over at any corner, either level | the same |
-| DRC, LVS, antenna | clean | clean on both levels (the top with the kit's main rules) | clean on both levels; the top's extra rules passed in a later run on C2's GDS |
-| Strict antenna deck, top's GDS | ratio at most 220 (rule 200) | **2 gates at 298.1** (not met); 14 over 200 | 6 gates over 200, largest 202.3 (later run on C2's GDS) |
-| Static IR drop | lane 1%, top 2%, 3% a rail in all | lane 0.07%, top 0.80%; 0.86% a rail together | the same |
-| Power at typical, workload run | figure | lane 48.81 mW, top 246.7 mW with its four lanes | lane 48.76 mW, top 246.6 mW with its four lanes |
-| Latency, tone in to tone out | at most 46 cycles, the same for every tone | 36 on the RTL, the IHP final netlists and the sky130 netlist | the same |
-| Tones per symbol | at least 800 | 802.91 (lane interval 11 cycles) | the same |
-| Update of 64 tones | at most 100 cycles a tone | 90.797 | the same |
-| Lane utilization | 56% within 2 points | 57.1% | **59.2%** (not met) |
-| Channels between lanes | at most 40 um | 30.2 um | the same |
-| Outline | 2:1 landscape; lane at most 1,781,000 um2, top at most 9,543,000 um2 | 2.000; lane 1,780,859 um2, top 9,542,595 um2 | the same |
-| Top's own cells | at most 1.5 x 28,000 | 37,926 (40,840 with buffers and ties) | the same |
-| Mutants | 26 of 30, 14 of 20 control | lane 28 of 30 and 19 of 20, top 27 of 30 and 17 of 20 | the same |
-| Coverage | 90% of lines and branches | lane 100% and 98.4%, top 99.2% and 98.5% | the same |
-| Scan | every flop on a chain | 20 chains, 15,059 flops, shift through each chain | the same |
-| sky130 reference | synthesized, bench passes | 125,670 cells, bench passes; data paths +1.41 ns at tt, -5.51 ns at ss (synthesis, no wires; `make ref` in C6's hand-off) | the same |
+| Target | Limit | Release 1.2: C8, 5a1d908 | Release 1.1: C6, b434134 | Release 1.0: C2, 8eacc60 |
+|---|---|---|---|---|
+| Sign-off, lane | SIGNOFF PASS | SIGNOFF PASS (29 checks; 30 with `--release`) | SIGNOFF PASS (29 checks; 30 with `--release`) | SIGNOFF PASS (29 checks; 30 with `--release`) |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS (30 checks; 31 with `--release`) | SIGNOFF PASS (30 checks; 31 with `--release`) | SIGNOFF PASS (30 checks; 31 with `--release`) |
+| Core clock, lane | 9.435 ns at the slow corner, 5% derates, 0.3 ns setup uncertainty | setup +0.174 ns, hold +0.115 ns (fast corner) | setup +0.174 ns, hold +0.115 ns (fast corner) | setup +0.140 ns, hold +0.070 ns (fast corner) |
+| Core clock, top | the same; clk_reg 20 ns | setup +0.065 ns, hold +0.103 ns (fast corner) | setup +0.059 ns, hold +0.100 ns (fast corner) | setup +0.054 ns, hold +0.082 ns (fast corner) |
+| Flat timing, top with its lanes | both modes, slow and fast corners | setup +0.055 ns, hold +0.103 ns | setup +0.047 ns, hold +0.100 ns | setup +0.042 ns, hold +0.068 ns |
+| Before the ECO, routed (slow corner; fast for hold) | within about 0.15 ns, no electrical miss | as C6 (the same tables) | lane -0.036 ns, -0.077 ns, one net over slew and capacitance; top -0.340 ns, -0.228 ns, 1 capacitance and 2 fanout pins | lane +0.070 ns, -0.042 ns; top +0.056 ns, -0.216 ns; misses in C1's record |
+| Port skew | 0.5 ns, also before the ECO | lane 0.311 ns, top 0.443 ns (before the ECO as C6) | lane 0.311 ns, top 0.437 ns (before the ECO 0.316 and 0.391) | lane 0.357 ns, top 0.392 ns (before the ECO 0.365 and 0.409) |
+| Clock slew at typical | 150 ps | lane 59 ps, top 89 ps | lane 59 ps, top 89 ps | lane 67 ps, top 78 ps |
+| Electrical | Liberty's slew, capacitance, fanout 8 | no pin over at any corner, either level | no pin over at any corner, either level | the same |
+| DRC, LVS, antenna | clean | clean on both levels (the top with the kit's main rules); antenna: 0 nets over | clean on both levels (the top with the kit's main rules) | clean on both levels; the top's extra rules passed in a later run on C2's GDS |
+| Strict antenna deck, top's GDS | ratio at most 220 (rule 200) | 12 gates over 200, largest 201.2; none over 220 | **2 gates at 298.1** (not met); 14 over 200 | 6 gates over 200, largest 202.3 (later run on C2's GDS) |
+| Static IR drop | lane 1%, top 2%, 3% a rail in all | lane 0.07%, top 0.80%; 0.86% a rail together | lane 0.07%, top 0.80%; 0.86% a rail together | the same |
+| Power at typical, workload run | figure | lane 48.81 mW, top 246.7 mW with its four lanes | lane 48.81 mW, top 246.7 mW with its four lanes | lane 48.76 mW, top 246.6 mW with its four lanes |
+| Latency, tone in to tone out | at most 46 cycles, the same for every tone | 36 on the RTL, the IHP final netlists and the sky130 netlist | 36 on the RTL, the IHP final netlists and the sky130 netlist | the same |
+| Tones per symbol | at least 800 | 802.91 (lane interval 11 cycles) | 802.91 (lane interval 11 cycles) | the same |
+| Update of 64 tones | at most 100 cycles a tone | 90.797 | 90.797 | the same |
+| Lane utilization | 56% within 2 points | 57.1% | 57.1% | **59.2%** (not met) |
+| Channels between lanes | at most 40 um | 30.2 um | 30.2 um | the same |
+| Outline | 2:1 landscape; lane at most 1,781,000 um2, top at most 9,543,000 um2 | 2.000; lane 1,780,859 um2, top 9,542,595 um2 | 2.000; lane 1,780,859 um2, top 9,542,595 um2 | the same |
+| Top's own cells | at most 1.5 x 28,000 | 37,926 (40,840 with buffers and ties) | 37,926 (40,840 with buffers and ties) | the same |
+| Mutants | 26 of 30, 14 of 20 control | lane 28 of 30 and 19 of 20, top 27 of 30 and 17 of 20 | lane 28 of 30 and 19 of 20, top 27 of 30 and 17 of 20 | the same |
+| Coverage | 90% of lines and branches | lane 100% and 98.4%, top 99.2% and 98.5% | lane 100% and 98.4%, top 99.2% and 98.5% | the same |
+| Scan | every flop on a chain | 20 chains, 15,059 flops, shift through each chain | 20 chains, 15,059 flops, shift through each chain | the same |
+| sky130 reference | synthesized, bench passes | bench and size pass; `make ref` not run on C8 | 125,670 cells, bench passes; data paths +1.41 ns at tt, -5.51 ns at ss (synthesis, no wires; `make ref` in C6's hand-off) | the same |
 
 ## What is closed and what is open
 
@@ -102,6 +98,9 @@ Closed:
 - Both IHP levels from the RTL to GDS in the flow's own stages with one ECO
   round each, in 2 h 27 min (C1, C2) to 2 h 59 min (C6, beside other
   runs) on this machine.
+- Both levels in clean run C8 (release 1.2): SIGNOFF PASS, also with
+  `--release`, flat timing and every project check, the strict antenna
+  check among them; the hand-off views built from it.
 - Both levels in clean runs C5 and C6: SIGNOFF PASS (C5's top failed only
   on its stale pending row), also with `--release` (C6), flat timing, the
   lane's utilization of 57.1%, and every project check but the strict
@@ -121,35 +120,27 @@ Closed:
   fe26f45 and 7fa937b (release 1.1's records); the 11 steps before the
   strict antenna check's passed at 8eacc60, 41071ac and 20f3d9c.
 
-Open, with the reason (rows of `signoff/pending`):
-- The top's antenna check in sign-off, in clean run C7 of 40df16e: two
-  input ports' nets over the rule of 200, `upd_data[45]` (377.5) and
-  `upd_data[56]` (245.1), port wires of 241 and 134 um into a `buf_1`
-  that the third round of the ECO's antenna repair routed again onto
-  Metal5 and TopMetal1; the loop ended at its limit of three rounds. Fix
-  5a1d908 (up to six rounds); run C8 builds it. Attempt 1 of 3.
-- The strict antenna check on the top's GDS: in C5 and C6, two gates at
-  298.1 inside `u_lane2` behind `coef_data[58]`, which c1c5be9 (the lane's
-  abstract with antenna areas) cleared in C7; in C7, the same two input
-  buffers as above, largest 378.3, against the bar of 220; the other gates
-  over 200 read at most 201.2. Attempt 2 of 3 is 5a1d908, in run C8.
+Open (`signoff/pending` holds no row after C8):
 - The routed databases before the ECO are not free of misses (C6: the
   lane's setup -0.036 ns and hold -0.077 ns, one net over its slew and
   capacitance limits; the top's setup -0.340 ns, hold -0.228 ns, one
   capacitance pin and two slew buffers of the resizer over the fanout
   limit). The ECO mends them.
-- The design is not signed off as a whole: release 1.0 (C2) misses the
-  lane's utilization, release 1.1 (C6) the strict antenna check, and C7
-  the top's antenna check.
+- Releases 1.0 (C2, the lane's utilization) and 1.1 (C6, the strict
+  antenna check) are not signed off as a whole, and C7 missed the top's
+  antenna check; release 1.2 (C8) replaces them.
+- C8's hand-off views, `--release` runs and project checks ran beside one
+  another, so its stage times are longer than C7's (3 h 20 min against
+  2 h 56 min).
 
 ## What was run and what was not
 
-Run: the whole `make signoff` seven times from an empty build (C1 at 527004e,
+Run: the whole `make signoff` eight times from an empty build (C1 at 527004e,
 C2 at 8eacc60, C3 at 215f6c9, stopped after the lane's sign-off had failed
-on seven SRAM pins' slew, C4 at ab4a03d, C5 at 7574807, C6 at b434134 and
-C7 at 40df16e);
-`signoff run --release` on both levels of C2, C4 and C6; `make handoff` on
-C2's and C6's databases; on C2's databases later, the top's DRC with the
+on seven SRAM pins' slew, C4 at ab4a03d, C5 at 7574807, C6 at b434134,
+C7 at 40df16e and C8 at 5a1d908);
+`signoff run --release` on both levels of C2, C4, C6 and C8; `make handoff` on
+C2's, C6's and C8's databases; on C2's databases later, the top's DRC with the
 kit's extra rules (`make top-drc-extra`: passed, 2,836 s), the strict
 antenna check and sign-off's clock check before the ECO; development run
 T15 (one more ECO round of the top on C4's database); OpenROAD's antenna
@@ -163,7 +154,11 @@ Not run, or left out by the checks:
   release does); they passed on C2's GDS in 47 minutes (`make
   top-drc-extra`) and were not run on C6's. The lane runs them. Density is
   not checked: the block is delivered without fill.
-- `signoff run --release` and `make handoff` were not run on C7.
+- `signoff run --release` and `make handoff` were not run on C7. CI has not
+  run on the commits after 7fa937b (5a1d908 changes `flow/eco.tcl`, which
+  CI does not reach, and the rest are records).
+- The kit's extra DRC rules were not run on C8's top GDS, and `make ref`
+  not on C8.
 - Timing of the sky130 reference is a synthesis estimate (ideal clocks, no
   wires); the reference is not placed, and its SRAMs have a typical view
   only, which the constraints derate by 10%.
@@ -181,7 +176,7 @@ Python module and Python 3 with pytest.
 ## Build and test
 
 | Command | What it does |
-|---|---|
+|---|---|---|
 | `bash .ci/run` | the CI checks: model tests, the top's and the lane's bench with mutants and coverage, the lane through global placement, early sign-off of every level |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff --record` on each level, the sky130 reference's bench and size, the stage figures and the project's own checks; independent steps run side by side, and `build/stage_times.log` records each step's start and end |
 | `make handoff RUN=NAME` | the hand-off views of both levels and the sky130 reference synthesis, with a manifest naming the run and commit (`build/handoff`) |
