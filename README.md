@@ -117,7 +117,7 @@ Closed:
   cells' slew limit on their inputs (`flow/lane_views.tcl`), each corner
   written in an OpenROAD session of its own.
 - CI (12 steps) passed in a fresh clone with an empty HOME at d2b78f8,
-  fe26f45 and 7fa937b (release 1.1's records); the 11 steps before the
+  fe26f45, 7fa937b (release 1.1's records) and f7f3ebb (release 1.2's); the 11 steps before the
   strict antenna check's passed at 8eacc60, 41071ac and 20f3d9c.
 
 Open (`signoff/pending` holds no row after C8):
