@@ -2,12 +2,15 @@
 # LEF abstract, a Liberty timing model for each corner (each written in a session with that
 # corner alone), the netlist with and without supply pins, the extraction at each corner as
 # sign-off scales it, and the constraints of each mode. The sky130 reference synthesis comes
-# from 'make ref'. Nothing here is committed; MANIFEST.txt names the commit and the run.
+# from 'make ref': its netlist, its cell statistics and its timing at each of its corners.
+# Nothing here is committed; MANIFEST.txt names the commit and the run.
 HANDOFF = $(THP_ROOT)/build/handoff
 HANDOFF_CORNERS = slow fast typ
 # the run that made the databases, as the run records name it
 RUN ?= unnamed
-HANDOFF_COMMIT = $(shell cd $(THP_ROOT) && git rev-parse HEAD)$(shell cd $(THP_ROOT) && git diff --quiet HEAD -- . || echo "-modified")
+# runs/signoff.csv is left out of the test for local changes: sign-off's --record rewrites it
+# within make signoff, so it is an output of the run, and no stage reads it
+HANDOFF_COMMIT = $(shell cd $(THP_ROOT) && git rev-parse HEAD)$(shell cd $(THP_ROOT) && git diff --quiet HEAD -- . ':!runs/signoff.csv' || echo "-modified")
 
 # timing views and abstract of the top, each corner in a session of its own; the lane's come
 # from lane-abstract, which the top's ECO and sign-off read
@@ -49,4 +52,7 @@ handoff: lane-abstract top-eco
 	mkdir -p $(HANDOFF)/thp_ref_sky130
 	cp $(THP_ROOT)/build/ref/results/sky130hd/thp_ref_sky130/base/1_2_yosys.v $(HANDOFF)/thp_ref_sky130/thp_ref_sky130.v
 	cp $(THP_ROOT)/build/ref/reports/sky130hd/thp_ref_sky130/base/synth_stat.txt $(HANDOFF)/thp_ref_sky130/synth_stat.txt
+	for corner in $(REF_CORNERS); do \
+	  cp $(THP_ROOT)/build/ref/timing/$$corner.txt $(HANDOFF)/thp_ref_sky130/timing_$$corner.txt || exit 1; \
+	done
 	$(PYTHON) $(THP_ROOT)/flow/handoff_manifest.py $(HANDOFF) --commit $(HANDOFF_COMMIT) --run "$(RUN)"
