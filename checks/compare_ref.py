@@ -6,11 +6,16 @@ import os
 import re
 import shutil
 import subprocess
-import sys
 import time
+from functools import partial
 from pathlib import Path
 
+import check_run
+from check_run import CannotRun, existing
+
 ROOT = Path(__file__).resolve().parent.parent
+verdict = partial(check_run.verdict, "compare_ref")
+run = partial(check_run.run, cwd=ROOT)
 KITS = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
 IHP = KITS / "ihp-sg13g2" / "libs.ref"
 SKY = KITS / "sky130A" / "libs.ref"
@@ -47,31 +52,6 @@ module sky130_fd_sc_hd__{name}_{size} (output wire GCLK, input wire CLK, input w
   assign GCLK = CLK & enable;
 endmodule
 """ for name in ("dlclkp", "sdlclkp") for size in (1, 2, 4))
-
-
-class CannotRun(Exception):
-    pass
-
-
-def verdict(passed, text):
-    print(f"compare_ref: {'PASS' if passed else 'FAIL'} {text}")
-    sys.exit(0 if passed else 1)
-
-
-def existing(path):
-    if not Path(path).is_file():
-        raise CannotRun(f"{path} is missing")
-    return str(path)
-
-
-def run(command, log, timeout, cwd=ROOT):
-    try:
-        with open(log, "w") as out:
-            result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=timeout, cwd=cwd)
-    except subprocess.TimeoutExpired:
-        raise CannotRun(f"{Path(command[0]).name} timed out after {timeout} s, see {log}")
-    if result.returncode != 0:
-        raise CannotRun(f"{Path(command[0]).name} exited with {result.returncode}, see {log}")
 
 
 def ihp_cells(work, timeout):

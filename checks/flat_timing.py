@@ -3,13 +3,17 @@ import argparse
 import os
 import re
 import shutil
-import subprocess
-import sys
 import time
 from concurrent.futures import ThreadPoolExecutor
+from functools import partial
 from pathlib import Path
 
+import check_run
+from check_run import CannotRun, existing
+
 ROOT = Path(__file__).resolve().parent.parent
+verdict = partial(check_run.verdict, "flat_timing")
+run = partial(check_run.run, cwd=ROOT)
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 # the cells' views of the flow's platform, which the flow and sign-off read: the kit's own
 # copy is a later revision whose pin capacitance ranges read 0.18 ns more setup and 0.06 ns
@@ -124,31 +128,6 @@ foreach side {{max min}} {{
 report_checks -path_delay max -format full_clock_expanded -digits 3
 report_checks -path_delay min -format full_clock_expanded -digits 3
 """
-
-
-class CannotRun(Exception):
-    pass
-
-
-def verdict(passed, text):
-    print(f"flat_timing: {'PASS' if passed else 'FAIL'} {text}")
-    sys.exit(0 if passed else 1)
-
-
-def existing(path):
-    if not Path(path).is_file():
-        raise CannotRun(f"{path} is missing")
-    return str(path)
-
-
-def run(command, log, timeout):
-    try:
-        with open(log, "w") as out:
-            result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=timeout, cwd=ROOT)
-    except subprocess.TimeoutExpired:
-        raise CannotRun(f"{Path(command[0]).name} timed out after {timeout} s, see {log}")
-    if result.returncode != 0:
-        raise CannotRun(f"{Path(command[0]).name} exited with {result.returncode}, see {log}")
 
 
 def libraries(corner):

@@ -5,12 +5,15 @@ import json
 import os
 import re
 import shutil
-import subprocess
-import sys
 import time
+from functools import partial
 from pathlib import Path
 
+import check_run
+from check_run import CannotRun, existing, run
+
 ROOT = Path(__file__).resolve().parent.parent
+verdict = partial(check_run.verdict, "four_state_sim")
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 CELLS = KIT / "sg13g2_stdcell" / "verilog"
 SRAMS = KIT / "sg13g2_sram" / "verilog"
@@ -19,35 +22,10 @@ SRAMS = KIT / "sg13g2_sram" / "verilog"
 CONTROL = ["tone_out_valid", "tone_out_sos", "upd_ready", "reg_ack"]
 
 
-class CannotRun(Exception):
-    pass
-
-
-def verdict(passed, text):
-    print(f"four_state_sim: {'PASS' if passed else 'FAIL'} {text}")
-    sys.exit(0 if passed else 1)
-
-
-def run(command, log, timeout, cwd=None):
-    try:
-        with open(log, "w") as out:
-            result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=timeout, cwd=cwd)
-    except subprocess.TimeoutExpired:
-        raise CannotRun(f"{command[0]} timed out after {timeout} s, see {log}")
-    if result.returncode != 0:
-        raise CannotRun(f"{command[0]} exited with {result.returncode}, see {log}")
-
-
 def need(*tools):
     for tool in tools:
         if not shutil.which(tool):
             raise CannotRun(f"{tool} is not installed")
-
-
-def existing(path):
-    if not Path(path).is_file():
-        raise CannotRun(f"{path} is missing")
-    return str(path)
 
 
 def sram_models(design):

@@ -2,23 +2,18 @@
 import argparse
 import json
 import re
-import sys
+from functools import partial
 from pathlib import Path
 
+import check_run
+from check_run import CannotRun
+
 ROOT = Path(__file__).resolve().parent.parent
+verdict = partial(check_run.verdict, "ir_share")
 
 # the 3% static drop per rail is shared out between the levels, because their drops add
 SHARES = {"thp_lane": 1.0, "thp_top": 2.0}
 TOTAL_PCT = 3.0
-
-
-class CannotRun(Exception):
-    pass
-
-
-def verdict(passed, text):
-    print(f"ir_share: {'PASS' if passed else 'FAIL'} {text}")
-    sys.exit(0 if passed else 1)
 
 
 def drops(path):

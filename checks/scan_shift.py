@@ -3,13 +3,16 @@ import argparse
 import os
 import re
 import shutil
-import subprocess
-import sys
 import time
 from collections import defaultdict
+from functools import partial
 from pathlib import Path
 
+import check_run
+from check_run import CannotRun, existing, run
+
 ROOT = Path(__file__).resolve().parent.parent
+verdict = partial(check_run.verdict, "scan_shift")
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 CELLS = KIT / "sg13g2_stdcell" / "verilog"
 SRAMS = KIT / "sg13g2_sram" / "verilog"
@@ -23,31 +26,6 @@ FLOP = re.compile(r"sg13g2_s?df\w+$")
 RESETS = ("rst_n", "rst_core_n", "rst_reg_n")
 CLOCKS = ("clk_core", "clk_reg")
 PERIOD_NS = 20.0
-
-
-class CannotRun(Exception):
-    pass
-
-
-def verdict(passed, text):
-    print(f"scan_shift: {'PASS' if passed else 'FAIL'} {text}")
-    sys.exit(0 if passed else 1)
-
-
-def existing(path):
-    if not Path(path).is_file():
-        raise CannotRun(f"{path} is missing")
-    return str(path)
-
-
-def run(command, log, timeout, cwd=None):
-    try:
-        with open(log, "w") as out:
-            result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=timeout, cwd=cwd)
-    except subprocess.TimeoutExpired:
-        raise CannotRun(f"{Path(command[0]).name} timed out after {timeout} s, see {log}")
-    if result.returncode != 0:
-        raise CannotRun(f"{Path(command[0]).name} exited with {result.returncode}, see {log}")
 
 
 class Module:

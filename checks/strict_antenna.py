@@ -12,11 +12,14 @@ copy) and fails whenever the deck can't run or its report can't be read.
 import argparse
 import os
 import subprocess
-import sys
 import time
+from functools import partial
 from pathlib import Path
 
+import check_run
+
 ROOT = Path(__file__).resolve().parent.parent
+verdict = partial(check_run.verdict, "strict_antenna")
 GDS = ROOT / "build" / "flow" / "thp_top" / "results" / "ihp-sg13g2" / "thp_top" / "eco" / "6_final.gds"
 WORK = ROOT / "build" / "checks" / "strict_antenna"
 
@@ -28,11 +31,6 @@ EDITS = [
     ("{ var =>", '{ "d" => diode, var =>'),
     ("area(#{var})", "area(d) > 0.16 ? 0 : area(#{var})"),
 ]
-
-
-def verdict(passed, text):
-    print(f"strict_antenna: {'PASS' if passed else 'FAIL'} {text}")
-    sys.exit(0 if passed else 1)
 
 
 def kit_deck():

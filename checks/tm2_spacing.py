@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
 import argparse
 import os
-import sys
 import time
+from functools import partial
 from pathlib import Path
 
+import check_run
+
 ROOT = Path(__file__).resolve().parent.parent
+verdict = partial(check_run.verdict, "tm2_spacing")
 LAYER_MAP = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2" / "sg13g2.map"
 GDS = ROOT / "build" / "flow" / "thp_top" / "results" / "ihp-sg13g2" / "thp_top" / "eco" / "6_final.gds"
 
@@ -13,11 +16,6 @@ GDS = ROOT / "build" / "flow" / "thp_top" / "results" / "ihp-sg13g2" / "thp_top"
 WIDE_UM = 5.0
 RUN_UM = 50.0
 SPACE_UM = 5.0
-
-
-def verdict(passed, text):
-    print(f"tm2_spacing: {'PASS' if passed else 'FAIL'} {text}")
-    sys.exit(0 if passed else 1)
 
 
 def topmetal2():
