@@ -2,9 +2,10 @@ source $::env(THP_ROOT)/flow/global_route.tcl
 
 source $::env(THP_ROUTE_LAYERS)
 
-# the lane's abstract carries no antenna areas, so the checker can't see the gates behind
-# its inputs or the drivers behind its outputs; a diode sits beside each lane input pin
-# and beside each top gate that a lane output drives
+# a diode sits beside each lane input pin and beside each top gate that a lane output drives.
+# They were placed while the lane's abstract carried no antenna areas, so that the checker
+# could not see the gates behind the lane's inputs. The abstract now carries them
+# (flow/lane_lef_antenna.py); the diodes stay, and no run has left them out
 set ::diode_block [ord::get_db_block]
 set ::diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set ::diodes 0
