@@ -7,14 +7,11 @@ process. It contains four instances of the hardened lane partition
 carries two engines, each an instance of the same block, and each serves 800
 downstream tones at 48,000 symbols/s. The behaviour at the ports is given in
 the THP engine interface document and the function in the THP engine
-specification. Figures below name the run that measured them: run C6 is the
-clean ``make signoff`` of commit b434134, the release 1.1 run, whose figures
-equal those of run C5 (commit 7574807) that it repeated (runs/README.rst).
-Release 1.0 was run C2 of commit 8eacc60. Release 1.2 is run C8 of commit
-5a1d908, whose final Verilog netlists are those of run C6 byte for byte
-(the top's antenna diodes and wires differ); the figures named C6 below
-were not measured again on C8 apart from sign-off's, which equal C6's but
-for the top's setup slack (+0.065 ns against +0.059 ns).
+specification. Figures below name the run that measured them: run C9 is the
+clean ``make signoff`` of commit 7f3a70f, the release 1.3 run, whose
+netlists, geometry and figures equal those of run C8 (commit 5a1d908,
+release 1.2). Run C6 is the release 1.1 run (commit b434134), and release
+1.0 was run C2 of commit 8eacc60 (runs/README.rst).
 
 Views
 -----
@@ -47,13 +44,15 @@ raises each input's setup and hold check by what the derates take from its
 worst path inside the block (``flow/lane_views.tcl``), and gives each input
 the cells' slew limit of 2.5074 ns. The chip derates the models' delay arcs
 itself. The sky130 build of the same RTL is a synthesized reference only
-(``make ref``) and is not handed over for integration.
+(``make ref``) and is not handed over for integration; its netlist, cell
+statistics and synthesis timing at three corners are listed in the manifest
+beside the views.
 
 Outline and orientation
 -----------------------
 
 The block is a 2:1 landscape rectangle of 4368.48 x 2184.42 um
-(9,542,663 um2), with its origin at the lower left corner. The four lanes
+(9,542,595 um2), with its origin at the lower left corner. The four lanes
 (1049.28 x 1697.22 um each, placed R0) sit in one row along the south edge
 with 30.24 um between them, and the top's own logic, the bit-load table's
 SRAM and the update FIFO's SRAM sit in a 400 um strip along the north edge.
@@ -109,12 +108,12 @@ clk_reg     register port front end          50 MHz (20 ns)       25 MHz
 =========== ================================ ==================== ============
 
 The block builds its own clock trees and clock gates. The mean clock arrival
-at its registers, counted from the clock pin (run C6, functional mode):
+at its registers, counted from the clock pin (run C9, functional mode):
 
 =========== ============== ============== ==============
 Clock       slow           typical        fast
 =========== ============== ============== ==============
-clk_core    5.355 ns       3.357 ns       2.253 ns
+clk_core    5.349 ns       3.354 ns       2.251 ns
 clk_reg     0.432 ns       0.269 ns       0.174 ns
 =========== ============== ============== ==============
 
@@ -122,7 +121,7 @@ The chip's tree should reach the block's clock pin that much before its own
 registers that talk to the block, so that the port budgets below hold as
 written. The Liberty models, as OpenROAD's timing-model writer made them,
 carry ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on the clock
-pins (run C6's slow view: clk_core 2.299 to 3.059 ns rising and up to 5.999
+pins (run C9's slow view: clk_core 2.299 to 3.060 ns rising and up to 6.006
 ns falling, clk_reg 0.421 to 0.449 ns); how the writer chose the registers
 behind those arcs was not traced, so plan the chip's tree on the table
 above.
@@ -160,8 +159,8 @@ scan (functional)   ``scan_in``, ``scan_out``               as chain  0 to 2.0 n
 every port (shift)                                          25 MHz    0 to 10.0 ns
 =================== ======================================= ========= ============== ===========
 
-The port registers of each clock lie within 0.437 ns of its mean
-arrival at every corner (run C6; the limit is 0.5 ns). The resets'
+The port registers of each clock lie within 0.443 ns of its mean
+arrival at every corner (run C9; the limit is 0.5 ns). The resets'
 delay to the synchronizers is bounded to one clk_core period and not timed
 against a clock. The latency from tone input to tone output is 36 clk_core
 cycles, the same for every tone.
@@ -185,7 +184,7 @@ Every flip-flop is on one of 20 scan chains, 15,059 flops in all, with
 of 1,838 to 1,839 flops (16 to 18) and one on clk_reg of 72 (19). A
 chain stays within one clock domain, so it has no lockup latches. The
 longest chain sets a full load at 1,839 shift cycles; the scan shift check
-(``checks/scan_shift.py``, run C6) flushed every chain in 1,967.
+(``checks/scan_shift.py``, run C9) flushed every chain in 1,967.
 
 =============== ================================================================
 Port            Use
@@ -226,11 +225,11 @@ TopMetal1 sides (y 100 to 2080), on each net's own ring line, and the chip's
 grid should join the ring at those points or more often. The static drop
 inside the block at those points is 0.86% a rail at the workload's power:
 0.80% (9.64 mV) in the top from its ring to the lanes' pins and 0.07% inside
-a lane (run C6, ``checks/ir_share.py``). Of the specification's 3% a rail,
+a lane (run C9, ``checks/ir_share.py``). Of the specification's 3% a rail,
 the chip's grid up to the ring may therefore take 2.14%.
 
 The block's power at the typical corner on the testbench's sustained
-workload is 246.7 mW, of which each lane is 48.81 mW (run C6;
+workload is 246.7 mW, of which each lane is 48.81 mW (run C9;
 activity from a zero-delay simulation, so glitch power is left out).
 
 Metal fill and TopMetal2
@@ -276,15 +275,15 @@ Open items
 
 * Antenna ratios of the top's GDS under the kit's deck with a diode counted
   only where the metals up to the one judged join it
-  (``checks/strict_antenna.py``): release 1.2 (run C8) has 12 gates over
+  (``checks/strict_antenna.py``): release 1.3 (run C9) has 12 gates over
   the rule of 200, the largest at 201.2, within the bar of 220; release 1.1
   (run C6) had two at 298.1 inside ``u_lane2`` behind ``coef_data[58]``.
-  Release 1.2's lane abstract gives each pin its antenna area, so a chip
-  that routes to a lane's pins sees the gates behind them.
-* The kit's extra DRC rules passed on release 1.0's top GDS (``make
-  top-drc-extra``, 47 minutes) and were not run on releases 1.1 and 1.2;
-  ``make signoff`` runs only the main rules on the top. The block carries
-  no metal fill.
+  The lane abstract of releases 1.2 and 1.3 gives each pin its antenna
+  area, so a chip that routes to a lane's pins sees the gates behind them.
+* The kit's extra DRC rules passed on the top GDS of releases 1.0 and 1.2
+  (``make top-drc-extra``), the latter with the geometry of release 1.3,
+  and were not run on release 1.1; ``make signoff`` runs only the main
+  rules on the top. The block carries no metal fill.
 * Release 1.0 (run C2) missed the lane's utilization (59.2% against 56%
   within 2 points); release 1.1 meets it (57.1%).
 * Power is from a zero-delay simulation's activity, so glitch power is left

@@ -16,7 +16,7 @@ Sizes
 The specification's plan estimated about 18,000 cells for a lane and 14,000
 for the top's own logic. The frozen RTL synthesizes to 30,550 cells for the
 lane and 40,840 for the top's own logic (the lanes as blocks), the figures
-``size`` reads from the flow's synthesis (run C2): 1.7 and 2.9 times the
+``size`` reads from the flow's synthesis (runs C2 to C9): 1.7 and 2.9 times the
 estimates. Without buffers and tie cells they are 28,946 and 37,926, and the
 top's logic is held to at most 1.5 x 28,000 cells (42,000).
 
@@ -355,9 +355,10 @@ Known risks
 -----------
 
 The specification names three risks. Each was met as follows; the figures
-come from run C6, the clean ``make signoff`` of commit b434134 and the
-release 1.1 run (run C5 gave the same), from run C2, the release 1.0 run,
-where named, and from an own OpenSTA session on run C1's top where named.
+come from run C9, the clean ``make signoff`` of commit 7f3a70f and the
+release 1.3 run (runs C6 and C8 read the same but for the top's setup
+slack), from run C2, the release 1.0 run, where named, and from an own
+OpenSTA session on run C1's top where named.
 
 The serial feedback and reflections within the latency bound. Each tone's
 feedback rows and its three reflections run on one lane's three MACs in a
@@ -369,8 +370,8 @@ row's result bits by the line's constellation size, with no carry
 RTL, the IHP final netlists and the sky130 reference netlist alike
 (``checks/compare_ref.py``).
 The lane meets the 9.435 ns period at the slow corner with 0.174 ns to spare
-after its ECO in release 1.1 (run C6), 0.140 ns in release 1.0 (run C2) and
-0.204 ns in run C4.
+after its ECO in release 1.3 (run C9, as in runs C6 to C8), 0.140 ns in
+release 1.0 (run C2) and 0.204 ns in run C4.
 
 The SRAM strips and buses at 56% utilization. The three SRAMs of a lane are
 stacked in its lower west part with their pins facing the channels between
@@ -384,7 +385,8 @@ and one tie cell for each constant pin took 4.1% of it. Tie cells shared by
 up to eight nearby loads (``flow/tie_merge.tcl``), the SRAMs' constant pins
 only with pins of the same SRAM in order along its edge, take the lane to
 51.3% placed, 56.2% after the tree and 57.1% after its ECO in clean run C4,
-inside the bar, and 57.1% in release 1.1 (run C6); a first version that grouped SRAM pins by the SRAM's origin
+inside the bar, and 57.1% in releases 1.1 to 1.3 (runs C6 to C9); a first
+version that grouped SRAM pins by the SRAM's origin
 joined two SRAMs through 1,634 um of wire and failed sign-off's slew limit
 at seven SRAM pins (run C3).
 

@@ -153,4 +153,12 @@ C8    thp_lane, ECO antenna repair   5a1d908  +0.174    0.00     +0.115    0    
 C8    thp_top in the same run:       5a1d908  +0.065    0.00     +0.103    0         0         865,654    signoff_c8.rst
       SIGNOFF PASS, antenna clean
       after five ECO rounds
+C9    thp_lane, release 1.3, clean   7f3a70f  +0.174    0.00     +0.115    0         0         506,642    signoff_c9.rst
+      ``make signoff`` with no
+      pending row: SIGNOFF PASS,
+      C8's netlist and geometry
+C9    thp_top in the same run:       7f3a70f  +0.065    0.00     +0.103    0         0         865,654    signoff_c9.rst
+      SIGNOFF PASS, also with
+      ``--release``; every project
+      check passes
 ===== ============================== ======== ========= ======== ========= ========= ========= ========== ================

@@ -12,66 +12,66 @@ the re-triangularization engine, the register port, the tone distributor and
 merge, and two more SRAMs. The same RTL is synthesized on sky130hd as a
 reference.
 
-![thp_top as routed in run C6, before its ECO (C8's routed top before its ECO reads the same figures) (make top-picture STAGE=5_route): the strip of the top's own logic with the bit-load table's and the update FIFO's SRAMs above the four lanes](runs/thp_top_route.png)
+![thp_top as routed in run C6, before its ECO (the routed tops of C8 and C9 before their ECOs read the same figures) (make top-picture STAGE=5_route): the strip of the top's own logic with the bit-load table's and the update FIFO's SRAMs above the four lanes](runs/thp_top_route.png)
 
 ## Status
 
-**Release 1.2 is commit 5a1d908, built by run C8, and it is signed off.**
-In C8, a clean `make signoff` from an empty build folder
-(`runs/signoff_c8.rst`), both IHP levels end **SIGNOFF PASS** with the
+**Release 1.3 is commit 7f3a70f, built by run C9, and it is signed off.**
+In C9, a clean `make signoff` from an empty build folder
+(`runs/signoff_c9.rst`), both IHP levels end **SIGNOFF PASS** with the
 installed `signoff` command, `signoff run --release` passes on both (lane 30
 checks, top 31 checks), flat timing passes (setup +0.055 ns, hold
 +0.103 ns), and every project check passes, the strict antenna check among
-them (12 gates over the rule of 200, largest 201.2, none over the bar of 220). No row is left in `signoff/pending`. C8 took 2 h 49 min
-to the end of the top's sign-off and 3 h 20 min in all, beside other runs on
-this 15-core machine. `make handoff RUN=C8` built the hand-off views from
-C8's databases (26 views). Commit 5a1d908 still held a pending row for
-the strict antenna check, which sign-off does not read for its own checks,
-and C6's `runs/signoff.csv`; the records of C8 and the file as C8 wrote it
-are committed after it.
+them (12 gates over the rule of 200, largest 201.2, none over the bar of
+220). The commit holds no `signoff/pending` file. C9 took 3 h 22 min,
+beside other runs on this 15-core machine. `make handoff RUN=C9` built the
+hand-off views from C9's databases (29 views, the manifest naming 7f3a70f
+with no local change).
+
+Release 1.2 (commit 5a1d908, run C8) gave the same netlists, the same GDS
+geometry and the same figures; its commit still held a pending row for the
+strict antenna check, which the project checks read as passed. Release 1.3
+repeats it from a commit without that row, with the sky130 reference's
+timing among the hand-off views. Commits after 7f3a70f (02bdaab, 1869cef
+and the records) change the project checks' shared code and add a second
+repair pass on global routes; no clean build has run them (What is closed
+and what is open).
 
 Release 1.1 is commit b434134, built by run C6: both levels SIGNOFF
 PASS, also with `--release`, and every project check but the strict
 antenna check (two gates at ratio 298.1 against the bar of 220, inside lane
 2 behind `coef_data[58]`), so release 1.1 is not signed off as a whole.
-
-Between C6 and C8: the lane's abstract carried no antenna values, so the
-flow's antenna check could not see the gate behind that lane pin; commit
-c1c5be9 writes the gate and diffusion areas into the abstract. Clean run
-C7 of 40df16e, which holds it (`runs/signoff_c7.rst`), cleared that net but
-failed the top's antenna check on two input ports' nets (`upd_data[45]` at
-377.5, `upd_data[56]` at 245.1), which the third and last round of the
-ECO's antenna repair had routed again. Commit 5a1d908 lets the rounds go on
-up to six while a violation is left; in C8 the fifth round left none. The
-two levels' final Verilog netlists are C6's and C7's byte for byte; the
-antenna diodes and wires differ, and the top's slack moves by a few
-picoseconds (setup +0.065 ns against C6's +0.059 ns).
+Commit c1c5be9 writes the pins' antenna areas into the lane's abstract, so
+that the top's antenna check sees the gates behind a lane pin, and commit
+5a1d908 lets the ECO's antenna rounds go on up to six while a violation is
+left (`runs/signoff_c7.rst`, `runs/signoff_c8.rst`).
 
 Release 1.0 (commit 8eacc60, run C2) passed sign-off on both levels but
 missed the lane's utilization (59.2%), which release 1.1 meets (57.1%).
-Figures name their run and commit. Runs C1 to C8 are clean `make signoff`
+Figures name their run and commit. Runs C1 to C9 are clean `make signoff`
 runs from an empty build folder (`runs/signoff_c1.rst` to
-`runs/signoff_c8.rst`); earlier runs are development runs
+`runs/signoff_c9.rst`); earlier runs are development runs
 (`runs/README.rst`).
 
 ## Targets and results
 
-Release 1.2 is run C8 of 5a1d908; release 1.1 is run C6 of b434134, which
-repeats C5 of 7574807 figure for figure; release 1.0 is run C2 of 8eacc60.
-Where C2 reads as C6 the cell repeats the figure.
+Release 1.3 is run C9 of 7f3a70f, which repeats release 1.2 (run C8 of
+5a1d908) figure for figure; release 1.1 is run C6 of b434134, which repeats
+C5 of 7574807 figure for figure; release 1.0 is run C2 of 8eacc60. Where C2
+reads as C6 the cell repeats the figure.
 
-| Target | Limit | Release 1.2: C8, 5a1d908 | Release 1.1: C6, b434134 | Release 1.0: C2, 8eacc60 |
+| Target | Limit | Release 1.3: C9, 7f3a70f | Release 1.1: C6, b434134 | Release 1.0: C2, 8eacc60 |
 |---|---|---|---|---|
 | Sign-off, lane | SIGNOFF PASS | SIGNOFF PASS (29 checks; 30 with `--release`) | SIGNOFF PASS (29 checks; 30 with `--release`) | SIGNOFF PASS (29 checks; 30 with `--release`) |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF PASS (30 checks; 31 with `--release`) | SIGNOFF PASS (30 checks; 31 with `--release`) | SIGNOFF PASS (30 checks; 31 with `--release`) |
 | Core clock, lane | 9.435 ns at the slow corner, 5% derates, 0.3 ns setup uncertainty | setup +0.174 ns, hold +0.115 ns (fast corner) | setup +0.174 ns, hold +0.115 ns (fast corner) | setup +0.140 ns, hold +0.070 ns (fast corner) |
 | Core clock, top | the same; clk_reg 20 ns | setup +0.065 ns, hold +0.103 ns (fast corner) | setup +0.059 ns, hold +0.100 ns (fast corner) | setup +0.054 ns, hold +0.082 ns (fast corner) |
 | Flat timing, top with its lanes | both modes, slow and fast corners | setup +0.055 ns, hold +0.103 ns | setup +0.047 ns, hold +0.100 ns | setup +0.042 ns, hold +0.068 ns |
-| Before the ECO, routed (slow corner; fast for hold) | within about 0.15 ns, no electrical miss | as C6 (the same tables) | lane -0.036 ns, -0.077 ns, one net over slew and capacitance; top -0.340 ns, -0.228 ns, 1 capacitance and 2 fanout pins | lane +0.070 ns, -0.042 ns; top +0.056 ns, -0.216 ns; misses in C1's record |
-| Port skew | 0.5 ns, also before the ECO | lane 0.311 ns, top 0.443 ns (before the ECO as C6) | lane 0.311 ns, top 0.437 ns (before the ECO 0.316 and 0.391) | lane 0.357 ns, top 0.392 ns (before the ECO 0.365 and 0.409) |
+| Before the ECO, routed (slow corner; fast for hold) | within about 0.15 ns, no electrical miss | lane -0.036 ns, -0.077 ns, one net over slew and capacitance; top -0.340 ns, -0.228 ns, 1 capacitance and 2 fanout pins (C6's tables) | lane -0.036 ns, -0.077 ns, one net over slew and capacitance; top -0.340 ns, -0.228 ns, 1 capacitance and 2 fanout pins | lane +0.070 ns, -0.042 ns; top +0.056 ns, -0.216 ns; misses in C1's record |
+| Port skew | 0.5 ns, also before the ECO | lane 0.311 ns, top 0.443 ns (before the ECO 0.316 and 0.391) | lane 0.311 ns, top 0.437 ns (before the ECO 0.316 and 0.391) | lane 0.357 ns, top 0.392 ns (before the ECO 0.365 and 0.409) |
 | Clock slew at typical | 150 ps | lane 59 ps, top 89 ps | lane 59 ps, top 89 ps | lane 67 ps, top 78 ps |
 | Electrical | Liberty's slew, capacitance, fanout 8 | no pin over at any corner, either level | no pin over at any corner, either level | the same |
-| DRC, LVS, antenna | clean | clean on both levels (the top with the kit's main rules); antenna: 0 nets over | clean on both levels (the top with the kit's main rules) | clean on both levels; the top's extra rules passed in a later run on C2's GDS |
+| DRC, LVS, antenna | clean | clean on both levels (the top with the kit's main rules; its extra rules passed on C8's GDS, whose geometry C9's repeats); antenna: 0 nets over | clean on both levels (the top with the kit's main rules) | clean on both levels; the top's extra rules passed in a later run on C2's GDS |
 | Strict antenna deck, top's GDS | ratio at most 220 (rule 200) | 12 gates over 200, largest 201.2; none over 220 | **2 gates at 298.1** (not met); 14 over 200 | 6 gates over 200, largest 202.3 (later run on C2's GDS) |
 | Static IR drop | lane 1%, top 2%, 3% a rail in all | lane 0.07%, top 0.80%; 0.86% a rail together | lane 0.07%, top 0.80%; 0.86% a rail together | the same |
 | Power at typical, workload run | figure | lane 48.81 mW, top 246.7 mW with its four lanes | lane 48.81 mW, top 246.7 mW with its four lanes | lane 48.76 mW, top 246.6 mW with its four lanes |
@@ -85,7 +85,7 @@ Where C2 reads as C6 the cell repeats the figure.
 | Mutants | 26 of 30, 14 of 20 control | lane 28 of 30 and 19 of 20, top 27 of 30 and 17 of 20 | lane 28 of 30 and 19 of 20, top 27 of 30 and 17 of 20 | the same |
 | Coverage | 90% of lines and branches | lane 100% and 98.4%, top 99.2% and 98.5% | lane 100% and 98.4%, top 99.2% and 98.5% | the same |
 | Scan | every flop on a chain | 20 chains, 15,059 flops, shift through each chain | 20 chains, 15,059 flops, shift through each chain | the same |
-| sky130 reference | synthesized, bench passes | bench and size pass; `make ref` not run on C8 | 125,670 cells, bench passes; data paths +1.41 ns at tt, -5.51 ns at ss (synthesis, no wires; `make ref` in C6's hand-off) | the same |
+| sky130 reference | synthesized, bench passes | 125,670 cells, bench passes; data paths +1.41 ns at tt, -5.51 ns at ss (synthesis, no wires; `make ref` in C9) | 125,670 cells, bench passes; data paths +1.41 ns at tt, -5.51 ns at ss (synthesis, no wires; `make ref` in C6's hand-off) | the same |
 
 ## What is closed and what is open
 
@@ -96,67 +96,70 @@ Closed:
   at their bars, the constraints for both modes and the sign-off
   configurations.
 - Both IHP levels from the RTL to GDS in the flow's own stages with one ECO
-  round each, in 2 h 27 min (C1, C2) to 2 h 59 min (C6, beside other
+  round each, in 2 h 27 min (C1, C2) to 3 h 22 min (C9, beside other
   runs) on this machine.
-- Both levels in clean run C8 (release 1.2): SIGNOFF PASS, also with
-  `--release`, flat timing and every project check, the strict antenna
-  check among them; the hand-off views built from it.
-- Both levels in clean runs C5 and C6: SIGNOFF PASS (C5's top failed only
-  on its stale pending row), also with `--release` (C6), flat timing, the
-  lane's utilization of 57.1%, and every project check but the strict
-  antenna check. Tie cells are shared by up to eight nearby loads, the
-  SRAMs' constant pins only with pins of the same SRAM
-  (`flow/tie_merge.tcl`); the top's ECO aims its setup repair 0.4 ns above
-  zero, as the lane's, and reads the project's constraints again on its
-  extraction, as sign-off does.
+- Both levels in clean run C9 (release 1.3), from a commit without a
+  pending row: SIGNOFF PASS, also with `--release`, flat timing and every
+  project check, the strict antenna check among them; the hand-off views
+  built from it. C8 (release 1.2) gave the same netlists, geometry and
+  figures.
+- The kit's extra DRC rules on the top's GDS of C8, which C9 repeats shape
+  for shape (`make top-drc-extra`: passed, 862 rules, 3,843 s).
 - Scan shift through all 20 chains, four-state simulation of the RTL and the
   final netlists, the sky130 reference against the IHP netlists (identical
   digests, latency 36), TM2.bR, the IR share, the top's channels, outline
-  and pin edges, in C6.
+  and pin edges, in C9.
 - The lanes' timing views carry the derates on their input checks and the
   cells' slew limit on their inputs (`flow/lane_views.tcl`), each corner
   written in an OpenROAD session of its own.
 - CI (12 steps) passed in a fresh clone with an empty HOME at d2b78f8,
-  fe26f45, 7fa937b (release 1.1's records) and f7f3ebb (release 1.2's); the 11 steps before the
-  strict antenna check's passed at 8eacc60, 41071ac and 20f3d9c.
+  fe26f45, 7fa937b (release 1.1's records) and f7f3ebb (release 1.2's); the
+  11 steps before the strict antenna check's passed at 8eacc60, 41071ac and
+  20f3d9c.
 
-Open (`signoff/pending` holds no row after C8):
-- The routed databases before the ECO are not free of misses (C6: the
-  lane's setup -0.036 ns and hold -0.077 ns, one net over its slew and
+Open (no `signoff/pending` file):
+- The routed databases before the ECO are not free of misses (C9, as C6:
+  the lane's setup -0.036 ns and hold -0.077 ns, one net over its slew and
   capacitance limits; the top's setup -0.340 ns, hold -0.228 ns, one
-  capacitance pin and two slew buffers of the resizer over the fanout
-  limit). The ECO mends them.
+  capacitance pin at 0.31 pF of 0.30 pF and two fanout pins). The ECO
+  mends them. The top's two fanout pins are `sg13g2_buf_8` that the slew
+  repair on global routes inserted with 38 and 35 loads; commit 1869cef
+  adds a second repair pass, which split them in a scratch run of that
+  repair on C8's top, and no clean build has run it yet. The lane's net
+  (`u_store/net15779`) is a `sg13g2_buf_1` driving two gates 745 um away
+  through 3,006 um of routed wire; its cause was not traced further.
+- Commits after release 1.3 are not built by a clean run: 02bdaab (the
+  project checks' shared code, run by `make checks` and `make
+  checks-fail` on C8's databases) and 1869cef (the second repair pass,
+  which changes both levels' route stage).
 - Releases 1.0 (C2, the lane's utilization) and 1.1 (C6, the strict
   antenna check) are not signed off as a whole, and C7 missed the top's
-  antenna check; release 1.2 (C8) replaces them.
-- C8's hand-off views, `--release` runs and project checks ran beside one
-  another, so its stage times are longer than C7's (3 h 20 min against
-  2 h 56 min).
+  antenna check; releases 1.2 (C8) and 1.3 (C9) replace them.
 
 ## What was run and what was not
 
-Run: the whole `make signoff` eight times from an empty build (C1 at 527004e,
+Run: the whole `make signoff` nine times from an empty build (C1 at 527004e,
 C2 at 8eacc60, C3 at 215f6c9, stopped after the lane's sign-off had failed
 on seven SRAM pins' slew, C4 at ab4a03d, C5 at 7574807, C6 at b434134,
-C7 at 40df16e and C8 at 5a1d908);
-`signoff run --release` on both levels of C2, C4, C6 and C8; `make handoff` on
-C2's, C6's and C8's databases; on C2's databases later, the top's DRC with the
-kit's extra rules (`make top-drc-extra`: passed, 2,836 s), the strict
-antenna check and sign-off's clock check before the ECO; development run
-T15 (one more ECO round of the top on C4's database); OpenROAD's antenna
-check on C5's routed top with the lane's pins given their antenna areas;
-CI at d2b78f8, fe26f45, 7fa937b and f7f3ebb (release 1.2's records; 12 steps passed, 7 min 26 s). An own OpenSTA session on C1's top gave the
-paths through the reciprocal square root (doc/plan.rst, Known risks).
+C7 at 40df16e, C8 at 5a1d908 and C9 at 7f3a70f);
+`signoff run --release` on both levels of C2, C4, C6, C8 and C9; `make
+handoff` on C2's, C6's, C8's and C9's databases; the top's DRC with the
+kit's extra rules (`make top-drc-extra`) on C2's GDS (2,836 s) and on C8's
+(3,843 s), both passed; on C2's databases later, the strict antenna check
+and sign-off's clock check before the ECO; development run T15 (one more
+ECO round of the top on C4's database); OpenROAD's antenna check on C5's
+routed top with the lane's pins given their antenna areas; CI at d2b78f8,
+fe26f45, 7fa937b and f7f3ebb (release 1.2's records; 12 steps passed,
+7 min 26 s). An own OpenSTA session on C1's top gave the paths through the
+reciprocal square root (doc/plan.rst, Known risks).
 
 Not run, or left out by the checks:
 - The kit's extra DRC rules on the top within `make signoff`
   (`extra_rules = false`, which signoff allows at over 10,000 cells, as a
-  release does); they passed on C2's GDS in 47 minutes (`make
-  top-drc-extra`) and were not run on C6's. The lane runs them. Density is
-  not checked: the block is delivered without fill.
+  release does); they passed on C2's and C8's GDS (`make top-drc-extra`)
+  and were not run on C6's or on C9's own file. The lane runs them.
+  Density is not checked: the block is delivered without fill.
 - `signoff run --release` and `make handoff` were not run on C7.
-- The kit's extra DRC rules were not run on C8's top GDS, and `make ref`
-  not on C8.
 - Timing of the sky130 reference is a synthesis estimate (ideal clocks, no
   wires); the reference is not placed, and its SRAMs have a typical view
   only, which the constraints derate by 10%.
@@ -177,7 +180,7 @@ Python module and Python 3 with pytest.
 |---|---|---|
 | `bash .ci/run` | the CI checks: model tests, the top's and the lane's bench with mutants and coverage, the lane through global placement, early sign-off of every level |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff --record` on each level, the sky130 reference's bench and size, the stage figures and the project's own checks; independent steps run side by side, and `build/stage_times.log` records each step's start and end |
-| `make handoff RUN=NAME` | the hand-off views of both levels and the sky130 reference synthesis, with a manifest naming the run and commit (`build/handoff`) |
+| `make handoff RUN=NAME` | the hand-off views of both levels and the sky130 reference synthesis with its timing at three corners, with a manifest naming the run and commit (`build/handoff`) |
 | `make bench` | `signoff run signoff/thp_top.toml --only lock,design,bench,mutants` |
 | `make bench-top`, `make bench-lane` | bench, mutants and coverage of one level, in a folder of their own |
 | `make model-test` | the reference model's tests |
