@@ -81,8 +81,8 @@ Both levels' final Verilog netlists are C8's byte for byte, and the GDS of
 both levels has C8's geometry (KLayout's ``LayoutDiff`` in a scratch
 script, which read a copy with one shape removed as different). The GDS
 files differ in their time stamps only. The stage figures before the ECO
-(``make lane-figures`` and ``make top-figures`` inside the run) are C8's
-byte for byte, and so C6's (``runs/signoff_c4.rst`` gives the form).
+(``make lane-figures`` and ``make top-figures`` inside the run, below) are
+C8's byte for byte.
 
 The kit's extra DRC rules ran on C8's top GDS (``make top-drc-extra`` in
 C8's build, 08:36 to 09:39, beside this run): ``PASS drc 3 of 3 items
@@ -126,8 +126,54 @@ C6.
 Before the ECO
 --------------
 
-The routed databases before the ECO still carry misses, which the ECO
-mends. Their causes, read from C8's databases, which are C9's:
+``make lane-figures`` and ``make top-figures`` inside the run wrote these
+tables (``flow/stage_figures.py``). Placed databases are timed on the
+flow's estimate with ideal clocks, the others with propagated clocks, and
+the routed ones on the ECO's first extraction, scaled as sign-off scales
+it. Times in ns; fanout counts loads as sign-off does, without antenna
+diodes, and the last column counts the pins over the limit with them.
+
+thp_lane:
+
+======== ===== ====== ========= ========= ========== ======== ======== ========= ==== === ====== ===========
+database mode  corner setup WNS setup TNS setup ends hold WNS hold TNS hold ends slew cap fanout with diodes
+======== ===== ====== ========= ========= ========== ======== ======== ========= ==== === ====== ===========
+3_place  func  slow   -0.622    -4.712    17         -0.636   -80.479  162       0    0   0      0
+3_place  func  fast   2.297     0.000     0          -0.270   -36.428  173       0    0   0      0
+3_place  shift slow   27.500    0.000     0          -0.636   -80.490  162       0    0   0      0
+3_place  shift fast   28.862    0.000     0          -0.270   -36.424  173       0    0   0      0
+4_cts    func  slow   0.082     0.000     0          0.221    0.000    0         0    0   0      0
+4_cts    func  fast   1.880     0.000     0          -0.025   -0.025   1         0    0   0      0
+4_cts    shift slow   26.875    0.000     0          0.221    0.000    0         0    0   0      0
+4_cts    shift fast   28.445    0.000     0          -0.025   -0.025   1         0    0   0      0
+5_route  func  slow   -0.036    -0.036    1          0.103    0.000    0         7    1   0      3
+5_route  func  fast   2.004     0.000     0          -0.077   -0.156   4         0    1   0      3
+5_route  shift slow   27.063    0.000     0          0.103    0.000    0         7    1   0      3
+5_route  shift fast   28.569    0.000     0          -0.077   -0.156   4         0    1   0      3
+======== ===== ====== ========= ========= ========== ======== ======== ========= ==== === ====== ===========
+
+thp_top:
+
+======== ===== ====== ========= ========= ========== ======== ======== ========= ==== === ====== ===========
+database mode  corner setup WNS setup TNS setup ends hold WNS hold TNS hold ends slew cap fanout with diodes
+======== ===== ====== ========= ========= ========== ======== ======== ========= ==== === ====== ===========
+3_place  func  slow   -0.467    -2.553    9          -0.580   -12.353  47        0    0   0      0
+3_place  func  fast   3.580     0.000     0          -0.257   -5.891   50        0    0   0      0
+3_place  shift slow   25.174    0.000     0          -0.580   -12.357  47        0    0   0      0
+3_place  shift fast   27.777    0.000     0          -0.257   -5.890   50        0    0   0      0
+4_cts    func  slow   0.099     0.000     0          -0.084   -2.435   51        0    0   0      0
+4_cts    func  fast   3.411     0.000     0          -0.041   -1.424   49        0    0   0      0
+4_cts    shift slow   23.993    0.000     0          -0.084   -2.435   51        0    0   0      0
+4_cts    shift fast   27.408    0.000     0          -0.041   -1.424   49        0    0   0      0
+5_route  func  slow   -0.340    -0.583    2          -0.228   -8.846   101       0    1   2      9
+5_route  func  fast   3.529     0.000     0          -0.167   -5.040   111       0    0   2      9
+5_route  shift slow   24.502    0.000     0          -0.228   -8.846   101       0    1   2      9
+5_route  shift fast   27.885    0.000     0          -0.167   -5.040   111       0    0   2      9
+======== ===== ====== ========= ========= ========== ======== ======== ========= ==== === ====== ===========
+
+Sign-off's clock check on the routed databases read port skew 0.316 ns
+(lane) and 0.391 ns (top). The routed databases still carry misses, which
+the ECO mends. Their causes, read from C8's databases, which are C9's:
 
 * The top's two fanout misses are ``load_slew31850`` and ``load_slew31852``,
   two ``sg13g2_buf_8`` that the slew repair on global routes inserted with 38
