@@ -15,13 +15,6 @@ proc thp_grt_repair {} {
   log_cmd estimate_parasitics -global_routing
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/grt_repair_before.rpt
   repair_design_helper
-
-  # the buffers that the slew repair inserts are not checked for fanout within its pass: two
-  # sg13g2_buf_8 drove 38 and 35 loads after it and stood as the top's fanout misses before
-  # its ECO (run C8), so a second pass splits them
-  log_cmd estimate_parasitics -global_routing
-  repair_design_helper
-
   log_cmd detailed_placement
   check_placement -verbose
   log_cmd estimate_parasitics -placement

@@ -161,4 +161,12 @@ C9    thp_top in the same run:       7f3a70f  +0.065    0.00     +0.103    0    
       SIGNOFF PASS, also with
       ``--release``; every project
       check passes
+L16   thp_lane, a second repair      1869cef  +0.001    0.00     +0.115    0         0         507,460    lane_l16.rst
+      pass on global routes, to
+      sign-off: PASS, setup margin
+      lost; the pass taken out
+T16   thp_top, the same pass, to     1869cef  -0.229    -0.473   -0.159    0         0         not read   top_t16.rst
+      the routed database before
+      its ECO: fanout misses gone,
+      two SRAM input slews over
 ===== ============================== ======== ========= ======== ========= ========= ========= ========== ================

@@ -181,8 +181,10 @@ the ECO mends. Their causes, read from C8's databases, which are C9's:
   the buffers it inserts. A scratch run of that repair on C8's top after
   the tree, with a second pass added, inserted 13 buffers on 6 nets and left
   no slew, capacitance or fanout miss on the global routes. Commit 1869cef
-  after this run adds the second pass to ``flow/grt_repair.tcl``; no clean
-  build has run it.
+  after this run added the second pass to ``flow/grt_repair.tcl``;
+  development runs L16 and T16 routed both levels with it, found the lane's
+  setup margin lost and two new slew misses at the top, and it was taken
+  out again (``runs/lane_l16.rst``, ``runs/top_t16.rst``).
 * The top's capacitance miss is ``u_bitload_table/_699_/X`` at 0.31 pF of
   0.30 pF.
 * The lane's slew and capacitance miss is one net, ``u_store/net15779``:

@@ -32,10 +32,10 @@ Release 1.2 (commit 5a1d908, run C8) gave the same netlists, the same GDS
 geometry and the same figures; its commit still held a pending row for the
 strict antenna check, which the project checks read as passed. Release 1.3
 repeats it from a commit without that row, with the sky130 reference's
-timing among the hand-off views. Commits after 7f3a70f (02bdaab, 1869cef
-and the records) change the project checks' shared code and add a second
-repair pass on global routes; no clean build has run them (What is closed
-and what is open).
+timing among the hand-off views. Commits after 7f3a70f change the project
+checks' shared code, a comment and the records, and hold development runs
+L16 and T16; no clean build has run them (What is closed and what is
+open).
 
 Release 1.1 is commit b434134, built by run C6: both levels SIGNOFF
 PASS, also with `--release`, and every project check but the strict
@@ -113,7 +113,8 @@ Closed:
   cells' slew limit on their inputs (`flow/lane_views.tcl`), each corner
   written in an OpenROAD session of its own.
 - CI (12 steps) passed in a fresh clone with an empty HOME at d2b78f8,
-  fe26f45, 7fa937b (release 1.1's records) and f7f3ebb (release 1.2's); the
+  fe26f45, 7fa937b (release 1.1's records), f7f3ebb (release 1.2's) and
+  1746164 (release 1.3's); the
   11 steps before the strict antenna check's passed at 8eacc60, 41071ac and
   20f3d9c.
 
@@ -123,15 +124,18 @@ Open (no `signoff/pending` file):
   capacitance limits; the top's setup -0.340 ns, hold -0.228 ns, one
   capacitance pin at 0.31 pF of 0.30 pF and two fanout pins). The ECO
   mends them. The top's two fanout pins are `sg13g2_buf_8` that the slew
-  repair on global routes inserted with 38 and 35 loads; commit 1869cef
-  adds a second repair pass, which split them in a scratch run of that
-  repair on C8's top, and no clean build has run it yet. The lane's net
-  (`u_store/net15779`) is a `sg13g2_buf_1` driving two gates 745 um away
-  through 3,006 um of routed wire; its cause was not traced further.
-- Commits after release 1.3 are not built by a clean run: 02bdaab (the
-  project checks' shared code, run by `make checks` and `make
-  checks-fail` on C8's databases) and 1869cef (the second repair pass,
-  which changes both levels' route stage).
+  repair on global routes inserted with 38 and 35 loads. A second repair
+  pass (development runs L16 and T16, `runs/lane_l16.rst`,
+  `runs/top_t16.rst`) removed them and the top's capacitance pin, but left
+  two slew misses at the bit-load table's SRAM inputs and took the lane's
+  routed setup from -0.036 to -0.404 ns (sign-off +0.001 ns), so it was
+  taken out again. The lane's net (`u_store/net15779`) is a
+  `sg13g2_buf_1` driving two gates 745 um away through 3,006 um of routed
+  wire; its cause was not traced further.
+- Commits after release 1.3 are not built by a clean run. They change the
+  project checks' shared code (02bdaab, run by `make checks` and `make
+  checks-fail` on C8's databases) and a comment of the top's route stage;
+  the second repair pass of 1869cef is taken out again.
 - Releases 1.0 (C2, the lane's utilization) and 1.1 (C6, the strict
   antenna check) are not signed off as a whole, and C7 missed the top's
   antenna check; releases 1.2 (C8) and 1.3 (C9) replace them.
@@ -149,8 +153,11 @@ kit's extra rules (`make top-drc-extra`) on C2's GDS (2,836 s) and on C8's
 and sign-off's clock check before the ECO; development run T15 (one more
 ECO round of the top on C4's database); OpenROAD's antenna check on C5's
 routed top with the lane's pins given their antenna areas; CI at d2b78f8,
-fe26f45, 7fa937b and f7f3ebb (release 1.2's records; 12 steps passed,
-7 min 26 s). An own OpenSTA session on C1's top gave the paths through the
+fe26f45, 7fa937b, f7f3ebb (release 1.2's records; 12 steps passed,
+7 min 26 s) and 1746164 (release 1.3's records; 12 steps, about 8.5 min);
+development runs L16 (the lane's route, ECO and sign-off) and T16 (the
+top's route and its figures before the ECO) with a second repair pass on
+global routes. An own OpenSTA session on C1's top gave the paths through the
 reciprocal square root (doc/plan.rst, Known risks).
 
 Not run, or left out by the checks:
