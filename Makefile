@@ -101,8 +101,15 @@ ci-checks: lane-ci check-floorplan-fails
 SIGNOFF_STATUS = $(THP_ROOT)/build/signoff_status
 SIGNOFF_STEPS = signoff-lane signoff-top signoff-ref signoff-model signoff-figures signoff-checks
 
+# tools, Python modules and kit files of every step below, looked up before the status folder
+# is emptied, so that a missing one stops the build at once and not in its summary hours later
+.PHONY: preflight
+preflight:
+	@THP_ROOT=$(THP_ROOT) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) SIGNOFF="$(SIGNOFF)" PYTHON="$(PYTHON)" \
+	  KLAYOUT_PYTHON="$(KLAYOUT_PYTHON)" OPENROAD_EXE="$(OPENROAD_EXE)" bash $(THP_ROOT)/flow/preflight.sh
+
 .PHONY: signoff signoff-lane signoff-top signoff-ref signoff-checks signoff-model signoff-figures
-signoff:
+signoff: preflight
 	@rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
 	@$(call stage_time,signoff,start)
 	-$(MAKE) --no-print-directory -j8 -k signoff-lane signoff-top signoff-ref signoff-model signoff-figures top-synth

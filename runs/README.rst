@@ -170,3 +170,73 @@ T16   thp_top, the same pass, to     1869cef  -0.229    -0.473   -0.159    0    
       its ECO: fanout misses gone,
       two SRAM input slews over
 ===== ============================== ======== ========= ======== ========= ========= ========= ========== ================
+
+Releases
+--------
+
+A release is a commit that a clean ``make signoff`` from an empty build
+folder built and from whose databases the hand-off views were made. Runs C1
+to C9 are such clean runs, each with a record of its own (Record column
+above). The other runs are development runs.
+
+======= ======== ==== =========== ===================================================
+Release Commit   Run  Signed off  Missed
+======= ======== ==== =========== ===================================================
+1.0     8eacc60  C2   no          the lane's utilization, 59.2% against 56% within
+                                  2 points
+1.1     b434134  C6   no          the strict antenna check, two gates at ratio 298.1
+                                  against the bar of 220
+1.2     5a1d908  C8   yes         nothing, but its commit held a pending row for the
+                                  strict antenna check
+1.3     7f3a70f  C9   yes         nothing
+======= ======== ==== =========== ===================================================
+
+Release 1.0 passed sign-off on both levels, also with ``--release``, and
+missed the lane's utilization, which release 1.1 meets at 57.1%.
+
+Release 1.1 repeats run C5 of 7574807 figure for figure. Both levels pass
+sign-off, also with ``--release``, and every project check passes but the
+strict antenna check, whose two gates lie inside lane 2 behind
+``coef_data[58]``. Commit c1c5be9 then wrote the pins' antenna areas into
+the lane's abstract, so that the top's antenna check sees the gates behind
+a lane pin. Run C7 of 40df16e, built with them, missed the top's antenna
+check on two input ports' nets. Commit 5a1d908 let the ECO's antenna rounds
+go on, up to six, while a violation is left.
+
+Release 1.2 passed sign-off on both levels, also with ``--release``, and
+every project check. Its commit still held a pending row for the strict
+antenna check, which the project checks read as passed. Release 1.3 repeats
+it from a commit without that row, with the same netlists, GDS geometry and
+figures, and adds the sky130 reference's timing to the hand-off views.
+
+The figures of releases 1.0 and 1.1 that differ from those of release 1.3
+(THP engine, Targets and results) are given below. Every other target reads
+as in release 1.3.
+
+=============================== ========================== ==========================
+Target                          Release 1.1, C6 of b434134 Release 1.0, C2 of 8eacc60
+=============================== ========================== ==========================
+Core clock, lane                as release 1.3             setup +0.140 ns, hold
+                                                           +0.070 ns (fast corner)
+Core clock, top                 setup +0.059 ns, hold      setup +0.054 ns, hold
+                                +0.100 ns (fast corner)    +0.082 ns (fast corner)
+Flat timing, top with its lanes setup +0.047 ns, hold      setup +0.042 ns, hold
+                                +0.100 ns                  +0.068 ns
+Before the ECO, routed          as release 1.3             lane +0.070 ns, -0.042 ns;
+                                                           top +0.056 ns, -0.216 ns;
+                                                           misses in C1's record
+Port skew                       lane 0.311 ns, top         lane 0.357 ns, top
+                                0.437 ns (before the ECO   0.392 ns (before the ECO
+                                0.316 and 0.391)           0.365 and 0.409)
+Clock slew at typical           as release 1.3             lane 67 ps, top 78 ps
+DRC, LVS, antenna               clean on both levels (the  clean on both levels; the
+                                top with the kit's main    top's extra rules passed
+                                rules)                     in a later run on C2's GDS
+Strict antenna deck, top's GDS  **2 gates at 298.1** (not  6 gates over 200, largest
+                                met); 14 over 200          202.3 (later run on C2's
+                                                           GDS)
+Power at typical, workload run  as release 1.3             lane 48.76 mW, top
+                                                           246.6 mW with its four
+                                                           lanes
+Lane utilization                as release 1.3             **59.2%** (not met)
+=============================== ========================== ==========================

@@ -17,75 +17,51 @@ reference.
 ## Status
 
 **Release 1.3 is commit 7f3a70f, built by run C9, and it is signed off.**
-In C9, a clean `make signoff` from an empty build folder
-(`runs/signoff_c9.rst`), both IHP levels end **SIGNOFF PASS** with the
-installed `signoff` command, `signoff run --release` passes on both (lane 30
-checks, top 31 checks), flat timing passes (setup +0.055 ns, hold
-+0.103 ns), and every project check passes, the strict antenna check among
-them (12 gates over the rule of 200, largest 201.2, none over the bar of
-220). The commit holds no `signoff/pending` file. C9 took 3 h 22 min,
-beside other runs on this 15-core machine. `make handoff RUN=C9` built the
-hand-off views from C9's databases (29 views, the manifest naming 7f3a70f
-with no local change).
+C9 is a clean `make signoff` from an empty build folder, in which both IHP
+levels end **SIGNOFF PASS** with the installed `signoff` command. `signoff
+run --release` passes on both (lane 30 checks, top 31 checks), and flat
+timing and every project check pass, the strict antenna check among them.
+The commit holds no `signoff/pending` file. C9 took 3 h 22 min beside other
+runs on this 15-core machine. `make handoff RUN=C9` built the 29 hand-off
+views from C9's databases, with a manifest that names 7f3a70f without a
+local change.
 
-Release 1.2 (commit 5a1d908, run C8) gave the same netlists, the same GDS
-geometry and the same figures; its commit still held a pending row for the
-strict antenna check, which the project checks read as passed. Release 1.3
-repeats it from a commit without that row, with the sky130 reference's
-timing among the hand-off views. Commits after 7f3a70f change the project
-checks' shared code, a comment and the records, and hold development runs
-L16 and T16; no clean build has run them (What is closed and what is
-open).
-
-Release 1.1 is commit b434134, built by run C6: both levels SIGNOFF
-PASS, also with `--release`, and every project check but the strict
-antenna check (two gates at ratio 298.1 against the bar of 220, inside lane
-2 behind `coef_data[58]`), so release 1.1 is not signed off as a whole.
-Commit c1c5be9 writes the pins' antenna areas into the lane's abstract, so
-that the top's antenna check sees the gates behind a lane pin, and commit
-5a1d908 lets the ECO's antenna rounds go on up to six while a violation is
-left (`runs/signoff_c7.rst`, `runs/signoff_c8.rst`).
-
-Release 1.0 (commit 8eacc60, run C2) passed sign-off on both levels but
-missed the lane's utilization (59.2%), which release 1.1 meets (57.1%).
-Figures name their run and commit. Runs C1 to C9 are clean `make signoff`
-runs from an empty build folder (`runs/signoff_c1.rst` to
-`runs/signoff_c9.rst`); earlier runs are development runs
-(`runs/README.rst`).
+Commits after 7f3a70f change the project checks' shared code, a comment and
+the records, and hold development runs L16 and T16. No clean build has run
+them (What is closed and what is open). The earlier releases 1.0 to 1.2,
+their runs and what they missed are listed in Runs, section Releases.
 
 ## Targets and results
 
-Release 1.3 is run C9 of 7f3a70f, which repeats release 1.2 (run C8 of
-5a1d908) figure for figure; release 1.1 is run C6 of b434134, which repeats
-C5 of 7574807 figure for figure; release 1.0 is run C2 of 8eacc60. Where C2
-reads as C6 the cell repeats the figure.
+The results column holds the figures of the current release's run, as its
+record gives them. A figure from another run names that run.
 
-| Target | Limit | Release 1.3: C9, 7f3a70f | Release 1.1: C6, b434134 | Release 1.0: C2, 8eacc60 |
-|---|---|---|---|---|
-| Sign-off, lane | SIGNOFF PASS | SIGNOFF PASS (29 checks; 30 with `--release`) | SIGNOFF PASS (29 checks; 30 with `--release`) | SIGNOFF PASS (29 checks; 30 with `--release`) |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS (30 checks; 31 with `--release`) | SIGNOFF PASS (30 checks; 31 with `--release`) | SIGNOFF PASS (30 checks; 31 with `--release`) |
-| Core clock, lane | 9.435 ns at the slow corner, 5% derates, 0.3 ns setup uncertainty | setup +0.174 ns, hold +0.115 ns (fast corner) | setup +0.174 ns, hold +0.115 ns (fast corner) | setup +0.140 ns, hold +0.070 ns (fast corner) |
-| Core clock, top | the same; clk_reg 20 ns | setup +0.065 ns, hold +0.103 ns (fast corner) | setup +0.059 ns, hold +0.100 ns (fast corner) | setup +0.054 ns, hold +0.082 ns (fast corner) |
-| Flat timing, top with its lanes | both modes, slow and fast corners | setup +0.055 ns, hold +0.103 ns | setup +0.047 ns, hold +0.100 ns | setup +0.042 ns, hold +0.068 ns |
-| Before the ECO, routed (slow corner; fast for hold) | within about 0.15 ns, no electrical miss | lane -0.036 ns, -0.077 ns, one net over slew and capacitance; top -0.340 ns, -0.228 ns, 1 capacitance and 2 fanout pins (C6's tables) | lane -0.036 ns, -0.077 ns, one net over slew and capacitance; top -0.340 ns, -0.228 ns, 1 capacitance and 2 fanout pins | lane +0.070 ns, -0.042 ns; top +0.056 ns, -0.216 ns; misses in C1's record |
-| Port skew | 0.5 ns, also before the ECO | lane 0.311 ns, top 0.443 ns (before the ECO 0.316 and 0.391) | lane 0.311 ns, top 0.437 ns (before the ECO 0.316 and 0.391) | lane 0.357 ns, top 0.392 ns (before the ECO 0.365 and 0.409) |
-| Clock slew at typical | 150 ps | lane 59 ps, top 89 ps | lane 59 ps, top 89 ps | lane 67 ps, top 78 ps |
-| Electrical | Liberty's slew, capacitance, fanout 8 | no pin over at any corner, either level | no pin over at any corner, either level | the same |
-| DRC, LVS, antenna | clean | clean on both levels (the top with the kit's main rules; its extra rules passed on C8's GDS, whose geometry C9's repeats); antenna: 0 nets over | clean on both levels (the top with the kit's main rules) | clean on both levels; the top's extra rules passed in a later run on C2's GDS |
-| Strict antenna deck, top's GDS | ratio at most 220 (rule 200) | 12 gates over 200, largest 201.2; none over 220 | **2 gates at 298.1** (not met); 14 over 200 | 6 gates over 200, largest 202.3 (later run on C2's GDS) |
-| Static IR drop | lane 1%, top 2%, 3% a rail in all | lane 0.07%, top 0.80%; 0.86% a rail together | lane 0.07%, top 0.80%; 0.86% a rail together | the same |
-| Power at typical, workload run | figure | lane 48.81 mW, top 246.7 mW with its four lanes | lane 48.81 mW, top 246.7 mW with its four lanes | lane 48.76 mW, top 246.6 mW with its four lanes |
-| Latency, tone in to tone out | at most 46 cycles, the same for every tone | 36 on the RTL, the IHP final netlists and the sky130 netlist | 36 on the RTL, the IHP final netlists and the sky130 netlist | the same |
-| Tones per symbol | at least 800 | 802.91 (lane interval 11 cycles) | 802.91 (lane interval 11 cycles) | the same |
-| Update of 64 tones | at most 100 cycles a tone | 90.797 | 90.797 | the same |
-| Lane utilization | 56% within 2 points | 57.1% | 57.1% | **59.2%** (not met) |
-| Channels between lanes | at most 40 um | 30.2 um | 30.2 um | the same |
-| Outline | 2:1 landscape; lane at most 1,781,000 um2, top at most 9,543,000 um2 | 2.000; lane 1,780,859 um2, top 9,542,595 um2 | 2.000; lane 1,780,859 um2, top 9,542,595 um2 | the same |
-| Top's own cells | at most 1.5 x 28,000 | 37,926 (40,840 with buffers and ties) | 37,926 (40,840 with buffers and ties) | the same |
-| Mutants | 26 of 30, 14 of 20 control | lane 28 of 30 and 19 of 20, top 27 of 30 and 17 of 20 | lane 28 of 30 and 19 of 20, top 27 of 30 and 17 of 20 | the same |
-| Coverage | 90% of lines and branches | lane 100% and 98.4%, top 99.2% and 98.5% | lane 100% and 98.4%, top 99.2% and 98.5% | the same |
-| Scan | every flop on a chain | 20 chains, 15,059 flops, shift through each chain | 20 chains, 15,059 flops, shift through each chain | the same |
-| sky130 reference | synthesized, bench passes | 125,670 cells, bench passes; data paths +1.41 ns at tt, -5.51 ns at ss (synthesis, no wires; `make ref` in C9) | 125,670 cells, bench passes; data paths +1.41 ns at tt, -5.51 ns at ss (synthesis, no wires; `make ref` in C6's hand-off) | the same |
+| Target | Limit | Release 1.3: run C9 of 7f3a70f |
+|---|---|---|
+| Sign-off, lane | SIGNOFF PASS | SIGNOFF PASS (29 checks; 30 with `--release`) |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS (30 checks; 31 with `--release`) |
+| Core clock, lane | 9.435 ns at the slow corner, 5% derates, 0.3 ns setup uncertainty | setup +0.174 ns, hold +0.115 ns (fast corner) |
+| Core clock, top | the same; clk_reg 20 ns | setup +0.065 ns, hold +0.103 ns (fast corner) |
+| Flat timing, top with its lanes | both modes, slow and fast corners | setup +0.055 ns, hold +0.103 ns |
+| Before the ECO, routed (slow corner; fast for hold) | within about 0.15 ns, no electrical miss | lane -0.036 ns, -0.077 ns, one net over slew and capacitance; top -0.340 ns, -0.228 ns, 1 capacitance and 2 fanout pins (C6's tables) |
+| Port skew | 0.5 ns, also before the ECO | lane 0.311 ns, top 0.443 ns (before the ECO 0.316 and 0.391) |
+| Clock slew at typical | 150 ps | lane 59 ps, top 89 ps |
+| Electrical | Liberty's slew, capacitance, fanout 8 | no pin over at any corner, either level |
+| DRC, LVS, antenna | clean | clean on both levels (the top with the kit's main rules; its extra rules passed on C8's GDS, whose geometry C9's repeats); antenna: 0 nets over |
+| Strict antenna deck, top's GDS | ratio at most 220 (rule 200) | 12 gates over 200, largest 201.2; none over 220 |
+| Static IR drop | lane 1%, top 2%, 3% a rail in all | lane 0.07%, top 0.80%; 0.86% a rail together |
+| Power at typical, workload run | figure | lane 48.81 mW, top 246.7 mW with its four lanes |
+| Latency, tone in to tone out | at most 46 cycles, the same for every tone | 36 on the RTL, the IHP final netlists and the sky130 netlist |
+| Tones per symbol | at least 800 | 802.91 (lane interval 11 cycles) |
+| Update of 64 tones | at most 100 cycles a tone | 90.797 |
+| Lane utilization | 56% within 2 points | 57.1% |
+| Channels between lanes | at most 40 um | 30.2 um |
+| Outline | 2:1 landscape; lane at most 1,781,000 um2, top at most 9,543,000 um2 | 2.000; lane 1,780,859 um2, top 9,542,595 um2 |
+| Top's own cells | at most 1.5 x 28,000 | 37,926 (40,840 with buffers and ties) |
+| Mutants | 26 of 30, 14 of 20 control | lane 28 of 30 and 19 of 20, top 27 of 30 and 17 of 20 |
+| Coverage | 90% of lines and branches | lane 100% and 98.4%, top 99.2% and 98.5% |
+| Scan | every flop on a chain | 20 chains, 15,059 flops, shift through each chain |
+| sky130 reference | synthesized, bench passes | 125,670 cells, bench passes; data paths +1.41 ns at tt, -5.51 ns at ss (synthesis, no wires; `make ref` in C9) |
 
 ## What is closed and what is open
 
@@ -98,11 +74,9 @@ Closed:
 - Both IHP levels from the RTL to GDS in the flow's own stages with one ECO
   round each, in 2 h 27 min (C1, C2) to 3 h 22 min (C9, beside other
   runs) on this machine.
-- Both levels in clean run C9 (release 1.3), from a commit without a
-  pending row: SIGNOFF PASS, also with `--release`, flat timing and every
-  project check, the strict antenna check among them; the hand-off views
-  built from it. C8 (release 1.2) gave the same netlists, geometry and
-  figures.
+- Both levels in clean run C9 (release 1.3, Status), and the hand-off
+  views built from it. C8 (release 1.2) gave the same netlists, geometry
+  and figures.
 - The kit's extra DRC rules on the top's GDS of C8, which C9 repeats shape
   for shape (`make top-drc-extra`: passed, 862 rules, 3,843 s).
 - Scan shift through all 20 chains, four-state simulation of the RTL and the
@@ -114,9 +88,8 @@ Closed:
   written in an OpenROAD session of its own.
 - CI (12 steps) passed in a fresh clone with an empty HOME at d2b78f8,
   fe26f45, 7fa937b (release 1.1's records), f7f3ebb (release 1.2's) and
-  1746164 (release 1.3's); the
-  11 steps before the strict antenna check's passed at 8eacc60, 41071ac and
-  20f3d9c.
+  1746164 (release 1.3's). The 11 steps before the strict antenna check's
+  passed at 8eacc60, 41071ac and 20f3d9c.
 
 Open (no `signoff/pending` file):
 - The routed databases before the ECO are not free of misses (C9, as C6:
@@ -136,29 +109,32 @@ Open (no `signoff/pending` file):
   project checks' shared code (02bdaab, run by `make checks` and `make
   checks-fail` on C8's databases) and a comment of the top's route stage;
   the second repair pass of 1869cef is taken out again.
-- Releases 1.0 (C2, the lane's utilization) and 1.1 (C6, the strict
-  antenna check) are not signed off as a whole, and C7 missed the top's
-  antenna check; releases 1.2 (C8) and 1.3 (C9) replace them.
+- Releases 1.0 (C2) and 1.1 (C6) are not signed off as a whole (Runs,
+  Releases), and C7 missed the top's antenna check. Releases 1.2 (C8) and
+  1.3 (C9) replace them.
 
 ## What was run and what was not
 
-Run: the whole `make signoff` nine times from an empty build (C1 at 527004e,
-C2 at 8eacc60, C3 at 215f6c9, stopped after the lane's sign-off had failed
-on seven SRAM pins' slew, C4 at ab4a03d, C5 at 7574807, C6 at b434134,
-C7 at 40df16e, C8 at 5a1d908 and C9 at 7f3a70f);
-`signoff run --release` on both levels of C2, C4, C6, C8 and C9; `make
-handoff` on C2's, C6's, C8's and C9's databases; the top's DRC with the
-kit's extra rules (`make top-drc-extra`) on C2's GDS (2,836 s) and on C8's
-(3,843 s), both passed; on C2's databases later, the strict antenna check
-and sign-off's clock check before the ECO; development run T15 (one more
-ECO round of the top on C4's database); OpenROAD's antenna check on C5's
-routed top with the lane's pins given their antenna areas; CI at d2b78f8,
-fe26f45, 7fa937b, f7f3ebb (release 1.2's records; 12 steps passed,
-7 min 26 s) and 1746164 (release 1.3's records; 12 steps, about 8.5 min);
-development runs L16 (the lane's route, ECO and sign-off) and T16 (the
-top's route and its figures before the ECO) with a second repair pass on
-global routes. An own OpenSTA session on C1's top gave the paths through the
-reciprocal square root (doc/plan.rst, Known risks).
+Run:
+- The whole `make signoff` from an empty build nine times, C1 to C9 (Runs
+  gives each run's commit). C3 stopped after the lane's sign-off had failed
+  on seven SRAM pins' slew.
+- `signoff run --release` on both levels of C2, C4, C6, C8 and C9, and
+  `make handoff` on C2's, C6's, C8's and C9's databases.
+- The top's DRC with the kit's extra rules (`make top-drc-extra`) on C2's
+  GDS (2,836 s) and on C8's (3,843 s), both passed.
+- On C2's databases later, the strict antenna check and sign-off's clock
+  check before the ECO. OpenROAD's antenna check on C5's routed top with
+  the lane's pins given their antenna areas.
+- Development run T15 (one more ECO round of the top on C4's database), and
+  development runs L16 (the lane's route, ECO and sign-off) and T16 (the
+  top's route and its figures before the ECO) with a second repair pass on
+  global routes.
+- CI at d2b78f8, fe26f45, 7fa937b, f7f3ebb (release 1.2's records; 12 steps
+  passed, 7 min 26 s) and 1746164 (release 1.3's records; 12 steps, about
+  8.5 min).
+- An own OpenSTA session on C1's top, which gave the paths through the
+  reciprocal square root (Floorplan and clocking plan, Known risks).
 
 Not run, or left out by the checks:
 - The kit's extra DRC rules on the top within `make signoff`
@@ -179,13 +155,15 @@ Not run, or left out by the checks:
 The flow needs the installed `signoff` command, which is the project's
 sign-off, OpenROAD-flow-scripts with the IHP SG13G2 and sky130 kits, OpenSTA
 (`sta`), Yosys with read_slang, Verilator, Icarus Verilog, KLayout with its
-Python module and Python 3 with pytest.
+Python module and Python 3 with pytest and numpy. `make preflight` looks up
+each of them.
 
 ## Build and test
 
 | Command | What it does |
-|---|---|---|
-| `bash .ci/run` | the CI checks: model tests, the top's and the lane's bench with mutants and coverage, the lane through global placement, early sign-off of every level |
+|---|---|
+| `bash .ci/run` | the CI checks: model tests, the top's and the lane's bench with mutants and coverage, the lane through global placement, early sign-off of every level; pytest is installed first |
+| `make preflight` | looks up every tool, Python module and kit file that `make signoff` needs and stops naming those missing; `make signoff` runs it before anything else |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff --record` on each level, the sky130 reference's bench and size, the stage figures and the project's own checks; independent steps run side by side, and `build/stage_times.log` records each step's start and end |
 | `make handoff RUN=NAME` | the hand-off views of both levels and the sky130 reference synthesis with its timing at three corners, with a manifest naming the run and commit (`build/handoff`) |
 | `make bench` | `signoff run signoff/thp_top.toml --only lock,design,bench,mutants` |
