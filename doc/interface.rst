@@ -37,9 +37,12 @@ n + 36                                         ``tone_out_valid`` = 1,
                                                ``tone_out_data`` = precoded x
 =========== ================================== ===================================
 
-``tone_out_valid`` is low in cycles that carry no tone. The output data
-is the precoded tone computed with the coefficient set and the bit loading that
-the tone took at the input, as defined in the specification. A tone taken
+``tone_out_valid`` is low in cycles that carry no tone, and ``tone_out_sos``,
+``tone_out_index`` and ``tone_out_data`` are zero in those cycles (THP engine
+specification, section Top-level ports). The first cycles of a core reset are
+the exception given under Core reset. The output data is the precoded tone
+computed with the coefficient set and the bit loading that the tone took at the
+input, as defined in the specification. A tone taken
 while COEF_VALID is 0 carries zero data, and its valid, index and
 start-of-symbol flag leave as usual. The tone whose start of symbol raises
 COEF_VALID already carries precoded data.
@@ -80,6 +83,12 @@ the new set for both its coefficients and its bit loading. Every tone that was
 taken earlier finishes on the set that it entered with. If FULL_UPDATE_DONE is
 set, COEF_VALID rises in the cycle of the flip, so the tone that starts the
 symbol is the first to carry precoded data.
+
+A start-of-symbol tone that is dropped under the input contract still starts
+its symbol, as the THP engine specification fixes (section Symbols and the
+active set). The counter advances and an armed swap for symbol N + 1 takes
+place in its input cycle as above. The dropped tone leaves no output, so the
+next tone taken is the first on the new set.
 
 ``tone_in_index`` need not be 0 on a start-of-symbol tone, and the engine does
 not check the order of the indices within a symbol.
@@ -374,6 +383,14 @@ contents are undefined after it, because the assertion can cut an SRAM access
 inside its hold window. Reads of BITLOAD return undefined data until the word
 is written.
 
+The output registers of ``tone_out_sos``, ``tone_out_index`` and
+``tone_out_data`` have no reset. They are loaded from the lanes, which present
+no tone from the assertion on, so they are zero from the second rising edge of
+clk_core after ``rst_core_n`` is asserted. Before that edge they may still hold
+a tone while ``tone_out_valid`` is already low, and after power-up they are
+undefined. With clk_core stopped during the reset, that edge comes after the
+release.
+
 After a core reset the output data is zero until the host has done the
 following:
 
@@ -470,14 +487,3 @@ DROP_COUNT                  write and a dropped tone in the    the count is 1 af
 SYMBOL_COUNT, STATUS and    a read and a change in the same    the read returns the value of one clk_core
 other counters              access                             cycle during the access
 =========================== ================================== ===============================================
-
-Open points
------------
-
-The behaviour below is not yet fixed by the specification, and a testbench
-must not depend on it.
-
-1. Whether a start-of-symbol tone that is dropped advances SYMBOL_COUNT, and
-   so whether it can start symbol S of an armed swap.
-2. The values of ``tone_out_sos``, ``tone_out_index`` and ``tone_out_data``
-   in cycles where ``tone_out_valid`` is low.

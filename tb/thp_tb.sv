@@ -577,7 +577,24 @@ module thp_tb;
     end
   endfunction
 
+  // the data registers of tone_out_* have no reset and take the zero of the pipeline at the
+  // second rising edge of clk_core after rst_core_n falls, so they are judged from there
+  int edges_since_reset = 0;
+
+  always @(negedge rst_core_n) edges_since_reset = 0;
+
+  always @(posedge clk_core) if (edges_since_reset < 2) edges_since_reset++;
+
+  function automatic void check_idle_outputs();
+    if (edges_since_reset < 2 || tone_out_valid !== 1'b0) return;
+    if ({tone_out_sos, tone_out_index, tone_out_data} !== '0) begin
+      fail($sformatf("tone_out_valid is low but sos %b, index %03h, data %024h are not zero",
+                     tone_out_sos, tone_out_index, tone_out_data));
+    end
+  endfunction
+
   function automatic void check_outputs();
+    check_idle_outputs();
     if (rst_core_n !== 1'b1) begin
       if (tone_out_valid !== 1'b0) fail("tone_out_valid is not low during the core reset");
       if (upd_ready !== 1'b0) fail("upd_ready is not low during the core reset");
@@ -1555,6 +1572,76 @@ module thp_tb;
     if (refused == 0 || accepted == 0) fail("the sweep of swap writes did not cross the start of symbol");
   endtask
 
+  // both sets hold set b on entry, with traffic off and no swap armed
+  task automatic dropped_start_of_symbol();
+    logic [31:0] set_before;
+    longint at;
+    longint target;
+    int tone = -1;
+
+    // a tone outside the partial update that only its bit loading tells apart
+    for (int t = 0; t < TONES && tone < 0; t++) begin
+      bit apart = bitload_a[t] != bitload_b[t] && (t - part_first + TONES) % TONES >= PART_TONES;
+      for (int k = 0; k < TABLES; k++) if (expect_a[k * TONES + t] === expect_b[k * TONES + t]) apart = 1'b0;
+      if (apart) tone = t;
+    end
+    if (tone < 0) begin
+      fatal("bench: no tone outside the partial update has outputs of its own in both sets");
+      return;
+    end
+
+    // swap to bit loading a two symbols ahead
+    reg_read(ADDR_ACTIVE_SET, set_before);
+    reg_write(ADDR_BITLOAD + 12'(tone), 32'(bitload_a[tone]));
+    target = symbol_number + 2;
+    reg_write(ADDR_SWAP_SYMBOL, 32'(target[15:0]));
+    check_status(SWAP_ARMED | SWAP_REFUSED | TONE_DROPPED, SWAP_ARMED, "swap armed for dropped starts of symbol");
+
+    // a start of symbol dropped for its lane interval counts, one short of the swap
+    at = core_cycle + 20;
+    inject(at, tone, 1'b0, tone_table[entry_of(symbol_number, tone)], expect_b[entry_of(symbol_number, tone)], 1'b1, 0);
+    symbol_number++;
+    inject(at + 3, tone + 4, 1'b1, tone_table[entry_of(symbol_number, tone + 4)], '0, 1'b0, 16'hffff);
+    inject(at + LANE_INTERVAL, tone, 1'b0, tone_table[entry_of(symbol_number, tone)],
+           expect_b[entry_of(symbol_number, tone)], 1'b1, 0);
+    wait_cycles(LANE_INTERVAL + LATENCY + 40);
+    check_symbol_count("after a start of symbol dropped for its lane interval");
+    check_reg(ADDR_ACTIVE_SET, set_before, "active set one symbol before the swap");
+    check_status(SWAP_ARMED | COPY_BUSY | TONE_DROPPED, SWAP_ARMED | TONE_DROPPED, "one symbol before the swap");
+
+    // a start of symbol dropped for its index starts the swap, and the next tone is on the new set
+    at = core_cycle + 20;
+    symbol_number++;
+    inject(at, 1023, 1'b1, tone_table[entry_of(symbol_number, tone)], '0, 1'b0, 16'hffff);
+    inject(at + 1, tone, 1'b0, tone_table[entry_of(symbol_number, tone)], expect_a[entry_of(symbol_number, tone)], 1'b1, 0);
+    wait_cycles(LATENCY + 40);
+    check_symbol_count("after a start of symbol dropped for its index");
+    check_reg(ADDR_ACTIVE_SET, ~set_before & 32'h1, "active set after a dropped start of the swap symbol");
+    check_status(SWAP_ARMED, '0, "swap after a dropped start of its symbol");
+    wait_copy(at);
+
+    // back to bit loading b, the swap started by a tone dropped for its lane interval
+    reg_write(ADDR_BITLOAD + 12'(tone), 32'(bitload_b[tone]));
+    target = symbol_number + 1;
+    reg_write(ADDR_SWAP_SYMBOL, 32'(target[15:0]));
+    check_status(SWAP_ARMED | SWAP_REFUSED, SWAP_ARMED, "second swap armed for a dropped start of symbol");
+    at = core_cycle + 20;
+    inject(at, tone, 1'b0, tone_table[entry_of(symbol_number, tone)], expect_a[entry_of(symbol_number, tone)], 1'b1, 0);
+    symbol_number++;
+    inject(at + 3, tone + 4, 1'b1, tone_table[entry_of(symbol_number, tone + 4)], '0, 1'b0, 16'hffff);
+    inject(at + LANE_INTERVAL, tone, 1'b0, tone_table[entry_of(symbol_number, tone)],
+           expect_b[entry_of(symbol_number, tone)], 1'b1, 0);
+    wait_cycles(LANE_INTERVAL + LATENCY + 40);
+    check_symbol_count("after the second dropped start of a swap symbol");
+    check_reg(ADDR_ACTIVE_SET, set_before, "active set after the second dropped start of a swap symbol");
+    check_status(SWAP_ARMED, '0, "second swap after a dropped start of its symbol");
+    check_reg(ADDR_DROP_COUNT, 32'd3, "DROP_COUNT after three dropped starts of symbol");
+    wait_copy(at + 3);
+    check_bitload(tone, {bitload_b[tone], bitload_b[tone]}, "after the swaps at dropped starts of symbol");
+    reg_write(ADDR_DROP_COUNT, '0);
+    reg_write(ADDR_STATUS, TONE_DROPPED);
+  endtask
+
   task automatic run_swap();
     logic [31:0] value;
     logic [31:0] word;
@@ -1637,6 +1724,7 @@ module thp_tb;
     // swap writes around a lone start of symbol
     stop_traffic();
     sweep_swap_write();
+    dropped_start_of_symbol();
 
     // the farthest swap that is still ahead
     expect_refused_swap(16'(symbol_number + 32768), "swap 32768 ahead");
