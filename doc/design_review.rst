@@ -3,8 +3,10 @@ Design review
 
 The architecture was reviewed before design work by working concrete cases
 through it. Findings R1 to R15 come from that review, and R16 on were found
-in later work. Each row gives the failing case, its severity, the fix or the
-reason for none, and the test or check that covers it. Model tests are in
+in later work. Findings S1 to S4 come from a review of the spare cell plan
+(Floorplan and clocking plan, section Spare cells). Each row gives the
+failing case, its severity, the fix or the reason for none, and the test or
+check that covers it. Model tests are in
 ``model/test_model.py`` and ``model/test_retri.py``. Bench runs are runs of the
 top-level testbench, named by their test argument.
 
@@ -351,3 +353,40 @@ top-level testbench, named by their test argument.
      - bench digests and FIGURE lines unchanged (latency 36, 90.797 cycles a
        tone); top synthesis 40,846 cells and 842,776 um2, against 41,367 and
        835,022 um2 with the three-product form
+   * - S1
+     - One percent of the lane's cells in groups of two flops each comes to
+       about 8,400 um2 with their ties, which puts the lane at 58.1%, over its
+       bar of 58%.
+     - serious
+     - The lane's spares are budgeted by area, ties included: 24 groups of
+       one flop, 4,442 um2.
+     - the flow's line FLW-0934 (groups, cells, area) and the lane
+       utilization check on the final database of run L17
+   * - S2
+     - A spare flop with a tied clock stops chain stitching (FLW 911, no
+       clock port) and could not shift, and a spare hung on a full leaf of
+       the tree later breaks the fanout limit of 8.
+     - serious
+     - Each spare flop is clocked from its domain's ungated clock net before
+       the tree is built (``clk_core`` in the lane, ``clk_core`` or
+       ``clk_reg`` by the nearest flop in the top), so the tree builder
+       balances it.
+     - FLW-0935 (spare flops by clock), the chains' lengths (FLW-0914), the
+       scan shift check and sign-off's clock and fanout checks on run L17
+   * - S3
+     - Spares created after the global placement hook miss the scan chains,
+       and spares created before it with dont_touch stop the tie merge.
+     - major
+     - The spares are created first in the hook, the chains are stitched and
+       the ties merged (the spares' ties left alone), and only then are the
+       spare gates, their ties and the tie nets marked dont_touch. The flops
+       stay free, and the later stages check that every group is whole.
+     - FLW-0937 and FLW-0941 in the flow's logs, check_floorplan's scan
+       targets (every flop on a chain) on run L17
+   * - S4
+     - One tie cell for a group of 11 to 22 tied inputs breaks the fanout
+       limit of 8, which no repair can mend on dont_touch loads.
+     - major
+     - Each group has one ``sg13g2_tiehi`` and two ``sg13g2_tielo`` for its
+       20 tied inputs, at most 8 on each.
+     - sign-off's fanout check on run L17

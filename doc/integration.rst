@@ -37,7 +37,18 @@ SPEF        parasitics of each level at the slow corner with maximum RC, the
             RC, scaled as sign-off scales the extraction (1.12, 1.0, 0.88)
 SDC         constraints of the functional mode (as the flow wrote them) and
             of the scan shift mode
+Spare map   ``thp_top_spare_map.csv`` and ``thp_lane_spare_map.csv``: each
+            spare cell's group, instance, cell, place, orientation, tie
+            cells and clock net
 =========== ==============================================================
+
+Both levels carry groups of spare cells for metal-only fixes (Floorplan and
+clocking plan, section Spare cells). A group holds a scan flop with
+asynchronous reset, two 2-input multiplexers, a NAND2, a NOR2, an O21AI, an
+XNOR2, two inverters and a buffer of drive 4, with one tie-high and two
+tie-low cells of its own. Their inputs are tied and their outputs open, and
+each spare flop sits on its domain's clock tree and scan chain. A fix in a
+lane is made once in ``thp_lane`` and applies to all four instances.
 
 The timing models leave out the 5% derates of the constraints, so the flow
 raises each input's setup and hold check by what the derates take from its

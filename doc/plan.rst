@@ -321,6 +321,89 @@ of the round's repairs. The timer times afresh after each of the
 scripts' own changes, since its incremental update read -7.9 ns where a full
 one read -1.35 ns on the top (run T7).
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a logic fix after tape-out
+needs new metal masks only. The groups are placed by the flow
+(``flow/spare_cells.tcl``), not written in the RTL, so the synthesized cell
+counts do not change.
+
+The mix follows the cells that the control logic uses. After global
+placement in run C9, the lane's store and its own control, the top's register
+bank and register front end, the engine's sequencer, the distributor and the
+merge held, besides buffers and ties, mostly ``sg13g2_sdfrbpq_1`` (1,867
+flops), ``sg13g2_nand2_1`` (1,142), ``sg13g2_o21ai_1`` (516),
+``sg13g2_inv_1`` (494), ``sg13g2_nor2_1`` (369), ``sg13g2_mux2_1`` (329),
+``sg13g2_nand3_1`` (329) and ``sg13g2_a21oi_1`` (255), with
+``sg13g2_xnor2_1`` in the register bank's compares. One group holds these
+cells.
+
+============================= ===== =========== ===================================
+Cell                          Count Area (um2)  Typical use
+============================= ===== =========== ===================================
+``sg13g2_sdfrbpq_1``          1     63.50       extra state or sticky status bit
+``sg13g2_mux2_1``             2     36.29       gated enable, hold or load select
+``sg13g2_nand2_1``            1     7.26        condition, set term
+``sg13g2_nor2_1``             1     7.26        condition, clear term
+``sg13g2_o21ai_1``            1     9.07        sticky bit (set or hold)
+``sg13g2_xnor2_1``            1     14.52       changed compare
+``sg13g2_inv_1``              2     10.89       polarity
+``sg13g2_buf_4``              1     14.52       a weak driver's long net
+``sg13g2_tiehi``              1     7.26        RESET_B and 7 more inputs
+``sg13g2_tielo``              2     14.52       the other 12 inputs
+total                         13    185.07
+============================= ===== =========== ===================================
+
+A gated enable, an extra state bit, a changed compare or a sticky status bit
+takes one group, and a fix that combines two of them takes two. Each of the
+20 tied inputs is tied through a tie cell of its own group, never straight to
+a rail, so that a metal change can reconnect it, and no tie drives more than
+8 inputs, which is the library's default fanout limit. The fanout repair
+cannot mend a tie whose loads it may not touch. Outputs are left open.
+
+The lane has little room. Run C9 placed 506,642 um2 of cells on the lane's
+placeable core, at 57.1% against the bar of 58%, which leaves about
+7,700 um2. The lane's spares are held to about 4,500 um2, or 24 groups
+(4,442 um2), which puts the routed lane at about 57.6%. One percent of the
+lane's cells in groups of two flops would take about 8,400 um2 with their
+ties and put the lane at 58.1%. The top takes about 1% of its 865,654 um2 of
+cells: 47 groups, 8,698 um2.
+
+The groups are spread so that a fix is never far from one. A grid is laid
+over the bounding box of the placeable area, and each grid cell of which at
+least a tenth is placeable gets one group at the placeable point nearest to
+the centre of its placeable part. The lane's grid is 5 x 8 (207 x 210 um),
+which gives 15 groups in the logic band, 5 in the side channel and 4 in the
+pin channel. The top's grid is 20 x 2 over the strip (214 x 200 um), and
+two of its cells, under the bit-load table, hold too little placeable area,
+which leaves 38 groups. Nine more stand among the cells of the control logic,
+each at the centre of an equal share of its module's cells ordered by x:
+two each for the register bank, the distributor, the merge and the engine's
+sequencer, and one for the register front end. The flow reports the largest
+distance from any placeable point (on a 10 um lattice) to its nearest group:
+141.4 um in the lane and 148.7 um in the top.
+
+Each spare flop takes the ungated clock of the flop nearest to it, from the
+clock port's net before the tree is built, so that the tree builder balances
+it with the rest and a later fix adds no sink to a full leaf. In the lane
+all 24 are on ``clk_core``. In the top 46 are on ``clk_core`` and the one
+beside the register front end is on ``clk_reg``. Spare flops are scan flops
+on their domain's chains and are stitched with the other flops that have no
+clock gate, so full scan holds and the scan shift check covers them.
+
+The groups are created in the global placement hook
+(``flow/post_global_place.tcl``) before the chains are stitched. The tie
+merge (``flow/tie_merge.tcl``) leaves the spares' ties alone, and only then
+are the spare gates, their ties and the tie nets marked dont_touch. Spare
+flops carry no dont_touch: the tree builder stops at a dont_touch flop, and
+the hold repair after the tree must insert buffers ahead of the flops' scan
+inputs, which it refused on a dont_touch flop (RSZ-3009, run L17).
+Instead, the tree stage, the repair on global routes and the ECO end with a
+check that every group is whole and every cell of its own kind, and stop the
+flow otherwise. The map of each level's spares (instance, cell, place, ties
+and clock net) is a hand-off view (``make handoff``).
+
 Latency budget
 --------------
 

@@ -87,13 +87,14 @@ namespace eval thp_early_clock {
 # Buffers left driving nothing: a register clocked from a higher node leaves its old leaf buffer,
 # and any useful-skew chain on its clock pin, without a load, and the detailed router stops on a
 # pin that no guide reaches (DRT-0222, round 6 of run T7). Such buffers go, until none is left.
+# Spare buffers and inverters drive nothing by design and are held (flow/spare_cells.tcl).
 proc thp_remove_dangling {} {
     set block [ord::get_db_block]
     set removed 0
     while 1 {
         set found {}
         foreach inst [$block getInsts] {
-            if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} continue
+            if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
             set out [thp_early_clock::output $inst]
             if {$out eq ""} continue
             set net [$out getNet]

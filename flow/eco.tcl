@@ -189,6 +189,11 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+source $::env(THP_ROOT)/flow/spare_cells.tcl
+if {[env_var_exists_and_non_empty THP_SPARE_GRID]} {
+    thp_spare_check
+}
+
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
 

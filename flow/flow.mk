@@ -24,9 +24,11 @@ PYTHON ?= python3
 STAGE_INPUTS_synth = $(THP_ROOT)/flow/common.mk
 STAGE_INPUTS_floorplan = $(addprefix $(THP_ROOT)/flow/,floorplan.py macro_place.tcl scan_replace.tcl \
   make_tracks.tcl fastroute.tcl set_rc.tcl)
-STAGE_INPUTS_place = $(addprefix $(THP_ROOT)/flow/,scan_stitch.tcl post_global_place.tcl tie_merge.tcl)
+STAGE_INPUTS_place = $(addprefix $(THP_ROOT)/flow/,scan_stitch.tcl post_global_place.tcl tie_merge.tcl \
+  spare_cells.tcl)
 STAGE_INPUTS_cts = $(addprefix $(THP_ROOT)/flow/,post_cts.tcl clock_repair.tcl gate_balance.tcl \
-  port_clock.tcl early_clock.tcl fanout_trees.tcl sram_pins.tcl slew_drivers.tcl clock_fanout.tcl)
+  port_clock.tcl early_clock.tcl fanout_trees.tcl sram_pins.tcl slew_drivers.tcl clock_fanout.tcl \
+  spare_cells.tcl)
 STAGE_INPUTS_route = $(addprefix $(THP_ROOT)/flow/,global_route.tcl grt_repair.tcl lane_global_route.tcl)
 STAGE_INPUTS_final =
 

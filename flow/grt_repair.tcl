@@ -18,6 +18,11 @@ proc thp_grt_repair {} {
   log_cmd detailed_placement
   check_placement -verbose
   log_cmd estimate_parasitics -placement
+
+  source $::env(THP_ROOT)/flow/spare_cells.tcl
+  if {[env_var_exists_and_non_empty THP_SPARE_GRID]} {
+    thp_spare_check
+  }
 }
 
 if {[env_var_exists_and_non_empty THP_GRT_REPAIR]} {

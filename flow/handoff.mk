@@ -34,6 +34,7 @@ handoff-$(1):
 	cp $$$$eco/6_final.v $(HANDOFF)/$(2)/$(2).v && \
 	cp $$$$eco/6_final_pg.v $(HANDOFF)/$(2)/$(2)_pg.v && \
 	cp $$$$eco/6_final.sdc $(HANDOFF)/$(2)/$(2)_func.sdc && \
+	cp $$$$eco/spare_map.csv $(HANDOFF)/$(2)/$(2)_spare_map.csv && \
 	cp $(THP_ROOT)/constraints/$(2)_shift.sdc $(HANDOFF)/$(2)/$(2)_shift.sdc && \
 	for corner in $(HANDOFF_CORNERS); do \
 	  cp $$$$eco/$(2)_$$$$corner.lib $(HANDOFF)/$(2)/$(2)_$$$$corner.lib && \

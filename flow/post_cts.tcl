@@ -96,3 +96,8 @@ unset_dont_use $delay_cells
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
+
+source $::env(THP_ROOT)/flow/spare_cells.tcl
+if {[env_var_exists_and_non_empty THP_SPARE_GRID]} {
+  thp_spare_check
+}

@@ -1,3 +1,9 @@
+# spare cell groups, ahead of the chains so that their flops are stitched
+source $::env(THP_ROOT)/flow/spare_cells.tcl
+if {[env_var_exists_and_non_empty THP_SPARE_GRID]} {
+    thp_spare_cells
+}
+
 source $::env(THP_ROOT)/flow/scan_stitch.tcl
 
 # tie cells shared by nearby loads (flow/tie_merge.tcl), where the level asks for it
@@ -6,5 +12,10 @@ if {[env_var_equals THP_TIE_MERGE 1]} {
     thp_tie_merge
 }
 
-# port, repair and scan buffers onto the supply nets
+# the spares' gates and ties held only now, since a held tie stops the merge above
+if {[env_var_exists_and_non_empty THP_SPARE_GRID]} {
+    thp_spare_dont_touch
+}
+
+# port, repair, scan and spare cells onto the supply nets
 global_connect

@@ -14,6 +14,9 @@
 # 360 um apart: 1,634 um of wire behind a pin buffer, and slews of 0.72 ns at seven SRAM pins
 # against their limit of 0.595 ns. A group also ends where its next load lies more than SPAN um
 # from its first.
+#
+# The spare groups' ties (flow/spare_cells.tcl) are left alone, so that each group keeps
+# its own for a metal fix.
 
 proc thp_tie_merge {{group 8} {row 20.0} {span 60.0}} {
     set block [ord::get_db_block]
@@ -24,7 +27,7 @@ proc thp_tie_merge {{group 8} {row 20.0} {span 60.0}} {
         set macro_loads {}
         set ties 0
         foreach inst [$block getInsts] {
-            if {[[$inst getMaster] getName] ne $master_name} continue
+            if {[[$inst getMaster] getName] ne $master_name || [string match "spare_*" [$inst getName]]} continue
             set out [$inst findITerm $port]
             if {$out eq "NULL"} continue
             set net [$out getNet]
@@ -99,6 +102,7 @@ proc thp_tie_merge {{group 8} {row 20.0} {span 60.0}} {
         set removed 0
         foreach inst [$block getInsts] {
             if {[[$inst getMaster] getName] ne $master_name || [dict exists $keepers [$inst getName]]} continue
+            if {[string match "spare_*" [$inst getName]]} continue
             set out [$inst findITerm $port]
             set net [$out getNet]
             if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue

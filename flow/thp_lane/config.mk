@@ -56,6 +56,8 @@ export POST_GLOBAL_PLACE_TCL = $(THP_ROOT)/flow/post_global_place.tcl
 # one tie cell for up to eight nearby loads (flow/tie_merge.tcl): one for each reset pin left
 # the routed lane at 59.2% utilization against 56% within 2 points (run C1)
 export THP_TIE_MERGE         = 1
+# spare cell groups on a grid of 5 x 8 over the placeable area (doc/plan.rst, Spare cells)
+export THP_SPARE_GRID        = 5 8
 
 # clock tree
 export CTS_CLUSTER_SIZE       = 8

@@ -80,6 +80,10 @@ export PLACE_DENSITY         = 0.55
 # lane inputs, and routed globally in 5.66 m with no track over (scratch run on T12's floorplan).
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(THP_ROOT)/flow/post_global_place.tcl
+# spare cell groups on a grid of 20 x 2 over the strip, and more among the control logic
+# (doc/plan.rst, Spare cells)
+export THP_SPARE_GRID        = 20 2
+export THP_SPARE_NEAR        = u_reg_bank 2 u_reg_front 1 u_distributor 2 u_merge 2 u_retri/u_sequencer 2
 export POST_RESIZE_TCL       = $(THP_ROOT)/flow/post_resize.tcl
 # global placement left a few of the merge's cells over the lanes, 1.6 mm below the strip (run
 # T5), where the legalizer found no site; they are moved to the strip edge first
