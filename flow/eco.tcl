@@ -80,6 +80,7 @@ set_dont_use $delay_cells
 log_cmd repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 source $::env(THP_ROOT)/flow/slew_drivers.tcl
 thp_slew_drivers
+thp_crossing_drivers
 source $::env(THP_ROOT)/flow/sram_pins.tcl
 thp_sram_pin_buffers
 thp_eco_nets_annotate

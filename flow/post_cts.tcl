@@ -59,6 +59,7 @@ sta::delays_invalid
 repair_design_helper
 source $::env(THP_ROOT)/flow/slew_drivers.tcl
 thp_slew_drivers
+thp_crossing_drivers
 thp_sram_pin_buffers
 estimate_parasitics -placement
 sta::delays_invalid

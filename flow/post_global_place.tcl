@@ -12,10 +12,11 @@ if {[env_var_equals THP_TIE_MERGE 1]} {
     thp_tie_merge
 }
 
-# the spares' gates and ties held only now, since a held tie stops the merge above
+# port, repair, scan and spare cells onto the supply nets
+global_connect
+
+# The spares' gates and ties are held only now: a held tie stops the merge above, and
+# global_connect leaves a held cell's supply pins open (576 pins in run L17).
 if {[env_var_exists_and_non_empty THP_SPARE_GRID]} {
     thp_spare_dont_touch
 }
-
-# port, repair, scan and spare cells onto the supply nets
-global_connect
