@@ -62,6 +62,10 @@ read_sdc $::env(THP_SDC)
 set_propagated_clock [all_clocks]
 eco_report before
 set pins_before [net_pins]
+set masters_before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
 source $::env(THP_ROOT)/flow/eco_new_nets.tcl
 thp_eco_nets_record
 
@@ -136,22 +140,37 @@ foreach net $port_nets {
 }
 source $::env(THP_ROOT)/flow/removal.tcl
 thp_removal_repair
+
+# Only the cells that the ECO added or resized are legalized, and the others are held until the
+# antenna repair is done. A net whose cell moves by one site is routed again in full: in run C9
+# 1,622 of the 2,903 nets that the ECO routed again had only moved, and 48 of the 77 nets that
+# then broke the antenna rule were among them, 14 of them upd_data ports whose input buffer had
+# shifted. With the cells held, the same repairs left 1,281 nets to route again, and one antenna
+# round ended the repair (scratch run on C9's routed database).
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+}
 detailed_placement
 check_placement -verbose
 thp_eco_nets_annotate
 eco_report "after, new nets estimated"
 
 set pins_after [net_pins]
-set rerouted 0
+set rerouted {}
 foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
     if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [dict get $pins_after $name]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    incr rerouted
+    lappend rerouted $net
 }
-puts "ECO nets to route again: $rerouted"
+puts "ECO nets to route again: [llength $rerouted]"
 
 # new guides for every net: the resizer stopped with GRT-0703 inside an incremental global
 # route on the routed lane (run L7), so the global route is made afresh after the changes
@@ -160,6 +179,16 @@ if {[env_var_exists_and_non_empty THP_ROUTE_LAYERS]} {
     source $::env(THP_ROUTE_LAYERS)
 }
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+
+# Antennas are repaired on the new global routes before the detailed route, as the route stage
+# repairs its own. The repair draws wires from the global routes, since the other nets hold
+# detailed ones, and they are taken off again, so that the detailed router routes those nets on
+# their guides.
+log_cmd repair_antennas -allow_congestion
+foreach net $rerouted {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
@@ -185,6 +214,9 @@ while {[check_antennas]} {
 }
 puts "ECO antenna repair: $antenna_rounds rounds"
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
