@@ -72,7 +72,17 @@ cells out of the spot where those buses turn north, because global routing
 overflowed there when the placer filled it.
 
 Routing in the lane uses Metal2 to TopMetal1. Metal4 crosses the SRAMs between
-their supply pins, and Metal5 and TopMetal1 cross them freely.
+their supply pins, and Metal5 and TopMetal1 cross them freely. TopMetal1 is
+the layer that carries the upright wires from the logic band over the stack to
+the pin channel. Global routing takes none of its tracks, since a reduction of
+0.10 took one of the three or four tracks of every gcell (38.6% of the layer),
+and the nets that then found no track went round the stack: in run C9 73 nets
+ran at over twice their span, ``u_store/net15779`` with 3,006 um of wire to
+loads 745 um away. The crossings stay the tightest part of the lane. About 100
+TopMetal1 tracks cross the stack against 183 nets from the logic band to the
+channel, so a few nets still detour, and drivers of nets that cross an SRAM
+are sized to drive 4 after the tree and in the ECO (run L17: a
+``sg13g2_buf_1`` drove 2,890 um at a 4.70 ns slew).
 
 Top floorplan
 -------------
@@ -294,7 +304,8 @@ database mends only what routing added. The stages take these steps:
 5. Fanout trees of more than 64 loads and over five levels are rebuilt by
    place, and SRAM inputs more than 60 um from their driver get a buffer at
    the pin. Slew and capacitance are then repaired with 50% and 40% margins,
-   with no delay cell as a buffer and scan flops free to size.
+   with no delay cell as a buffer and scan flops free to size, and the
+   drivers of nets that cross an SRAM are sized up (Lane floorplan).
 6. Setup is repaired in the functional mode without the rebuffering move,
    which strung chains of 35 buffers on side loads; at the top, registers that
    start misses and have time at their input are then clocked from a higher
@@ -311,10 +322,16 @@ round closed both levels in runs L14 and T14, while a second crashed on the
 lane and, on the top, did not end its antenna repair's detailed route. A
 round reads the routed wires at each corner with the capacitance scaled as
 sign-off scales it (1.12 slow, 0.88 fast), repairs slew and capacitance at the
-flow's margins with buffers of size 4 and up, then setup with a 0.25 ns margin
+flow's margins with buffers of size 4 and up, then setup with a 0.4 ns margin
 in two passes and hold with 0.12 ns while keeping the setup margin, routes
-again only the nets whose pins
-changed, and repairs antennas. A net that the round adds has no extraction
+again only the nets whose pins changed, and repairs antennas. Only the
+cells that the round added or resized are legalized, the others held in
+place, because a net whose cell shifted by one site was routed again in full:
+in run C9's top 1,622 of the 2,903 nets routed again had only shifted, and 48
+of the 77 nets that then broke the antenna rule were among them. Antennas are
+repaired on the round's global routes before its detailed route, as in the
+route stage, and the check and repair then repeat while a violation is left,
+up to six times. C9's top took five such rounds, 48 minutes of its ECO. A net that the round adds has no extraction
 until the next round, so it is given a wire load from its pins' bounding box
 at the slow corner's wire capacitance (``flow/eco_new_nets.tcl``) after each
 of the round's repairs. The timer times afresh after each of the

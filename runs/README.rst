@@ -169,6 +169,15 @@ T16   thp_top, the same pass, to     1869cef  -0.229    -0.473   -0.159    0    
       the routed database before
       its ECO: fanout misses gone,
       two SRAM input slews over
+L17   thp_lane with spare cells,     2a72254+ +0.171    0.00     +0.101    0         0         511,459    lane_l17.rst
+      to sign-off: SIGNOFF FAIL
+      (spares' supply pins open,
+      one capacitance pin at
+      0.35 pF)
+T17   thp_top with spare cells, to   2a72254+ not read  not read not read  0         0         not read   top_t17.rst
+      its held ECO (c2dc3a1): 1,138
+      nets routed again, three
+      antenna rounds
 ===== ============================== ======== ========= ======== ========= ========= ========= ========== ================
 
 Releases
