@@ -175,6 +175,12 @@ puts "ECO nets to route again: [llength $rerouted]"
 # new guides for every net: the resizer stopped with GRT-0703 inside an incremental global
 # route on the routed lane (run L7), so the global route is made afresh after the changes
 source $::env(THP_ROOT)/flow/global_route.tcl
+
+# The route stage takes no TopMetal1 track away, and its detailed route parts crowded wires
+# over the lane's SRAMs. The ECO's detailed route moves few wires and could not: two of its
+# nets stayed 1.6 um apart there for 60 iterations, and sign-off failed TM1.b (run C10). Its few
+# nets take the reduction, with which the same ECO routed clean (run L18).
+set_global_routing_layer_adjustment TopMetal1 0.10
 if {[env_var_exists_and_non_empty THP_ROUTE_LAYERS]} {
     source $::env(THP_ROUTE_LAYERS)
 }
