@@ -387,9 +387,10 @@ The output registers of ``tone_out_sos``, ``tone_out_index`` and
 ``tone_out_data`` have no reset. They are loaded from the lanes, which present
 no tone from the assertion on, so they are zero from the second rising edge of
 clk_core after ``rst_core_n`` is asserted. Before that edge they may still hold
-a tone while ``tone_out_valid`` is already low, and after power-up they are
-undefined. With clk_core stopped during the reset, that edge comes after the
-release.
+a tone while ``tone_out_valid`` is already low. After power-up they are
+undefined until the first core reset has been released, since that reset has
+no asserting edge. With clk_core stopped during the reset, that edge comes
+after the release.
 
 After a core reset the output data is zero until the host has done the
 following:

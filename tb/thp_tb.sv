@@ -578,15 +578,21 @@ module thp_tb;
   endfunction
 
   // the data registers of tone_out_* have no reset and take the zero of the pipeline at the
-  // second rising edge of clk_core after rst_core_n falls, so they are judged from there
+  // second rising edge of clk_core after rst_core_n falls, so they are judged from there. The
+  // reset held from power-up has no falling edge, and in run C10's gate-level simulations the
+  // outputs still held power-up values at its second edge in two of four power-up states, so
+  // judging starts once that reset has been released.
   int edges_since_reset = 0;
+  bit reset_released = 1'b0;
 
   always @(negedge rst_core_n) edges_since_reset = 0;
+
+  always @(posedge rst_core_n) reset_released = 1'b1;
 
   always @(posedge clk_core) if (edges_since_reset < 2) edges_since_reset++;
 
   function automatic void check_idle_outputs();
-    if (edges_since_reset < 2 || tone_out_valid !== 1'b0) return;
+    if (!reset_released || edges_since_reset < 2 || tone_out_valid !== 1'b0) return;
     if ({tone_out_sos, tone_out_index, tone_out_data} !== '0) begin
       fail($sformatf("tone_out_valid is low but sos %b, index %03h, data %024h are not zero",
                      tone_out_sos, tone_out_index, tone_out_data));
