@@ -39,12 +39,15 @@ set_load 0.020 [all_outputs]
 set outside [at_mean_arrival clk_core]
 
 # The inputs' minimum budget is 0 ns after the register nearest the tree's mean
-# arrival. In the flow alone it is taken 0.25 ns lower: the port registers sit on
-# a later branch of the tree than that reference register, and in run L5 the
+# arrival. In the flow's stages it is taken 0.25 ns lower: the port registers sit
+# on a later branch of the tree than that reference register, and in run L5 the
 # routed clock wires widened that skew by up to 0.2 ns after the last hold repair,
-# which left 22 input paths short of hold. Sign-off's modes keep 0 ns.
+# which left 22 input paths short of hold. Sign-off's modes and the ECO, whose hold
+# repair is the last and times the routed clock wires, keep 0 ns. With -0.25 ns the
+# ECO put two delay cells (1.8 ns) on coef_data[7], and the top's path into that pin
+# of u_lane0 missed setup by 0.023 ns at sign-off (run C10).
 set input_min 0.0
-if {$timing_mode eq "flow"} {
+if {$timing_mode eq "flow" && ![info exists ::env(THP_ECO_INPUT)]} {
     set input_min -0.25
 }
 
