@@ -49,6 +49,8 @@ XNOR2, two inverters and a buffer of drive 4, with one tie-high and two
 tie-low cells of its own. Their inputs are tied and their outputs open, and
 each spare flop sits on its domain's clock tree and scan chain. A fix in a
 lane is made once in ``thp_lane`` and applies to all four instances.
+Release 1.3 carries none. Run C10 placed 24 groups in the lane and 47 in the
+top, and the spare map comes with the release that first carries them.
 
 The timing models leave out the 5% derates of the constraints, so the flow
 raises each input's setup and hold check by what the derates take from its

@@ -178,6 +178,23 @@ T17   thp_top with spare cells, to   2a72254+ not read  not read not read  0    
       its held ECO (c2dc3a1): 1,138
       nets routed again, three
       antenna rounds
+C10   thp_lane, spare cells, clean   c2dc3a1  +0.065    0.00     +0.116    0         1         510,926    signoff_c10.rst
+      ``make signoff``: SIGNOFF
+      FAIL on one TopMetal1 spacing
+      left by the ECO
+C10   thp_top in the same run:       c2dc3a1  -0.023    -0.02    +0.053    0         not run   877,576    signoff_c10.rst
+      SIGNOFF FAIL (setup into a
+      lane pin, gatesim, DRC ended
+      for memory, LVS, levels)
+L18   thp_lane, C10's routed lane,   eb96268  +0.064    0.00     +0.103    0         0         510,960    lane_l18.rst
+      ECO with TopMetal1 reduced:
+      SIGNOFF PASS
+T18   thp_top, C10's routed top      eb96268  -0.035    -0.04    +0.033    0         0         877,630    top_t18.rst
+      with L18's lane: SIGNOFF FAIL
+      on the lane pin's setup alone
+L19   thp_lane, L18 with the ECO's   4090700  +0.463    0.00     +0.114    0         0         507,860    lane_l18.rst
+      0 ns input budget: SIGNOFF
+      PASS
 ===== ============================== ======== ========= ======== ========= ========= ========= ========== ================
 
 Releases
@@ -185,7 +202,7 @@ Releases
 
 A release is a commit that a clean ``make signoff`` from an empty build
 folder built and from whose databases the hand-off views were made. Runs C1
-to C9 are such clean runs, each with a record of its own (Record column
+to C10 are such clean runs, each with a record of its own (Record column
 above). The other runs are development runs.
 
 ======= ======== ==== =========== ===================================================
@@ -217,6 +234,13 @@ every project check. Its commit still held a pending row for the strict
 antenna check, which the project checks read as passed. Release 1.3 repeats
 it from a commit without that row, with the same netlists, GDS geometry and
 figures, and adds the sky130 reference's timing to the hand-off views.
+
+Run C10 of c2dc3a1 was to make release 1.4, with spare cells in both levels,
+and ended SIGNOFF FAIL on both (``signoff_c10.rst``): one TopMetal1 spacing
+in the lane, and at the top a setup miss into a lane pin, the bench's
+idle-output check at power-up, a DRC run ended for memory, and LVS and
+levels after the lane. Development runs L18, T18 and L19 on its routed
+databases show the fixes of eb96268, 2a622d5 and 4090700.
 
 The figures of releases 1.0 and 1.1 that differ from those of release 1.3
 (THP engine, Targets and results) are given below. Every other target reads

@@ -20,16 +20,32 @@ reference.
 C9 is a clean `make signoff` from an empty build folder, in which both IHP
 levels end **SIGNOFF PASS** with the installed `signoff` command. `signoff
 run --release` passes on both (lane 30 checks, top 31 checks), and flat
-timing and every project check pass, the strict antenna check among them.
-The commit holds no `signoff/pending` file. C9 took 3 h 22 min beside other
-runs on this 15-core machine. `make handoff RUN=C9` built the 29 hand-off
-views from C9's databases, with a manifest that names 7f3a70f without a
-local change.
+timing and every project check pass. The commit holds no `signoff/pending`
+file. `make handoff RUN=C9` built the 29 hand-off views from C9's databases.
+Release 1.3 carries no spare cells.
 
-Commits after 7f3a70f change the project checks' shared code, a comment and
-the records, and hold development runs L16 and T16. No clean build has run
-them (What is closed and what is open). The earlier releases 1.0 to 1.2,
-their runs and what they missed are listed in Runs, section Releases.
+**Release 1.4, which adds spare cells for metal-only ECOs, is not made.**
+Its clean run C10 of commit c2dc3a1 (`runs/signoff_c10.rst`) ended
+**SIGNOFF FAIL** on both levels:
+
+| Level | Miss in C10 | Mended by | Shown by |
+|---|---|---|---|
+| lane | one TopMetal1 spacing (TM1.b) left by the ECO's detailed route | eb96268: the ECO's global route takes 10% of TopMetal1 | L18: the lane's ECO again on C10's routed lane, SIGNOFF PASS (29 checks) |
+| top | setup -0.023 ns into `u_lane0/coef_data[7]`, where the lane's ECO had put two delay cells | 4090700: the lane's ECO takes sign-off's 0 ns input budget | L19: that pin's setup time in the lane's view back to -0.232 ns (C10 +0.469 ns); the top not timed with it |
+| top | gatesim: the bench's idle-output check judged the reset held from power-up | 2a622d5: judged once that reset is released | gatesim 14 of 14 on C10's netlists |
+| top | DRC: KLayout ended by the kernel for want of memory, beside development runs | none needed | T18's top DRC passed (same top, L18's lane) |
+| top | LVS and levels, after the lane's failure | the lane's fix | T18: passed |
+
+Every project check of C10 passed (flat timing setup +0.221 ns and hold
++0.053 ns, strict antenna largest ratio 201.6, scan shift through 20
+chains). T18, the top's ECO and sign-off on C10's routed top with L18's
+lane, passed every check but setup (-0.035 ns, the same pin), and L19's lane
+passed sign-off with setup +0.463 ns. No clean run has built the
+commits after c2dc3a1. C10's spare cells are 24 groups in the lane (312
+cells, 4,442 um2, counted apart from the 30,550 synthesized cells) and 47 in
+the top (611 cells, 8,698 um2, apart from its 40,840), and C10's lane stood
+at 57.6% utilization. The earlier releases are listed in Runs, section
+Releases.
 
 ## Targets and results
 
@@ -86,55 +102,60 @@ Closed:
 - The lanes' timing views carry the derates on their input checks and the
   cells' slew limit on their inputs (`flow/lane_views.tcl`), each corner
   written in an OpenROAD session of its own.
+- Spare cells in both levels (Floorplan and clocking plan, section Spare
+  cells): placed, clocked, stitched into the scan chains and held through
+  every stage in C10, with the lane at 57.6%; `make handoff` writes a map of
+  each level's spares (not yet run).
+- `make signoff` looks up its tools, Python modules and kit files first
+  (`make preflight`); C10 passed it.
+- The top bench checks a dropped start-of-symbol tone's count and swap, and
+  the idle outputs, as the specification fixes them.
 - CI (12 steps) passed in a fresh clone with an empty HOME at d2b78f8,
   fe26f45, 7fa937b (release 1.1's records), f7f3ebb (release 1.2's) and
   1746164 (release 1.3's). The 11 steps before the strict antenna check's
   passed at 8eacc60, 41071ac and 20f3d9c.
 
-Open (no `signoff/pending` file):
-- The routed databases before the ECO are not free of misses (C9, as C6:
-  the lane's setup -0.036 ns and hold -0.077 ns, one net over its slew and
-  capacitance limits; the top's setup -0.340 ns, hold -0.228 ns, one
-  capacitance pin at 0.31 pF of 0.30 pF and two fanout pins). The ECO
-  mends them. The top's two fanout pins are `sg13g2_buf_8` that the slew
-  repair on global routes inserted with 38 and 35 loads. A second repair
-  pass (development runs L16 and T16, `runs/lane_l16.rst`,
-  `runs/top_t16.rst`) removed them and the top's capacitance pin, but left
-  two slew misses at the bit-load table's SRAM inputs and took the lane's
-  routed setup from -0.036 to -0.404 ns (sign-off +0.001 ns), so it was
-  taken out again. The lane's net (`u_store/net15779`) is a
-  `sg13g2_buf_1` driving two gates 745 um away through 3,006 um of routed
-  wire; its cause was not traced further.
-- Commits after release 1.3 are not built by a clean run. They change the
-  project checks' shared code (02bdaab, run by `make checks` and `make
-  checks-fail` on C8's databases) and a comment of the top's route stage;
-  the second repair pass of 1869cef is taken out again.
+Open (no `signoff/pending` file; the misses of C10 are sign-off's own checks):
+- Release 1.4: C10 missed sign-off on both levels (Status). The fixes of
+  eb96268, 2a622d5 and 4090700 are shown by development runs only, and no
+  clean run has built them together.
+- The top's ECO still ends its antenna repair after three rounds (C10, T17
+  and T18; C9 took five). Holding the unchanged cells and repairing on the
+  ECO's global routes cut the nets routed again from 2,903 to 1,141 and the
+  antenna nets after the first detailed route from 77 to 6, but each round's
+  reroute breaks a few other nets. A ratio margin of 20% on both repairs
+  (a second ECO of T17) gave the same rounds.
+- The top's routed hold before the ECO: the port-budget reference is chosen
+  when the constraints are read before the tree's own edits, and the flow's
+  clock wire resistance (about Metal2's) puts the estimated clock arrivals
+  0.6 ns after the extracted ones, 0.28 ns further at the update FIFO's input
+  registers (a timing study of C9's databases). Reading the constraints after
+  the tree's edits and a clock wire resistance for the top are not tried.
+  C10's routed top read -0.005 ns hold on one endpoint (C9 -0.228 ns on 101).
+- The lane's crossings over its SRAM stack: about 100 TopMetal1 tracks
+  against 183 nets, so some nets still detour. C10's routed lane kept three
+  slew and two capacitance pins, which the ECO mended.
+- The spec and the RTL differ on the idle outputs right after a core reset:
+  `tone_out_sos`, `tone_out_index` and `tone_out_data` have no reset and are
+  zero only from the second clk_core edge after the assertion (interface
+  notes, Core reset). The RTL is frozen.
 - Releases 1.0 (C2) and 1.1 (C6) are not signed off as a whole (Runs,
-  Releases), and C7 missed the top's antenna check. Releases 1.2 (C8) and
-  1.3 (C9) replace them.
+  Releases).
 
 ## What was run and what was not
 
 Run:
-- The whole `make signoff` from an empty build nine times, C1 to C9 (Runs
+- The whole `make signoff` from an empty build ten times, C1 to C10 (Runs
   gives each run's commit). C3 stopped after the lane's sign-off had failed
-  on seven SRAM pins' slew.
+  on seven SRAM pins' slew; C10 ended SIGNOFF FAIL on both levels.
 - `signoff run --release` on both levels of C2, C4, C6, C8 and C9, and
   `make handoff` on C2's, C6's, C8's and C9's databases.
 - The top's DRC with the kit's extra rules (`make top-drc-extra`) on C2's
   GDS (2,836 s) and on C8's (3,843 s), both passed.
-- On C2's databases later, the strict antenna check and sign-off's clock
-  check before the ECO. OpenROAD's antenna check on C5's routed top with
-  the lane's pins given their antenna areas.
-- Development run T15 (one more ECO round of the top on C4's database), and
-  development runs L16 (the lane's route, ECO and sign-off) and T16 (the
-  top's route and its figures before the ECO) with a second repair pass on
-  global routes.
-- CI at d2b78f8, fe26f45, 7fa937b, f7f3ebb (release 1.2's records; 12 steps
-  passed, 7 min 26 s) and 1746164 (release 1.3's records; 12 steps, about
-  8.5 min).
-- An own OpenSTA session on C1's top, which gave the paths through the
-  reciprocal square root (Floorplan and clocking plan, Known risks).
+- Development runs L17 and T17 (spare cells), L18, T18 and L19 (the ECO's
+  TopMetal1 and the lane's input budget, on C10's routed databases).
+- CI at d2b78f8, fe26f45, 7fa937b, f7f3ebb, 1746164 and 434a13e, and at
+  4090700 (12 steps passed, about 10 min).
 
 Not run, or left out by the checks:
 - The kit's extra DRC rules on the top within `make signoff`
@@ -142,7 +163,9 @@ Not run, or left out by the checks:
   release does); they passed on C2's and C8's GDS (`make top-drc-extra`)
   and were not run on C6's or on C9's own file. The lane runs them.
   Density is not checked: the block is delivered without fill.
-- `signoff run --release` and `make handoff` were not run on C7.
+- `signoff run --release` and `make handoff` were not run on C7 or C10, and
+  no spare map has been written by `make handoff`.
+- The top's extra DRC rules were not run on a GDS with spare cells.
 - Timing of the sky130 reference is a synthesis estimate (ideal clocks, no
   wires); the reference is not placed, and its SRAMs have a typical view
   only, which the constraints derate by 10%.
