@@ -195,6 +195,8 @@ T18   thp_top, C10's routed top      eb96268  -0.035    -0.04    +0.033    0    
 L19   thp_lane, L18 with the ECO's   4090700  +0.463    0.00     +0.114    0         0         507,860    lane_l18.rst
       0 ns input budget: SIGNOFF
       PASS
+T19   thp_top, C10's routed top      4090700  +0.389    0.00     +0.037    0         0         876,740    top_t18.rst
+      with L19's lane: SIGNOFF PASS
 ===== ============================== ======== ========= ======== ========= ========= ========= ========== ================
 
 Releases

@@ -31,7 +31,7 @@ Its clean run C10 of commit c2dc3a1 (`runs/signoff_c10.rst`) ended
 | Level | Miss in C10 | Mended by | Shown by |
 |---|---|---|---|
 | lane | one TopMetal1 spacing (TM1.b) left by the ECO's detailed route | eb96268: the ECO's global route takes 10% of TopMetal1 | L18: the lane's ECO again on C10's routed lane, SIGNOFF PASS (29 checks) |
-| top | setup -0.023 ns into `u_lane0/coef_data[7]`, where the lane's ECO had put two delay cells | 4090700: the lane's ECO takes sign-off's 0 ns input budget | L19: that pin's setup time in the lane's view back to -0.232 ns (C10 +0.469 ns); the top not timed with it |
+| top | setup -0.023 ns into `u_lane0/coef_data[7]`, where the lane's ECO had put two delay cells | 4090700: the lane's ECO takes sign-off's 0 ns input budget | L19: that pin's setup time in the lane's view back to -0.232 ns (C10 +0.469 ns); T19: the top's ECO and sign-off on C10's routed top with L19's lane, SIGNOFF PASS (30 checks, setup +0.389 ns) |
 | top | gatesim: the bench's idle-output check judged the reset held from power-up | 2a622d5: judged once that reset is released | gatesim 14 of 14 on C10's netlists |
 | top | DRC: KLayout ended by the kernel for want of memory, beside development runs | none needed | T18's top DRC passed (same top, L18's lane) |
 | top | LVS and levels, after the lane's failure | the lane's fix | T18: passed |
@@ -39,8 +39,11 @@ Its clean run C10 of commit c2dc3a1 (`runs/signoff_c10.rst`) ended
 Every project check of C10 passed (flat timing setup +0.221 ns and hold
 +0.053 ns, strict antenna largest ratio 201.6, scan shift through 20
 chains). T18, the top's ECO and sign-off on C10's routed top with L18's
-lane, passed every check but setup (-0.035 ns, the same pin), and L19's lane
-passed sign-off with setup +0.463 ns. No clean run has built the
+lane, passed every check but setup (-0.035 ns, the same pin). With L19's
+lane (sign-off passed, setup +0.463 ns) the same top passed sign-off in T19,
+so both levels of C10's routed databases pass once the ECOs of 4090700 run
+on them; these are development runs, and `--release` and the project checks
+did not run on them. No clean run has built the
 commits after c2dc3a1. C10's spare cells are 24 groups in the lane (312
 cells, 4,442 um2, counted apart from the 30,550 synthesized cells) and 47 in
 the top (611 cells, 8,698 um2, apart from its 40,840), and C10's lane stood
