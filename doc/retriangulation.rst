@@ -63,7 +63,7 @@ Step k (k = 0 to 3) works on the active column x with elements
    ``(YA, EA, MA) = rsqrt(A)``, ``ya = y13(YA)``,
    ``W = sat(rnd(p0 ya, 15 - EA), 16)``, ``S = rnd(MA ya, 13)`` and
    ``T = sat(rnd(S yn, 10 + EA - EN + tau - sigma), 18)``.
-   W is the phase of the pivot in Q1.14 and T is |x[0]| / ||x|| in Q0.16.
+   W is the phase of the pivot in Q1.14 and T is ``|x[0]| / ||x||`` in Q0.16.
 4. ``Cf = sat(rnd(W yn, 14), 14)``, the feedback factor of the row.
 5. Reflection vector (k < 3 only).
    ``X[i] = sat(rnd(x'[i] yn, 15 - EN), 16)`` is the unit vector in Q1.14,

@@ -79,7 +79,7 @@ s           Meaning
 
 ``mod_s(a)`` keeps the low s + 1 bits of a and sign-extends them, which
 reduces a into [-M, M). The largest bound is 512 because the reflections keep
-the vector norm. With |Re y|, |Im y| < 512 on four lines, ||y|| < 1449, so
+the vector norm. With ``|Re y|, |Im y| < 512`` on four lines, ``||y|| < 1449``, so
 every output part stays below 1449 plus the rounding error and fits in 12 bits
 without saturation. Larger constellations would need a larger output format.
 
