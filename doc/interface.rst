@@ -39,8 +39,10 @@ n + 36                                         ``tone_out_valid`` = 1,
 
 ``tone_out_valid`` is low in cycles that carry no tone, and ``tone_out_sos``,
 ``tone_out_index`` and ``tone_out_data`` are zero in those cycles (THP engine
-specification, section Top-level ports). The first cycles of a core reset are
-the exception given under Core reset. The output data is the precoded tone
+specification, section Top-level ports). The time from the assertion of a
+core reset to the second rising edge of clk_core after it, and the time from
+power-up to the release of the first core reset, are the exceptions given
+under Core reset. The output data is the precoded tone
 computed with the coefficient set and the bit loading that the tone took at the
 input, as defined in the specification. A tone taken
 while COEF_VALID is 0 carries zero data, and its valid, index and
@@ -66,7 +68,8 @@ two tones out (8 and 16), because tone 16 is 11 cycles after tone 8.
 
 A dropped tone gives no output, so ``tone_out_valid`` stays low in its cycle
 n + 36. It increments DROP_COUNT, which stops at 0xFFFF, and sets
-STATUS.TONE_DROPPED. It does not enter a lane and does not read the bit-load
+STATUS.TONE_DROPPED. DROP_COUNT and TONE_DROPPED count a dropped tone one
+clk_core cycle after its input cycle. It does not enter a lane and does not read the bit-load
 table. Tones presented while the core is in reset are ignored and are not
 counted as dropped.
 
@@ -151,7 +154,8 @@ Handshake
 ~~~~~~~~~
 
 The port uses a four-phase handshake on clk_reg. The host is synchronous to
-clk_reg.
+clk_reg. clk_reg may stop, or start after clk_core, while no register transfer
+is in progress. The tone path and the update stream do not depend on it.
 
 ===== ================================================= ==========================================
 Step  Host                                              Engine
@@ -189,15 +193,17 @@ Stage                                                Longest time
 ==================================================== ============
 request taken by the front end, 1 clk_reg cycle      20.0 ns
 request synchronization, 3 clk_core cycles           28.3 ns
-access, 6 clk_core cycles                            56.6 ns
+access, 7 clk_core cycles                            66.0 ns
 acknowledge synchronization, 2 clk_reg cycles and    60.0 ns
 up to 1 of clock alignment
 ``reg_ack`` output register, 1 clk_reg cycle         20.0 ns
-total                                                184.9 ns
+total                                                194.4 ns
 ==================================================== ============
 
-The access time covers the wait of a BITLOAD access for a free cycle of the
-bit-load table, which tone reads hold for at most 4 cycles in a row. A whole
+The access counts from the clk_core edge at which the synchronized request
+rises to the edge at which the core's acknowledge rises: one cycle to take the
+request, up to 4 in which tone reads hold the bit-load table (they hold it for
+at most 4 cycles in a row), one granted cycle and one to read the table. A whole
 transfer takes at most 20 clk_reg cycles plus the reaction time of the host.
 
 Register map
@@ -232,7 +238,8 @@ at UPDATE_START.
 
 UPDATE_CYCLES restarts from 0 at an accepted UPDATE_START, counts clk_core
 cycles while UPDATE_BUSY is high and stops at the last shadow write, so a read
-during an update returns the count so far. It stops at 0xFFFFFF.
+during an update returns the count so far. Its final value is the number of
+clk_core cycles in which UPDATE_BUSY was 1. It stops at 0xFFFFFF.
 
 STATUS
 ~~~~~~
@@ -247,7 +254,8 @@ Bit     Name                Set                                              Cle
 3       COPY_BUSY           at the flip                                      when the lanes and the
                                                                              bit-load table have both
                                                                              finished the copy
-4       FULL_UPDATE_DONE    an update of 800 tones completes                 core reset
+4       FULL_UPDATE_DONE    in the cycle in which UPDATE_BUSY falls after an core reset
+                            update of 800 tones
 8       UPDATE_REFUSED      UPDATE_START refused                             write 1, core reset
 9       SWAP_REFUSED        SWAP_SYMBOL write refused                        write 1, core reset
 10      BITLOAD_REFUSED     BITLOAD write refused                            write 1, core reset
@@ -298,13 +306,17 @@ the host wishes, their bit loading. The host works in these steps.
    Write 0x0700 to STATUS to clear the three refusal bits.
 2. Write the shadow halves of BITLOAD for the tones whose bit loading changes.
 3. Write UPDATE_FIRST and UPDATE_COUNT, then write 1 to CONTROL.
-4. Read STATUS. UPDATE_REFUSED set means the start was refused and no beat will
-   be taken.
+4. Read STATUS. UPDATE_BUSY set means the start was accepted and its beats are
+   expected, even where UPDATE_REFUSED is set too (Register reset). UPDATE_REFUSED
+   set with UPDATE_BUSY clear means the start was refused and no beat will be
+   taken.
 5. Send 6 x UPDATE_COUNT beats on the update stream.
 6. Wait until UPDATE_BUSY is 0. COEF_SATURATED and ZERO_DIAGONAL report on the
    new coefficients, and UPDATE_CYCLES gives the time taken.
 7. Read SYMBOL_COUNT (N) and write SWAP_SYMBOL with a symbol S ahead of it.
-   Read STATUS. SWAP_REFUSED set means no swap is armed.
+   Read STATUS. SWAP_ARMED or COPY_BUSY set means the swap was accepted, even
+   where SWAP_REFUSED is set too (Register reset). SWAP_REFUSED set with both
+   clear means no swap is armed.
 8. At the start of symbol S the active set flips. ACTIVE_SET changes,
    SWAP_ARMED falls and COPY_BUSY rises.
 9. Wait until COPY_BUSY is 0 before the next BITLOAD write, UPDATE_START or
@@ -414,11 +426,15 @@ Register reset
 A register reset returns the front end to idle and drops ``reg_ack``. The host
 must drop ``reg_req`` and repeat the transfer. The core may still carry out the
 interrupted request with the contents of the hold registers, so an interrupted
-write may or may not have taken effect before it is repeated. After the reset
+write may or may not have taken effect before it is repeated. A repeated
+UPDATE_START or SWAP_SYMBOL write is refused when the interrupted one was
+carried out, and STATUS then shows the refusal bit beside UPDATE_BUSY, or
+beside SWAP_ARMED or COPY_BUSY, of the request carried out. After the reset
 the front end takes no request until the synchronized acknowledge has been low
-for 8 clk_reg cycles, which is longer than the core's slowest response, so a
-late acknowledge of the interrupted request cannot be taken as the answer to
-the next one.
+for 8 clk_reg cycles (160 ns), which is longer than the core's slowest
+response, the request synchronization, access and acknowledge synchronization
+of the table under Timing (154.4 ns), so a late acknowledge of the interrupted
+request cannot be taken as the answer to the next one.
 
 First access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -444,7 +460,9 @@ After a register reset the host may raise ``reg_req`` in the first clk_reg
 cycle after ``rst_reg_n`` rises. The front end holds it until its synchronized
 reset is released and the quiet time of 8 cycles has passed, and then serves
 it as usual, so ``reg_ack`` rises within 21 clk_reg cycles after ``rst_reg_n``
-rises. A late acknowledge of an interrupted request restarts the quiet time.
+rises. The bound holds also when the reset cut a transfer: a late acknowledge
+of an interrupted request restarts the quiet time, but the acknowledge of a cut
+request has ended before the front end leaves a reset of the minimum length.
 
 Requests that meet
 ------------------

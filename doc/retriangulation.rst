@@ -14,8 +14,8 @@ Notation
 ``rnd(a, n)`` is ``(a + 2^(n-1)) >> n`` with an arithmetic shift for n of 1
 or more, and a for n = 0. ``sat(a, n)`` clamps a to the n-bit signed range.
 Both act on each part of a complex value. ``rsb(a)`` of a 16-bit value is the
-number of bits below the sign bit that equal it (0 to 15), and ``rsb`` of a
-vector is the smallest over all its parts. For a complex x,
+number of consecutive bits directly below the sign bit that equal it (0 to
+15), and ``rsb`` of a vector is the smallest over all its parts. For a complex x,
 ``h(x) = sat(rnd(x, 4), 12)`` and ``energy(x) = Re(x) Re(h(x)) + Im(x) Im(h(x))``.
 
 Reciprocal square root
@@ -109,11 +109,32 @@ Accuracy
 The model tests compare each step with a floating-point Householder step
 that starts from the same quantized reflections. The reflection elements are
 within 1 LSB in the first step and within 3 LSB in every step of channels
-with a condition number below 20, and ``u^H u`` is within 0.006 of 2. L is
-within 4 LSB of the feedback that the stored reflections actually produce
-(C^H Q in encoding order), with a mean below 1 LSB. Precoding through the
-lane arithmetic then leaves a receiver error within that of a floating-point
-QR quantized to the same formats.
+with a condition number below 20, and ``u^H u`` is within 0.006 of 2.
+
+L is measured against the feedback that the stored reflections actually
+produce: the complex distance of E[k][j] / E[k][k] from L[k][j], in LSB of
+row k (2^e / 1024), where E is C^H times the product of the stored
+reflections in encoding order. For channels with a condition number below
+20 the mean is below 0.6 LSB and 99.9% of the elements are within 3.6 LSB,
+and no element of the 995,091 such channels drawn was further than 8.23 LSB.
+``python3 -m model.accuracy --channels 500000 --symbols 0 --seed 2`` drew
+500,000 channels whose parts are uniform over the 12-bit range and whose
+condition number is below 20 (mean 0.584, 99.9% within 3.52, worst 8.23
+LSB), and 500,000 diagonal-dominant channels, the model tests' kind:
+diagonal elements of magnitude 600 to 1500, the others at most 0.1, 0.3 or
+0.6 times 1500, all with uniform phases (the 495,091 with a condition number
+below 20: mean 0.463, 99.9% within 2.50, worst 6.87 LSB). The error grows
+with the condition number: the diagonal-dominant channels above 20 reached
+11.56 LSB.
+
+Precoding through the lane arithmetic then leaves a receiver error, the mean
+distance of the received point, divided by E[k][k] and reduced modulo 2M,
+from the sent point, of 1.136 LSB of the constellation for the uniform
+channels and 0.905 LSB for the diagonal-dominant ones, against 1.124 and
+0.899 LSB for a floating-point Householder QR of the same column order
+quantized to the same formats, about 1% more (``python3 -m model.accuracy
+--channels 80000 --symbols 10 --seed 1``: 80,000 channels of each class, 10
+symbols each).
 
 Engine schedule
 ~~~~~~~~~~~~~~~

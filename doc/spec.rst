@@ -181,8 +181,9 @@ scan_out            out   20       scan chain outputs
 
 Every data and handshake port is registered next to its pin. Clocks, resets,
 test_mode and scan_en are not registered. While ``tone_out_valid`` is low,
-``tone_out_sos``, ``tone_out_index`` and ``tone_out_data`` are zero. Both
-resets are asserted asynchronously.
+``tone_out_sos``, ``tone_out_index`` and ``tone_out_data`` are zero, except
+before the second rising edge of clk_core after ``rst_core_n`` is asserted and
+from power-up until the first core reset is released (section Reset). Both resets are asserted asynchronously.
 
 Tone input contract
 -------------------
@@ -232,7 +233,9 @@ Address  Name              Access Contents
 0x007    ACTIVE_SET        RO     bit 0
 0x008    DROP_COUNT        RW     bits 15:0, saturating, a write clears it
 0x009    UPDATE_CYCLES     RO     bits 23:0, cycles from the last accepted
-                                  UPDATE_START to its last shadow write
+                                  UPDATE_START to its last shadow write: its
+                                  final value is the number of clk_core
+                                  cycles in which UPDATE_BUSY was 1
 0x400    BITLOAD[t]        RW     t = 0 to 1023, see below
 to 0x7FF
 ======== ================= ====== =================================================
@@ -319,7 +322,11 @@ a swap, before the output carries data. Until then ``tone_out_data`` is zero
 while ``tone_out_valid``, ``tone_out_index`` and ``tone_out_sos`` follow the
 input as usual. While the core reset is asserted ``upd_ready`` and
 ``tone_out_valid`` stay low, tone inputs are ignored and a register request
-waits without acknowledge. A request that is pending when the reset ends is
+waits without acknowledge. The output registers of ``tone_out_sos``,
+``tone_out_index`` and ``tone_out_data`` have no reset: they are zero from the
+second rising edge of clk_core after ``rst_core_n`` is asserted, may hold a
+tone before it, and are undefined from power-up until the first core reset is
+released. A request that is pending when the reset ends is
 carried out.
 
 A register reset alone returns the register front end to idle and drops
@@ -327,8 +334,10 @@ A register reset alone returns the register front end to idle and drops
 again. After the reset the front end accepts no request until the
 synchronized core acknowledge has been low for 8 clk_reg cycles (160 ns),
 which is longer than the core's slowest response: 3 clk_core cycles of
-request synchronization, at most 7 clk_core cycles of access and 3 clk_reg
-cycles of acknowledge synchronization, 154 ns in all.
+request synchronization, 7 clk_core cycles of access (counted as the THP
+engine interface counts it, section Register port, Timing) and 2 clk_reg
+cycles of acknowledge synchronization with up to 1 of clock alignment,
+154.4 ns in all.
 
 A core reset during a register transfer can cut the access. A write then
 takes effect or not, and a read returns the value from before or after the
@@ -366,7 +375,8 @@ lane interval                 11 cycles
 tones per symbol              800 at 11 cycles a lane (802 possible)
 re-triangularization interval 96 cycles per tone, at most 100 measured over a
                               64-tone update from UPDATE_START to the last
-                              shadow write
+                              shadow write, at any tone traffic that keeps the
+                              input contract
 ============================= =================================================
 
 Lane partition interface

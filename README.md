@@ -138,10 +138,6 @@ Open (no `signoff/pending` file; the misses of C10 are sign-off's own checks):
 - The lane's crossings over its SRAM stack: about 100 TopMetal1 tracks
   against 183 nets, so some nets still detour. C10's routed lane kept three
   slew and two capacitance pins, which the ECO mended.
-- The spec and the RTL differ on the idle outputs right after a core reset:
-  `tone_out_sos`, `tone_out_index` and `tone_out_data` have no reset and are
-  zero only from the second clk_core edge after the assertion (interface
-  notes, Core reset). The RTL is frozen.
 - Releases 1.0 (C2) and 1.1 (C6) are not signed off as a whole (Runs,
   Releases).
 
@@ -169,6 +165,13 @@ Not run, or left out by the checks:
 - `signoff run --release` and `make handoff` were not run on C7 or C10, and
   no spare map has been written by `make handoff`.
 - The top's extra DRC rules were not run on a GDS with spare cells.
+- The model test of L against the feedback of the stored reflections
+  (`model/test_retri.py`, `test_lower_matrix_matches_effective_channel`)
+  draws 300 diagonal-dominant channels and holds them to 4 LSB and a mean
+  below 1 LSB. `model/accuracy.py` drew 500,000 channels of the same kind,
+  which reached 11.56 LSB (6.87 LSB for those with a condition number below
+  20). The test stays as it is; the re-triangularization arithmetic (section
+  Accuracy) gives the figures of the larger draw.
 - Timing of the sky130 reference is a synthesis estimate (ideal clocks, no
   wires); the reference is not placed, and its SRAMs have a typical view
   only, which the constraints derate by 10%.
@@ -195,6 +198,7 @@ each of them.
 | `make bench` | `signoff run signoff/thp_top.toml --only lock,design,bench,mutants` |
 | `make bench-top`, `make bench-lane` | bench, mutants and coverage of one level, in a folder of their own |
 | `make model-test` | the reference model's tests |
+| `python3 -m model.accuracy` | the re-triangularization's accuracy over drawn channels: L against the feedback of the stored reflections, and the receiver error against a quantized floating-point QR (re-triangularization arithmetic, section Accuracy) |
 | `make cases` | regenerates `tests/cases` from the model |
 | `make lane-place`, `make lane-route`, `make lane-eco` | the lane's flow up to a stage, one database per stage; the ECO works on the routed lane in a flow variant of its own |
 | `make lane-abstract-early`, `make lane-abstract` | the lane's LEF and Liberty views after its tree and after its ECO, one corner per session (`flow/lane_views.tcl`), the pins' antenna areas from the lane's database (`flow/lane_lef_antenna.py`) |
