@@ -27,16 +27,23 @@ GDS         layout of ``thp_top`` and of ``thp_lane``, without metal fill;
             the SRAM macros come from the kit's GDS
 LEF         abstracts of ``thp_top`` and ``thp_lane``: outline, pins and
             obstructions
-Liberty     timing models of ``thp_top`` and ``thp_lane`` at
+Liberty     timing models of ``thp_top`` and ``thp_lane`` in the functional
+            mode (``test_mode`` and ``scan_en`` held at 0) at
             slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, each written
-            in a session with that corner alone
-Netlist     Verilog netlists of ``thp_top`` and ``thp_lane``, with and
-            without supply pins
+            in a session with that corner alone from the functional
+            constraints below, without the clock ports' drivers
+Netlist     Verilog netlists of ``thp_top`` and ``thp_lane``: without supply
+            pins, with the antenna diodes, whose pins the extraction names,
+            and without fill and decap cells; with supply pins, every cell
 SPEF        parasitics of each level at the slow corner with maximum RC, the
             typical corner with nominal RC and the fast corner with minimum
             RC, scaled as sign-off scales the extraction (1.12, 1.0, 0.88)
-SDC         constraints of the functional mode (as the flow wrote them) and
-            of the scan shift mode
+SDC         ``LEVEL_func.sdc``, the functional mode (``test_mode`` and
+            ``scan_en`` held at 0), and ``LEVEL_shift.sdc``, the scan shift
+            mode (both held at 1), each written by ``write_sdc`` from a
+            session in that mode on the final database and its extraction
+            (``flow/handoff_sdc.tcl``); each port budget is a number against
+            a named register's clock pin, and neither file reads another
 Spare map   ``thp_top_spare_map.csv`` and ``thp_lane_spare_map.csv``: each
             spare cell's group, instance, cell, place, orientation, tie
             cells and clock net
@@ -51,6 +58,14 @@ each spare flop sits on its domain's clock tree and scan chain. A fix in a
 lane is made once in ``thp_lane`` and applies to all four instances.
 Release 1.3 carries none. Run C10 placed 24 groups in the lane and 47 in the
 top, and the spare map comes with the release that first carries them.
+
+The Liberty views model the functional mode only. The scan shift mode is
+timed on the netlists with their extraction and ``LEVEL_shift.sdc``, the top
+with the lanes' netlists and extraction in place of their views. ``write_sdc``
+keeps no comments: the reason of each exception is in the constraint file of
+its mode (``constraints/``). ``make handoff-check`` loads each level's two
+files with its netlist, extraction and the kit's Liberty in a plain OpenSTA
+session, with the sign-off tool hidden.
 
 The timing models leave out the 5% derates of the constraints, so the flow
 raises each input's setup and hold check by what the derates take from its

@@ -1,13 +1,65 @@
-# Timing views and abstract of the lane, for one corner (CORNERS) in a session of its own.
-# THP_VIEW_SOURCE names the database: 6_final (the default; the routed lane after its ECO, with
+# Timing views and abstract of a level, for one corner (CORNERS) in a session of its own.
+# THP_VIEW_SOURCE names the database: 6_final (the default; the routed level after its ECO, with
 # its extraction) or 4_cts (the lane after its tree, with placement parasitics), from which the
 # top is placed and routed while the lane is routed.
+#
+# The flow's views of the lane, which the top's stages read, are written from the flow's own
+# constraints ($source.sdc), which leave the test controls free so that the top repairs its
+# shift paths into the lanes too. The hand-off's views (make handoff) give instead
+#   THP_VIEW_SDC   constraints in the results folder to write the views from: the functional
+#                  mode's, as flow/handoff_sdc.tcl writes them
+#   THP_VIEW_NAME  name of the views, NAME_CORNER.lib (default: the design's name)
+#   THP_VIEW_LEF   0 to leave the abstract out (default 1)
 source $::env(SCRIPTS_DIR)/load.tcl
 set source 6_final
 if {[env_var_exists_and_non_empty THP_VIEW_SOURCE]} {
     set source $::env(THP_VIEW_SOURCE)
 }
-load_design $source.odb $source.sdc
+set view_name $::env(DESIGN_NAME)
+if {[env_var_exists_and_non_empty THP_VIEW_NAME]} {
+    set view_name $::env(THP_VIEW_NAME)
+}
+if {[env_var_exists_and_non_empty THP_VIEW_SDC]} {
+    # write_timing_model counts a clock port's driving cell into every arc of the model (25 ps),
+    # which the chip's clock tree does not have: the functional constraints drive every input
+    # with a buffer, so the views are written from a copy without the drivers of the clock ports
+    set in [open $::env(RESULTS_DIR)/$::env(THP_VIEW_SDC)]
+    set lines [split [read $in] \n]
+    close $in
+    set clock_ports {}
+    foreach line $lines {
+        if {[regexp {^create_clock .*\[get_ports \{([^\}]+)\}\]$} $line -> port]} {
+            lappend clock_ports $port
+        }
+    }
+    if {[llength $clock_ports] == 0} {
+        error "lane_views: no clock on a port in $::env(THP_VIEW_SDC)"
+    }
+    set kept {}
+    set dropped 0
+    foreach line $lines {
+        if {[string match set_driving_cell* $line]} {
+            if {![regexp {\[get_ports \{([^\}]+)\}\]$} $line -> port]} {
+                error "lane_views: unread driver line in $::env(THP_VIEW_SDC): $line"
+            }
+            if {$port in $clock_ports} {
+                incr dropped
+                continue
+            }
+        }
+        lappend kept $line
+    }
+    if {$dropped != [llength $clock_ports]} {
+        error "lane_views: $dropped clock port drivers found for the clock ports $clock_ports"
+    }
+    set view_sdc ${view_name}_views_$::env(CORNERS).sdc
+    set out [open $::env(RESULTS_DIR)/$view_sdc w]
+    puts -nonewline $out [join $kept \n]
+    close $out
+    load_design $source.odb $view_sdc
+} else {
+    load_design $source.odb $source.sdc
+}
 
 set corner $::env(CORNERS)
 if {$source eq "6_final"} {
@@ -65,7 +117,7 @@ dict for {name sides} $derated {
     }
 }
 # the model itself is written without derates, as before
-write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -scene $corner $::env(RESULTS_DIR)/${view_name}_$corner.lib
 
 # the views also carry no slew limit at the lane's inputs, so that the top's repairs saw none there
 # and left 2.86 ns at the antenna diodes beside u_lane3's inputs (run T14). Each input drives the
@@ -85,7 +137,7 @@ if {$limit eq ""} {
 }
 
 # raise the check arcs and add the limit, pin by pin
-set file $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+set file $::env(RESULTS_DIR)/${view_name}_$corner.lib
 set in [open $file]
 set lines [split [read $in] \n]
 close $in
@@ -126,4 +178,6 @@ puts [format "lane_views: %s corner from %s, %d check tables raised by the derat
 if {$raised == 0 || $limited == 0} {
     error "lane_views: no check arc raised or no input limited in $file"
 }
-write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+if {![env_var_exists_and_non_empty THP_VIEW_LEF] || $::env(THP_VIEW_LEF)} {
+    write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+}

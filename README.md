@@ -195,6 +195,7 @@ each of them.
 | `make preflight` | looks up every tool, Python module and kit file that `make signoff` needs and stops naming those missing; `make signoff` runs it before anything else |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff --record` on each level, the sky130 reference's bench and size, the stage figures and the project's own checks; independent steps run side by side, and `build/stage_times.log` records each step's start and end |
 | `make handoff RUN=NAME` | the hand-off views of both levels and the sky130 reference synthesis with its timing at three corners, with a manifest naming the run and commit (`build/handoff`) |
+| `make handoff-check` | loads each level's hand-off constraints of both modes with its hand-off netlist, extraction and the kit's Liberty in plain OpenSTA, with the sign-off tool's folder hidden (needs root for `unshare`), and sums up their slacks (`build/handoff_check/summary.txt`) |
 | `make bench` | `signoff run signoff/thp_top.toml --only lock,design,bench,mutants` |
 | `make bench-top`, `make bench-lane` | bench, mutants and coverage of one level, in a folder of their own |
 | `make model-test` | the reference model's tests |
