@@ -64,9 +64,12 @@ ref-timing:
 	  grep "^REF" $(REF_HOME)/timing/$$corner.txt; \
 	done
 
+# the flow's Makefile builds 1_2_yosys.v and 1_2_yosys.sdc by one recipe each, so under the
+# parallel make of 'make signoff' two synthesis runs wrote the same files at once (run C11): it
+# runs with one job, as the IHP levels' stages do
 ref-synth:
 	mkdir -p $(REF_HOME)
-	cd $(REF_HOME) && $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
+	cd $(REF_HOME) && $(MAKE) -j1 --no-print-directory --file=$(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(THP_ROOT)/flow/thp_ref_sky130/config.mk WORK_HOME=$(REF_HOME) NUM_CORES=4 \
 	  LAYER_PARASITICS_FILE= synth
 
