@@ -7,9 +7,17 @@ finds the first stage whose stamp differs or whose database is missing, gives ev
 that the flow wrote a new date in its old order, so that a fresh checkout does not look
 newer than a build that it matches, and prints the stage to restart from (nothing when all
 match). '--action record' runs after a stage and writes its stamp.
+
+The new dates are given to the files of every level's folder under the flow's build folder at
+once, in the order of their old dates, and under a lock: the top's stages read the lane's views,
+so a level whose files alone were given new dates would look newer than the other level's
+databases. When each level dated only its own files, a second 'make signoff' on a finished build
+(run C11) saw the lane's views newer than the top's databases and began to rebuild the top from
+its synthesis.
 """
 
 import argparse
+import fcntl
 import hashlib
 import os
 import re
@@ -61,11 +69,29 @@ def redate(folders):
     files = []
     for folder in folders:
         for root, _, names in os.walk(folder):
-            files.extend(path for path in (os.path.join(root, name) for name in names) if os.path.exists(path))
-    files.sort(key=lambda name: os.stat(name).st_mtime_ns)
-    now = max([os.stat(name).st_mtime_ns for name in files] + [time.time_ns()])
-    for offset, name in enumerate(files, 1):
-        os.utime(name, ns=(now + offset * 1000, now + offset * 1000))
+            for name in names:
+                path = os.path.join(root, name)
+                try:
+                    files.append((os.stat(path).st_mtime_ns, path))
+                except FileNotFoundError:
+                    pass
+    files.sort()
+    now = max([mtime for mtime, _ in files] + [time.time_ns()])
+    for offset, (_, path) in enumerate(files, 1):
+        try:
+            os.utime(path, ns=(now + offset * 1000, now + offset * 1000))
+        except FileNotFoundError:
+            pass
+
+
+def redate_build(work):
+    """redate for the folders of every level beside work, under a lock in their parent."""
+    build = os.path.dirname(os.path.abspath(work))
+    with open(os.path.join(build, ".redate.lock"), "w") as lock:
+        fcntl.flock(lock, fcntl.LOCK_EX)
+        redate([os.path.join(build, level, name) for level in sorted(os.listdir(build))
+                if os.path.isdir(os.path.join(build, level))
+                for name in ("objects", "results", "logs", "reports")])
 
 
 def main():
@@ -95,7 +121,7 @@ def main():
             restart = STAGES[index]
             break
     if os.path.isdir(args.results):
-        redate([os.path.join(args.work, name) for name in ("objects", "results", "logs", "reports")])
+        redate_build(args.work)
     if restart:
         print(restart)
 
