@@ -361,8 +361,8 @@ top-level testbench, named by their test argument.
      - The lane's spares are budgeted by area, ties included: 24 groups of
        one flop, 4,442 um2.
      - the flow's line FLW-0934 (groups, cells, area) and the lane
-       utilization check on the final database of runs L17 (57.7%) and C10
-       (57.6%)
+       utilization check on the final database of runs L17 (57.7%), C10
+       (57.6%) and C11 (57.3%)
    * - S2
      - A spare flop with a tied clock stops chain stitching (FLW 911, no
        clock port) and could not shift, and a spare hung on a full leaf of
@@ -374,7 +374,7 @@ top-level testbench, named by their test argument.
        balances it.
      - FLW-0935 (spare flops by clock), the chains' lengths (FLW-0914), the
        scan shift check through all 20 chains and sign-off's clock and
-       electrical checks on both levels of run C10
+       electrical checks on both levels of runs C10 and C11
    * - S3
      - Spares created after the global placement hook miss the scan chains,
        and spares created before it with dont_touch stop the tie merge.
@@ -384,7 +384,7 @@ top-level testbench, named by their test argument.
        spare gates, their ties and the tie nets marked dont_touch. The flops
        stay free, and the later stages check that every group is whole.
      - FLW-0937 and FLW-0941 in the flow's logs and check_floorplan's scan
-       targets (every flop on a chain) on runs L17 and C10; the tree's hold
+       targets (every flop on a chain) on runs L17, C10 and C11; the tree's hold
        repair stopped on a dont_touch spare flop in the first attempt of L17
        (RSZ-3009), and the port clock's cleanup on a spare inverter in T17
        (ODB-0362)
@@ -394,4 +394,5 @@ top-level testbench, named by their test argument.
      - major
      - Each group has one ``sg13g2_tiehi`` and two ``sg13g2_tielo`` for its
        20 tied inputs, at most 8 on each.
-     - sign-off's electrical check (fanout) on both levels of run C10
+     - sign-off's electrical check (fanout) on both levels of runs C10 and
+       C11

@@ -7,11 +7,13 @@ process. It contains four instances of the hardened lane partition
 carries two engines, each an instance of the same block, and each serves 800
 downstream tones at 48,000 symbols/s. The behaviour at the ports is given in
 the THP engine interface document and the function in the THP engine
-specification. Figures below name the run that measured them: run C9 is the
-clean ``make signoff`` of commit 7f3a70f, the release 1.3 run, whose
-netlists, geometry and figures equal those of run C8 (commit 5a1d908,
-release 1.2). Run C6 is the release 1.1 run (commit b434134), and release
-1.0 was run C2 of commit 8eacc60 (runs/README.rst).
+specification. Figures below name the run that measured them: run C11 is the
+clean ``make signoff`` of commit bfb60bc, the release 1.4 run, whose views
+``make handoff RUN=C11`` built at commit 2c9ad44 (the stages' inputs are those
+of bfb60bc). Run C9 is the release 1.3 run (commit 7f3a70f), whose netlists,
+geometry and figures equal those of run C8 (commit 5a1d908, release 1.2).
+Run C6 is the release 1.1 run (commit b434134), and release 1.0 was run C2
+of commit 8eacc60 (runs/README.rst).
 
 Views
 -----
@@ -56,8 +58,9 @@ XNOR2, two inverters and a buffer of drive 4, with one tie-high and two
 tie-low cells of its own. Their inputs are tied and their outputs open, and
 each spare flop sits on its domain's clock tree and scan chain. A fix in a
 lane is made once in ``thp_lane`` and applies to all four instances.
-Release 1.3 carries none. Run C10 placed 24 groups in the lane and 47 in the
-top, and the spare map comes with the release that first carries them.
+Release 1.4 (run C11) carries 24 groups in the lane (312 cells, 4,442 um2)
+and 47 in the top (611 cells, 8,698 um2); the spare maps of the hand-off list
+them. Releases 1.0 to 1.3 carry none.
 
 The Liberty views model the functional mode only. The scan shift mode is
 timed on the netlists with their extraction and ``LEVEL_shift.sdc``, the top
@@ -136,21 +139,21 @@ clk_reg     register port front end          50 MHz (20 ns)       25 MHz
 =========== ================================ ==================== ============
 
 The block builds its own clock trees and clock gates. The mean clock arrival
-at its registers, counted from the clock pin (run C9, functional mode):
+at its registers, counted from the clock pin (run C11, functional mode):
 
 =========== ============== ============== ==============
 Clock       slow           typical        fast
 =========== ============== ============== ==============
-clk_core    5.349 ns       3.354 ns       2.251 ns
-clk_reg     0.432 ns       0.269 ns       0.174 ns
+clk_core    5.345 ns       3.352 ns       2.249 ns
+clk_reg     0.431 ns       0.267 ns       0.173 ns
 =========== ============== ============== ==============
 
 The chip's tree should reach the block's clock pin that much before its own
 registers that talk to the block, so that the port budgets below hold as
 written. The Liberty models, as OpenROAD's timing-model writer made them,
 carry ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on the clock
-pins (run C9's slow view: clk_core 2.299 to 3.060 ns rising and up to 6.006
-ns falling, clk_reg 0.421 to 0.449 ns); how the writer chose the registers
+pins (run C11's slow view: clk_core 2.110 to 2.877 ns rising and up to 5.896
+ns falling, clk_reg 0.288 to 0.307 ns); how the writer chose the registers
 behind those arcs was not traced, so plan the chip's tree on the table
 above.
 
@@ -187,8 +190,10 @@ scan (functional)   ``scan_in``, ``scan_out``               as chain  0 to 2.0 n
 every port (shift)                                          25 MHz    0 to 10.0 ns
 =================== ======================================= ========= ============== ===========
 
-The port registers of each clock lie within 0.443 ns of its mean
-arrival at every corner (run C9; the limit is 0.5 ns). The resets'
+The port registers of each clock lie within 0.314 ns of its mean
+arrival at every corner (run C11; the limit is 0.5 ns). The hand-off's
+constraint files give each budget against the clock pin of the register
+nearest that mean at the typical corner. The resets'
 delay to the synchronizers is bounded to one clk_core period and not timed
 against a clock. The latency from tone input to tone output is 36 clk_core
 cycles, the same for every tone.
@@ -206,13 +211,13 @@ Limits at the boundary
 Scan
 ----
 
-Every flip-flop is on one of 20 scan chains, 15,059 flops in all, with
-``scan_in[19:0]`` and ``scan_out[19:0]``. Each lane has four chains of
-592 flops (chains 0 to 15, lane by lane), the top three on clk_core
-of 1,838 to 1,839 flops (16 to 18) and one on clk_reg of 72 (19). A
-chain stays within one clock domain, so it has no lockup latches. The
-longest chain sets a full load at 1,839 shift cycles; the scan shift check
-(``checks/scan_shift.py``, run C9) flushed every chain in 1,967.
+Every flip-flop is on one of 20 scan chains, 15,202 flops in all, the spare
+flops among them, with ``scan_in[19:0]`` and ``scan_out[19:0]``. Each lane
+has four chains of 598 flops (chains 0 to 15, lane by lane), the top three
+on clk_core of 1,853 to 1,854 flops (16 to 18) and one on clk_reg of 73
+(19). A chain stays within one clock domain, so it has no lockup latches.
+The longest chain sets a full load at 1,854 shift cycles; the scan shift
+check (``checks/scan_shift.py``, run C11) flushed every chain in 1,982.
 
 =============== ================================================================
 Port            Use
@@ -252,12 +257,12 @@ along the TopMetal2 sides (x 100 to 4260) and every 500 um along the
 TopMetal1 sides (y 100 to 2080), on each net's own ring line, and the chip's
 grid should join the ring at those points or more often. The static drop
 inside the block at those points is 0.86% a rail at the workload's power:
-0.80% (9.64 mV) in the top from its ring to the lanes' pins and 0.07% inside
-a lane (run C9, ``checks/ir_share.py``). Of the specification's 3% a rail,
+0.80% (9.63 mV) in the top from its ring to the lanes' pins and 0.07% inside
+a lane (run C11, ``checks/ir_share.py``). Of the specification's 3% a rail,
 the chip's grid up to the ring may therefore take 2.14%.
 
 The block's power at the typical corner on the testbench's sustained
-workload is 246.7 mW, of which each lane is 48.81 mW (run C9;
+workload is 247.14 mW, of which each lane is 48.76 mW (run C11;
 activity from a zero-delay simulation, so glitch power is left out).
 
 Metal fill and TopMetal2
@@ -303,14 +308,15 @@ Open items
 
 * Antenna ratios of the top's GDS under the kit's deck with a diode counted
   only where the metals up to the one judged join it
-  (``checks/strict_antenna.py``): release 1.3 (run C9) has 12 gates over
-  the rule of 200, the largest at 201.2, within the bar of 220; release 1.1
+  (``checks/strict_antenna.py``): release 1.4 (run C11) has no gate over
+  the rule of 200; release 1.3 (run C9) had 12, the largest at 201.2,
+  within the bar of 220; release 1.1
   (run C6) had two at 298.1 inside ``u_lane2`` behind ``coef_data[58]``.
-  The lane abstract of releases 1.2 and 1.3 gives each pin its antenna
+  The lane abstract of releases 1.2 to 1.4 gives each pin its antenna
   area, so a chip that routes to a lane's pins sees the gates behind them.
 * The kit's extra DRC rules passed on the top GDS of releases 1.0 and 1.2
   (``make top-drc-extra``), the latter with the geometry of release 1.3,
-  and were not run on release 1.1; ``make signoff`` runs only the main
+  and were not run on releases 1.1 and 1.4; ``make signoff`` runs only the main
   rules on the top. The block carries no metal fill.
 * Release 1.0 (run C2) missed the lane's utilization (59.2% against 56%
   within 2 points); release 1.1 meets it (57.1%).

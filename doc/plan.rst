@@ -382,7 +382,8 @@ cannot mend a tie whose loads it may not touch. Outputs are left open.
 The lane has little room. Run C9 placed 506,642 um2 of cells on the lane's
 placeable core, at 57.1% against the bar of 58%, which leaves about
 7,700 um2. The lane's spares are held to about 4,500 um2, or 24 groups
-(4,442 um2), and run C10's routed lane stood at 57.6%. One percent of the
+(4,442 um2), and the final lane of release 1.4 stands at 57.3% (run C11;
+57.6% in run C10). One percent of the
 lane's cells in groups of two flops would take about 8,400 um2 with their
 ties and put the lane at 58.1%. The top takes about 1% of its 865,654 um2 of
 cells: 47 groups, 8,698 um2.
@@ -399,7 +400,7 @@ each at the centre of an equal share of its module's cells ordered by x:
 two each for the register bank, the distributor, the merge and the engine's
 sequencer, and one for the register front end. The flow reports the largest
 distance from any placeable point (on a 10 um lattice) to its nearest group:
-141.4 um in the lane and 148.7 um in the top (run C10).
+141.4 um in the lane and 148.7 um in the top (runs C10 and C11).
 
 Each spare flop takes the ungated clock of the flop nearest to it, from the
 clock port's net before the tree is built, so that the tree builder balances

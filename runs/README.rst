@@ -197,6 +197,11 @@ L19   thp_lane, L18 with the ECO's   4090700  +0.463    0.00     +0.114    0    
       PASS
 T19   thp_top, C10's routed top      4090700  +0.389    0.00     +0.037    0         0         876,740    top_t18.rst
       with L19's lane: SIGNOFF PASS
+C11   thp_lane, clean ``make         bfb60bc  +0.463    0.00     +0.114    0         0         507,861    signoff_c11.rst
+      signoff``: SIGNOFF PASS,
+      release 1.4
+C11   thp_top in the same run:       bfb60bc  +0.389    0.00     +0.037    0         0         876,742    signoff_c11.rst
+      SIGNOFF PASS, release 1.4
 ===== ============================== ======== ========= ======== ========= ========= ========= ========== ================
 
 Releases
@@ -204,7 +209,7 @@ Releases
 
 A release is a commit that a clean ``make signoff`` from an empty build
 folder built and from whose databases the hand-off views were made. Runs C1
-to C10 are such clean runs, each with a record of its own (Record column
+to C11 are such clean runs, each with a record of its own (Record column
 above). The other runs are development runs.
 
 ======= ======== ==== =========== ===================================================
@@ -217,6 +222,9 @@ Release Commit   Run  Signed off  Missed
 1.2     5a1d908  C8   yes         nothing, but its commit held a pending row for the
                                   strict antenna check
 1.3     7f3a70f  C9   yes         nothing
+1.4     bfb60bc  C11  yes         nothing in sign-off or the project checks; the run's
+                                  sky130 reference step failed on a race of the
+                                  reference synthesis and passed again at 2c9ad44
 ======= ======== ==== =========== ===================================================
 
 Release 1.0 passed sign-off on both levels, also with ``--release``, and
@@ -244,34 +252,49 @@ idle-output check at power-up, a DRC run ended for memory, and LVS and
 levels after the lane. Development runs L18, T18 and L19 on its routed
 databases show the fixes of eb96268, 2a622d5 and 4090700.
 
-The figures of releases 1.0 and 1.1 that differ from those of release 1.3
-(THP engine, Targets and results) are given below. Every other target reads
-as in release 1.3.
+Release 1.4 is run C11 of bfb60bc, which holds those fixes, with the
+hand-off views built at 2c9ad44 (``signoff_c11.rst``). Both levels pass
+sign-off, also with ``--release``, and every project check passes. The run's
+``make signoff`` ended with Error 1, since its sky130 reference step was not
+run: the reference synthesis ran twice at once under ``-j8``. Commit 2c9ad44
+runs it with one job, and its step passed on C11's build in a second ``make
+signoff``, which was stopped when it began to rebuild the top (mended in
+2fa05fb). The commits after bfb60bc change no input of a layout stage.
 
-=============================== ========================== ==========================
-Target                          Release 1.1, C6 of b434134 Release 1.0, C2 of 8eacc60
-=============================== ========================== ==========================
-Core clock, lane                as release 1.3             setup +0.140 ns, hold
-                                                           +0.070 ns (fast corner)
-Core clock, top                 setup +0.059 ns, hold      setup +0.054 ns, hold
-                                +0.100 ns (fast corner)    +0.082 ns (fast corner)
-Flat timing, top with its lanes setup +0.047 ns, hold      setup +0.042 ns, hold
-                                +0.100 ns                  +0.068 ns
-Before the ECO, routed          as release 1.3             lane +0.070 ns, -0.042 ns;
-                                                           top +0.056 ns, -0.216 ns;
-                                                           misses in C1's record
-Port skew                       lane 0.311 ns, top         lane 0.357 ns, top
-                                0.437 ns (before the ECO   0.392 ns (before the ECO
-                                0.316 and 0.391)           0.365 and 0.409)
-Clock slew at typical           as release 1.3             lane 67 ps, top 78 ps
-DRC, LVS, antenna               clean on both levels (the  clean on both levels; the
-                                top with the kit's main    top's extra rules passed
-                                rules)                     in a later run on C2's GDS
-Strict antenna deck, top's GDS  **2 gates at 298.1** (not  6 gates over 200, largest
-                                met); 14 over 200          202.3 (later run on C2's
-                                                           GDS)
-Power at typical, workload run  as release 1.3             lane 48.76 mW, top
-                                                           246.6 mW with its four
-                                                           lanes
-Lane utilization                as release 1.3             **59.2%** (not met)
-=============================== ========================== ==========================
+The figures of releases 1.0 to 1.3 that differ from those of release 1.4
+(THP engine, Targets and results) are given below, where "as release 1.3"
+refers to the first column. Every other target reads as in release 1.4.
+
+=============================== ========================== ========================== ==========================
+Target                          Release 1.3, C9 of 7f3a70f Release 1.1, C6 of b434134 Release 1.0, C2 of 8eacc60
+=============================== ========================== ========================== ==========================
+Core clock, lane                setup +0.174 ns, hold      as release 1.3             setup +0.140 ns, hold
+                                +0.115 ns (fast corner)                               +0.070 ns (fast corner)
+Core clock, top                 setup +0.065 ns, hold      setup +0.059 ns, hold      setup +0.054 ns, hold
+                                +0.103 ns (fast corner)    +0.100 ns (fast corner)    +0.082 ns (fast corner)
+Flat timing, top with its lanes setup +0.055 ns, hold      setup +0.047 ns, hold      setup +0.042 ns, hold
+                                +0.103 ns                  +0.100 ns                  +0.068 ns
+Before the ECO, routed          lane -0.036 ns, -0.077 ns, as release 1.3             lane +0.070 ns, -0.042 ns;
+                                one net over slew and                                 top +0.056 ns, -0.216 ns;
+                                capacitance; top -0.340                               misses in C1's record
+                                ns, -0.228 ns, 1
+                                capacitance and 2 fanout
+                                pins (C6's tables)
+Port skew                       lane 0.311 ns, top         lane 0.311 ns, top         lane 0.357 ns, top
+                                0.443 ns (before the ECO   0.437 ns (before the ECO   0.392 ns (before the ECO
+                                0.316 and 0.391)           0.316 and 0.391)           0.365 and 0.409)
+Clock slew at typical           lane 59 ps, top 89 ps      as release 1.3             lane 67 ps, top 78 ps
+DRC, LVS, antenna               clean on both levels; the  clean on both levels (the  clean on both levels; the
+                                top's extra rules passed   top with the kit's main    top's extra rules passed
+                                on C8's GDS, whose         rules)                     in a later run on C2's GDS
+                                geometry C9's repeats
+Strict antenna deck, top's GDS  12 gates over 200, largest **2 gates at 298.1** (not  6 gates over 200, largest
+                                201.2; none over 220       met); 14 over 200          202.3 (later run on C2's
+                                                                                      GDS)
+Power at typical, workload run  lane 48.81 mW, top 246.7   as release 1.3             lane 48.76 mW, top
+                                mW with its four lanes                                246.6 mW with its four
+                                                                                      lanes
+Lane utilization                57.1%                      as release 1.3             **59.2%** (not met)
+Top's own cells                 no spare cells             as release 1.3             as release 1.3
+Scan                            20 chains, 15,059 flops    as release 1.3             as release 1.3
+=============================== ========================== ========================== ==========================

@@ -12,75 +12,67 @@ the re-triangularization engine, the register port, the tone distributor and
 merge, and two more SRAMs. The same RTL is synthesized on sky130hd as a
 reference.
 
-![thp_top as routed in run C6, before its ECO (the routed tops of C8 and C9 before their ECOs read the same figures) (make top-picture STAGE=5_route): the strip of the top's own logic with the bit-load table's and the update FIFO's SRAMs above the four lanes](runs/thp_top_route.png)
+![thp_top as routed in run C11, before its ECO (make top-picture STAGE=5_route): the strip of the top's own logic with the bit-load table's and the update FIFO's SRAMs above the four lanes](runs/thp_top_route.png)
 
 ## Status
 
-**Release 1.3 is commit 7f3a70f, built by run C9, and it is signed off.**
-C9 is a clean `make signoff` from an empty build folder, in which both IHP
-levels end **SIGNOFF PASS** with the installed `signoff` command. `signoff
-run --release` passes on both (lane 30 checks, top 31 checks), and flat
-timing and every project check pass. The commit holds no `signoff/pending`
-file. `make handoff RUN=C9` built the 29 hand-off views from C9's databases.
-Release 1.3 carries no spare cells.
+**Release 1.4 is signed off: its layout is run C11, a clean `make signoff`
+of commit bfb60bc, and its hand-off views were built at 2c9ad44.** In C11
+both IHP levels end **SIGNOFF PASS** with the installed `signoff` command
+(lane 29 checks, top 30), and flat timing and every project check pass.
+`signoff run --release` passes on both (lane 30 checks, top 31). The
+commits after bfb60bc change no input of a layout stage (they change the
+sky130 reference synthesis's job count, the hand-off scripts, the stamp
+check's dating and documents), and the commit holds no `signoff/pending`
+file. Release 1.4 adds spare cells for metal-only ECOs: 24 groups in the
+lane (312 cells, 4,442 um2, counted apart from its 30,550 synthesized
+cells) and 47 in the top (611 cells, 8,698 um2, apart from its 40,840).
 
-**Release 1.4, which adds spare cells for metal-only ECOs, is not made.**
-Its clean run C10 of commit c2dc3a1 (`runs/signoff_c10.rst`) ended
-**SIGNOFF FAIL** on both levels:
+C11's own `make signoff` ended with Error 1: its sky130 reference step was
+not run, because the reference synthesis ran twice at once under `-j8` and
+failed (mended in 2c9ad44). A second `make signoff` at 2c9ad44 on the same
+build passed that step, but began to rebuild the top from its synthesis,
+since each level's stamp check gave only its own files new dates, and was
+stopped in the top's placement (mended in 2fa05fb, tried on a small tree
+only); the lane's sign-off was run again on the same databases and passed
+with the same figures (`runs/signoff_c11.rst`).
 
-| Level | Miss in C10 | Mended by | Shown by |
-|---|---|---|---|
-| lane | one TopMetal1 spacing (TM1.b) left by the ECO's detailed route | eb96268: the ECO's global route takes 10% of TopMetal1 | L18: the lane's ECO again on C10's routed lane, SIGNOFF PASS (29 checks) |
-| top | setup -0.023 ns into `u_lane0/coef_data[7]`, where the lane's ECO had put two delay cells | 4090700: the lane's ECO takes sign-off's 0 ns input budget | L19: that pin's setup time in the lane's view back to -0.232 ns (C10 +0.469 ns); T19: the top's ECO and sign-off on C10's routed top with L19's lane, SIGNOFF PASS (30 checks, setup +0.389 ns) |
-| top | gatesim: the bench's idle-output check judged the reset held from power-up | 2a622d5: judged once that reset is released | gatesim 14 of 14 on C10's netlists |
-| top | DRC: KLayout ended by the kernel for want of memory, beside development runs | none needed | T18's top DRC passed (same top, L18's lane) |
-| top | LVS and levels, after the lane's failure | the lane's fix | T18: passed |
-
-Every project check of C10 passed (flat timing setup +0.221 ns and hold
-+0.053 ns, strict antenna largest ratio 201.6, scan shift through 20
-chains). T18, the top's ECO and sign-off on C10's routed top with L18's
-lane, passed every check but setup (-0.035 ns, the same pin). With L19's
-lane (sign-off passed, setup +0.463 ns) the same top passed sign-off in T19,
-so both levels of C10's routed databases pass once the ECOs of 4090700 run
-on them; these are development runs, and `--release` and the project checks
-did not run on them. No clean run has built the
-commits after c2dc3a1. C10's spare cells are 24 groups in the lane (312
-cells, 4,442 um2, counted apart from the 30,550 synthesized cells) and 47 in
-the top (611 cells, 8,698 um2, apart from its 40,840), and C10's lane stood
-at 57.6% utilization. The earlier releases are listed in Runs, section
-Releases.
+`make handoff RUN=C11` built 31 views at 2c9ad44, among them the spare maps
+and the constraints of each mode written from a session in that mode, which
+`make handoff-check` loaded in plain OpenSTA with the sign-off tool hidden.
+The earlier releases are listed in Runs, section Releases.
 
 ## Targets and results
 
 The results column holds the figures of the current release's run, as its
 record gives them. A figure from another run names that run.
 
-| Target | Limit | Release 1.3: run C9 of 7f3a70f |
+| Target | Limit | Release 1.4: run C11 of bfb60bc |
 |---|---|---|
 | Sign-off, lane | SIGNOFF PASS | SIGNOFF PASS (29 checks; 30 with `--release`) |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF PASS (30 checks; 31 with `--release`) |
-| Core clock, lane | 9.435 ns at the slow corner, 5% derates, 0.3 ns setup uncertainty | setup +0.174 ns, hold +0.115 ns (fast corner) |
-| Core clock, top | the same; clk_reg 20 ns | setup +0.065 ns, hold +0.103 ns (fast corner) |
-| Flat timing, top with its lanes | both modes, slow and fast corners | setup +0.055 ns, hold +0.103 ns |
-| Before the ECO, routed (slow corner; fast for hold) | within about 0.15 ns, no electrical miss | lane -0.036 ns, -0.077 ns, one net over slew and capacitance; top -0.340 ns, -0.228 ns, 1 capacitance and 2 fanout pins (C6's tables) |
-| Port skew | 0.5 ns, also before the ECO | lane 0.311 ns, top 0.443 ns (before the ECO 0.316 and 0.391) |
-| Clock slew at typical | 150 ps | lane 59 ps, top 89 ps |
+| Core clock, lane | 9.435 ns at the slow corner, 5% derates, 0.3 ns setup uncertainty | setup +0.463 ns, hold +0.114 ns (fast corner) |
+| Core clock, top | the same; clk_reg 20 ns | setup +0.389 ns, hold +0.037 ns (fast corner) |
+| Flat timing, top with its lanes | both modes, slow and fast corners | setup +0.388 ns, hold +0.037 ns |
+| Before the ECO, routed (slow corner; fast for hold) | within about 0.15 ns, no electrical miss | lane -0.170 ns, -0.136 ns, three slew and two capacitance pins (missed; the ECO mends them); top +0.124 ns, -0.029 ns, none |
+| Port skew | 0.5 ns, also before the ECO | lane 0.401 ns, top 0.314 ns (before the ECO 0.406 and 0.340) |
+| Clock slew at typical | 150 ps | lane 71 ps, top 117 ps |
 | Electrical | Liberty's slew, capacitance, fanout 8 | no pin over at any corner, either level |
-| DRC, LVS, antenna | clean | clean on both levels (the top with the kit's main rules; its extra rules passed on C8's GDS, whose geometry C9's repeats); antenna: 0 nets over |
-| Strict antenna deck, top's GDS | ratio at most 220 (rule 200) | 12 gates over 200, largest 201.2; none over 220 |
+| DRC, LVS, antenna | clean | clean on both levels (the top with the kit's main rules; its extra rules were not run on release 1.4's GDS); antenna: 0 nets over |
+| Strict antenna deck, top's GDS | ratio at most 220 (rule 200) | no gate over 200 |
 | Static IR drop | lane 1%, top 2%, 3% a rail in all | lane 0.07%, top 0.80%; 0.86% a rail together |
-| Power at typical, workload run | figure | lane 48.81 mW, top 246.7 mW with its four lanes |
+| Power at typical, workload run | figure | lane 48.76 mW, top 247.14 mW with its four lanes |
 | Latency, tone in to tone out | at most 46 cycles, the same for every tone | 36 on the RTL, the IHP final netlists and the sky130 netlist |
 | Tones per symbol | at least 800 | 802.91 (lane interval 11 cycles) |
 | Update of 64 tones | at most 100 cycles a tone | 90.797 |
-| Lane utilization | 56% within 2 points | 57.1% |
+| Lane utilization | 56% within 2 points | 57.3% (spare cells included) |
 | Channels between lanes | at most 40 um | 30.2 um |
 | Outline | 2:1 landscape; lane at most 1,781,000 um2, top at most 9,543,000 um2 | 2.000; lane 1,780,859 um2, top 9,542,595 um2 |
-| Top's own cells | at most 1.5 x 28,000 | 37,926 (40,840 with buffers and ties) |
+| Top's own cells | at most 1.5 x 28,000 | 37,926 (40,840 with buffers and ties; 611 spare cells apart) |
 | Mutants | 26 of 30, 14 of 20 control | lane 28 of 30 and 19 of 20, top 27 of 30 and 17 of 20 |
 | Coverage | 90% of lines and branches | lane 100% and 98.4%, top 99.2% and 98.5% |
-| Scan | every flop on a chain | 20 chains, 15,059 flops, shift through each chain |
-| sky130 reference | synthesized, bench passes | 125,670 cells, bench passes; data paths +1.41 ns at tt, -5.51 ns at ss (synthesis, no wires; `make ref` in C9) |
+| Scan | every flop on a chain | 20 chains, 15,202 flops (spare flops among them), shift through each chain |
+| sky130 reference | synthesized, bench passes | 125,670 cells, bench passes; data paths +1.41 ns at tt, -5.51 ns at ss (synthesis, no wires; `make ref` at 2c9ad44 on C11's build) |
 
 ## What is closed and what is open
 
@@ -91,26 +83,30 @@ Closed:
   at their bars, the constraints for both modes and the sign-off
   configurations.
 - Both IHP levels from the RTL to GDS in the flow's own stages with one ECO
-  round each, in 2 h 27 min (C1, C2) to 3 h 22 min (C9, beside other
-  runs) on this machine.
-- Both levels in clean run C9 (release 1.3, Status), and the hand-off
-  views built from it. C8 (release 1.2) gave the same netlists, geometry
-  and figures.
+  round each, in 2 h 27 min (C1, C2) to 3 h 40 min (C10); C11 took 2 h 33
+  min.
+- Both levels in clean run C11 (release 1.4, Status), with spare cells, and
+  the hand-off views built from it.
 - The kit's extra DRC rules on the top's GDS of C8, which C9 repeats shape
   for shape (`make top-drc-extra`: passed, 862 rules, 3,843 s).
 - Scan shift through all 20 chains, four-state simulation of the RTL and the
   final netlists, the sky130 reference against the IHP netlists (identical
-  digests, latency 36), TM2.bR, the IR share, the top's channels, outline
-  and pin edges, in C9.
+  digests, latency 36), TM2.bR, the IR share, the strict antenna deck, the
+  top's channels, outline and pin edges, in C11.
 - The lanes' timing views carry the derates on their input checks and the
   cells' slew limit on their inputs (`flow/lane_views.tcl`), each corner
   written in an OpenROAD session of its own.
 - Spare cells in both levels (Floorplan and clocking plan, section Spare
   cells): placed, clocked, stitched into the scan chains and held through
-  every stage in C10, with the lane at 57.6%; `make handoff` writes a map of
-  each level's spares (not yet run).
+  every stage in C11, with the lane at 57.3%; `make handoff` wrote the map
+  of each level's spares.
+- Hand-off constraints: each mode's file written by `write_sdc` from a
+  session in that mode, with the port budgets as numbers against a named
+  register, and Liberty views written from the functional one; `make
+  handoff-check` loaded all of them in plain OpenSTA without a warning
+  (`runs/signoff_c11.rst`).
 - `make signoff` looks up its tools, Python modules and kit files first
-  (`make preflight`); C10 passed it.
+  (`make preflight`); C11 passed it.
 - The top bench checks a dropped start-of-symbol tone's count and swap, and
   the idle outputs, as the specification fixes them.
 - CI (12 steps) passed in a fresh clone with an empty HOME at d2b78f8,
@@ -118,12 +114,17 @@ Closed:
   1746164 (release 1.3's). The 11 steps before the strict antenna check's
   passed at 8eacc60, 41071ac and 20f3d9c.
 
-Open (no `signoff/pending` file; the misses of C10 are sign-off's own checks):
-- Release 1.4: C10 missed sign-off on both levels (Status). The fixes of
-  eb96268, 2a622d5 and 4090700 are shown by development runs only, and no
-  clean run has built them together.
-- The top's ECO still ends its antenna repair after three rounds (C10, T17
-  and T18; C9 took five). Holding the unchanged cells and repairing on the
+Open (no `signoff/pending` file):
+- `make signoff` did not end with exit 0 in C11 (Status): the reference
+  synthesis's race is mended in 2c9ad44 and passed on C11's build; the
+  rebuild of the top on a second `make signoff` is mended in 2fa05fb, which
+  was tried on a small tree only. No clean run has built the commits after
+  bfb60bc.
+- The lane's routed database before its ECO misses the aim of about 0.15 ns
+  and no electrical miss: setup -0.170 ns, hold -0.136 ns, three slew and
+  two capacitance pins (C10 and C11), which the ECO mends.
+- The top's ECO still ends its antenna repair after three rounds (C10, C11,
+  T17 and T18; C9 took five). Holding the unchanged cells and repairing on the
   ECO's global routes cut the nets routed again from 2,903 to 1,141 and the
   antenna nets after the first detailed route from 77 to 6, but each round's
   reroute breaks a few other nets. A ratio margin of 20% on both repairs
@@ -134,21 +135,24 @@ Open (no `signoff/pending` file; the misses of C10 are sign-off's own checks):
   0.6 ns after the extracted ones, 0.28 ns further at the update FIFO's input
   registers (a timing study of C9's databases). Reading the constraints after
   the tree's edits and a clock wire resistance for the top are not tried.
-  C10's routed top read -0.005 ns hold on one endpoint (C9 -0.228 ns on 101).
+  C11's routed top read -0.005 ns hold on one endpoint (C9 -0.228 ns on 101).
 - The lane's crossings over its SRAM stack: about 100 TopMetal1 tracks
-  against 183 nets, so some nets still detour. C10's routed lane kept three
-  slew and two capacitance pins, which the ECO mended.
+  against 183 nets, so some nets still detour.
 - Releases 1.0 (C2) and 1.1 (C6) are not signed off as a whole (Runs,
   Releases).
 
 ## What was run and what was not
 
 Run:
-- The whole `make signoff` from an empty build ten times, C1 to C10 (Runs
-  gives each run's commit). C3 stopped after the lane's sign-off had failed
-  on seven SRAM pins' slew; C10 ended SIGNOFF FAIL on both levels.
-- `signoff run --release` on both levels of C2, C4, C6, C8 and C9, and
-  `make handoff` on C2's, C6's, C8's and C9's databases.
+- The whole `make signoff` from an empty build eleven times, C1 to C11
+  (Runs gives each run's commit). C3 stopped after the lane's sign-off had
+  failed on seven SRAM pins' slew; C10 ended SIGNOFF FAIL on both levels;
+  C11's sky130 reference step was not run (Status).
+- `signoff run --release` on both levels of C2, C4, C6, C8, C9 and C11, and
+  `make handoff` on C2's, C6's, C8's, C9's and C11's databases; `make
+  handoff-check` on C11's views.
+- `python3 -m model.accuracy` with 500,000 and 80,000 channels of each
+  class (re-triangularization arithmetic, section Accuracy).
 - The top's DRC with the kit's extra rules (`make top-drc-extra`) on C2's
   GDS (2,836 s) and on C8's (3,843 s), both passed.
 - Development runs L17 and T17 (spare cells), L18, T18 and L19 (the ECO's
@@ -162,8 +166,7 @@ Not run, or left out by the checks:
   release does); they passed on C2's and C8's GDS (`make top-drc-extra`)
   and were not run on C6's or on C9's own file. The lane runs them.
   Density is not checked: the block is delivered without fill.
-- `signoff run --release` and `make handoff` were not run on C7 or C10, and
-  no spare map has been written by `make handoff`.
+- `signoff run --release` and `make handoff` were not run on C7 or C10.
 - The top's extra DRC rules were not run on a GDS with spare cells.
 - The model test of L against the feedback of the stored reflections
   (`model/test_retri.py`, `test_lower_matrix_matches_effective_channel`)
