@@ -314,9 +314,10 @@ Open items
   (run C6) had two at 298.1 inside ``u_lane2`` behind ``coef_data[58]``.
   The lane abstract of releases 1.2 to 1.4 gives each pin its antenna
   area, so a chip that routes to a lane's pins sees the gates behind them.
-* The kit's extra DRC rules passed on the top GDS of releases 1.0 and 1.2
-  (``make top-drc-extra``), the latter with the geometry of release 1.3,
-  and were not run on releases 1.1 and 1.4; ``make signoff`` runs only the main
+* The kit's extra DRC rules passed on the top GDS of releases 1.0, 1.2 and
+  1.4 (``make top-drc-extra``; run C11: 862 rules, 3,374 s), that of 1.2
+  with the geometry of release 1.3, and were not run on release 1.1;
+  ``make signoff`` runs only the main
   rules on the top. The block carries no metal fill.
 * Release 1.0 (run C2) missed the lane's utilization (59.2% against 56%
   within 2 points); release 1.1 meets it (57.1%).

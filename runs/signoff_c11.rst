@@ -161,6 +161,13 @@ lane, routed                PASS   utilization 57.3% of 886,741 um2 (56% within
 top, routed                 PASS   channels 30.2 um
 =========================== ====== ===============================================
 
+The kit's extra DRC rules
+-------------------------
+
+``make top-drc-extra`` on C11's top GDS, after the run (07:10 to 08:06):
+``PASS drc 3 of 3 items passed, 3374 s``, 862 KLayout rules, no violation.
+Density was not checked.
+
 Hand-off views
 --------------
 

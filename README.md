@@ -58,7 +58,7 @@ record gives them. A figure from another run names that run.
 | Port skew | 0.5 ns, also before the ECO | lane 0.401 ns, top 0.314 ns (before the ECO 0.406 and 0.340) |
 | Clock slew at typical | 150 ps | lane 71 ps, top 117 ps |
 | Electrical | Liberty's slew, capacitance, fanout 8 | no pin over at any corner, either level |
-| DRC, LVS, antenna | clean | clean on both levels (the top with the kit's main rules; its extra rules were not run on release 1.4's GDS); antenna: 0 nets over |
+| DRC, LVS, antenna | clean | clean on both levels (the top with the kit's main rules in sign-off; its extra rules passed on C11's GDS, `make top-drc-extra`); antenna: 0 nets over |
 | Strict antenna deck, top's GDS | ratio at most 220 (rule 200) | no gate over 200 |
 | Static IR drop | lane 1%, top 2%, 3% a rail in all | lane 0.07%, top 0.80%; 0.86% a rail together |
 | Power at typical, workload run | figure | lane 48.76 mW, top 247.14 mW with its four lanes |
@@ -87,8 +87,9 @@ Closed:
   min.
 - Both levels in clean run C11 (release 1.4, Status), with spare cells, and
   the hand-off views built from it.
-- The kit's extra DRC rules on the top's GDS of C8, which C9 repeats shape
-  for shape (`make top-drc-extra`: passed, 862 rules, 3,843 s).
+- The kit's extra DRC rules on the top's GDS of C11, release 1.4's (`make
+  top-drc-extra`: passed, 862 rules, 3,374 s), and earlier of C8, which C9
+  repeats shape for shape.
 - Scan shift through all 20 chains, four-state simulation of the RTL and the
   final netlists, the sky130 reference against the IHP netlists (identical
   digests, latency 36), TM2.bR, the IR share, the strict antenna deck, the
@@ -111,8 +112,8 @@ Closed:
   the idle outputs, as the specification fixes them.
 - CI (12 steps) passed in a fresh clone with an empty HOME at d2b78f8,
   fe26f45, 7fa937b (release 1.1's records), f7f3ebb (release 1.2's) and
-  1746164 (release 1.3's). The 11 steps before the strict antenna check's
-  passed at 8eacc60, 41071ac and 20f3d9c.
+  1746164 (release 1.3's) and b248f35 (release 1.4's). The 11 steps
+  before the strict antenna check's passed at 8eacc60, 41071ac and 20f3d9c.
 
 Open (no `signoff/pending` file):
 - `make signoff` did not end with exit 0 in C11 (Status): the reference
@@ -154,20 +155,20 @@ Run:
 - `python3 -m model.accuracy` with 500,000 and 80,000 channels of each
   class (re-triangularization arithmetic, section Accuracy).
 - The top's DRC with the kit's extra rules (`make top-drc-extra`) on C2's
-  GDS (2,836 s) and on C8's (3,843 s), both passed.
-- Development runs L17 and T17 (spare cells), L18, T18 and L19 (the ECO's
-  TopMetal1 and the lane's input budget, on C10's routed databases).
+  GDS (2,836 s), on C8's (3,843 s) and on C11's (3,374 s), all passed.
+- Development runs L17 and T17 (spare cells), L18, T18, L19 and T19 (the
+  ECO's TopMetal1 and the lane's input budget, on C10's routed databases).
 - CI at d2b78f8, fe26f45, 7fa937b, f7f3ebb, 1746164 and 434a13e, and at
-  4090700 (12 steps passed, about 10 min).
+  4090700 and b248f35 (12 steps passed, about 10 min).
 
 Not run, or left out by the checks:
 - The kit's extra DRC rules on the top within `make signoff`
   (`extra_rules = false`, which signoff allows at over 10,000 cells, as a
-  release does); they passed on C2's and C8's GDS (`make top-drc-extra`)
-  and were not run on C6's or on C9's own file. The lane runs them.
+  release does); they passed on C2's, C8's and C11's GDS (`make
+  top-drc-extra`) and were not run on C6's or on C9's own file. The lane
+  runs them.
   Density is not checked: the block is delivered without fill.
 - `signoff run --release` and `make handoff` were not run on C7 or C10.
-- The top's extra DRC rules were not run on a GDS with spare cells.
 - The model test of L against the feedback of the stored reflections
   (`model/test_retri.py`, `test_lower_matrix_matches_effective_channel`)
   draws 300 diagonal-dominant channels and holds them to 4 LSB and a mean
