@@ -202,6 +202,9 @@ C11   thp_lane, clean ``make         bfb60bc  +0.463    0.00     +0.114    0    
       release 1.4
 C11   thp_top in the same run:       bfb60bc  +0.389    0.00     +0.037    0         0         876,742    signoff_c11.rst
       SIGNOFF PASS, release 1.4
+C12   both levels, clean ``make      b248f35  +0.463,   0.00     +0.114,   0         0         507,861,   signoff_c12.rst
+      signoff`` with exit 0: the              +0.389             +0.037                        876,742
+      figures of C11
 ===== ============================== ======== ========= ======== ========= ========= ========= ========== ================
 
 Releases

@@ -33,9 +33,12 @@ not run, because the reference synthesis ran twice at once under `-j8` and
 failed (mended in 2c9ad44). A second `make signoff` at 2c9ad44 on the same
 build passed that step, but began to rebuild the top from its synthesis,
 since each level's stamp check gave only its own files new dates, and was
-stopped in the top's placement (mended in 2fa05fb, tried on a small tree
-only); the lane's sign-off was run again on the same databases and passed
-with the same figures (`runs/signoff_c11.rst`).
+stopped in the top's placement (mended in 2fa05fb); the lane's sign-off was
+run again on the same databases and passed with the same figures
+(`runs/signoff_c11.rst`). Run C12, a clean `make signoff` of b248f35 (which
+holds both mends), ended with exit 0, every step passed, and `--record` wrote
+the same `runs/signoff.csv` as C11; make on its finished build, also with
+`-j8`, then redid no stage (`runs/signoff_c12.rst`).
 
 `make handoff RUN=C11` built 31 views at 2c9ad44, among them the spare maps
 and the constraints of each mode written from a session in that mode, which
@@ -116,11 +119,10 @@ Closed:
   before the strict antenna check's passed at 8eacc60, 41071ac and 20f3d9c.
 
 Open (no `signoff/pending` file):
-- `make signoff` did not end with exit 0 in C11 (Status): the reference
-  synthesis's race is mended in 2c9ad44 and passed on C11's build; the
-  rebuild of the top on a second `make signoff` is mended in 2fa05fb, which
-  was tried on a small tree only. No clean run has built the commits after
-  bfb60bc.
+- C11's own `make signoff` did not end with exit 0 (Status); C12 of
+  b248f35 did, with the same figures, but `--release` and `make handoff`
+  were not run on C12, and the geometry of the two runs' GDS files was not
+  compared.
 - The lane's routed database before its ECO misses the aim of about 0.15 ns
   and no electrical miss: setup -0.170 ns, hold -0.136 ns, three slew and
   two capacitance pins (C10 and C11), which the ECO mends.
@@ -145,7 +147,7 @@ Open (no `signoff/pending` file):
 ## What was run and what was not
 
 Run:
-- The whole `make signoff` from an empty build eleven times, C1 to C11
+- The whole `make signoff` from an empty build twelve times, C1 to C12
   (Runs gives each run's commit). C3 stopped after the lane's sign-off had
   failed on seven SRAM pins' slew; C10 ended SIGNOFF FAIL on both levels;
   C11's sky130 reference step was not run (Status).
